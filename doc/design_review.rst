@@ -1,0 +1,188 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it. They worked concrete cases through it and recomputed its budgets, and
+each finding below comes with the case that failed. The DR rows are from that
+review and the SR rows from a second review of the revised architecture. The
+fixes are part of the Specification and the Interface document.
+
+All covering runs are planned. The state is updated when the run has shown the
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - In A0 a client returns to ``PASS`` when its last cell is read from the
+       bank. Its next frame is on ``pass_`` a few cycles later, while the last
+       cell still has to pass the output FIFO, arbitration and the release
+       FIFO, and leaves tens of cycles later when all slices drain.
+     - serious
+     - The A0 lead is bounded at 96 cycles while ``rel_ready`` is high,
+       derived from the path depths, and has no bound while it is low. A1
+       returns the client on the acceptance of its last cell.
+     - bench run ``release`` (window measured against the bound) and A1 ECO
+       run (no overtaking), planned
+   * - DR-2
+     - Two clients of one slice are released back to back with one-cell
+       frames, and both last cells are between bank read and acceptance at
+       once. One stored client number is overwritten, so one client returns
+       early and the other keeps its context.
+     - serious
+     - Each drained cell carries its context through the output FIFO and the
+       release FIFO, and each accept returns it (``dr_ctx``,
+       ``dr_accept_ctx``). Each context counts its cells read but not yet
+       accepted.
+     - bench run ``release`` (back-to-back one-cell chains, release rate
+       measured) and Murphi model ``pipeline``, planned
+   * - DR-3
+     - A release FIFO that pops on the previous cycle's ``rel_ready`` offers
+       a taken cell again and skips one that was not taken. Dropping
+       ``rel_valid`` every other cycle to avoid it halves the release rate.
+     - serious
+     - ``rel_ready`` acts on the pop in the same cycle. 520 ps remain for
+       that path after the 450 ps budget and 30 ps uncertainty.
+     - bench run ``release`` (random ``rel_ready``, each cell once and in
+       order) and placed timing of the ``rel_ready`` paths, planned
+   * - DR-4
+     - With one link read port for all banks, a full-rate drain blocks
+       free-list pops for the other banks. A hard rule that a new cell avoids
+       its tail's bank then makes the drain yield every few cycles (release
+       at 0.89, or 0.76 with one-cell frames). A pool of 75, 5, 0 and 0 free
+       cells per bank passes the 80-cell test but can place only 11 cells,
+       and a frame admitted a cycle earlier is not counted yet.
+     - serious
+     - The link memory is split by bank pair, and pops and pushes for the
+       other pair use the other macro's ports. A new cell goes to a bank that
+       the drain is not reading, the drain yields only when no such bank has
+       a cell ready, recycle FIFOs are kept at two or more, and admission
+       counts allocations in flight.
+     - Murphi model ``pipeline`` and bench run ``workload`` (full-rate
+       stores into a slice that drains at full rate), planned
+   * - DR-5
+     - An 81-cell frame stores 80 cells without an end-of-frame bit, and the
+       client's next frame is linked behind it, so the tunnel sees the two as
+       one frame. A missing end cell followed by a new first cell does the
+       same.
+     - serious
+     - The 80th stored cell is marked as the last and later cells are cut
+       and counted. A frame closed by another frame's cell ends on its last
+       stored cell, whose metadata stays in the context until the next cell
+       is linked.
+     - bench run ``release`` (oversize frame and missing end cell, for held
+       and draining clients), planned
+   * - DR-6
+     - The core raises its acknowledge and is reset 0.4 ns later. The
+       register side has already captured it and raises ``cfg_ack`` with the
+       reset value of the status. When only the register side is reset during
+       a long command, the next request is answered by the old acknowledge
+       and never runs.
+     - serious
+     - Request and acknowledge carry phase bits, and each domain sees the
+       other's reset through a synchronizer. ``cfg_ack`` stays low while the
+       core is in reset, the core half returns to idle on a register-side
+       reset, and a release is answered on acceptance with its completion read
+       from counter 4. Minimum reset lengths are 8 ``core_clk`` and 4
+       ``reg_clk`` cycles.
+     - bench run ``resets`` (each reset in each cycle of a register
+       transfer, alone and together, at minimum length), planned
+   * - DR-7
+     - A draining client holds one cell *c*. A new cell is linked behind *c*
+       in the cycle in which the drain reads the old link entry of *c*, and
+       the drain follows a stale pointer onto the client's tunnel.
+     - serious
+     - When the drain reads the link entry of a tail in the cycle it is
+       written, or the cycle after, it takes the entry from the store path.
+     - Murphi model ``pipeline`` and bench run ``release`` (a draining queue
+       of one or two cells receiving cells at each cycle offset), planned
+   * - DR-8
+     - Eight pass bus stages between the ingress and output registers give a
+       latency of ten cycles, over the limit of nine.
+     - minor
+     - Six stages (I1 to I6), which give 7 cycles at the ports.
+     - bench run ``workload`` (``pass_latency_max_cycles`` and
+       ``pass_latency_spread_cycles``), planned
+   * - DR-9
+     - ``lk_mcast`` is unused in A0. Synthesis removes the slice's multicast
+       flops, and A1 would need new flops at I3 and I4.
+     - minor
+     - A0 counts stored multicast frames (counter 3), which keeps the flag
+       registered through the verdict stage. Spare cells sit beside the
+       verdict logic.
+     - A1 ECO run (no cell added), planned
+   * - DR-10
+     - A held client that received nothing is released. No last cell ever
+       comes, and it keeps its context.
+     - minor
+     - Completion is a level condition, and a RELEASE or DROP of an empty
+       queue returns the client at once.
+     - bench run ``modes`` (release and drop empty contexts until every
+       context has been reused), planned
+   * - DR-11
+     - No failing case. The pointer-chase loop was 0.81 to 0.93 ns at the
+       slow corner when it also drove the bank address with RVT cells. The
+       top's static drop reached 3.4% in a scaled estimate with a single feed
+       point, against 1.6% with points shaped like pads.
+     - risk
+     - The bank address is registered from the pointer and the loop may use
+       LVT cells. The drop is split as 0.7% in the slice and 2.3% in the top,
+       with feed points that stand for the bump array.
+     - placed timing of the pointer-chase loop, and the ``ir`` check at both
+       levels, planned
+   * - SR-1
+     - In A1 a draining client's last cell waits in the release FIFO while a
+       new frame of the client is stored and read. If the return follows the
+       accept of the cell that was last when read, the client returns while
+       the new frame is still in flight, and its next frame passes ahead of
+       it.
+     - serious
+     - A1 returns the client only when its context's outstanding count is
+       zero, its queue is empty and no frame is open or in flight.
+     - Murphi model ``pipeline`` and A1 ECO run with bench run ``release``,
+       planned
+   * - SR-2
+     - In A0 a client returns to ``PASS`` and is held again into a new context
+       before the accept of its old last cell arrives. An accept that names
+       the client frees the new context and loses its frames.
+     - serious
+     - The accept carries the context number the cell was read from, and only
+       that context is decremented and freed.
+     - Murphi model ``messages`` and bench run ``modes``, planned
+   * - SR-3
+     - A released client's queue empties while one of its frames is arriving
+       and being tail-dropped. A return triggered once by the last read is
+       blocked by the open frame, nothing triggers it again, and the client
+       stays in ``DRAIN``.
+     - serious
+     - Completion is evaluated each cycle from the context's state, and the
+       client returns when the frame ends.
+     - Murphi model ``pipeline`` and bench run ``release``, planned
+   * - SR-4
+     - A frame's end cell never comes, and the drain has caught up with the
+       queue. The drain sends the tail cell without ``rel_eof``, and when the
+       frame is closed by a first cell of another slice, the owning slice
+       does not see the close at all.
+     - serious
+     - The drain does not send a tail cell whose frame is open. Each slice
+       sees each cell (``lk_valid`` or ``lk_other``), and any first cell
+       closes the open frame.
+     - Murphi model ``pipeline`` and bench run ``release`` (closing cell in
+       the same and in another slice), planned
+   * - SR-5
+     - With the bank of most free cells as the only choice, all cells of one
+       queue can land in one bank. When that queue drains while stores go on
+       and the other banks are nearly full, the stores take the drain's bank
+       and the release rate falls.
+     - serious
+     - Among the banks that the drain does not read, a bank other than the
+       queue's tail bank is preferred, then the bank with the most free
+       cells. The preference does not force the drain to yield.
+     - bench run ``release`` (one-cell frames in rotation until the slice is
+       nearly full, release rate and drops measured), planned

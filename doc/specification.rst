@@ -1,0 +1,897 @@
+Specification
+=============
+
+Adularia-RPB holds the downstream cells of roaming wireless clients while the
+anchor handshake runs, and then sends them in order on the client's new
+tunnel. Cells of clients that are not roaming pass straight through with a
+fixed latency. The block is built in ASAP7 for 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C) as one top level, ``adularia_rpb``, and eight copies of
+one hardened slice, ``rpb_slice`` (``u_slice_0`` to ``u_slice_7``).
+
+The ports, registers, commands, modes and the behaviour seen at the ports are
+fixed in the Interface document. This document gives the structure behind
+them and the budgets that the RTL, the testbench and the layout work to.
+
+Function
+--------
+
+In normal operation one 32-byte cell arrives on ``ing_`` each cycle.
+
+- The ingress stage on the west edge captures the cell and sends its header
+  to all eight slices on the lookup bus. Client bits [11:9] name the slice
+  that owns the client and bits [8:0] the client within it.
+- The owning slice reads the client's mode from its state table and returns a
+  one-bit verdict. Meanwhile the cell data moves east on the pass bus.
+- At the east edge the pass output registers load the cell, and
+  ``pass_valid`` is set from the verdict.
+- A cell that is not passed is stored by its slice. The write bus brings its
+  payload two cycles after the header, and the slice writes it into a cell
+  bank and links it behind the other cells of the client's context.
+- When the client is released, the slice's drain engine reads its chain in
+  order into the slice output FIFO. An arbiter on the east edge merges the
+  eight slices into the release FIFO, which drives ``rel_``. Once the chain
+  is empty the client returns to ``PASS``.
+- Commands arrive on the register port in the ``reg_clk`` domain, cross to
+  the core and are carried out by the owning slice.
+
+Ingress and release each sustain one cell per cycle. The workload run must
+show at least 1,000 cells per 1,000 cycles on both (figures
+``ingress_cells_per_kcycle`` and ``release_cells_per_kcycle``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Item
+     - Name
+     - Notes
+   * - top level
+     - ``adularia_rpb``
+     - design and sign-off level
+   * - slice
+     - ``rpb_slice``
+     - hardened once, placed eight times, 512 clients each
+   * - core clock
+     - ``core_clk`` on ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - register clock
+     - ``reg_clk``
+     - 10 ns in both modes, asynchronous to ``core_clk``
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - asserted low, asynchronous assertion, synchronized release
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` and ``scan_mode`` at 1
+   * - parameter
+     - ``CONTEXTS``
+     - contexts per slice, 16 planned, 8 to 24 accepted
+
+Client modes
+------------
+
+The four modes (``PASS``, ``HOLD``, ``DRAIN``, ``FLUSH``) are defined under
+Client modes in the Interface document. Each slice keeps the mode and the
+context number of its 512 clients in its state table. The table below gives
+the transitions. A status is the one returned in RESULT.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 12 18 18 18 20 14
+
+   * - Mode
+     - HOLD
+     - RELEASE
+     - DROP
+     - Completion
+     - Core reset
+   * - ``PASS``
+     - ``HOLD``, OK. ``PASS``, REFUSED when no context is free
+     - ``PASS``, REFUSED
+     - ``PASS``, REFUSED
+     - does not apply
+     - ``PASS``
+   * - ``HOLD``
+     - ``HOLD``, REFUSED
+     - ``DRAIN``, OK
+     - ``FLUSH``, OK
+     - does not apply
+     - ``PASS``
+   * - ``DRAIN``
+     - ``DRAIN``, REFUSED
+     - ``DRAIN``, REFUSED
+     - ``FLUSH``, OK
+     - ``PASS``
+     - ``PASS``
+   * - ``FLUSH``
+     - ``FLUSH``, REFUSED
+     - ``FLUSH``, REFUSED
+     - ``FLUSH``, REFUSED
+     - ``PASS``
+     - ``PASS``
+
+During the initialisation sweep the slice answers each command BUSY and
+changes nothing. QUERY and COUNTER do not change a mode. An undefined op is
+answered UNKNOWN by the top and does not reach a slice.
+
+Completion is a condition, not an event. The slice evaluates it each cycle
+for each ``DRAIN`` and ``FLUSH`` context from that context's registers. It
+holds when the queue is empty and no frame of the client is open or in flight
+in the slice pipeline. When it holds, the slice writes ``PASS`` for the
+client. This is the return point of revision A0. Because it is a level, a
+RELEASE or DROP that finds the queue empty returns the client at once
+(DR-10), and a queue that empties while a tail-dropped frame of the
+client is still arriving returns when that frame ends (SR-3).
+
+The context itself is freed later, when its count of cells read from the banks
+but not yet accepted on ``rel_`` (the outstanding count) has also reached
+zero. For a ``DRAIN`` context that is when counter 4 counts a completed
+release. Each drained cell carries its context on ``dr_ctx``, and the top
+returns it on ``dr_accept_ctx`` when ``rel_`` accepts the cell. The slice
+decrements the context that the cell came from. A client that has returned to
+``PASS`` and been held again owns a new context, and a late accept for its old
+context frees the old one and leaves the new one alone (SR-2).
+
+A DROP can meet the completion of the same client's release in one cycle. The
+client ends in ``PASS`` either way, and the DROP is answered OK or REFUSED.
+The order is free there.
+
+Ordering
+--------
+
+Within one client, stored cells leave ``rel_`` in arrival order. A context has
+one chain, which one drain engine reads in order, and the output FIFO, the
+arbiter and the release FIFO keep the order of each slice.
+
+A0 window
+~~~~~~~~~
+
+In A0 a passed cell can leave before the last released cell of its client.
+The Interface document bounds that lead at 96 cycles while ``rel_ready`` is
+high. We derive the bound from the path depths below. Cycle *r* is the cycle
+in which the drain engine reads the client's last cell from its bank.
+
+The client's next frame can pass as soon as the ``PASS`` write is made. The
+write is forwarded to lookups in flight, and the pass output register is three
+stages after the state-table read. The first passed cell is on ``pass_`` no
+earlier than *r* + 3.
+
+The last cell takes the latest path when its slice output FIFO is full and
+all eight slices have cells to send.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of the last cell
+     - Cycle, at the latest
+   * - read from its bank
+     - *r*
+   * - written into the output FIFO, ``dr_push`` at the slice pins
+     - *r* + 2
+   * - counted by the arbiter after the top's input register
+     - *r* + 3
+   * - granted. At most 8 cells of the slice lie between bank read and grant,
+       because the drain reads only when the output FIFO has an entry free
+       for the read. A slice with cells is granted at least once in any 8
+       consecutive cycles of the round robin, and 8 grants take at most 64
+       cycles
+     - *r* + 66
+   * - ``dr_grant`` at the slice pins after the top's output register
+     - *r* + 67
+   * - cell on ``dr_`` at the slice pins (two cycles after the grant)
+     - *r* + 69
+   * - written into the release FIFO after the top's input register
+     - *r* + 71
+   * - accepted on ``rel_`` behind at most 7 cells, one per cycle
+     - *r* + 78
+
+The lead is at most 78 - 3 = 75 cycles. While ``rel_ready`` is high the
+release FIFO pops each cycle. The arbiter can then grant each cycle, and the
+round-robin step above holds. Each pipeline register that the
+floorplan adds on ``dr_push``, ``dr_grant`` or the ``dr_`` bus adds one cycle.
+The bound of 96 keeps 21 cycles for such registers. While ``rel_ready`` is low
+the lead has no bound, and the tunnel encapsulator must buffer for it.
+
+A1 order
+~~~~~~~~
+
+A1 writes ``PASS`` only when the context is freed, that is when ``rel_`` has
+accepted all cells read from it. No passed cell then leaves before a held
+cell of its client. A1 uses the outstanding count and not a last-cell flag,
+because a chain can grow after its last cell was read. The client is still in
+``DRAIN`` at that point. A new frame is then stored and read behind the cell
+in flight, and only its accept may return the client (SR-1).
+
+Tail drop and long frames
+-------------------------
+
+The rules seen at the ports are under Tail drop and long frames and Malformed
+frames in the Interface document. Inside the slice they are kept as follows.
+
+- Each slice has one open-frame register with the client, the decision of the
+  frame's first cell (pass, store in context *c*, or discard) and the count of
+  stored cells. One register is enough because frames never interleave on
+  ``ing_``.
+- A frame is admitted at its first cell if its context holds fewer cells than
+  its quota and the slice has at least 80 free cells, with cells allocated but
+  not yet written counted as used. Since only one frame can be in progress,
+  an admitted frame always finds room for its 80 cells at most (2,560 bytes).
+- Every slice sees every cell. The owning slice gets it on ``lk_valid`` and
+  the others on ``lk_other``. Any cell that opens a new frame then closes
+  the open frame in whichever slice holds it (SR-4).
+- The end-of-frame bit and byte count of a context's tail cell stay in its
+  context registers until the next cell is linked behind it. A frame closed by
+  another frame's cell can still mark its last stored cell as the end of
+  frame.
+- The drain engine never sends a tail cell whose frame is still open, because
+  its end is not known yet. It moves on to other contexts, and the context
+  rejoins the drain order when its next cell is stored or its frame closes
+  (SR-4).
+
+Resets and initialisation
+-------------------------
+
+Structure
+~~~~~~~~~
+
+- ``rst_n`` enters an ``rpb_reset_sync`` in the ``core_clk`` domain. Its output
+  goes through one distribution register in the top, which resets the top's
+  core registers and drives the ``rst_n`` input of each slice. Each slice
+  registers it once more at its edge.
+- ``reg_rst_n`` enters an ``rpb_reset_sync`` in the ``reg_clk`` domain, which
+  resets the register side of the register port.
+- The register side sees the core's distributed reset through an ``rpb_sync``,
+  and the core half of the register port sees the register side's reset
+  through another.
+- Core and register flops use synchronous reset. The synchronizers are the
+  only flops with an asynchronous reset, and they stay off the scan chains.
+- With ``scan_mode`` at 1 the reset synchronizers pass their ports straight
+  through, which gives the tester direct control of both resets.
+
+Behaviour
+~~~~~~~~~
+
+What each reset does at the ports is under Resets in the Interface document.
+Inside the block the resets act as follows.
+
+- Core reset alone. The contexts, open-frame registers, output FIFOs,
+  arbiter counts, release FIFO and counters are cleared. While the register
+  side sees the core in reset it keeps ``cfg_ack`` low and holds its request
+  phase at its reset value. A pending request is then presented as a new
+  one when the core is back.
+- Register-port reset alone. The core half sees it, returns to idle and takes
+  the register side's reset phase values. A command already sent to a slice
+  is still answered once on ``cmd_done``, and the core half discards that
+  answer. Cell traffic goes on.
+- Both together. Each domain does both of the above, and they may be released
+  in either order.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+We require each reset to stay asserted until it has reached, through the
+synchronous path, all registers that it clears in its domain, and until the
+other domain has seen it and acted on it. The second part keeps the
+request and acknowledge phases of the two domains aligned whichever reset
+ends first. We count one cycle wherever a reset enters a synchronizer from the
+port or from the other clock, because the first stage can miss an edge that
+falls in its setup window. The asynchronous clear of the synchronizers would
+let a shorter pulse work in the core, but we do not count on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - ``core_clk`` cycles
+     - ``reg_clk`` cycles
+   * - ``rst_n`` to the top's registers: port sampling (1), two synchronizer
+       stages (2), distribution register (1)
+     - 4
+     -
+   * - on to the slices: slice edge register (1), slice registers (1)
+     - 6 in all
+     -
+   * - ``rst_n`` seen by the register side: sampling (1), two synchronizer
+       stages (2), ``cfg_ack`` and phase registers (1)
+     -
+     - 4
+   * - ``reg_rst_n`` in the register side: sampling (1), two synchronizer
+       stages (2), ``cfg_ack`` register (1)
+     -
+     - 4
+   * - ``reg_rst_n`` seen by the core half: sampling (1), two synchronizer
+       stages (2), command state register (1)
+     - 4
+     -
+
+The longest paths are 6 ``core_clk`` cycles and 4 ``reg_clk`` cycles. The
+Interface document sets the minimum at 8 ``core_clk`` cycles and 4 ``reg_clk``
+cycles, whichever is longer. The 2 spare core cycles cover a pipeline register
+that the floorplan may add on the slices' reset input between the distribution
+register and the slice edge.
+
+Initialisation sweep
+~~~~~~~~~~~~~~~~~~~~
+
+After the core reset each slice writes ``PASS`` into all 64 words of its
+state table (all eight lanes by mask) and links its free lists. Each link
+macro has 128 words of four entries, and both are written in parallel, one
+word per cycle, which makes the sweep 128 cycles long. A free list links the
+rows of its bank in order. The state table is done in the first 64 of those
+cycles. Right after the sweep the free-pool logic fills each recycle FIFO to
+two entries or more from the free lists. Counter 5 then reads 1,024 and
+counter 6 reads ``CONTEXTS``.
+
+Ingress and pass pipeline
+-------------------------
+
+Edge *T* is the rising edge at which the ingress registers sample a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 17 10 65
+
+   * - Stage
+     - Place
+     - Loads at
+     - Action
+   * - I0
+     - top, west strip
+     - *T*
+     - ingress registers capture ``ing_``
+   * - I1
+     - top, west strip
+     - *T* + 1
+     - header launch (``lk_valid`` decoded per slice from client [11:9],
+       ``lk_other`` for the other slices), pass bus stage 1
+   * - I2
+     - top, channel
+     - *T* + 2
+     - lookup pipeline register drives the slices' ``lk_`` pins, pass bus
+       stage 2
+   * - I3
+     - slice, west edge
+     - *T* + 3
+     - slice input register, state-table read address. In the top, pass bus
+       stage 3 and the write-bus launch register
+   * - I4
+     - slice
+     - *T* + 4
+     - state table read, compare with the state writes in flight. In the
+       top, pass bus stage 4 and the write-bus channel register, which
+       drives ``wr_data``
+   * - I5
+     - slice
+     - *T* + 5
+     - verdict register (mode, frame rule, tail drop) drives ``vd_``, and
+       ``wr_data`` is captured with it. In the top, pass bus stage 5
+   * - I6
+     - top, channel
+     - *T* + 6
+     - verdict pipeline register, pass bus stage 6 at the east strip
+   * - I7
+     - top, east strip
+     - *T* + 7
+     - pass output registers load the cell, ``pass_valid`` from the owning
+       slice's ``vd_pass``
+
+The pass latency is 7 cycles counted at the ports, as the Interface document
+defines it, for all clients and slices. That is 2 cycles under the limit of
+9. All slices see the same number of stages, and the workload run must show a
+spread of 0 (figures ``pass_latency_max_cycles`` and
+``pass_latency_spread_cycles``).
+
+The write data is taken from the pass bus, launched at I3 and registered once
+more near the slices at I4. It is on the slice pins two cycles after the
+header, so it reaches the slice together with the verdict, and the delay line
+sits once in the top and not in each slice.
+
+A lookup takes the client's mode from the youngest state write of that client
+that the macro cannot return yet. The macro returns the old word when it is
+read in the cycle of a write. The compare covers that write and any still in
+the write pipeline. Ingress does not stall. The first cell of a frame decides
+for the whole frame. It passes if the mode is ``PASS`` or the sweep is
+running, is stored or dropped by the tail-drop rule in ``HOLD`` and
+``DRAIN``, and is discarded in ``FLUSH``. ``vd_valid`` is driven for each
+``lk_valid`` cell.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - state table
+     - one ``fakeregfile_64x64`` (two-port), 8 bits per client: mode (2),
+       context (5), spare (1). The word is client [8:3], the lane client
+       [2:0], written by mask
+   * - contexts
+     - ``CONTEXTS`` register groups: head, tail, count, tunnel, quota,
+       client, tail cell metadata, open-frame flag, outstanding count
+   * - link memory and free pool
+     - two ``fakeregfile_128x64`` (two-port), banks 0 and 1 in the first and
+       banks 2 and 3 in the second, 512 entries of 16 bits each as four lanes
+       a word. One free list per bank threaded through the link memory, and a
+       small recycle FIFO per bank in flops
+   * - cell banks
+     - eight ``fakeram_256x128`` (single-port). Bank *b* is two macros for
+       the low and high 128 bits, and a cell address is bank (2) and row (8),
+       1,024 cells
+   * - drain engine
+     - serves released contexts in command order, one chain at a time, one
+       cell per cycle
+   * - output FIFO
+     - 8 entries of data (256), tunnel (16), client (9), context (5), start
+       and end of frame, byte count (6)
+   * - command unit
+     - carries out HOLD, RELEASE, DROP, QUERY and COUNTER and answers each
+       on ``cmd_done``
+   * - counters
+     - the eight counters under Commands in the Interface document, 16 bits,
+       saturating
+
+Link memory and free pool
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link entry holds the next pointer (10 bits) and the end-of-frame bit and
+byte count minus one (1 + 5 bits) of the cell itself. It is written when the
+next cell is linked behind the cell. The free lists use the same entries.
+
+A freed cell goes into its bank's recycle FIFO and is pushed onto the free
+list only when that FIFO is full. A slice that stores and drains in the same
+cycle then needs no free-list access. Because the link memory is split by bank
+pair, pops and pushes for the pair that the drain is not reading use the other
+macro's ports in any cycle. Those for the pair that the drain reads use its
+ports when the drain or the store leaves them idle. Recycle FIFOs are kept at
+two entries or more per bank from the free lists whenever a link read port is
+idle, starting right after the sweep.
+
+Cell banks and bank choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank does one access per cycle, and a store and a drain read must use
+different banks. The store always wins, because ingress cannot stall. A new
+cell is placed by these rules, in order:
+
+#. Only banks that the drain does not read in that cycle and that have a cell
+   ready in their recycle FIFO are candidates.
+#. Among them, a bank other than the bank of the queue's tail cell is
+   preferred, so that consecutive cells of a chain use different banks
+   (SR-5).
+#. Among those, the bank with the most free cells is taken.
+#. If there is no candidate, the drain gives up its bank for that cycle, and
+   the idle link read port pops a free list to refill a recycle FIFO.
+
+The preference in rule 2 does not make the drain give up a cycle, which keeps
+the release rate that DR-4 lost with a hard rule.
+
+Drain engine
+~~~~~~~~~~~~
+
+The drain engine keeps the released contexts in a FIFO of context numbers and
+serves them in that order. For each cell it reads the link entry, and in the
+next cycle the cell bank, whose address is registered from the same pointer.
+The link read data goes through the macro and lane select and the store bypass
+into the next link read address. This loop is the slice's critical path.
+
+- When the drain reads the link entry of a tail in the cycle in which it is
+  written, or in the cycle after, it takes the pointer, end-of-frame bit and
+  byte count from the store path (DR-7).
+- The drain reads only when the output FIFO has an entry free, counting the
+  reads in flight.
+- ``dr_sof`` is set on the first cell of a context's queue and on each cell
+  after an end-of-frame cell.
+- ``FLUSH`` contexts are walked the same way, but their cells are freed
+  without a bank read or an output.
+- A ``DRAIN`` context that receives cells after its chain was read goes back
+  into the drain order.
+
+The loop has 1,000 - 30 - 218 - 50 = 702 ps for the selects, the bypass and
+the wire between the link macros, taking the clock-to-output time (218 ps)
+and setup (50 ps) of the kit's abstract SRAM model. With the 10% derate that
+sign-off applies to typical-only views it has 675 ps. That model is
+typical-only, and these figures are estimates. The two link macros sit side by
+side next to the chase logic, and the loop may use LVT cells.
+
+The slice output FIFO of 8 entries sustains one cell per cycle from a single
+slice. An entry is held from the bank read to the pop, which takes 6 cycles
+when the arbiter grants the slice at once, and 8 entries cover that round trip
+with 2 to spare.
+
+Command unit
+~~~~~~~~~~~~
+
+The top sends one command at a time, and the slice answers each exactly once
+on ``cmd_done`` with ``cmd_status`` and ``cmd_data``. State writes from
+commands, completions and the sweep share the state table's write port. HOLD
+allocates a free context and sets its quota, RELEASE sets its tunnel, and the
+counters are read by COUNTER.
+
+Top
+---
+
+- The ingress stage in the west strip holds the I0 registers, the header
+  launch, the write-data launch and the start of the pass bus.
+- One lookup bus and one write bus are shared by the eight slices and
+  registered at I2 and I4. The layout buffers or duplicates them as needed.
+- The pass bus has six stages (I1 to I6) of about 280 bits (data, client,
+  frame flags, multicast flag, byte count and valid), clock gated by stage
+  valid.
+- The arbiter in the east strip keeps a count per slice of cells announced by
+  ``dr_push`` and not yet granted. It grants at most one slice per cycle, in
+  round-robin order from the last granted slice, and only while the release
+  FIFO has room for all cells in flight. All slices have the same number of
+  stages on ``dr_``.
+- The release FIFO has 8 entries and drives ``rel_`` from its head.
+  ``rel_ready`` acts on the pop in the same cycle without a register (DR-3).
+  ``rel_client`` is the slice number followed by ``dr_client``. For each
+  accepted cell the top returns ``dr_accept`` with ``dr_accept_ctx`` to the
+  cell's slice.
+- The register port sits in the north strip. Its register side captures each
+  request and holds its address and data, and a request phase bit crosses to
+  the core through an ``rpb_sync``. The core command unit decodes the op,
+  sends ops 1, 2, 3, 5 and 6 to the slice named by client [11:9], answers
+  other ops UNKNOWN itself, and waits for ``cmd_done``. It updates RESULT and
+  sends an acknowledge phase bit back, and the register side then raises
+  ``cfg_ack``. A phase bit that does not match the request in progress is
+  ignored, and a stale acknowledge cannot complete a new request (DR-6).
+
+The release FIFO sustains one cell per cycle while the latency from a grant
+decision to the FIFO entry stays at 7 cycles or less. It is 5 cycles without
+channel registers (the grant register, two cycles in the slice, the top's
+input register and the FIFO write). This leaves room for up to two channel
+registers on ``dr_grant`` and ``dr_`` together.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice contains eight bank macros and three register files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 20 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area each (um²)
+     - Area (um²)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.00
+     - 1,404.5
+     - 11,235.8
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.60
+     - 280.9
+     - 561.8
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.00
+     - 234.1
+     - 234.1
+   * - total
+     - 11
+     -
+     -
+     - 12,031.7
+
+All fakeram pins are on the west edge on M4. The two macros of a bank
+therefore face each other across a shared pin channel of about 15 um, one
+mirrored (MY) and one not (R0). The channel serves 2 x 267 = 534 signal pins,
+about three quarters of the 416 + 312 = 728 vertical tracks that M3 and M5
+give across 15 um. M5 over the macros, which block only M1 to M4, takes the
+rest of the load and the straps. A bank is then 16.72 + 15 + 16.72 = 48.4 um
+wide and 84 um tall.
+
+- Banks 0 and 1 form the north row, and banks 2 and 3 the south row, mirrored
+  in Y. Two bank rows and a central band of 31 um give the height of 199 um.
+- The two banks of a row take 96.9 um. The west end of the slice, about 50 um
+  wide, holds the state, link and free-pool logic with the three small
+  macros, centred on the band. The link macros are 33.6 um tall and do not fit
+  in the band itself, and the bank rows start east of that region.
+- Write data enters on the west edge and runs east along the band. The output
+  FIFO and the ``dr_`` and ``vd_`` pins are at the east edge.
+- The slice routes on M1 to M5 only, and top wiring crosses it on M6 and M7.
+
+The first cut is 147 x 199 um = 29,253 um². The macros take 41% of it. At the
+utilization target of 53%, with macros counted, macros and cells fill
+15,504 um², which leaves 3,472 um² for standard cells. That is what 22,000
+cells take at 0.158 um² on average, which was the estimate for the first cut.
+After the first synthesis the core is redone as (12,032 + cell area) / 0.53
+with the height kept at 199 um, and only the width changes. The redone outline
+and the cell area it was computed from are given in the runs table.
+
+Top outline
+~~~~~~~~~~~
+
+The slices form four columns and two rows, all written from the west, with
+12 um channels between them. With the first-cut slice the array is
+4 x 147 + 3 x 12 = 624 um wide and 2 x 199 + 12 = 410 um tall. The north
+strip for the register port and the core margins bring the height to 440 um,
+and the 2:1 outline then gives 880 um. The remaining 256 um of width is shared
+by the west strip (ingress stage) and the east strip (arbiter, release FIFO
+and pass outputs). The strips are far larger than their cells need, and the
+east strip gives the eight drain buses room to converge on the arbiter. The
+outline follows the redone slice with the same strips and channels.
+
+- Channels. A 12 um channel between two slice columns is about
+  12 x 410 = 4,900 um² of rows.
+  A pass bus stage of about 280 scan flops takes about 100 um² (an SDFHx1 is
+  0.36 um²). A channel holds its bus registers, repeaters and taps with
+  most of its area left for pin access to the slice edges. Its rows are
+  shorter than the stock tap step serves, and the floorplan script places
+  the taps there.
+- Routing over the slices. M6 gives about 3,100 horizontal tracks across a
+  slice row of 199 um. The heaviest place is over the east column, where
+  three drain buses of about 300 wires, the write and lookup buses, the pass
+  bus and the command wires add up to about 1,600 wires, about half of the
+  tracks.
+- Pass bus. The bus crosses about 880 um in seven register-to-register hops,
+  with its stages in the strips and channels. The longest hop is then one
+  slice column and a channel, about 160 um. With the platform's M6 values
+  (0.0119 kΩ/um, 0.176 fF/um) that wire has 0.38 RC = 20 ps, against a cycle
+  of 1 ns. One unrepeated wire across the die would take about 615 ps. The
+  six stages are therefore set by the verdict path and not by the wire.
+- Lookup and write buses. From the west strip to the west edge of the far
+  column and on to the far row is about 680 um. With a repeater each 150 to
+  200 um, the wire adds about 20 ps a piece, about 90 ps in all, before the
+  repeaters' delay.
+
+Port margins
+~~~~~~~~~~~~
+
+The cycle left inside the block for each port path is the period minus the
+external budget and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ports
+     - External budget
+     - Left inside
+     - Inside path
+   * - ``ing_``
+     - 400 ps input
+     - 570 ps
+     - to the I0 registers
+   * - ``pass_``
+     - 400 ps output
+     - 570 ps
+     - from the I7 registers
+   * - ``rel_`` outputs
+     - 450 ps output
+     - 520 ps
+     - from the release FIFO head
+   * - ``rel_ready``
+     - 450 ps input
+     - 520 ps
+     - through the pop decision to the FIFO pointers and head registers
+   * - ``cfg_``
+     - 5 ns on ``reg_clk``
+     - 4.97 ns
+     - to and from the register-port registers
+
+The 520 ps on ``rel_ready`` is the tightest of these. It is enough for an input
+buffer, the pop decision and the load enable of the head and pointer
+registers, and placed timing of that path must confirm it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 14 40
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Contents
+   * - ``core_clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the register side of the register port
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - register side of the register port
+
+The clocks are asynchronous. The only crossings are the request and
+acknowledge phase bits, each through an ``rpb_sync``, the data that those bits
+announce, and the two reset views. The announced data is set before its phase
+bit changes and held until the answer, so it is stable whenever the receiving
+side samples it after the two synchronizer stages. The uncertainty is 30 ps
+for setup and 8 ps for hold at the slow and fast corners.
+
+- Clock gates are the kit's ICG behind ``rpb_clock_gate``. They sit on each
+  context's register group, on each output FIFO entry and release FIFO entry,
+  and on each pass bus stage. Their test enable is ``scan_en``, which opens
+  them in shift mode. A gated register that has a reset gets its gate
+  enabled during reset.
+- Each level has one ``core_clk`` tree. The SRAM clock pins are sinks of the
+  register tree and are balanced with the registers.
+- The top balances its registers against the slices' insertion delay as
+  given by the slice's timing views.
+
+Power
+-----
+
+Each slice has rails on M1 and M2 and straps on M3 and M5, which reach the
+fakeram supply pins on M4. The top has a mesh on M8 and M9, dropped to the
+slices' M5 straps and to the top's rows. Feed points on M9 stand for the
+chip's bump array, not whole straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20
+
+   * - Macro
+     - Count
+     - Power each (mW)
+     - Per slice (mW)
+   * - ``fakeram_256x128``
+     - 8
+     - 4
+     - 32
+   * - ``fakeregfile_128x64``
+     - 2
+     - 2
+     - 4
+   * - ``fakeregfile_64x64``
+     - 1
+     - 1.5
+     - 1.5
+   * - total
+     -
+     -
+     - 37.5
+
+The macros alone draw 37.5 mW per slice, 54 mA at 0.7 V, and 300 mW for the
+block. Over the first-cut slice that is 1.28 W/mm². A bank row is denser. Its
+four macros and two pin channels cover 96.9 x 84 = 8,138 um² and draw 16 mW,
+which is 2.0 W/mm².
+
+The static drop is limited to 3% of the supply, and the drops of the two
+levels add. We give 0.7% (4.9 mV at 0.7 V) to the slice, from its pins to its
+cells, and 2.3% (16.1 mV) to the top, from the feed points to the slice pins
+and the top's rows. The slice's paths are short but carry the bank rows'
+density. The top gets the larger share because its drop depends most on how
+the bumps feed M9. The logic's share of the power comes from the workload's
+activity and is given with the sign-off figures.
+
+Test
+----
+
+Every flop except the synchronizers, spare flops included, is on a scan
+chain. Chains are stitched by location after placement and stay within one
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 38 25
+
+   * - Level
+     - Chains
+     - Ports at the top
+     - Flops per chain
+   * - each slice
+     - 12
+     - ``scan_in`` and ``scan_out`` bits [12s+11:12s] for ``u_slice_s``
+     - about 500
+   * - top registers
+     - 24
+     - bits [119:96]
+     - up to about 500
+   * - total
+     - 120
+     - ``scan_in[119:0]``, ``scan_out[119:0]``
+     -
+
+- The ``reg_clk`` flops of the register port form separate chains among
+  the top's 24.
+- A lockup latch (DLLx1) is placed where a chain passes between clock-tree
+  branches that are far apart, for example from the west strip to the east
+  strip.
+- No chain ends on a synchronizer, and the synchronizers are not on chains.
+- Spare cells take 2 to 3% of the cell area at each level. They sit near the
+  command decode in both levels and near the state-table write and the
+  verdict logic in the slice, which are the places that the A1 changes touch.
+  Spare flops are on the ``core_clk`` tree and on scan chains.
+- SLVT cells are held to 35% of the cells at each level.
+
+Protocol models
+---------------
+
+The ordering protocol is model-checked in Murphi at the smallest size where
+requests collide. The ``messages`` model covers commands, frames of two
+clients, the context pool and a stalling release channel. The ``pipeline``
+model covers the lookup path cycle by cycle with the state table, the
+contexts, the drain engine and both return points. What the models leave out,
+what they found and the decisions they needed are given in the Protocol models
+document, and each counterexample is a directed testbench case.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Level
+     - Cells (estimate)
+     - Macros
+     - Main contributors
+   * - ``rpb_slice``
+     - 22,000
+     - 11
+     - contexts, recycle FIFOs, output FIFO, write and read data registers
+   * - ``adularia_rpb`` without slices
+     - 15,000
+     - 8 slices
+     - pass bus stages, release FIFO, arbiter merge
+   * - whole block
+     - 191,000
+     - 88 SRAMs
+     -
+
+These are estimates. ``CONTEXTS`` moves the slice size most, at about 80
+flops and their update logic per context. It is planned at 16 and may be set
+from 8 to 24 after the first synthesis to come nearest the slice's planned
+size. The counts measured at the first synthesis, and the value of
+``CONTEXTS`` chosen from them, are given in the runs table.
+
+Revision A1
+-----------
+
+A0 is closed with spare cells in both levels. A1, the next stepping, adds two
+changes by metal only, and both revisions are delivered. A1 changes only vias
+and metal above M1. No cell is added, moved or resized, and a base-layer
+comparison must show no difference from A0. The A1 netlist is proven
+equivalent to the A0 RTL with the A1 change applied.
+
+Return to ``PASS`` on acceptance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the slice, the ``PASS`` write takes its enable from the condition that
+frees a context (queue empty, no frame open or in flight, outstanding count
+zero) instead of the A0 completion condition. A0 already computes both next
+to the state-table write, because it frees the context and counts the release
+on that condition. The client then returns when ``rel_`` accepts its last
+cell, which closes the A0 window. The change sits on the slice's path from the
+``dr_accept`` input register through the outstanding count to the state-table
+write port, which must still close in one cycle on the A0 placement.
+
+Multicast pass control
+~~~~~~~~~~~~~~~~~~~~~~
+
+Command op 4 (MCAST) sets a control bit that lets the multicast and broadcast
+frames of held clients pass. A0 answers op 4 UNKNOWN.
+
+- In A1 the top's command decode accepts op 4 and sends it to all eight
+  slices at once. All slices leave reset in the same cycle and answer alike,
+  so the top returns the answer of the slice named by client [11:9], as for
+  the other ops.
+- Each slice writes argument bit 0 into a spare flop, the multicast pass bit,
+  and answers OK with data 0. The flop already sits on a ``core_clk`` leaf and
+  a scan chain, and the core reset clears it.
+- While the bit is set, a frame of a ``HOLD`` or ``DRAIN`` client whose first
+  cell has ``lk_mcast`` set passes at the verdict stage. ``FLUSH`` clients
+  still discard. The order between a client's passed multicast frames and its
+  stored frames is free.
+- A0 already registers ``lk_mcast`` through the verdict stage, because it
+  counts stored multicast frames (counter 3). No flop is added on that path
+  (DR-9).
