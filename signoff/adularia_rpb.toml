@@ -1,0 +1,45 @@
+include = "signoff/adularia_rpb.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/1_2_yosys.v"
+odb = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.odb"
+gds = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/adularia_rpb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/adularia_rpb.shift.sdc"]
+
+[[macro]]
+name = "rpb_slice"
+lef = "build/flow/rpb_slice/views/rpb_slice.lef"
+gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
+lib = { slow = "build/flow/rpb_slice/views/rpb_slice_slow.lib", fast = "build/flow/rpb_slice/views/rpb_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers"

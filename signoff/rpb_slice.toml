@@ -1,0 +1,33 @@
+include = "signoff/rpb_slice.limits.toml"
+design = "designs/rpb_slice.json"
+patience = 4
+
+[files]
+synth = "build/flow/rpb_slice/results/asap7/rpb_slice/base/1_2_yosys.v"
+odb = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.odb"
+gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rpb_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rpb_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
