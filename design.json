@@ -1,25 +1,77 @@
 {
   "top": "adularia_rpb",
-  "files": ["rtl/lib/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/lib/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rpb_tb",
-    "files": ["model/*.sv", "tb/*.sv"],
+    "files": [
+      "model/*.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=modes +seed=2",
+      "+test=limits +seed=3",
+      "+test=ready +seed=4",
+      "+test=chains +seed=5",
+      "+test=resets +seed=6",
+      "+test=sweep +seed=7",
+      "+test=sweep +seed=8 +reg_phase_ns=6.8 +reg_period_ns=10.013",
+      "+test=random +seed=9",
+      "+test=random +seed=10 +reg_phase_ns=4.1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rpb_ref_model.sv",
-  "macros": ["rpb_slice", "fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "rpb_slice",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/adularia_rpb/config.mk", "sdc": ["flow/sdc/adularia_rpb.func.sdc"]},
-  "goal": {"figure": "bench_release_cells_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/adularia_rpb/config.mk",
+    "sdc": [
+      "flow/sdc/adularia_rpb.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_release_cells_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

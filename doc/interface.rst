@@ -76,7 +76,8 @@ cells of one client leave in the order in which they arrived. Cells of
 different clients may interleave on ``rel_``. Released frames are always well
 formed: ``rel_sof`` marks the first cell of every stored frame and
 ``rel_eof`` its last, including frames that were cut or closed (see
-`Tail drop and long frames`_).
+`Tail drop and long frames`_). The one exception is a DROP of a draining
+client, which can end its release inside a frame.
 
 Register port (``reg_clk``, north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +153,7 @@ Op   Name        Effect
 ==== =========== =============================================================
 
 Every other op, op 4 included, is answered with status UNKNOWN and changes
-nothing. In revision A1, op 4 (MCAST) is defined: the top sends it to all
+nothing, also during the sweep. In revision A1, op 4 (MCAST) is defined: the top sends it to all
 eight slices, each stores argument bit 0 as its multicast pass control and
 answers OK with data 0, and the answer of the slice named by client [11:9] is
 returned. While the control is set, frames with ``ing_mcast`` set of
@@ -184,7 +185,7 @@ Arg  Counter of the client's slice
 1    frames dropped at their first cell because the slice had under 80 free cells
 2    cells cut from frames that ran past 80 stored cells
 3    frames with ``ing_mcast`` set that were stored
-4    releases completed (a ``DRAIN`` context freed)
+4    releases completed (a ``DRAIN`` context freed; a DROP is not counted)
 5    free cells in the slice, allocations in flight counted as used
 6    free contexts
 7    cells freed without output by ``FLUSH``
@@ -208,7 +209,7 @@ that frame follows the decision of its first cell. A frame whose first cell
 passed therefore passes whole even if a hold arrives during it.
 
 A ``DRAIN`` or ``FLUSH`` client returns to ``PASS`` when its queue is empty
-and no frame of it is open or in flight inside its slice. The cells already
+and no frame of it, passed or stored, is open or in flight inside its slice. The cells already
 read from the cell banks at that point are still delivered on ``rel_``, also
 after a DROP. In revision A0 the return happens when the last cell is read
 from its cell bank, and the context is freed, and the release counted as
@@ -283,10 +284,10 @@ domain also sees the other's reset.
   ``PASS`` and commands are answered BUSY.
 - While the core is in reset, ``cfg_ack`` does not rise and a request
   waits. An acknowledge that is already high stays high until ``cfg_req``
-  falls. A request that is pending when the core leaves reset is then
-  carried out (BUSY during the sweep). A command that the core had already
-  carried out before its reset is acknowledged after the reset with its
-  result, but its effect is lost with the rest of the state.
+  falls. A request whose acknowledge has not been given when the core
+  reset starts is carried out again once the core leaves reset (BUSY during
+  the sweep), whether or not the core had already acted on it, and its
+  acknowledge carries the result of that second execution.
 - After power-up both resets must be asserted together, because the
   handshake registers of the core half are cleared by the register-port
   reset.
@@ -310,7 +311,8 @@ a state write and a lookup of one client the lookup sees the write once it is
 a store and a drain read in one bank     the store wins; the drain waits a cycle
 two slices ready in one arbiter cycle    round robin from the last granted slice
 a release and the drain of that client   the drain starts after the mode is set
-a command and a core reset               the command is lost or made; free order
+a command and a core reset               acknowledged before the reset, or
+                                         carried out again after it
 a DROP and the return of a draining      the client ends in ``PASS``; the DROP
 client                                   is answered OK or REFUSED; free order
 a command and a register-port reset      made or not; never acknowledged

@@ -98,17 +98,18 @@ module rpb_cfg_core (
   end
 
   // HANDSHAKE PHASES
-  // The phases keep their value through a core reset, so a pending request is
-  // carried out afterwards. While the register side is in reset they copy its
-  // request phase, so the command in progress is never acknowledged.
+  // While either side is in reset the phases copy the request phase, so no
+  // request looks pending. The register side sends a request caught by a core
+  // reset again with a new phase, and a command in progress during a
+  // register-side reset is never acknowledged.
 
   always_ff @(posedge clk) begin
-    if (!reg_out_of_reset || request_new)
+    if (!reg_out_of_reset || !rst_n || request_new)
       taken_phase <= request_seen;
   end
 
   always_ff @(posedge clk) begin
-    if (!reg_out_of_reset)
+    if (!reg_out_of_reset || !rst_n)
       acknowledge_phase <= request_seen;
     else if (finish)
       acknowledge_phase <= taken_phase;

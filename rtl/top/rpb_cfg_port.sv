@@ -19,7 +19,8 @@ module rpb_cfg_port (
   input  logic [31:0] response
 );
 
-  logic busy;  // request handed to the core and not yet closed
+  logic busy;      // request handed to the core and not yet closed
+  logic reissue;   // request caught by a core reset, to be sent again
   logic acknowledge_seen;
   logic answered;
 
@@ -32,14 +33,28 @@ module rpb_cfg_port (
     .sync_out (acknowledge_seen)
   );
 
-  assign answered = busy & ~cfg_ack & (acknowledge_seen == request_phase);
+  assign answered = busy & ~cfg_ack & ~reissue & (acknowledge_seen == request_phase);
 
   // REQUEST
+  // A core reset wipes whatever the core did for a request still waiting for
+  // its acknowledge, so that request is sent again with a new phase once the
+  // core is out of reset. The core holds its acknowledge phase at the request
+  // phase during its reset, so the new phase cannot meet a stale acknowledge.
+  // No new request starts while the core is in reset.
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request_phase <= 1'b0;
       busy          <= 1'b0;
+      reissue       <= 1'b0;
+    end else if (!core_out_of_reset) begin
+      if (busy && !cfg_ack)
+        reissue <= 1'b1;
+      if (cfg_ack && !cfg_req)
+        busy <= 1'b0;
+    end else if (reissue) begin
+      request_phase <= ~request_phase;
+      reissue       <= 1'b0;
     end else if (!busy && cfg_req) begin
       request_phase <= ~request_phase;
       busy          <= 1'b1;
@@ -49,7 +64,7 @@ module rpb_cfg_port (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (!busy && cfg_req) begin
+    if (!busy && cfg_req && core_out_of_reset) begin
       request_write <= cfg_write;
       request_addr  <= cfg_addr;
       request_wdata <= cfg_wdata;

@@ -1,0 +1,1835 @@
+module rpb_tb;
+
+  import rpb_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_COMMAND = 8'h04;
+  localparam logic [7:0] ADDR_RESULT = 8'h08;
+  localparam logic [31:0] ID_VALUE = 32'h5250_4201;
+  localparam int CFG_TIMEOUT = 400;
+  localparam int MODEL_LAG = 9;
+
+  localparam int EV_CMD_END = 0;
+  localparam int EV_CMD_START = 1;
+  localparam int EV_CELL = 2;
+  localparam int EV_RELEASE = 3;
+  localparam int EV_RESET = 4;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_FOLLOW = 3;
+
+  typedef struct {
+    bit          valid;
+    logic [11:0] client;
+    bit          sof;
+    bit          eof;
+    bit          mcast;
+    logic [5:0]  bytes;
+  } slot_t;
+
+  typedef struct {
+    int     kind;
+    longint cycle;
+    int     index;
+  } event_t;
+
+  typedef struct {
+    longint e1;
+    longint r1;
+  } reset_rec_t;
+
+  // SETTINGS
+  string test_name;
+  int unsigned seed;
+  string inject;
+  bit trace;
+  int random_length;
+  real core_period;
+  real reg_period;
+  real reg_phase;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // DUT PORTS
+  logic         ing_valid;
+  logic [255:0] ing_data;
+  logic [11:0]  ing_client;
+  logic         ing_sof;
+  logic         ing_eof;
+  logic         ing_mcast;
+  logic [5:0]   ing_bytes;
+  logic         pass_valid;
+  logic [255:0] pass_data;
+  logic [11:0]  pass_client;
+  logic         pass_sof;
+  logic         pass_eof;
+  logic         pass_mcast;
+  logic [5:0]   pass_bytes;
+  logic         rel_valid;
+  logic         rel_ready;
+  logic [255:0] rel_data;
+  logic [15:0]  rel_tunnel;
+  logic [11:0]  rel_client;
+  logic         rel_sof;
+  logic         rel_eof;
+  logic [5:0]   rel_bytes;
+  logic         cfg_req;
+  logic         cfg_ack;
+  logic         cfg_write;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [119:0] scan_in;
+  logic [119:0] scan_out;
+
+  adularia_rpb dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .ing_valid   (ing_valid),
+    .ing_data    (ing_data),
+    .ing_client  (ing_client),
+    .ing_sof     (ing_sof),
+    .ing_eof     (ing_eof),
+    .ing_mcast   (ing_mcast),
+    .ing_bytes   (ing_bytes),
+    .pass_valid  (pass_valid),
+    .pass_data   (pass_data),
+    .pass_client (pass_client),
+    .pass_sof    (pass_sof),
+    .pass_eof    (pass_eof),
+    .pass_mcast  (pass_mcast),
+    .pass_bytes  (pass_bytes),
+    .rel_valid   (rel_valid),
+    .rel_ready   (rel_ready),
+    .rel_data    (rel_data),
+    .rel_tunnel  (rel_tunnel),
+    .rel_client  (rel_client),
+    .rel_sof     (rel_sof),
+    .rel_eof     (rel_eof),
+    .rel_bytes   (rel_bytes),
+    .cfg_req     (cfg_req),
+    .cfg_ack     (cfg_ack),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_rdata   (cfg_rdata)
+  );
+
+  // BENCH STATE
+  rpb_model model;
+  int errors;
+  longint unsigned rng;
+  longint cycle;
+  longint judge_from;
+  longint burst_until;
+  realtime last_reg_rise;
+  int contexts;
+
+  slot_t plan [$];
+  cell_t cells [$];
+  bit delivered [$];
+  int cell_at [longint];
+  release_t rels [$];
+  command_t cmds [$];
+  event_t events [$];
+  reset_rec_t core_resets [$];
+
+  int ready_mode;
+  int ready_percent;
+  longint ready_lows;
+  bit rel_last_valid;
+  bit rel_last_ready;
+  logic [255:0] rel_last_data;
+  logic [15:0] rel_last_tunnel;
+  logic [11:0] rel_last_client;
+  logic [8:0] rel_last_flags;
+  longint transfers;
+
+  int latency_min;
+  int latency_max;
+  int passed_cells;
+  bit pass_injected;
+
+  logic [31:0] last_result;
+  bit result_known;
+  realtime last_ack_time;
+  realtime core_fall_time;
+
+  // cfg_ack monitor
+  int reg_edges;
+  bit ack_last;
+  logic req_last;
+  logic [31:0] rdata_last;
+  bit reg_low_last;
+  bit core_low_last;
+  int core_low_edges;
+
+  // REPORTING
+  function automatic void bench_fail(string text);
+    errors++;
+    $error("bench: %s", text);
+  endfunction
+
+  // RANDOM NUMBERS
+  function automatic int unsigned rand32();
+    rng ^= rng >> 12;
+    rng ^= rng << 25;
+    rng ^= rng >> 27;
+    return 32'((rng * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic int below(int n);
+    return int'(rand32() % n);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  // TIME TO CORE EDGES
+  // Core edge k falls at (k - 0.5) periods, and cycle counts the edges seen so far.
+  function automatic longint edge_after(realtime t);
+    return longint'($rtoi(t / core_period + 0.5)) + 1;
+  endfunction
+
+  function automatic void push_event(int kind, longint at, int index);
+    event_t ev;
+    int i;
+    ev.kind = kind;
+    ev.cycle = at;
+    ev.index = index;
+    i = events.size();
+    while (i > 0 && (events[i-1].cycle > at || (events[i-1].cycle == at && events[i-1].kind > kind)))
+      i--;
+    events.insert(i, ev);
+  endfunction
+
+  function automatic bit pass_quiet(longint k);
+    foreach (core_resets[i]) begin
+      if (k > core_resets[i].e1 && (core_resets[i].r1 < 0 || k < core_resets[i].r1 + DISCARD_EDGES + PASS_LATENCY))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit rel_quiet(longint k);
+    foreach (core_resets[i]) begin
+      if (k > core_resets[i].e1 && (core_resets[i].r1 < 0 || k < core_resets[i].r1 + DISCARD_EDGES))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit reset_near(longint k);
+    foreach (core_resets[i]) begin
+      if (core_resets[i].e1 >= k - 1 && core_resets[i].e1 <= k + 1)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every initial block reads the settings itself, so none depends on another's order.
+  function automatic void load_settings();
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period))
+      reg_period = 10.0;
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase))
+      reg_phase = 2.35;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    if (!$value$plusargs("length=%d", random_length))
+      random_length = 12000;
+    trace = $test$plusargs("trace");
+  endfunction
+
+  // CLOCKS
+  initial begin
+    load_settings();
+    clk = 1'b0;
+    forever #(core_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    load_settings();
+    reg_clk = 1'b0;
+    #(reg_phase);
+    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // CORE-SIDE MONITORS AND DRIVERS
+  // Everything on core_clk happens at the falling edge, so outputs are read half a
+  // cycle after they launch and inputs settle half a cycle before they are sampled.
+  always @(negedge clk) begin
+    cycle = longint'($rtoi($realtime / core_period + 0.25));
+    if (cycle > 0) begin
+      monitor_pass();
+      monitor_release();
+      feed_model();
+      drive_ingress();
+    end
+  end
+
+  function automatic void monitor_pass();
+    longint k = cycle;
+    int expected = 0;
+    bit matched = 0;
+    if (cell_at.exists(k - PASS_LATENCY))
+      expected = cell_at[k - PASS_LATENCY];
+    if (k >= judge_from && pass_valid !== 1'b0 && pass_valid !== 1'b1)
+      bench_fail($sformatf("pass_valid is unknown at edge %0d", k));
+    if (k >= judge_from && pass_valid === 1'b1) begin
+      int unsigned serial = pass_data[31:0];
+      if (serial > 0 && serial < cells.size()) begin
+        int latency = int'(k - cells[serial].cycle);
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+      if (pass_quiet(k)) begin
+        bench_fail($sformatf("pass_valid high at edge %0d during or just after a core reset", k));
+      end else if (expected == 0 || serial != expected) begin
+        bench_fail($sformatf("pass_ at edge %0d carries cell %0d, expected %0d (sampled seven edges earlier)",
+                             k, serial, expected));
+      end else begin
+        cell_t c = cells[expected];
+        logic [5:0] bytes = c.bytes;
+        if (inject == "pass" && !pass_injected) begin
+          bytes = bytes ^ 6'd1;
+          pass_injected = 1;
+        end
+        matched = 1;
+        passed_cells++;
+        if (pass_data !== payload(serial) || pass_client !== c.client || pass_sof !== c.sof ||
+            pass_eof !== c.eof || pass_mcast !== c.mcast || pass_bytes !== bytes)
+          bench_fail($sformatf("pass_ at edge %0d: cell %0d of client %03h changed on its way", k, serial, c.client));
+      end
+    end
+    if (expected != 0) begin
+      cells[expected].passed = matched || (pass_valid === 1'b1 && pass_data[31:0] == expected);
+      cells[expected].ready_lows = ready_lows;
+      cell_at.delete(k - PASS_LATENCY);
+    end
+  endfunction
+
+  function automatic void monitor_release();
+    longint k = cycle;
+    bit ready;
+    bit valid = rel_valid === 1'b1;
+    if (k >= judge_from) begin
+      if (rel_valid !== 1'b0 && rel_valid !== 1'b1)
+        bench_fail($sformatf("rel_valid is unknown at edge %0d", k));
+      if (valid && rel_quiet(k))
+        bench_fail($sformatf("rel_valid high at edge %0d during a core reset", k));
+      if (rel_last_valid && !rel_last_ready && !reset_near(k)) begin
+        if (!valid)
+          bench_fail($sformatf("rel_valid fell at edge %0d without a transfer", k));
+        else if (rel_data !== rel_last_data || rel_tunnel !== rel_last_tunnel || rel_client !== rel_last_client ||
+                 {rel_sof, rel_eof, 1'b0, rel_bytes} !== rel_last_flags)
+          bench_fail($sformatf("rel_ outputs changed at edge %0d while rel_ready was low", k));
+      end
+    end
+    case (ready_mode)
+      READY_HIGH: ready = 1;
+      READY_LOW: ready = 0;
+      READY_RANDOM: ready = chance(ready_percent);
+      default: ready = valid && chance(ready_percent);
+    endcase
+    if (k < judge_from)
+      ready = 0;
+    rel_ready = ready;
+    if (!ready)
+      ready_lows++;
+    if (k >= judge_from && valid && ready) begin
+      release_t r;
+      int unsigned serial = rel_data[31:0];
+      r.cycle = k + 1;
+      r.data = rel_data;
+      r.tunnel = rel_tunnel;
+      r.client = rel_client;
+      r.sof = rel_sof;
+      r.eof = rel_eof;
+      r.bytes = rel_bytes;
+      r.ready_lows = ready_lows;
+      rels.push_back(r);
+      if (trace)
+        $display("TRACE release edge %0d cell %0d client %03h tunnel %04h sof %0b eof %0b", k + 1, serial,
+                 rel_client, rel_tunnel, rel_sof, rel_eof);
+      push_event(EV_RELEASE, k + 1, rels.size() - 1);
+      if (serial > 0 && serial < cells.size())
+        delivered[serial] = 1;
+      transfers++;
+    end
+    rel_last_valid = valid;
+    rel_last_ready = ready;
+    rel_last_data = rel_data;
+    rel_last_tunnel = rel_tunnel;
+    rel_last_client = rel_client;
+    rel_last_flags = {rel_sof, rel_eof, 1'b0, rel_bytes};
+  endfunction
+
+  function automatic void feed_model();
+    while (events.size() > 0) begin
+      event_t ev = events[0];
+      if (ev.cycle > cycle - MODEL_LAG)
+        break;
+      if (ev.kind == EV_CMD_START && !cmds[ev.index].complete)
+        break;
+      void'(events.pop_front());
+      case (ev.kind)
+        EV_CELL: model.on_cell(cells[ev.index]);
+        EV_RELEASE: model.on_release(rels[ev.index]);
+        EV_CMD_START: model.on_command_start(cmds[ev.index]);
+        EV_CMD_END: model.on_command_end(ev.cycle);
+        default: model.reset_clear(ev.cycle);
+      endcase
+      if (ev.kind != EV_CMD_END)
+        model.after_event(ev.cycle);
+    end
+  endfunction
+
+  function automatic void drive_ingress();
+    slot_t s;
+    s.valid = 0;
+    // Skip idle slots right after a core reset, so that its first sampling edges carry cells.
+    while (plan.size() > 0 && !plan[0].valid && cycle + 1 <= burst_until)
+      void'(plan.pop_front());
+    if (plan.size() > 0)
+      s = plan.pop_front();
+    if (s.valid) begin
+      cell_t c;
+      c.serial = cells.size();
+      c.cycle = cycle + 1;
+      c.client = s.client;
+      c.sof = s.sof;
+      c.eof = s.eof;
+      c.mcast = s.mcast;
+      c.bytes = s.bytes;
+      c.passed = 0;
+      c.ready_lows = 0;
+      cells.push_back(c);
+      delivered.push_back(0);
+      cell_at[c.cycle] = c.serial;
+      push_event(EV_CELL, c.cycle, c.serial);
+      ing_valid = 1'b1;
+      ing_data = payload(c.serial);
+      ing_client = s.client;
+      ing_sof = s.sof;
+      ing_eof = s.eof;
+      ing_mcast = s.mcast;
+      ing_bytes = s.bytes;
+    end else begin
+      ing_valid = 1'b0;
+      ing_data = {8{rand32()}};
+      ing_client = 12'(rand32());
+      ing_sof = rand32() & 1;
+      ing_eof = rand32() & 1;
+      ing_mcast = rand32() & 1;
+      ing_bytes = 6'(rand32());
+    end
+  endfunction
+
+  // REGISTER-SIDE MONITOR
+  // Values read at a reg_clk rising edge are the ones launched at the edge before.
+  always @(posedge reg_clk) begin
+    bit ack_now = cfg_ack === 1'b1;
+    last_reg_rise = $realtime;
+    reg_edges++;
+    if (reg_edges >= 2) begin
+      if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
+        bench_fail("cfg_ack is unknown");
+      if (reg_low_last && ack_now)
+        bench_fail("cfg_ack high after the first reg_clk edge of a register-port reset");
+      if (ack_now && !ack_last) begin
+        if (req_last !== 1'b1)
+          bench_fail("cfg_ack rose with no request pending");
+        if (core_low_last)
+          bench_fail("cfg_ack rose while the core was in reset");
+      end
+      if (!ack_now && ack_last && req_last === 1'b1 && !reg_low_last && core_low_edges == 0)
+        bench_fail("cfg_ack fell while cfg_req was still high");
+      if (ack_now && ack_last && cfg_rdata !== rdata_last)
+        bench_fail("cfg_rdata changed while cfg_ack was high");
+      if (ack_now && core_low_edges >= 3)
+        bench_fail("cfg_ack still high three reg_clk edges into a core reset");
+    end
+    ack_last = ack_now;
+    req_last = cfg_req;
+    rdata_last = cfg_rdata;
+    reg_low_last = reg_rst_n !== 1'b1;
+    core_low_last = rst_n !== 1'b1;
+    core_low_edges = rst_n === 1'b1 ? 0 : core_low_edges + 1;
+  end
+
+  // RESETS
+  task automatic core_reset_on();
+    realtime now = $realtime;
+    reset_rec_t r;
+    rst_n = 1'b0;
+    core_fall_time = now;
+    r.e1 = edge_after(now);
+    r.r1 = -1;
+    core_resets.push_back(r);
+    model.reset_fall(r.e1);
+    push_event(EV_RESET, r.e1 + 1, 0);
+    if (trace)
+      $display("TRACE core reset falls at %0.3f ns, first edge %0d", now, r.e1);
+    result_known = 1;
+    last_result = 32'h0;
+  endtask
+
+  task automatic core_reset_off();
+    rst_n = 1'b1;
+    core_resets[core_resets.size() - 1].r1 = edge_after($realtime);
+    model.reset_release(core_resets[core_resets.size() - 1].r1);
+    burst_until = core_resets[core_resets.size() - 1].r1 + DISCARD_EDGES + 4;
+    if (trace)
+      $display("TRACE core reset rises at %0.3f ns, first edge %0d", $realtime, core_resets[core_resets.size() - 1].r1);
+  endtask
+
+  // Assert at a falling clock edge and hold for exactly the given time, or assert
+  // between edges and release at the next falling edge after that time.
+  task automatic core_reset(input real length, input bit aligned);
+    if (aligned) begin
+      @(negedge clk);
+    end else begin
+      @(posedge clk);
+      #(core_period * 0.3);
+    end
+    core_reset_on();
+    #(length);
+    if (!aligned)
+      @(negedge clk);
+    core_reset_off();
+  endtask
+
+  task automatic reg_reset(input real length, input bit aligned);
+    if (aligned) begin
+      @(negedge reg_clk);
+    end else begin
+      @(posedge reg_clk);
+      #(reg_period * 0.37);
+    end
+    reg_rst_n = 1'b0;
+    if (trace)
+      $display("TRACE register reset falls at %0.3f ns", $realtime);
+    #(length);
+    if (!aligned)
+      @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    if (trace)
+      $display("TRACE register reset rises at %0.3f ns", $realtime);
+  endtask
+
+  function automatic real reset_length();
+    real core_min = 8.0 * core_period;
+    real reg_min = 4.0 * reg_period;
+    return core_min > reg_min ? core_min : reg_min;
+  endfunction
+
+  task automatic wait_core_ready();
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    repeat (DISCARD_EDGES + 1) @(posedge clk);
+  endtask
+
+  // REGISTER PORT
+  task automatic cfg_transfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                              input bit at_once, input int command, output logic [31:0] rdata, output bit acked);
+    int waited = 0;
+    realtime ack_time = 0;
+    acked = 0;
+    rdata = '0;
+    if (!at_once)
+      @(negedge reg_clk);
+    while (reg_rst_n !== 1'b1)
+      @(negedge reg_clk);
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    if (trace)
+      $display("TRACE cfg_req rises at %0.3f ns, write %0b address %02h data %08h", $realtime, write, addr, wdata);
+    if (command >= 0) begin
+      cmds[command].req_cycle = edge_after($realtime);
+      push_event(EV_CMD_START, cmds[command].req_cycle, command);
+    end
+    while (!acked) begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1)
+        break;
+      if (cfg_ack === 1'b1) begin
+        acked = 1;
+        rdata = cfg_rdata;
+        ack_time = last_reg_rise;
+        last_ack_time = ack_time;
+        if (trace)
+          $display("TRACE cfg_ack seen high, raised at %0.3f ns, rdata %08h", ack_time, rdata);
+      end else if (++waited > CFG_TIMEOUT) begin
+        bench_fail($sformatf("no cfg_ack for %0d reg_clk cycles (address %02h)", CFG_TIMEOUT, addr));
+        break;
+      end
+    end
+    cfg_req = 1'b0;
+    if (!acked) begin
+      while (reg_rst_n !== 1'b1)
+        @(reg_rst_n);
+      if (command >= 0) begin
+        cmds[command].lost = 1;
+        cmds[command].ack_cycle = edge_after($realtime);
+        cmds[command].complete = 1;
+        push_event(EV_CMD_END, cmds[command].ack_cycle, command);
+      end
+      return;
+    end
+    if (command >= 0) begin
+      cmds[command].ack_cycle = edge_after(ack_time);
+      cmds[command].status = rdata[1:0];
+      cmds[command].data = rdata[31:16];
+      cmds[command].complete = 1;
+      push_event(EV_CMD_END, cmds[command].ack_cycle, command);
+      if (trace)
+        $display("TRACE command op %0d client %03h arg %04h edges %0d to %0d status %0d data %04h",
+                 cmds[command].op, cmds[command].client, cmds[command].arg, cmds[command].req_cycle,
+                 cmds[command].ack_cycle, rdata[1:0], rdata[31:16]);
+    end
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1)
+        break;
+      if (++waited > CFG_TIMEOUT) begin
+        bench_fail("cfg_ack stays high after cfg_req fell");
+        break;
+      end
+    end while (cfg_ack === 1'b1);
+  endtask
+
+  task automatic command(input logic [3:0] op, input logic [11:0] client, input logic [15:0] arg,
+                         output logic [1:0] status, output logic [15:0] data, input bit at_once = 0);
+    command_t c;
+    logic [31:0] rdata;
+    bit acked;
+    c.id = cmds.size();
+    c.op = op;
+    c.client = client;
+    c.arg = arg;
+    c.req_cycle = 0;
+    c.ack_cycle = 0;
+    c.complete = 0;
+    c.lost = 0;
+    c.status = 0;
+    c.data = 0;
+    cmds.push_back(c);
+    cfg_transfer(1'b1, ADDR_COMMAND, {op, client, arg}, at_once, c.id, rdata, acked);
+    status = rdata[1:0];
+    data = rdata[31:16];
+    if (acked) begin
+      if (rdata[15:2] !== 14'h0)
+        bench_fail($sformatf("RESULT bits [15:2] set: %08h", rdata));
+      // RESULT is cleared by a core reset that falls after the acknowledge rose
+      last_result = core_fall_time > last_ack_time ? 32'h0 : rdata;
+      result_known = 1;
+    end else begin
+      status = 2'bxx;
+      result_known = 0;
+    end
+  endtask
+
+  task automatic expect_command(input logic [3:0] op, input logic [11:0] client, input logic [15:0] arg,
+                                input logic [1:0] expected, output logic [15:0] data);
+    logic [1:0] status;
+    command(op, client, arg, status, data);
+    if (status !== expected)
+      bench_fail($sformatf("op %0d on client %03h (arg %04h): status %0d, expected %0d", op, client, arg, status, expected));
+  endtask
+
+  task automatic issue(input logic [3:0] op, input logic [11:0] client, input logic [15:0] arg, input logic [1:0] expected);
+    logic [15:0] data;
+    expect_command(op, client, arg, expected, data);
+  endtask
+
+  task automatic query(input logic [11:0] client, output logic [15:0] data);
+    expect_command(OP_QUERY, client, 16'h0, ST_OK, data);
+  endtask
+
+  task automatic expect_mode(input logic [11:0] client, input mode_e expected);
+    logic [15:0] data;
+    mode_e seen;
+    query(client, data);
+    seen = mode_e'(data[1:0]);
+    if (seen !== expected)
+      bench_fail($sformatf("client %03h is in %s, expected %s", client, seen.name(), expected.name()));
+  endtask
+
+  // A flush has no stated rate, so poll until the client is back in PASS.
+  task automatic wait_pass(input logic [11:0] client);
+    logic [15:0] data;
+    for (int i = 0; i < 40; i++) begin
+      query(client, data);
+      if (data[1:0] == PASS)
+        return;
+      wait_cycles(100);
+    end
+    bench_fail($sformatf("client %03h did not return to PASS", client));
+  endtask
+
+  task automatic read_counter(input int slice, input int k, output logic [15:0] value);
+    expect_command(OP_COUNTER, {3'(slice), 9'h0}, 16'(k), ST_OK, value);
+  endtask
+
+  task automatic expect_counter(input int slice, input int k, input int expected);
+    logic [15:0] value;
+    read_counter(slice, k, value);
+    if (value !== 16'(expected))
+      bench_fail($sformatf("counter %0d of slice %0d reads %0d, expected %0d", k, slice, value, expected));
+  endtask
+
+  task automatic cfg_read(input logic [7:0] addr, output logic [31:0] data);
+    bit acked;
+    cfg_transfer(1'b0, addr, 32'h0, 1'b0, -1, data, acked);
+  endtask
+
+  task automatic cfg_write_reg(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] data;
+    bit acked;
+    cfg_transfer(1'b1, addr, value, 1'b0, -1, data, acked);
+  endtask
+
+  // TRAFFIC
+  function automatic logic [11:0] client_id(int slice, int index);
+    return {3'(slice), 9'(index)};
+  endfunction
+
+  function automatic void add_cell(input logic [11:0] client, input bit sof, input bit eof, input bit mcast, input int bytes);
+    slot_t s;
+    s.valid = 1;
+    s.client = client;
+    s.sof = sof;
+    s.eof = eof;
+    s.mcast = mcast;
+    s.bytes = 6'(bytes);
+    plan.push_back(s);
+  endfunction
+
+  function automatic void frame(input logic [11:0] client, input int length, input bit mcast = 0,
+                                input bit sof = 1, input bit eof = 1);
+    for (int i = 0; i < length; i++)
+      add_cell(client, sof && i == 0, eof && i == length - 1, mcast, i == length - 1 ? 1 + below(32) : 32);
+  endfunction
+
+  function automatic void idle(input int cycles);
+    slot_t s;
+    s.valid = 0;
+    s.client = 0;
+    s.sof = 0;
+    s.eof = 0;
+    s.mcast = 0;
+    s.bytes = 0;
+    repeat (cycles) plan.push_back(s);
+  endfunction
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_plan();
+    while (plan.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(input int quiet_cycles = 64);
+    int quiet = 0;
+    wait_plan();
+    while (quiet < quiet_cycles) begin
+      @(posedge clk);
+      quiet = (rel_valid === 1'b1) ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic set_ready(input int mode, input int percent = 50);
+    @(posedge clk);
+    ready_mode = mode;
+    ready_percent = percent;
+  endtask
+
+  // release rate from record first on, for one client or all (-1)
+  function automatic int release_rate(input int first, input int client);
+    longint from = -1;
+    longint to = -1;
+    int count = 0;
+    for (int i = first; i < rels.size(); i++) begin
+      if (client >= 0 && rels[i].client != 12'(client))
+        continue;
+      if (from < 0)
+        from = rels[i].cycle;
+      to = rels[i].cycle;
+      count++;
+    end
+    if (count < 2)
+      return 0;
+    return int'(count * 1000 / (to - from + 1));
+  endfunction
+
+  // START AND END OF A RUN
+  task automatic startup();
+    logic [1:0] status;
+    logic [15:0] data;
+    wait_core_ready();
+    do begin
+      command(OP_COUNTER, 12'h000, 16'd6, status, data);
+    end while (status == ST_BUSY);
+    if (status != ST_OK)
+      bench_fail($sformatf("COUNTER 6 after the sweep answered status %0d", status));
+    contexts = data;
+  endtask
+
+  task automatic finish_run(input int slices_mask);
+    logic [15:0] data;
+    set_ready(READY_HIGH);
+    wait_quiet(96);
+    wait_cycles(MODEL_LAG + 4);
+    for (int client = 0; client < CLIENTS; client++) begin
+      if (model.needs_query(client))
+        query(12'(client), data);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (slices_mask[s]) begin
+        for (int k = 0; k < 8; k++)
+          read_counter(s, k, data);
+      end
+    end
+    wait_cycles(MODEL_LAG + 4);
+    feed_all();
+    model.final_check(cycle);
+  endtask
+
+  task automatic feed_all();
+    while (events.size() > 0) begin
+      @(posedge clk);
+      if (events.size() > 0 && events[0].kind == EV_CMD_START && !cmds[events[0].index].complete)
+        break;
+    end
+  endtask
+
+  function automatic void report();
+    if (events.size() > 0)
+      bench_fail($sformatf("%0d events left unjudged at the end of the run", events.size()));
+    $display("RUN test=%s seed=%0d cycles=%0d cells=%0d passed=%0d stored=%0d released=%0d commands=%0d",
+             test_name, seed, cycle, cells.size() - 1, passed_cells, model.cells_stored, transfers, cmds.size());
+    if (errors + model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: bench %0d, model %0d", errors, model.errors);
+      $display("BENCH FAIL");
+    end
+  endfunction
+
+  // WORKLOAD
+  logic [11:0] held [SLICES][2];
+  int traffic_phase;
+  bit traffic_on;
+
+  task automatic workload_traffic();
+    while (traffic_on) begin
+      if (plan.size() < 48) begin
+        int pick = below(100);
+        int slice = below(SLICES);
+        int length = 1 + below(16);
+        case (traffic_phase)
+          0: frame(client_id(slice, 100 + below(200)), length, chance(10));
+          1: begin
+            if (pick < 30)
+              frame(held[3][below(2)], length, chance(10));
+            else if (pick < 60)
+              frame(held[slice == 3 ? 4 : slice][below(2)], length, chance(10));
+            else
+              frame(client_id(slice, 100 + below(200)), length, chance(10));
+          end
+          2: begin
+            if (pick < 25)
+              frame(held[3][below(2)], length);
+            else if (pick < 65)
+              frame(held[slice == 3 ? 5 : slice][below(2)], length, chance(10));
+            else
+              frame(client_id(slice, 100 + below(200)), length);
+          end
+          3: frame(held[3][1], 1 + below(24), chance(5));
+          default: begin
+            if (pick < 50)
+              frame(held[slice][below(2)], length);
+            else
+              frame(client_id(slice, 100 + below(200)), length);
+          end
+        endcase
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    longint drain_start;
+    longint transfers_start;
+    int handled;
+    int first_serial;
+    int last_serial;
+    int release_figure;
+    int backlog_start;
+    int backlog_end;
+    startup();
+    for (int s = 0; s < SLICES; s++) begin
+      held[s][0] = client_id(s, 7 + 61 * s);
+      held[s][1] = client_id(s, 300 + 11 * s);
+    end
+    traffic_on = 1;
+    traffic_phase = 0;
+    fork
+      workload_traffic();
+    join_none
+    for (int s = 0; s < SLICES; s++) begin
+      issue(OP_HOLD, held[s][0], 16'd2047, ST_OK);
+      issue(OP_HOLD, held[s][1], 16'd2047, ST_OK);
+    end
+
+    // ingress window
+    @(posedge clk);
+    traffic_phase = 1;
+    wait_cycles(60);
+    window_start = cycle + 1;
+    first_serial = cells.size();
+    wait_cycles(1200);
+    window_end = cycle + 1;
+    last_serial = cells.size();
+
+    // releases under traffic, slice 3 last
+    traffic_phase = 2;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != 3) begin
+        issue(OP_RELEASE, held[s][0], 16'(16'h1000 + s), ST_OK);
+        issue(OP_RELEASE, held[s][1], 16'(16'h2000 + s), ST_OK);
+      end
+    end
+    issue(OP_RELEASE, held[3][0], 16'hc300, ST_OK);
+    issue(OP_RELEASE, held[3][1], 16'hc301, ST_OK);
+
+    // stores and drain in slice 3
+    traffic_phase = 3;
+    wait_cycles(200);
+    drain_start = cycle + 1;
+    transfers_start = transfers;
+    backlog_start = model.pending_cells(3);
+    wait_cycles(1000);
+    release_figure = int'(transfers - transfers_start);
+    backlog_end = model.pending_cells(3);
+    $display("NOTE slice 3 backlog %0d cells at the start of the release window, %0d at its end", backlog_start, backlog_end);
+    if (backlog_start < 32 || backlog_end < 32)
+      bench_fail("the release window ran without a backlog, so its figure means nothing");
+
+    traffic_phase = 4;
+    wait_cycles(600);
+    traffic_on = 0;
+    wait_plan();
+    finish_run(8'b0000_1001);
+
+    handled = 0;
+    for (int i = first_serial; i < last_serial; i++) begin
+      if (cells[i].passed || delivered[i])
+        handled++;
+    end
+    $display("FIGURE ingress_cells_per_kcycle %0d", handled * 1000 / int'(window_end - window_start));
+    $display("FIGURE release_cells_per_kcycle %0d", release_figure * 1000 / 1000);
+    $display("FIGURE pass_latency_max_cycles %0d", latency_max);
+    $display("FIGURE pass_latency_spread_cycles %0d", latency_max - latency_min);
+  endtask
+
+  // MODES AND COMMANDS
+  task automatic test_modes();
+    logic [31:0] value;
+    logic [15:0] data;
+    logic [1:0] status;
+    logic [11:0] probe = client_id(2, 77);
+    logic [11:0] cycler = client_id(5, 0);
+    logic [11:0] long_client = client_id(5, 511);
+    logic [11:0] quota_client = client_id(1, 260);
+    logic [7:0] empty_addresses [4] = '{8'h0c, 8'h10, 8'h40, 8'hfc};
+    logic [3:0] odd_ops [5] = '{4'd0, 4'd4, 4'd9, 4'd7, 4'd13};
+
+    // commands during the sweep
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    command(OP_HOLD, probe, 16'd100, status, data, 1'b1);
+    if (status !== ST_BUSY)
+      bench_fail($sformatf("HOLD right after the core reset answered %0d, expected BUSY", status));
+    command(4'd4, probe, 16'd0, status, data);
+    if (status !== ST_BUSY && status !== ST_UNKNOWN)
+      bench_fail($sformatf("op 4 during the sweep answered %0d", status));
+    cfg_read(ADDR_ID, value);
+    if (value !== ID_VALUE)
+      bench_fail($sformatf("ID reads %08h", value));
+    startup();
+    for (int s = 1; s < SLICES; s++)
+      expect_counter(s, 6, contexts);
+
+    // registers
+    cfg_read(ADDR_RESULT, value);
+    if (result_known && value !== last_result)
+      bench_fail($sformatf("RESULT reads %08h, last command gave %08h", value, last_result));
+    foreach (empty_addresses[i]) begin
+      cfg_read(empty_addresses[i], value);
+      if (value !== 32'h0)
+        bench_fail($sformatf("address %02h reads %08h", empty_addresses[i], value));
+    end
+    cfg_write_reg(ADDR_ID, 32'hffff_ffff);
+    cfg_write_reg(ADDR_RESULT, 32'hffff_ffff);
+    cfg_write_reg(8'h0c, {OP_HOLD, probe, 16'd5});
+    cfg_write_reg(8'h80, {OP_HOLD, probe, 16'd5});
+    cfg_read(ADDR_ID, value);
+    if (value !== ID_VALUE)
+      bench_fail($sformatf("ID reads %08h after a write", value));
+    cfg_read(ADDR_RESULT, value);
+    if (result_known && value !== last_result)
+      bench_fail($sformatf("RESULT reads %08h after writes elsewhere", value));
+
+    // every command in PASS
+    for (int op = 0; op < 16; op++) begin
+      if (op != OP_HOLD && op != OP_RELEASE && op != OP_DROP && op != OP_QUERY && op != OP_COUNTER)
+        issue(4'(op), probe, 16'h07ff, ST_UNKNOWN);
+    end
+    expect_mode(probe, PASS);
+    issue(OP_COUNTER, probe, 16'hfff8 | 16'd6, ST_OK);
+    issue(OP_RELEASE, probe, 16'h1234, ST_REFUSED);
+    issue(OP_DROP, probe, 16'h0, ST_REFUSED);
+    issue(OP_HOLD, probe, 16'hf800 | 16'd2047, ST_OK);
+
+    // every command in HOLD
+    foreach (odd_ops[i])
+      issue(odd_ops[i], probe, 16'h0, ST_UNKNOWN);
+    expect_mode(probe, HOLD);
+    issue(OP_HOLD, probe, 16'd10, ST_REFUSED);
+    frame(probe, 2);
+    frame(probe, 3, 0, 1, 0);
+    wait_plan();
+    wait_cycles(20);
+
+    // DRAIN kept by an open frame
+    issue(OP_RELEASE, probe, 16'ha0a0, ST_OK);
+    for (int i = 0; i < 3; i++)
+      issue(odd_ops[i], probe, 16'h0, ST_UNKNOWN);
+    expect_mode(probe, DRAIN);
+    issue(OP_HOLD, probe, 16'd10, ST_REFUSED);
+    issue(OP_RELEASE, probe, 16'h0b0b, ST_REFUSED);
+    issue(OP_COUNTER, probe, 16'd4, ST_OK);
+    add_cell(probe, 0, 0, 0, 32);
+    wait_plan();
+    issue(OP_DROP, probe, 16'h0, ST_OK);
+
+    // FLUSH kept by the same frame
+    for (int i = 0; i < 2; i++)
+      issue(odd_ops[i], probe, 16'h0, ST_UNKNOWN);
+    expect_mode(probe, FLUSH);
+    issue(OP_HOLD, probe, 16'd10, ST_REFUSED);
+    issue(OP_RELEASE, probe, 16'h0c0c, ST_REFUSED);
+    issue(OP_DROP, probe, 16'h0, ST_REFUSED);
+    issue(OP_COUNTER, probe, 16'd7, ST_OK);
+    add_cell(probe, 0, 1, 0, 9);
+    wait_plan();
+    wait_cycles(40);
+    expect_mode(probe, PASS);
+
+    // HOLD straight to DROP
+    issue(OP_HOLD, probe, 16'd2047, ST_OK);
+    frame(probe, 4);
+    frame(probe, 1, 1);
+    wait_plan();
+    wait_cycles(10);
+    issue(OP_DROP, probe, 16'h0, ST_OK);
+    wait_cycles(40);
+    expect_mode(probe, PASS);
+
+    // mode change on probe first cell
+    for (int i = 0; i < 400; i++)
+      frame(cycler, 1, i % 7 == 0);
+    wait_cycles(30);
+    issue(OP_HOLD, cycler, 16'd2047, ST_OK);
+    wait_plan();
+    for (int i = 0; i < 300; i++)
+      frame(cycler, 1 + (i % 3));
+    wait_cycles(20);
+    issue(OP_RELEASE, cycler, 16'hbeef, ST_OK);
+    wait_quiet();
+    wait_cycles(40);
+    issue(OP_HOLD, cycler, 16'd2047, ST_OK);
+    for (int i = 0; i < 300; i++)
+      frame(cycler, 1 + (i % 2));
+    wait_cycles(20);
+    issue(OP_DROP, cycler, 16'h0, ST_OK);
+    wait_plan();
+    wait_cycles(40);
+    expect_mode(cycler, PASS);
+
+    // mode changes mid-frame
+    frame(long_client, 160);
+    wait_cycles(20);
+    issue(OP_HOLD, long_client, 16'd2047, ST_OK);
+    frame(long_client, 3);
+    frame(long_client, 70);
+    wait_cycles(30);
+    issue(OP_RELEASE, long_client, 16'hc0de, ST_OK);
+    wait_plan();
+    wait_cycles(150);
+    expect_mode(long_client, PASS);
+    issue(OP_HOLD, long_client, 16'd2047, ST_OK);
+    frame(long_client, 75);
+    wait_cycles(10);
+    issue(OP_DROP, long_client, 16'h0, ST_OK);
+    wait_plan();
+    wait_cycles(40);
+
+    // quota field with high bits
+    issue(OP_HOLD, quota_client, 16'hf803, ST_OK);
+    frame(quota_client, 2);
+    frame(quota_client, 2);
+    frame(quota_client, 1);
+    wait_plan();
+    wait_cycles(20);
+    issue(OP_RELEASE, quota_client, 16'h0d0d, ST_OK);
+
+    finish_run(8'b0010_0110);
+  endtask
+
+  // QUOTA, POOL AND MALFORMED FRAMES
+  task automatic test_limits();
+    logic [15:0] data;
+    logic [11:0] quota_client = client_id(1, 3);
+    logic [11:0] zero_client = client_id(1, 400);
+    logic [11:0] pool_client = client_id(4, 129);
+    logic [11:0] long_client = client_id(5, 45);
+    logic [11:0] draining = client_id(5, 46);
+    logic [11:0] malformed = client_id(6, 8);
+    logic [11:0] neighbour = client_id(6, 9);
+    logic [11:0] malformed_draining = client_id(6, 10);
+    logic [11:0] tail_client = client_id(7, 200);
+    logic [11:0] open_client = client_id(2, 333);
+    logic [11:0] far_client = client_id(0, 55);
+    startup();
+
+    // quota, including zero
+    issue(OP_HOLD, quota_client, 16'd3, ST_OK);
+    issue(OP_HOLD, zero_client, 16'd0, ST_OK);
+    frame(quota_client, 2);
+    frame(quota_client, 2, 1);
+    frame(quota_client, 1);
+    frame(quota_client, 2, 1);
+    frame(zero_client, 3);
+    frame(zero_client, 1, 1);
+    wait_plan();
+    wait_cycles(20);
+    expect_counter(1, 0, 4);
+    expect_counter(1, 3, 1);
+    expect_counter(1, 5, SLICE_CELLS - 4);
+    issue(OP_RELEASE, quota_client, 16'h0001, ST_OK);
+    issue(OP_RELEASE, zero_client, 16'h0002, ST_OK);
+
+    // pool exhaustion
+    issue(OP_HOLD, pool_client, 16'd2047, ST_OK);
+    for (int i = 0; i < 11; i++)
+      frame(pool_client, 80, i == 3);
+    for (int i = 0; i < 70; i++)
+      frame(pool_client, 1);
+    wait_plan();
+    wait_cycles(20);
+    expect_counter(4, 1, 5);
+    expect_counter(4, 5, 79);
+    expect_counter(4, 3, 1);
+    expect_counter(4, 6, contexts - 1);
+    issue(OP_DROP, pool_client, 16'h0, ST_OK);
+    wait_pass(pool_client);
+    expect_counter(4, 5, SLICE_CELLS);
+    expect_counter(4, 7, SLICE_CELLS - 79);
+
+    // frames past 80 cells, held and draining
+    issue(OP_HOLD, long_client, 16'd2047, ST_OK);
+    frame(long_client, 85);
+    frame(long_client, 3);
+    frame(long_client, 200);
+    frame(long_client, 80);
+    issue(OP_HOLD, draining, 16'd2047, ST_OK);
+    frame(draining, 5, 0, 1, 0);
+    wait_plan();
+    wait_cycles(20);
+    expect_counter(5, 2, 125);
+    issue(OP_RELEASE, draining, 16'hd5d5, ST_OK);
+    for (int i = 0; i < 90; i++)
+      add_cell(draining, 0, i == 89, 0, 32);
+    frame(client_id(3, 1), 90);
+    wait_plan();
+    wait_cycles(20);
+    issue(OP_RELEASE, long_client, 16'h0505, ST_OK);
+    wait_cycles(100);
+    expect_counter(5, 2, 140);
+
+    // frames missing eof or sof
+    issue(OP_HOLD, malformed, 16'd2047, ST_OK);
+    frame(malformed, 5, 0, 1, 0);
+    frame(neighbour, 2);
+    frame(malformed, 4, 0, 1, 0);
+    frame(far_client, 1);
+    frame(malformed, 3, 0, 0, 1);
+    frame(malformed, 3, 0, 0, 0);
+    add_cell(malformed, 1, 0, 0, 32);
+    add_cell(malformed, 0, 1, 0, 12);
+    frame(malformed, 2, 0, 1, 0);
+    frame(neighbour, 1, 0, 0, 0);
+    wait_plan();
+    wait_cycles(20);
+    issue(OP_HOLD, malformed_draining, 16'd2047, ST_OK);
+    frame(malformed_draining, 2);
+    frame(malformed_draining, 3, 0, 1, 0);
+    wait_plan();
+    issue(OP_RELEASE, malformed_draining, 16'h6363, ST_OK);
+    wait_cycles(100);
+    frame(far_client, 1);
+    wait_plan();
+    wait_cycles(50);
+    issue(OP_RELEASE, malformed, 16'h6161, ST_OK);
+
+    // dropped frame outlasting the queue
+    issue(OP_HOLD, tail_client, 16'd2, ST_OK);
+    frame(tail_client, 60);
+    frame(tail_client, 400);
+    wait_cycles(100);
+    issue(OP_RELEASE, tail_client, 16'h7777, ST_OK);
+    wait_plan();
+    idle(30);
+    frame(tail_client, 4);
+    wait_plan();
+    wait_cycles(20);
+    expect_mode(tail_client, PASS);
+    expect_counter(7, 0, 1);
+
+    // open frame closed from elsewhere
+    issue(OP_HOLD, open_client, 16'd2047, ST_OK);
+    frame(open_client, 3, 0, 1, 0);
+    wait_plan();
+    issue(OP_RELEASE, open_client, 16'h2222, ST_OK);
+    wait_cycles(150);
+    expect_mode(open_client, DRAIN);
+    frame(far_client, 2);
+    wait_plan();
+    wait_cycles(60);
+    expect_mode(open_client, PASS);
+    issue(OP_HOLD, open_client, 16'd2047, ST_OK);
+    frame(open_client, 2, 0, 1, 0);
+    wait_plan();
+    issue(OP_RELEASE, open_client, 16'h2323, ST_OK);
+    wait_cycles(150);
+    frame(client_id(2, 334), 1);
+    wait_plan();
+    wait_cycles(60);
+    expect_mode(open_client, PASS);
+
+    finish_run(8'b1111_0110);
+  endtask
+
+  // RELEASE BACKPRESSURE
+  task automatic probe_traffic(input int cycles, input int period);
+    for (int i = 0; i < cycles; i++) begin
+      if (i % period == 0)
+        frame(client_id(i / period % SLICES, 41 + i / period % SLICES), 1);
+      else
+        idle(1);
+    end
+  endtask
+
+  task automatic test_ready();
+    logic [15:0] data;
+    logic [15:0] first_context;
+    logic [11:0] parked = client_id(1, 150);
+    logic [11:0] reheld = client_id(3, 151);
+    logic [11:0] draining [4];
+    startup();
+
+    // overtaking window
+    for (int s = 0; s < SLICES; s++) begin
+      issue(OP_HOLD, client_id(s, 40 + s), 16'd2047, ST_OK);
+      issue(OP_HOLD, client_id(s, 41 + s), 16'd2047, ST_OK);
+    end
+    for (int i = 0; i < 9; i++) begin
+      for (int s = 0; s < SLICES; s++)
+        frame(client_id(s, 40 + s), 10);
+    end
+    for (int s = 0; s < SLICES; s++)
+      frame(client_id(s, 41 + s), 1);
+    wait_plan();
+    set_ready(READY_LOW);
+    for (int s = 0; s < SLICES; s++)
+      issue(OP_RELEASE, client_id(s, 40 + s), 16'(16'h4000 + s), ST_OK);
+    for (int s = 0; s < SLICES; s++)
+      issue(OP_RELEASE, client_id(s, 41 + s), 16'(16'h4100 + s), ST_OK);
+    set_ready(READY_HIGH);
+    probe_traffic(1600, 2);
+    wait_plan();
+    wait_quiet();
+
+    // random and long-low rel_ready
+    for (int i = 0; i < 4; i++) begin
+      draining[i] = client_id(2 * i, 222);
+      issue(OP_HOLD, draining[i], 16'd2047, ST_OK);
+      for (int j = 0; j < 4; j++)
+        frame(draining[i], 10);
+    end
+    wait_plan();
+    for (int i = 0; i < 4; i++)
+      issue(OP_RELEASE, draining[i], 16'(16'h5000 + i), ST_OK);
+    set_ready(READY_RANDOM, 50);
+    for (int i = 0; i < 60; i++)
+      frame(draining[i % 4], 1 + below(12));
+    wait_plan();
+    set_ready(READY_LOW);
+    for (int i = 0; i < 30; i++)
+      frame(draining[i % 4], 1 + below(12));
+    wait_plan();
+    wait_cycles(300);
+    set_ready(READY_FOLLOW, 40);
+    for (int i = 0; i < 60; i++)
+      frame(draining[i % 4], 1 + below(12));
+    wait_plan();
+    wait_cycles(200);
+    set_ready(READY_RANDOM, 10);
+    wait_cycles(400);
+    set_ready(READY_HIGH);
+    wait_quiet();
+
+    // last cell parked in the release FIFO
+    issue(OP_HOLD, parked, 16'd2047, ST_OK);
+    frame(parked, 1);
+    frame(parked, 1);
+    frame(parked, 1);
+    wait_plan();
+    set_ready(READY_LOW);
+    issue(OP_RELEASE, parked, 16'h0c0c, ST_OK);
+    wait_cycles(60);
+    frame(parked, 1);
+    wait_plan();
+    wait_cycles(20);
+    set_ready(READY_HIGH);
+    frame(parked, 2);
+    wait_plan();
+    wait_quiet();
+
+    // late accept after a new hold
+    issue(OP_HOLD, reheld, 16'd2047, ST_OK);
+    frame(reheld, 1);
+    frame(reheld, 1);
+    wait_plan();
+    set_ready(READY_LOW);
+    issue(OP_RELEASE, reheld, 16'h0a0a, ST_OK);
+    wait_cycles(60);
+    query(reheld, data);
+    if (data[1:0] == PASS) begin
+      issue(OP_HOLD, reheld, 16'd2047, ST_OK);
+      query(reheld, data);
+      first_context = data;
+      frame(reheld, 2);
+      frame(reheld, 1);
+      wait_plan();
+      wait_cycles(20);
+      expect_counter(3, 6, contexts - 2);
+      set_ready(READY_HIGH);
+      wait_quiet();
+      expect_counter(3, 6, contexts - 1);
+      query(reheld, data);
+      if (data !== first_context)
+        bench_fail($sformatf("client %03h reads %04h after the late accept, %04h before", reheld, data, first_context));
+      issue(OP_RELEASE, reheld, 16'h0b0b, ST_OK);
+    end else begin
+      $display("NOTE client %03h still in mode %0d after its cells were read; late-accept case not reached", reheld, data[1:0]);
+      set_ready(READY_HIGH);
+    end
+
+    finish_run(8'b0000_1010);
+    $display("FIGURE a0_overtake_window_cycles %0d", model.overtake_max);
+    $display("NOTE a0 overtakes seen %0d, judged with rel_ready high %0d", model.overtake_seen, model.overtake_checked);
+  endtask
+
+  // CHAINS, TAILS AND CONTEXT REUSE
+  task automatic test_chains();
+    logic [15:0] data;
+    int first;
+    logic [11:0] tail_client = client_id(0, 9);
+    logic [11:0] rotation [8];
+    int backlog;
+    startup();
+
+    // back-to-back one-cell chains
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_HOLD, client_id(5, 16 * i + 3), 16'd2047, ST_OK);
+      frame(client_id(5, 16 * i + 3), 1);
+    end
+    wait_plan();
+    set_ready(READY_LOW);
+    for (int i = 0; i < 8; i++)
+      issue(OP_RELEASE, client_id(5, 16 * i + 3), 16'(16'h5500 + i), ST_OK);
+    wait_cycles(40);
+    first = rels.size();
+    set_ready(READY_HIGH);
+    wait_quiet();
+    $display("FIGURE dr2_release_cells_per_kcycle %0d", release_rate(first, -1));
+    expect_counter(5, 4, 8);
+    expect_counter(5, 6, contexts);
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_HOLD, client_id(5, 16 * i + 3), 16'd2047, ST_OK);
+      frame(client_id(5, 16 * i + 3), 1);
+    end
+    wait_plan();
+    for (int i = 0; i < 8; i++)
+      issue(OP_RELEASE, client_id(5, 16 * i + 3), 16'(16'h5600 + i), ST_OK);
+    wait_quiet();
+    expect_counter(5, 4, 16);
+
+    // lone drain
+    issue(OP_HOLD, client_id(7, 70), 16'd2047, ST_OK);
+    for (int i = 0; i < 10; i++)
+      frame(client_id(7, 70), 40);
+    wait_plan();
+    first = rels.size();
+    issue(OP_RELEASE, client_id(7, 70), 16'h7070, ST_OK);
+    wait_quiet();
+    $display("FIGURE lone_drain_release_cells_per_kcycle %0d", release_rate(first, -1));
+
+    // tail read at every offset
+    for (int round = 0; round < 2; round++) begin
+      issue(OP_HOLD, tail_client, 16'd2047, ST_OK);
+      add_cell(tail_client, 1, 0, 0, 32);
+      wait_plan();
+      issue(OP_RELEASE, tail_client, 16'(16'hd700 + round), ST_OK);
+      for (int gap = 0; gap < 16; gap++) begin
+        add_cell(tail_client, 0, 0, 0, 32);
+        if (round == 1)
+          add_cell(tail_client, 0, 0, 0, 32);
+        idle(gap);
+      end
+      add_cell(tail_client, 0, 1, 0, 7);
+      for (int gap = 0; gap < 12; gap++) begin
+        frame(tail_client, 1);
+        idle(gap);
+      end
+      wait_plan();
+      wait_quiet();
+    end
+
+    // empty contexts until all reused
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < contexts; i++)
+        issue(OP_HOLD, client_id(6, 20 + i), 16'd2047, ST_OK);
+      issue(OP_HOLD, client_id(6, 99), 16'd2047, ST_REFUSED);
+      expect_counter(6, 6, 0);
+      query(client_id(6, 20 + round), data);
+      for (int i = 0; i < contexts; i++)
+        issue(i % 2 == round ? OP_RELEASE : OP_DROP, client_id(6, 20 + i), 16'(i), ST_OK);
+      expect_counter(6, 6, contexts);
+    end
+    expect_counter(6, 4, contexts);
+
+    // nearly full slice
+    for (int i = 0; i < 8; i++) begin
+      rotation[i] = client_id(2, 50 + i);
+      issue(OP_HOLD, rotation[i], 16'd2047, ST_OK);
+    end
+    backlog = SLICE_CELLS - ADMIT_FREE - 24;
+    for (int i = 0; i < backlog; i++)
+      frame(rotation[i % 8], 1);
+    wait_plan();
+    wait_cycles(20);
+    expect_counter(2, 5, SLICE_CELLS - backlog);
+    first = rels.size();
+    issue(OP_RELEASE, rotation[0], 16'h2200, ST_OK);
+    for (int i = 0; i < 300; i++)
+      frame(rotation[1], 1);
+    wait_plan();
+    wait_quiet();
+    $display("FIGURE case5_release_cells_per_kcycle %0d", release_rate(first, rotation[0]));
+    read_counter(2, 1, data);
+    $display("FIGURE case5_pool_drops %0d", data);
+    for (int i = 1; i < 8; i++)
+      issue(OP_RELEASE, rotation[i], 16'(16'h2200 + i), ST_OK);
+
+    finish_run(8'b0110_0101);
+  endtask
+
+  // RESETS IN TRAFFIC
+  bit background_on;
+
+  task automatic background_traffic(input logic [11:0] first, input logic [11:0] second);
+    while (background_on) begin
+      if (plan.size() < 16) begin
+        int pick = below(10);
+        if (pick < 3)
+          frame(first, 1 + below(10));
+        else if (pick < 5)
+          frame(second, 1 + below(10));
+        else if (pick < 9)
+          frame(client_id(below(SLICES), 500), 1 + below(6));
+        else
+          idle(1 + below(4));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic hold_pair(input logic [11:0] first, input logic [11:0] second);
+    issue(OP_HOLD, first, 16'd2047, ST_OK);
+    issue(OP_HOLD, second, 16'd2047, ST_OK);
+    wait_cycles(100);
+    issue(OP_RELEASE, first, 16'h0a0a, ST_OK);
+  endtask
+
+  task automatic after_core_reset(input bit first_cycle);
+    logic [1:0] status;
+    logic [15:0] data;
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    command(OP_QUERY, 12'h000, 16'h0, status, data);
+    if (first_cycle && status !== ST_BUSY)
+      bench_fail($sformatf("QUERY in the first reg_clk cycle after a core reset answered %0d, expected BUSY", status));
+    startup();
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] data;
+    logic [1:0] status;
+    logic [11:0] first = client_id(0, 17);
+    logic [11:0] second = client_id(1, 18);
+    logic [11:0] spare = client_id(4, 19);
+    startup();
+    background_on = 1;
+    set_ready(READY_RANDOM, 70);
+    fork
+      background_traffic(first, second);
+    join_none
+    hold_pair(first, second);
+    wait_cycles(200);
+
+    // core reset alone
+    core_reset(reset_length() + 3.3, 1'b0);
+    after_core_reset(1);
+    for (int k = 0; k < 8; k++)
+      read_counter(0, k, data);
+    hold_pair(first, second);
+    wait_cycles(300);
+
+    // register reset during first command
+    fork
+      command(OP_HOLD, spare, 16'd2047, status, data);
+      begin
+        wait_cycles(15);
+        reg_reset(reset_length() + 2.0, 1'b0);
+      end
+    join
+    command(OP_QUERY, spare, 16'h0, status, data, 1'b1);
+    if (status !== ST_OK)
+      bench_fail($sformatf("QUERY in the first reg_clk cycle after a register reset answered %0d", status));
+    if (data[1:0] == HOLD)
+      issue(OP_DROP, spare, 16'h0, ST_OK);
+    wait_cycles(300);
+
+    // both resets at minimum length
+    fork
+      core_reset(reset_length(), 1'b1);
+      reg_reset(reset_length(), 1'b1);
+    join
+    after_core_reset(1);
+    hold_pair(first, second);
+    wait_cycles(300);
+
+    // each alone at minimum length
+    core_reset(reset_length(), 1'b1);
+    after_core_reset(1);
+    hold_pair(first, second);
+    wait_cycles(200);
+    fork
+      command(OP_COUNTER, first, 16'd4, status, data);
+      reg_reset(reset_length(), 1'b1);
+    join
+    command(OP_QUERY, first, 16'h0, status, data, 1'b1);
+    wait_cycles(300);
+
+    background_on = 0;
+    wait_plan();
+    finish_run(8'b0000_0011);
+  endtask
+
+  // RESETS SWEPT ACROSS A REGISTER TRANSFER
+  task automatic sweep_one(input int kind, input int position, input logic [11:0] target);
+    logic [1:0] status;
+    logic [15:0] data;
+    logic [31:0] value;
+    realtime start;
+    real offset;
+    bit hold = position % 2 == 0;
+    @(negedge reg_clk);
+    start = $realtime;
+    offset = position * reg_period + (position * 3 + seed) % 10 * core_period;
+    fork
+      command(hold ? OP_HOLD : OP_COUNTER, target, hold ? 16'd2047 : 16'd6, status, data, 1'b1);
+      begin
+        #(offset);
+        case (kind)
+          0: core_reset(reset_length(), 1'b1);
+          1: reg_reset(reset_length(), 1'b1);
+          default: fork
+            core_reset(reset_length(), 1'b1);
+            reg_reset(reset_length(), 1'b1);
+          join
+        endcase
+      end
+    join
+    if (kind == 0) begin
+      cfg_read(ADDR_RESULT, value);
+      if (result_known && value !== last_result)
+        bench_fail($sformatf("RESULT reads %08h after a core reset, the last acknowledge gave %08h", value, last_result));
+    end
+    if (kind == 1) begin
+      command(OP_QUERY, target, 16'h0, status, data, 1'b1);
+      if (status !== ST_OK)
+        bench_fail($sformatf("QUERY in the first reg_clk cycle after a register reset answered %0d", status));
+      if (data[1:0] == HOLD)
+        issue(OP_DROP, target, 16'h0, ST_OK);
+    end else begin
+      if (reg_rst_n === 1'b1 && kind == 2)
+        command(OP_QUERY, target, 16'h0, status, data, 1'b1);
+      after_core_reset(0);
+    end
+  endtask
+
+  task automatic test_sweep();
+    logic [1:0] status;
+    logic [15:0] data;
+    realtime start;
+    int span;
+    startup();
+    background_on = 1;
+    fork
+      background_traffic(client_id(2, 5), client_id(3, 6));
+    join_none
+    @(negedge reg_clk);
+    start = $realtime;
+    command(OP_QUERY, client_id(2, 5), 16'h0, status, data, 1'b1);
+    span = int'(($realtime - start) / reg_period) + 2;
+    $display("NOTE a register transfer spans %0d reg_clk cycles", span);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int position = 0; position <= span; position++) begin
+        sweep_one(kind, position, client_id(position % SLICES, 64 + kind));
+        wait_cycles(20);
+      end
+    end
+    background_on = 0;
+    wait_plan();
+    finish_run(8'b0000_0001);
+  endtask
+
+  // RANDOM TRAFFIC AND COMMANDS
+  logic [11:0] pool [24];
+  bit random_on;
+
+  task automatic random_traffic();
+    while (random_on) begin
+      if (plan.size() < 32) begin
+        int pick = below(100);
+        logic [11:0] who = chance(60) ? pool[below(24)] : client_id(below(SLICES), below(512));
+        if (pick < 8)
+          idle(1 + below(20));
+        else if (pick < 11)
+          frame(who, 70 + below(30), chance(20));
+        else if (pick < 14)
+          frame(who, 1 + below(10), chance(20), 1, 0);
+        else if (pick < 16)
+          frame(who, 1 + below(6), 0, 0, 1);
+        else
+          frame(who, 1 + below(12), chance(15));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic random_ready();
+    while (random_on) begin
+      int pick = below(10);
+      if (pick < 5)
+        set_ready(READY_HIGH);
+      else if (pick < 7)
+        set_ready(READY_LOW);
+      else if (pick < 9)
+        set_ready(READY_RANDOM, 20 + below(70));
+      else
+        set_ready(READY_FOLLOW, 30 + below(60));
+      wait_cycles(50 + below(500));
+    end
+  endtask
+
+  task automatic test_random(input int length);
+    logic [1:0] status;
+    logic [15:0] data;
+    longint stop;
+    startup();
+    for (int i = 0; i < 24; i++)
+      pool[i] = client_id(i % SLICES, below(512));
+    random_on = 1;
+    fork
+      random_traffic();
+      random_ready();
+    join_none
+    stop = cycle + length;
+    while (cycle < stop) begin
+      logic [11:0] who = pool[below(24)];
+      mode_e seen = model.mode[who];
+      int pick = below(100);
+      if (pick < 4)
+        command(4'(below(16)), who, 16'(rand32()), status, data);
+      else if (pick < 14)
+        command(OP_QUERY, who, 16'h0, status, data);
+      else if (pick < 20)
+        command(OP_COUNTER, who, 16'(below(8)), status, data);
+      else if (seen == PASS && pick < 55)
+        command(OP_HOLD, who, chance(70) ? 16'd2047 : 16'(below(300)), status, data);
+      else if (seen == HOLD && pick < 80)
+        command(OP_RELEASE, who, 16'(rand32()), status, data);
+      else if (seen == HOLD || seen == DRAIN)
+        command(OP_DROP, who, 16'h0, status, data);
+      else
+        command(OP_QUERY, who, 16'h0, status, data);
+      wait_cycles(below(150));
+    end
+    random_on = 0;
+    wait_plan();
+    for (int i = 0; i < 24; i++) begin
+      command(OP_QUERY, pool[i], 16'h0, status, data);
+      if (status == ST_OK && data[1:0] == HOLD)
+        command(OP_RELEASE, pool[i], 16'hffff, status, data);
+    end
+    frame(client_id(0, 0), 1);
+    finish_run(8'hff);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 100.0;
+    #(limit_us * 1000.0);
+    bench_fail($sformatf("watchdog: run %s not finished after %0.0f us", test_name, limit_us));
+    report();
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    load_settings();
+    rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+    model = new(inject);
+    model.trace = trace;
+    errors = 0;
+    cycle = 0;
+    judge_from = 2;
+    burst_until = 0;
+    contexts = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 50;
+    ready_lows = 0;
+    rel_last_valid = 0;
+    rel_last_ready = 0;
+    transfers = 0;
+    latency_min = 1000;
+    latency_max = 0;
+    passed_cells = 0;
+    pass_injected = 0;
+    last_result = 32'h0;
+    result_known = 1;
+    last_ack_time = 0;
+    core_fall_time = 0;
+    reg_edges = 0;
+    ack_last = 0;
+    req_last = 1'b0;
+    reg_low_last = 1;
+    core_low_last = 1;
+    core_low_edges = 0;
+    traffic_on = 0;
+    background_on = 0;
+    random_on = 0;
+    cells.push_back('{default: 0});
+    delivered.push_back(0);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = 8'h0;
+    cfg_wdata = 32'h0;
+    rel_ready = 1'b0;
+    ing_valid = 1'b0;
+    ing_data = '0;
+    ing_client = '0;
+    ing_sof = 1'b0;
+    ing_eof = 1'b0;
+    ing_mcast = 1'b0;
+    ing_bytes = '0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_resets.push_back('{e1: 1, r1: -1});
+    model.reset_fall(1);
+    push_event(EV_RESET, 2, 0);
+
+    // both resets from time zero
+    fork
+      begin
+        #(reset_length());
+        @(negedge clk);
+        core_reset_off();
+      end
+      begin
+        #(reset_length());
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    case (test_name)
+      "workload": test_workload();
+      "modes": test_modes();
+      "limits": test_limits();
+      "ready": test_ready();
+      "chains": test_chains();
+      "resets": test_resets();
+      "sweep": test_sweep();
+      "random": test_random(random_length);
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    report();
+    $finish;
+  end
+
+endmodule
