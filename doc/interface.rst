@@ -343,7 +343,7 @@ Port                         Dir   Bits Meaning
 ``wr_data``                  in    256  payload of the cell of ``lk_`` two cycles earlier
 ``vd_valid``                 out   1    verdict for the cell of ``lk_`` three cycles earlier
 ``vd_pass``                  out   1    the cell is to be passed
-``dr_push``                  out   1    one more cell in the output FIFO
+``dr_push``                  out   1    one more cell taken for the output FIFO
 ``dr_grant``                 in    1    pop one cell; it appears on ``dr_`` two cycles later
 ``dr_valid``                 out   1    a drained cell
 ``dr_data``                  out   256  payload
@@ -370,7 +370,9 @@ for every ``lk_valid`` cell, passed or not.
 
 The top keeps a count of announced cells for each slice and grants at most
 one slice in each cycle, only while the release FIFO has room for every cell
-in flight. A grant is never given for a slice whose count is zero. The cell
+in flight. A grant is never given for a slice whose count is zero. The slice
+announces a cell when it starts the cell's bank read, and the cell is in the
+output FIFO before the earliest grant for it can arrive. The cell
 popped by a grant in cycle *g* is on ``dr_`` in cycle *g* + 2, for every
 slice. ``dr_accept`` comes once for each cell, in the order in which the
 cells of the slice leave ``rel_``. The top sends one command at a time and

@@ -166,32 +166,31 @@ all eight slices have cells to send.
 
    * - Step of the last cell
      - Cycle, at the latest
-   * - read from its bank
-     - *r*
-   * - written into the output FIFO, ``dr_push`` at the slice pins
+   * - bank read started, ``dr_push`` at the slice pins one cycle later
+     - *r* + 1
+   * - counted by the arbiter after the push channel register
      - *r* + 2
-   * - counted by the arbiter after the top's input register
-     - *r* + 3
    * - granted. At most 8 cells of the slice lie between bank read and grant,
-       because the drain reads only when the output FIFO has an entry free
-       for the read. A slice with cells is granted at least once in any 8
+       because the drain reads only while it holds one of the 8 output FIFO
+       entries. A slice with cells is granted at least once in any 8
        consecutive cycles of the round robin, and 8 grants take at most 64
        cycles
      - *r* + 66
-   * - ``dr_grant`` at the slice pins after the top's output register
-     - *r* + 67
+   * - ``dr_grant`` at the slice pins after the grant register and the grant
+       channel register
+     - *r* + 68
    * - cell on ``dr_`` at the slice pins (two cycles after the grant)
-     - *r* + 69
-   * - written into the release FIFO after the top's input register
-     - *r* + 71
+     - *r* + 70
+   * - written into the release FIFO after the drain channel register
+     - *r* + 72
    * - accepted on ``rel_`` behind at most 7 cells, one per cycle
-     - *r* + 78
+     - *r* + 79
 
-The lead is at most 78 - 3 = 75 cycles. While ``rel_ready`` is high the
+The lead is at most 79 - 3 = 76 cycles. While ``rel_ready`` is high the
 release FIFO pops each cycle. The arbiter can then grant each cycle, and the
-round-robin step above holds. Each pipeline register that the
-floorplan adds on ``dr_push``, ``dr_grant`` or the ``dr_`` bus adds one cycle.
-The bound of 96 keeps 21 cycles for such registers. While ``rel_ready`` is low
+round-robin step above holds. Each further pipeline register
+on ``dr_push``, ``dr_grant`` or the ``dr_`` bus adds one cycle, and the bound
+of 96 keeps 20 cycles for such registers. While ``rel_ready`` is low
 the lead has no bound, and the tunnel encapsulator must buffer for it.
 
 A1 order

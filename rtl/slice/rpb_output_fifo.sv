@@ -5,6 +5,7 @@ module rpb_output_fifo (
   input  logic               scan_en,
 
   // DRAIN
+  input  logic               take_read,
   input  logic               meta_valid,
   input  logic [1:0]         meta_bank,
   input  logic [4:0]         meta_ctx,
@@ -95,11 +96,14 @@ module rpb_output_fifo (
       write_ptr <= write_ptr + 3'(entry_valid);
       read_ptr  <= read_ptr + 3'(grant_q);
       grant_q   <= dr_grant;
-      dr_push   <= entry_valid;
+      dr_push   <= take_read;
     end
   end
 
-  // The top grants only announced cells, so a grant always finds one here
+  // A cell is announced as its bank read starts, two cycles before it is
+  // written here. The earliest grant for it pops five cycles after the read
+  // starts, so it always finds the entry, and the shorter loop lets the
+  // eight entries carry one cell per cycle.
   assign output_pop = grant_q;
   assign head_entry = entries[read_ptr];
 

@@ -597,6 +597,7 @@ module rpb_slice #(
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
+    .take_read      (take_read),
     .meta_valid     (meta_valid),
     .meta_bank      (meta_bank),
     .meta_ctx       (meta_ctx),

@@ -57,15 +57,18 @@ module rpb_store (
   assign preferred  = (allowed & ~tail_mask) != '0 ? (allowed & ~tail_mask) : allowed;
 
   // Bank with the most free cells; bank_better is a strict order
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      chosen[b] = preferred[b];
-      for (int j = 0; j < 4; j++) begin
-        if (j != b && preferred[j] && !bank_better[b][j]) begin
-          chosen[b] = 1'b0;
-        end
+  for (genvar b = 0; b < 4; b++) begin : g_choice
+    logic [3:0] beaten;
+
+    for (genvar j = 0; j < 4; j++) begin : g_rival
+      if (j == b) begin : g_self
+        assign beaten[j] = 1'b0;
+      end else begin : g_other
+        assign beaten[j] = preferred[j] && !bank_better[b][j];
       end
     end
+
+    assign chosen[b] = preferred[b] && beaten == 4'd0;
   end
 
   always_comb begin
