@@ -37,7 +37,9 @@
       "+test=sweep +seed=7",
       "+test=sweep +seed=8 +reg_phase_ns=6.8 +reg_period_ns=10.013",
       "+test=random +seed=9",
-      "+test=random +seed=10 +reg_phase_ns=4.1"
+      "+test=random +seed=10 +reg_phase_ns=4.1",
+      "+test=contexts +seed=11",
+      "+test=contexts +seed=12 +reg_phase_ns=7.3"
     ]
   },
   "spec": "doc/specification.rst",

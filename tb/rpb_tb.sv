@@ -1735,6 +1735,170 @@ module rpb_tb;
     finish_run(8'hff);
   endtask
 
+  // EVERY CONTEXT OF EVERY SLICE
+  logic [11:0] member [SLICES][32];
+  logic [15:0] member_tunnel [SLICES][32];
+  bit member_on;
+  int member_count;
+
+  // The hold order is the same in every seed, so each context serves the same
+  // client in every run and the two seeds give it complementary tunnels.
+  function automatic logic [11:0] member_client(int slice, int i);
+    return client_id(slice, (5 + 67 * slice + 29 * i) % 512);
+  endfunction
+
+  function automatic logic [15:0] member_pattern(int slice, int i);
+    logic [15:0] pattern = 16'((slice + 1) * 16'h9e37) ^ 16'(i * 16'h3c5b) ^ 16'h5aa5;
+    return seed % 2 == 1 ? pattern : ~pattern;
+  endfunction
+
+  function automatic int member_quota(int slice, int i);
+    case (i % 4)
+      0: return 2047;
+      1: return 1 + (7 * i + slice) % 9;
+      2: return 12 + (13 * i + 5 * slice) % 50;
+      default: return (i + slice) % 8 == 3 ? 0 : 150 + 11 * i;
+    endcase
+  endfunction
+
+  task automatic member_traffic();
+    while (member_on) begin
+      if (plan.size() < 24) begin
+        int pick = below(100);
+        logic [11:0] who = member[below(SLICES)][below(member_count)];
+        if (pick < 6)
+          idle(1 + below(6));
+        else if (pick < 16)
+          frame(client_id(below(SLICES), below(512)), 1 + below(4), chance(20));
+        else if (pick < 20)
+          frame(who, 2 + below(5), chance(20), 1, 0);
+        else
+          frame(who, 1 + below(8), chance(15));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_contexts();
+    logic [1:0] status;
+    logic [15:0] data;
+    int order [SLICES][32];
+    logic [11:0] bulk [SLICES];
+    logic [11:0] follower [SLICES];
+
+    // busy during each sweep
+    for (int s = 0; s < SLICES; s++) begin
+      if (s > 0)
+        core_reset(reset_length(), 1'b1);
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+      command(OP_HOLD, member_client(s, s), 16'd2047, status, data, 1'b1);
+      if (status !== ST_BUSY)
+        bench_fail($sformatf("HOLD to slice %0d during its sweep answered %0d, expected BUSY", s, status));
+    end
+    startup();
+    member_count = contexts;
+
+    // every client in PASS
+    for (int i = 0; i < CLIENTS; i++)
+      add_cell(12'(i), 1, 1, chance(50), 1 + below(32));
+    wait_plan();
+
+    // hold every context
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < member_count; i++) begin
+        member[s][i] = member_client(s, i);
+        member_tunnel[s][i] = member_pattern(s, i);
+        order[s][i] = i;
+      end
+      for (int i = member_count - 1; i > 0; i--) begin
+        int j = below(i + 1);
+        int swap = order[s][i];
+        order[s][i] = order[s][j];
+        order[s][j] = swap;
+      end
+    end
+    member_on = 1;
+    set_ready(READY_RANDOM, 70);
+    fork
+      member_traffic();
+    join_none
+    for (int i = 0; i < member_count; i++) begin
+      for (int s = 0; s < SLICES; s++)
+        issue(OP_HOLD, member[s][i], 16'(member_quota(s, i)), ST_OK);
+    end
+    for (int s = 0; s < SLICES; s++)
+      issue(OP_HOLD, client_id(s, 511 - s), 16'd2047, ST_REFUSED);
+    query(member[0][member_count - 1], data);
+    query(member[7][0], data);
+    wait_cycles(400);
+
+    // release and drop in shuffled order
+    for (int p = 0; p < member_count; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int i = order[s][p];
+        if ((i + p + seed) % 5 == 0)
+          issue(OP_DROP, member[s][i], 16'h0, ST_OK);
+        else
+          issue(OP_RELEASE, member[s][i], member_tunnel[s][i], ST_OK);
+      end
+      if (p == member_count / 2)
+        set_ready(READY_FOLLOW, 60);
+    end
+    for (int s = 0; s < SLICES; s++)
+      command(OP_DROP, member[s][order[s][1]], 16'h0, status, data);
+    member_on = 0;
+    wait_plan();
+    set_ready(READY_HIGH);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < member_count; i++) begin
+        if ((order[s][i] + i + seed) % 5 == 0 || i == 1)
+          wait_pass(member[s][order[s][i]]);
+      end
+    end
+    wait_cycles(MODEL_LAG + 4);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_counter(s, 6, contexts);
+      read_counter(s, 4, data);
+    end
+
+    // slices filled to the last cell
+    for (int s = 0; s < SLICES; s++) begin
+      bulk[s] = client_id(s, 460 + s);
+      follower[s] = client_id(s, 476 + s);
+      issue(OP_HOLD, bulk[s], 16'd2047, ST_OK);
+      issue(OP_HOLD, follower[s], 16'd2047, ST_OK);
+    end
+    for (int f = 0; f < 14; f++) begin
+      for (int s = 0; s < SLICES; s++)
+        frame(bulk[s], f < 11 ? FRAME_LIMIT : f == 11 ? SLICE_CELLS - 12 * FRAME_LIMIT : f == 12 ? FRAME_LIMIT : 5,
+              f == 12);
+    end
+    wait_plan();
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++)
+      expect_counter(s, 1, 1);
+
+    // drain against full-rate stores
+    for (int s = 0; s < SLICES; s++) begin
+      issue(OP_RELEASE, bulk[s], member_pattern(s, 20), ST_OK);
+      for (int i = 0; i < 450; i++)
+        frame(follower[s], 1 + i % 3, i % 37 == 0);
+      wait_plan();
+      wait_quiet(8);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (s % 2 == 0)
+        issue(OP_RELEASE, follower[s], member_pattern(s, 21), ST_OK);
+      else
+        issue(OP_DROP, follower[s], 16'h0, ST_OK);
+    end
+    set_ready(READY_RANDOM, 80);
+    wait_cycles(600);
+    finish_run(8'hff);
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -1780,6 +1944,8 @@ module rpb_tb;
     traffic_on = 0;
     background_on = 0;
     random_on = 0;
+    member_on = 0;
+    member_count = 0;
     cells.push_back('{default: 0});
     delivered.push_back(0);
     scan_en = 1'b0;
@@ -1826,6 +1992,7 @@ module rpb_tb;
       "resets": test_resets();
       "sweep": test_sweep();
       "random": test_random(random_length);
+      "contexts": test_contexts();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     report();
