@@ -39,12 +39,19 @@ module rpb_release_fifo #(
   logic [COUNT_BITS-1:0]            count_next;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0]            head;
+  logic [ENTRY_BITS-1:0]            push_word;
+  logic [DEPTH-1:0]                 read_select_next;
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] slot_next;
+  logic [ENTRY_BITS-1:0]            head_stay;
+  logic [ENTRY_BITS-1:0]            head_advance;
   logic [2:0]                       head_slice;
   logic [8:0]                       head_client;
   logic [4:0]                       head_ctx;
 
   logic [7:0]                       accept_slice;
   logic [4:0]                       accept_ctx;
+
+  assign push_word = {push_slice, push_data, push_tunnel, push_client, push_ctx, push_sof, push_eof, push_bytes};
 
   // POINTERS
   // rel_ready goes straight to the pop, so a cell leaves in the cycle it is
@@ -63,7 +70,7 @@ module rpb_release_fifo #(
       if (push)
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       if (pop)
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_select <= read_select_next;
       count     <= count_next;
       rel_valid <= count_next != '0;
     end
@@ -78,19 +85,37 @@ module rpb_release_fifo #(
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (push & write_select[i]),
-      .d       ({push_slice, push_data, push_tunnel, push_client, push_ctx, push_sof, push_eof, push_bytes}),
+      .d       (push_word),
       .q       (entry[i])
     );
   end
 
-  // OUTPUT SELECT
+  // OUTPUT REGISTER
+  // rel_ outputs come straight from a register. The entry that heads the FIFO
+  // in the next cycle is prepared both ways, and rel_ready only picks one of
+  // the two, so the 450 ps output budget sees no FIFO mux.
+
+  assign read_select_next = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   always_comb begin
-    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_next[i] = (push && write_select[i]) ? push_word : entry[i];
+    end
+  end
+
+  always_comb begin
+    head_stay    = '0;
+    head_advance = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_select[i])
-        head = head | entry[i];
+        head_stay = head_stay | slot_next[i];
+      if (read_select_next[i])
+        head_advance = head_advance | slot_next[i];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= pop ? head_advance : head_stay;
   end
 
   assign {head_slice, rel_data, rel_tunnel, head_client, head_ctx, rel_sof, rel_eof, rel_bytes} = head;
