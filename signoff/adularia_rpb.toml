@@ -3,7 +3,7 @@ design = "design.json"
 patience = 8
 
 [files]
-synth = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/1_2_yosys.v"
+synth = "build/flow/adularia_rpb/synth.v"
 odb = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.odb"
 gds = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.gds"
 
@@ -19,7 +19,7 @@ sdc = ["flow/sdc/adularia_rpb.shift.sdc"]
 name = "rpb_slice"
 lef = "build/flow/rpb_slice/views/rpb_slice.lef"
 gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
-lib = { slow = "build/flow/rpb_slice/views/rpb_slice_slow.lib", fast = "build/flow/rpb_slice/views/rpb_slice_fast.lib" }
+lib = { slow = "build/flow/rpb_slice/views/rpb_slice_slow.lib", typical = "build/flow/rpb_slice/views/rpb_slice_typical.lib", fast = "build/flow/rpb_slice/views/rpb_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -43,3 +43,41 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

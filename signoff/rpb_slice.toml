@@ -3,7 +3,7 @@ design = "designs/rpb_slice.json"
 patience = 4
 
 [files]
-synth = "build/flow/rpb_slice/results/asap7/rpb_slice/base/1_2_yosys.v"
+synth = "build/flow/rpb_slice/synth.v"
 odb = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.odb"
 gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
 
@@ -31,3 +31,27 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

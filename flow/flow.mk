@@ -1,0 +1,180 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD := $(PROJECT_DIR)/build/flow
+FLOW_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so it has to come from the command line. DFFHQx4 is
+# barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# STAGE STAMPS
+# A stage is redone when the content of what it reads changes, never because of a file date.
+# Each stage keeps the hash of its inputs in NAME.hash, rewritten only when the hash differs,
+# and NAME.done marks the last run that finished with those inputs.
+FLOW_TOOLS_VERSION := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+
+define stage_hash
+	@mkdir -p $(dir $@)
+	@{ echo "$(FLOW_TOOLS_VERSION) $(FLOW_DONT_USE) $(2)"; \
+	   cat $(filter %.hash,$^) /dev/null; \
+	   cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(1)) < /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# SLICE
+SLICE_WORK := $(FLOW_BUILD)/rpb_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/base
+SLICE_CONFIG := $(FLOW_DIR)/rpb_slice/config.mk
+SLICE_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" SLICE_RTL="$(SLICE_RTL)"
+
+$(SLICE_WORK)/synth.hash: flow-force
+	$(call stage_hash,$(SLICE_CONFIG) $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv) $(SLICE_RTL) \
+	  $(FLOW_DIR)/sdc/rpb_slice.func.sdc)
+
+$(SLICE_WORK)/synth.done: $(SLICE_WORK)/synth.hash
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v
+	touch $@
+
+$(SLICE_WORK)/floorplan.hash: $(SLICE_WORK)/synth.hash flow-force
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl slice_pins.tcl slice_macros.tcl \
+	  taps.tcl slice_pdn.tcl wire_rc.tcl))
+
+$(SLICE_WORK)/floorplan.done: $(SLICE_WORK)/floorplan.hash $(SLICE_WORK)/synth.done
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+$(SLICE_WORK)/globalplace.hash: $(SLICE_WORK)/floorplan.hash flow-force
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl placed_cells.tcl))
+
+$(SLICE_WORK)/globalplace.done: $(SLICE_WORK)/globalplace.hash $(SLICE_WORK)/floorplan.done
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_WORK)/globalplace.odb
+	touch $@
+
+$(SLICE_WORK)/place.hash: $(SLICE_WORK)/globalplace.hash flow-force
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,placed_cells.tcl place_repair.tcl))
+
+$(SLICE_WORK)/place.done: $(SLICE_WORK)/place.hash $(SLICE_WORK)/globalplace.done
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_WORK)/place.odb
+	touch $@
+
+# Timing views of the placed slice for the top, one corner a session, from an SDC whose clock
+# port has no driving cell.
+SLICE_VIEWS := $(SLICE_WORK)/views
+
+$(SLICE_WORK)/views.hash: $(SLICE_WORK)/place.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/write_views.tcl)
+
+$(SLICE_WORK)/views.done: $(SLICE_WORK)/views.hash $(SLICE_WORK)/place.done
+	@mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	done
+	touch $@
+
+# TOP
+TOP_WORK := $(FLOW_BUILD)/adularia_rpb
+TOP_RESULTS := $(TOP_WORK)/results/asap7/adularia_rpb/base
+TOP_CONFIG := $(FLOW_DIR)/adularia_rpb/config.mk
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  TOP_RTL="$(TOP_RTL)" SLICE_RTL="$(SLICE_RTL)" SLICE_VIEWS=$(SLICE_VIEWS)
+
+$(TOP_WORK)/netlist.hash: flow-force
+	$(call stage_hash,$(TOP_CONFIG) $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv) $(SLICE_RTL) $(TOP_RTL) \
+	  $(FLOW_DIR)/sdc/adularia_rpb.func.sdc $(FLOW_DIR)/scripts/top_blackbox.tcl)
+
+$(TOP_WORK)/netlist.done: $(TOP_WORK)/netlist.hash
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+	touch $@
+
+$(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views.hash flow-force
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl top_pins.tcl top_macros.tcl \
+	  taps.tcl top_pdn.tcl wire_rc.tcl))
+
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views.done
+	$(TOP_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(TOP_WORK)/globalplace.hash: $(TOP_WORK)/floorplan.hash flow-force
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl placed_cells.tcl))
+
+$(TOP_WORK)/globalplace.done: $(TOP_WORK)/globalplace.hash $(TOP_WORK)/floorplan.done
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/globalplace.odb
+	touch $@
+
+$(TOP_WORK)/place.hash: $(TOP_WORK)/globalplace.hash flow-force
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,placed_cells.tcl place_repair.tcl))
+
+$(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/globalplace.done
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/place.odb
+	touch $@
+
+# REPORTS
+# Slack at both corners, the worst paths and a picture of the placed layout.
+.SECONDARY: $(SLICE_WORK)/place_report.hash $(TOP_WORK)/place_report.hash
+$(FLOW_BUILD)/%/place_report.hash: $(FLOW_BUILD)/%/place.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/place_report.tcl)
+
+$(FLOW_BUILD)/%/place_report.done: $(FLOW_BUILD)/%/place_report.hash $(FLOW_BUILD)/%/place.done
+	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl \
+	  RUN_LOG_NAME_STEM=place_report FLOW_REPORT=$(FLOW_BUILD)/$*
+	touch $@
+
+# CHECKS
+# Constraints in every mode, floorplan and scan targets, and the SLVT share, on a placed database.
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift
+# mode the registers behind the gates are untimed: that mode is checked for names, port delays,
+# loops and clocks, and its endpoints are left to signoff's early run.
+FLOW_SETUP_func := -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+  -loops -generated_clocks
+FLOW_SETUP_shift := -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
+
+define flow_checks
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_func \
+	  CHECK_ODB=$(2) CHECK_SDC=$(FLOW_DIR)/sdc/$(3).func.sdc CHECK_SETUP="$(FLOW_SETUP_func)" \
+	  'CHECK_LIBS=$$(SLOW_LIB_FILES)'
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_shift \
+	  CHECK_ODB=$(2) CHECK_SDC=$(FLOW_DIR)/sdc/$(3).shift.sdc CHECK_SETUP="$(FLOW_SETUP_shift)" \
+	  'CHECK_LIBS=$$(SLOW_LIB_FILES)'
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(2)
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share CHECK_ODB=$(2)
+endef
+
+.PHONY: flow-slice-check flow-top-check
+flow-slice-check: $(SLICE_WORK)/place.done
+	$(call flow_checks,$(SLICE_ORFS),$(SLICE_WORK)/place.odb,rpb_slice)
+
+flow-top-check: $(TOP_WORK)/place.done
+	$(call flow_checks,$(TOP_ORFS),$(TOP_WORK)/place.odb,adularia_rpb)
+
+# ENTRY POINTS
+.PHONY: flow-slice-synth flow-slice-floorplan flow-slice-globalplace flow-slice-place flow-slice-views
+flow-slice-synth: $(SLICE_WORK)/synth.done
+flow-slice-floorplan: $(SLICE_WORK)/floorplan.done
+flow-slice-globalplace: $(SLICE_WORK)/globalplace.done
+flow-slice-place: $(SLICE_WORK)/place.done $(SLICE_WORK)/place_report.done
+flow-slice-views: $(SLICE_WORK)/views.done
+
+# CI places the slice, legalized so that keep-outs and tap distances can be judged, and holds it
+# to its targets.
+.PHONY: flow-ci
+flow-ci: flow-slice-check flow-top-netlist
+
+.PHONY: flow-top-netlist flow-top-floorplan flow-top-globalplace flow-top-place
+flow-top-netlist: $(TOP_WORK)/netlist.done
+flow-top-floorplan: $(TOP_WORK)/floorplan.done
+flow-top-globalplace: $(TOP_WORK)/globalplace.done
+flow-top-place: $(TOP_WORK)/place.done $(TOP_WORK)/place_report.done

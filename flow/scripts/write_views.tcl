@@ -1,0 +1,37 @@
+set corner $::env(VIEW_CORNER)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# CLOCK PORT DRIVE
+# write_timing_model folds the clock port's driving cell into every arc (about 25 ps), which the
+# top would count twice. Read the mode's SDC with the driving cell kept off clock ports.
+rename ::set_driving_cell ::sdc_set_driving_cell
+proc ::set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set kept {}
+  foreach port [get_ports [lindex $args end]] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend kept $port
+    }
+  }
+  ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+}
+read_sdc $::env(SDC_FILE)
+rename ::set_driving_cell {}
+rename ::sdc_set_driving_cell ::set_driving_cell
+
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+}
