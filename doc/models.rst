@@ -23,12 +23,13 @@ Running
 -------
 
 ``make model`` calls ``model/murphi/run.sh``, which runs outside CI and takes
-about 8 minutes. An argument limits the run to the configurations whose names
+about 13 minutes. An argument limits the run to the configurations whose names
 contain it (``run.sh pipeline_no``). For each configuration the script copies
 the model into ``build/model/`` with its constants set, translates it with
 ``rumur --threads 2 --deadlock-detection stuck``, compiles it with
-``cc -O2 -mcx16 -lpthread`` and runs it for at most 300 seconds. ``MODEL_BUILD``, ``MODEL_THREADS`` and ``MODEL_TIME_LIMIT``
-change the folder, the thread count and the limit.
+``cc -O2 -mcx16 -lpthread`` and runs it for at most 300 seconds.
+``MODEL_BUILD``, ``MODEL_THREADS`` and ``MODEL_TIME_LIMIT`` change the
+folder, the thread count and the limit.
 
 A configuration passes when its verifier reports no error, or, when a failure
 is expected, when it reports the named property. Anything else fails: a
@@ -183,27 +184,29 @@ states of a failing run depend on the thread schedule.
 =================================== ============================== ============================= ========= =========== =======
 Run                                 Switches                       Expected                      States    Rules fired Seconds
 =================================== ============================== ============================= ========= =========== =======
-``messages_a1``                     none                           pass                          516,831   6,587,167   50
-``messages_a0``                     A0, A0 order                   pass                          232,959   2,955,799   22
-``messages_a0_overtake``            A0, A1 order                   passed cell overtakes         721       3,695       0
-``messages_chain_last``             no outstanding count           passed cell overtakes         1,477     8,701       0
-``messages_accept_client``          A0, accept names the client    accept with none outstanding  1,515     8,068       0
-``messages_event_return``           return at events only          deadlock                      3,219     19,974      0
-``messages_event_return_tail_drop`` return at events only, no DROP deadlock                      4,772     29,123      1
-``messages_open_tail``              open tail may be sent          end of frame lost             493       2,384       0
-``messages_close_requeue``          no re-queue on close           deadlock                      1,465     8,345       0
-``messages_drop_mid_frame``         DROP frees at once             frame without end on ``rel_`` 99,982    796,312     5
-``pipeline_a1``                     none                           pass                          698,083   10,796,175  88
-``pipeline_a0``                     A0, A0 order, lead bound 5     pass                          1,032,607 16,414,939  139
-``pipeline_a0_overtake``            A0, A1 order                   passed cell overtakes         44,907    404,725     3
-``pipeline_a0_lead``                A0, A0 order, lead bound 4     overtaking bounded            304,272   3,056,539   22
-``pipeline_no_forward``             no I4 forward                  cell follows a freed context  264       450         0
-``pipeline_return_in_flight``       return ignores I4 and I5       cell follows a freed context  303       751         0
-``pipeline_no_bypass_read``         no bypass, read cycle          stale link entry              9,396     50,464      1
-``pipeline_no_bypass_held``         no bypass, cycle after         head of queue lost            3,889     21,275      0
-``pipeline_no_bypass_stalled``      no bypass, drain stalled       stale link entry              118,259   1,153,879   10
-``pipeline_no_yield``               drain keeps its bank           store and drain in one bank   11,008    64,034      1
-``pipeline_open_tail``              open tail may be sent          end of frame lost             32,669    284,841     2
+``messages_a1``                     none                           pass                          516,831   6,587,167   54
+``messages_a0``                     A0, A0 order                   pass                          232,959   2,955,799   23
+``messages_a0_overtake``            A0, A1 order                   passed cell overtakes         142       539         0
+``messages_chain_last``             no outstanding count           passed cell overtakes         1,718     9,860       0
+``messages_accept_client``          A0, accept names the client    accept with none outstanding  1,811     10,589      1
+``messages_event_return``           return at events only          deadlock                      3,176     20,179      0
+``messages_event_return_tail_drop`` return at events only, no DROP deadlock                      3,966     23,949      0
+``messages_open_tail``              open tail may be sent          end of frame lost             664       3,517       0
+``messages_close_requeue``          no re-queue on close           deadlock                      1,618     8,906       0
+``messages_drop_mid_frame``         DROP frees at once             frame without end on ``rel_`` 93,462    724,647     5
+``pipeline_a1``                     none                           pass                          698,083   10,796,175  98
+``pipeline_a0``                     A0, A0 order, lead bound 5     pass                          1,032,607 16,414,939  164
+``pipeline_a0_overtake``            A0, A1 order                   passed cell overtakes         50,248    469,235     5
+``pipeline_a0_lead``                A0, A0 order, lead bound 4     overtaking bounded            283,081   2,841,240   25
+``pipeline_chain_last``             no outstanding count           passed cell overtakes         638,726   7,960,980   79
+``pipeline_event_return``           return at events only          liveness                      982,721   14,118,665  130
+``pipeline_no_forward``             no I4 forward                  cell follows a freed context  257       776         0
+``pipeline_return_in_flight``       return ignores I4 and I5       cell follows a freed context  326       944         0
+``pipeline_no_bypass_read``         no bypass, read cycle          stale link entry              7,131     39,015      1
+``pipeline_no_bypass_held``         no bypass, cycle after         head of queue lost            6,369     31,447      0
+``pipeline_no_bypass_stalled``      no bypass, drain stalled       stale link entry              135,770   1,395,213   13
+``pipeline_no_yield``               drain keeps its bank           store and drain in one bank   9,419     56,607      1
+``pipeline_open_tail``              open tail may be sent          end of frame lost             25,397    178,203     1
 =================================== ============================== ============================= ========= =========== =======
 
 Findings
