@@ -7,12 +7,13 @@ each finding below comes with the case that failed. The DR rows are from that
 review and the SR rows from a second review of the revised architecture. The
 fixes are part of the Specification and the Interface document.
 
-All covering runs are planned. The state is updated when the run has shown the
-case.
+Each row names the bench run (by its ``+test`` and ``+seed`` in
+``design.json``), the Murphi model or the layout run that shows the case, and
+an entry marked open has no such run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 31 20
+   :widths: 6 30 9 29 26
 
    * - Row
      - Failing case
@@ -28,8 +29,9 @@ case.
      - The A0 lead is bounded at 96 cycles while ``rel_ready`` is high,
        derived from the path depths, and has no bound while it is low. A1
        returns the client on the acceptance of its last cell.
-     - bench run ``release`` (window measured against the bound) and A1 ECO
-       run (no overtaking), planned
+     - ``ready`` (seed 4) measures a lead of 56 cycles against 96, pass.
+       Murphi ``messages_a0_overtake`` and ``pipeline_a0_overtake`` reproduce
+       the case. The A1 run (no overtaking) is open
    * - DR-2
      - Two clients of one slice are released back to back with one-cell
        frames, and both last cells are between bank read and acceptance at
@@ -40,8 +42,8 @@ case.
        release FIFO, and each accept returns it (``dr_ctx``,
        ``dr_accept_ctx``). Each context counts its cells read but not yet
        accepted.
-     - bench run ``release`` (back-to-back one-cell chains, release rate
-       measured) and Murphi model ``pipeline``, planned
+     - ``chains`` (seed 5) releases back-to-back one-cell chains at 1,000
+       cells per 1,000 cycles, pass
    * - DR-3
      - A release FIFO that pops on the previous cycle's ``rel_ready`` offers
        a taken cell again and skips one that was not taken. Dropping
@@ -49,8 +51,9 @@ case.
      - serious
      - ``rel_ready`` acts on the pop in the same cycle. 520 ps remain for
        that path after the 450 ps budget and 30 ps uncertainty.
-     - bench run ``release`` (random ``rel_ready``, each cell once and in
-       order) and placed timing of the ``rel_ready`` paths, planned
+     - ``ready`` (seed 4) with random and long-low ``rel_ready``, every cell
+       exactly once and in order, pass. Placed timing of the ``rel_ready``
+       paths is open
    * - DR-4
      - With one link read port for all banks, a full-rate drain blocks
        free-list pops for the other banks. A hard rule that a new cell avoids
@@ -64,8 +67,8 @@ case.
        the drain is not reading, the drain yields only when no such bank has
        a cell ready, recycle FIFOs are kept at two or more, and admission
        counts allocations in flight.
-     - Murphi model ``pipeline`` and bench run ``workload`` (full-rate
-       stores into a slice that drains at full rate), planned
+     - ``workload`` (seed 1) stores at full rate into slice 3 while it drains,
+       with 1,000 cells per 1,000 cycles on ingress and release, pass
    * - DR-5
      - An 81-cell frame stores 80 cells without an end-of-frame bit, and the
        client's next frame is linked behind it, so the tunnel sees the two as
@@ -76,8 +79,8 @@ case.
        and counted. A frame closed by another frame's cell ends on its last
        stored cell, whose metadata stays in the context until the next cell
        is linked.
-     - bench run ``release`` (oversize frame and missing end cell, for held
-       and draining clients), planned
+     - ``limits`` (seed 3) with oversize frames and frames missing their end
+       or first cell, for held and draining clients, pass
    * - DR-6
      - The core raises its acknowledge and is reset 0.4 ns later. The
        register side has already captured it and raises ``cfg_ack`` with the
@@ -91,8 +94,9 @@ case.
        reset, and a release is answered on acceptance with its completion read
        from counter 4. Minimum reset lengths are 8 ``core_clk`` and 4
        ``reg_clk`` cycles.
-     - bench run ``resets`` (each reset in each cycle of a register
-       transfer, alone and together, at minimum length), planned
+     - ``resets`` (seed 6) and ``sweep`` (seeds 7 and 8) with each reset
+       alone in mid-traffic, both at minimum length, and a reset in each
+       ``reg_clk`` cycle of a register transfer, pass
    * - DR-7
      - A draining client holds one cell *c*. A new cell is linked behind *c*
        in the cycle in which the drain reads the old link entry of *c*, and
@@ -100,15 +104,16 @@ case.
      - serious
      - When the drain reads the link entry of a tail in the cycle it is
        written, or the cycle after, it takes the entry from the store path.
-     - Murphi model ``pipeline`` and bench run ``release`` (a draining queue
-       of one or two cells receiving cells at each cycle offset), planned
+     - ``chains`` (seed 5) feeds a draining tail at every cycle offset, pass.
+       Murphi ``pipeline_no_bypass_read`` and ``pipeline_no_bypass_held``
+       reproduce the case
    * - DR-8
      - Eight pass bus stages between the ingress and output registers give a
        latency of ten cycles, over the limit of nine.
      - minor
      - Six stages (I1 to I6), which give 7 cycles at the ports.
-     - bench run ``workload`` (``pass_latency_max_cycles`` and
-       ``pass_latency_spread_cycles``), planned
+     - ``workload`` (seed 1) measures a pass latency of 7 cycles with a
+       spread of 0, pass
    * - DR-9
      - ``lk_mcast`` is unused in A0. Synthesis removes the slice's multicast
        flops, and A1 would need new flops at I3 and I4.
@@ -116,15 +121,15 @@ case.
      - A0 counts stored multicast frames (counter 3), which keeps the flag
        registered through the verdict stage. Spare cells sit beside the
        verdict logic.
-     - A1 ECO run (no cell added), planned
+     - A1 ECO run (no cell added), open
    * - DR-10
      - A held client that received nothing is released. No last cell ever
        comes, and it keeps its context.
      - minor
      - Completion is a level condition, and a RELEASE or DROP of an empty
        queue returns the client at once.
-     - bench run ``modes`` (release and drop empty contexts until every
-       context has been reused), planned
+     - ``chains`` (seed 5) releases and drops empty contexts until every
+       context has been reused, pass
    * - DR-11
      - No failing case. The pointer-chase loop was 0.81 to 0.93 ns at the
        slow corner when it also drove the bank address with RVT cells. The
@@ -134,8 +139,10 @@ case.
      - The bank address is registered from the pointer and the loop may use
        LVT cells. The drop is split as 0.7% in the slice and 2.3% in the top,
        with feed points that stand for the bump array.
-     - placed timing of the pointer-chase loop, and the ``ir`` check at both
-       levels, planned
+     - Slice placement at the slow corner, before the clock tree, has a
+       worst slack of +53.8 ps and +54.1 ps on the loop from the
+       ``u_link_0`` read data to its read address. The ``ir`` check at both
+       levels is open
    * - SR-1
      - In A1 a draining client's last cell waits in the release FIFO while a
        new frame of the client is stored and read. If the return follows the
@@ -145,8 +152,8 @@ case.
      - serious
      - A1 returns the client only when its context's outstanding count is
        zero, its queue is empty and no frame is open or in flight.
-     - Murphi model ``pipeline`` and A1 ECO run with bench run ``release``,
-       planned
+     - ``ready`` (seed 4), pass. Murphi ``messages_chain_last`` and
+       ``pipeline_chain_last`` reproduce the case. The A1 run is open
    * - SR-2
      - In A0 a client returns to ``PASS`` and is held again into a new context
        before the accept of its old last cell arrives. An accept that names
@@ -154,7 +161,8 @@ case.
      - serious
      - The accept carries the context number the cell was read from, and only
        that context is decremented and freed.
-     - Murphi model ``messages`` and bench run ``modes``, planned
+     - ``ready`` (seed 4), pass. Murphi ``messages_accept_client``
+       reproduces the case
    * - SR-3
      - A released client's queue empties while one of its frames is arriving
        and being tail-dropped. A return triggered once by the last read is
@@ -163,7 +171,9 @@ case.
      - serious
      - Completion is evaluated each cycle from the context's state, and the
        client returns when the frame ends.
-     - Murphi model ``pipeline`` and bench run ``release``, planned
+     - ``limits`` (seed 3), pass. Murphi ``messages_event_return``,
+       ``messages_event_return_tail_drop`` and ``pipeline_event_return``
+       reproduce the case
    * - SR-4
      - A frame's end cell never comes, and the drain has caught up with the
        queue. The drain sends the tail cell without ``rel_eof``, and when the
@@ -173,8 +183,9 @@ case.
      - The drain does not send a tail cell whose frame is open. Each slice
        sees each cell (``lk_valid`` or ``lk_other``), and any first cell
        closes the open frame.
-     - Murphi model ``pipeline`` and bench run ``release`` (closing cell in
-       the same and in another slice), planned
+     - ``limits`` (seed 3), pass. Murphi ``messages_open_tail``,
+       ``pipeline_open_tail`` and ``messages_close_requeue`` reproduce the
+       case
    * - SR-5
      - With the bank of most free cells as the only choice, all cells of one
        queue can land in one bank. When that queue drains while stores go on
@@ -184,5 +195,5 @@ case.
      - Among the banks that the drain does not read, a bank other than the
        queue's tail bank is preferred, then the bank with the most free
        cells. The preference does not force the drain to yield.
-     - bench run ``release`` (one-cell frames in rotation until the slice is
-       nearly full, release rate and drops measured), planned
+     - ``chains`` (seed 5) releases 1,000 cells per 1,000 cycles while 160
+       frames are dropped on an exhausted pool, pass

@@ -115,20 +115,28 @@ During the initialisation sweep the slice answers each command BUSY and
 changes nothing. QUERY and COUNTER do not change a mode. An undefined op is
 answered UNKNOWN by the top and does not reach a slice.
 
-Completion is a condition, not an event. The slice evaluates it each cycle
-for each ``DRAIN`` and ``FLUSH`` context from that context's registers. It
-holds when the queue is empty and no frame of the client is open or in flight
-in the slice pipeline. When it holds, the slice writes ``PASS`` for the
-client. This is the return point of revision A0. Because it is a level, a
-RELEASE or DROP that finds the queue empty returns the client at once
-(DR-10), and a queue that empties while a tail-dropped frame of the
-client is still arriving returns when that frame ends (SR-3).
+Completion is a condition, not an event. The slice evaluates it each cycle for
+each ``DRAIN`` and ``FLUSH`` context from that context's registers. It holds
+when the queue is empty and no frame of the client is open or in flight in the
+slice pipeline. A frame of the client is in flight while one of its cells is at
+I4 or I5. A cell at I3 needs no wait, because the I4 compare covers a state
+write made in its read cycle. When completion holds, the slice writes ``PASS``
+for the client. This is the return point of revision A0. Because it is a level,
+a RELEASE or DROP that finds the queue empty returns the client without waiting
+for a last cell (DR-10), and a queue that empties while a tail-dropped frame of
+the client is still arriving returns when that frame ends (SR-3).
+
+A return and a command both write the state table through its one write
+port, and the return waits one cycle behind a command. The A0 return is
+therefore written in the cycle after the last bank read, and a RELEASE of an
+empty queue returns the client in the cycle after the command.
 
 The context itself is freed later, when its count of cells read from the banks
-but not yet accepted on ``rel_`` (the outstanding count) has also reached
-zero. For a ``DRAIN`` context that is when counter 4 counts a completed
-release. Each drained cell carries its context on ``dr_ctx``, and the top
-returns it on ``dr_accept_ctx`` when ``rel_`` accepts the cell. The slice
+but not yet accepted on ``rel_`` (the outstanding count) has also reached zero.
+The count includes a cell whose accept is still in the slice's ``dr_accept``
+input register. For a ``DRAIN`` context that is when counter 4 counts a
+completed release. Each drained cell carries its context on ``dr_ctx``, and the
+top returns it on ``dr_accept_ctx`` when ``rel_`` accepts the cell. The slice
 decrements the context that the cell came from. A client that has returned to
 ``PASS`` and been held again owns a new context, and a late accept for its old
 context frees the old one and leaves the new one alone (SR-2).
@@ -155,7 +163,10 @@ in which the drain engine reads the client's last cell from its bank.
 The client's next frame can pass as soon as the ``PASS`` write is made. The
 write is forwarded to lookups in flight, and the pass output register is three
 stages after the state-table read. The first passed cell is on ``pass_`` no
-earlier than *r* + 3.
+earlier than *r* + 3. The pipeline model puts it at *r* + 5 at the earliest,
+because the return is written in the cycle after the read and waits while a
+cell of the client is at I4 or I5, so the bound of 96 holds with 2 more
+cycles of margin than the count below.
 
 The last cell takes the latest path when its slice output FIFO is full and
 all eight slices have cells to send.
@@ -217,9 +228,14 @@ frames in the Interface document. Inside the slice they are kept as follows.
   its quota and the slice has at least 80 free cells, with cells allocated but
   not yet written counted as used. Since only one frame can be in progress,
   an admitted frame always finds room for its 80 cells at most (2,560 bytes).
+- Admission takes the free count at the start of the cycle and counts the
+  cell at I5 as allocated. A cell freed by the drain in the same cycle is
+  counted one cycle later.
 - Every slice sees every cell. The owning slice gets it on ``lk_valid`` and
   the others on ``lk_other``. Any cell that opens a new frame then closes
   the open frame in whichever slice holds it (SR-4).
+- A DROP ends a frame that is being stored at its last stored cell, as a new
+  first cell would, and the rest of that frame is discarded.
 - The end-of-frame bit and byte count of a context's tail cell stay in its
   context registers until the next cell is linked behind it. A frame closed by
   another frame's cell can still mark its last stored cell as the end of
@@ -490,6 +506,13 @@ into the next link read address. This loop is the slice's critical path.
   without a bank read or an output.
 - A ``DRAIN`` context that receives cells after its chain was read goes back
   into the drain order.
+
+One item is still open. The store bypass must cover every cycle in which the
+drain holds a returned link entry, not only the write cycle and the one after,
+because the drain can stall for any number of cycles on a full output FIFO or
+on a store that takes its bank. The pipeline model shows the stalled case
+(``pipeline_no_bypass_stalled``), and the bench has no directed case for it
+yet.
 
 The loop has 1,000 - 30 - 218 - 50 = 702 ps for the selects, the bypass and
 the wire between the link macros, taking the clock-to-output time (218 ps)
