@@ -25,11 +25,13 @@ endef
 flow-force:
 
 # SLICE
+# The ORFS steps named on one command line depend on each other only by order, so the
+# sub-make runs them one at a time even when the project's make runs with -j.
 SLICE_WORK := $(FLOW_BUILD)/rpb_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/base
 SLICE_CONFIG := $(FLOW_DIR)/rpb_slice/config.mk
 SLICE_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" SLICE_RTL="$(SLICE_RTL)"
 
 $(SLICE_WORK)/synth.hash: flow-force
@@ -85,7 +87,7 @@ TOP_WORK := $(FLOW_BUILD)/adularia_rpb
 TOP_RESULTS := $(TOP_WORK)/results/asap7/adularia_rpb/base
 TOP_CONFIG := $(FLOW_DIR)/adularia_rpb/config.mk
 TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   TOP_RTL="$(TOP_RTL)" SLICE_RTL="$(SLICE_RTL)" SLICE_VIEWS=$(SLICE_VIEWS)
 
