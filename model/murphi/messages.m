@@ -82,7 +82,7 @@ var
   result : status_t;
   quiet : boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function free_cells() : 0..CELLS;
 var n : 0..CELLS;
