@@ -709,6 +709,18 @@ The 520 ps on ``rel_ready`` is the tightest of these. It is enough for an input
 buffer, the pop decision and the load enable of the head and pointer
 registers, and placed timing of that path must confirm it.
 
+The slice's own port budgets follow from the rule that every signal between
+the top and a slice is a register at both ends. Each hop has 970 ps after the
+30 ps uncertainty. The slice side is short, because its port registers sit at
+its pins: about 60 ps of buffer and wire and 55 ps of scan-flop setup for an
+input, and clock-to-output plus one buffer into 10 fF (120 to 190 ps) for an
+output. The top side crosses a 12 um channel and up to 100 um along the slice
+edge (about 120 ps with a repeater), with about 60 ps of clock-to-output and
+up to 50 ps of skew against the slice's mean clock arrival. We give the
+outside 600 ps and the slice 370 ps on every port in the ``func`` mode, with a
+minimum of 0. In the ``shift`` mode the functional ports get 6 ns and the scan
+ports 3 ns, of which the top's own scan pins take 2 ns.
+
 Clocks
 ------
 
