@@ -7,16 +7,34 @@ CI_OUT := build/signoff/ci
 
 include flow/flow.mk
 
-.PHONY: all test bench early model docs
+.PHONY: all test bench early reset-x model docs signoff feed-points
 
-# BOTH LEVELS PLACED
-all: flow-slice-place flow-top-place
+# BOTH LEVELS TO GDS
+# The slice is routed first, and its views of the routed layout time the top.
+all: flow-slice-views flow-top-final
+
+# SIGN-OFF
+# Every check of both levels in every mode, the slice first, since the top's run reads its verdict.
+SIGNOFF_OUT := build/signoff
+
+signoff: all
+	$(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rpb_slice
+	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/adularia_rpb
+	python3 scripts/flat_timing.py --top $(SIGNOFF_OUT)/adularia_rpb --slice $(SIGNOFF_OUT)/rpb_slice --out build/flat
+
+# SUPPLY FEED POINTS
+# Regenerates the committed feed points from the floorplans' straps.
+feed-points: flow-slice-floorplan flow-top-floorplan
+	FEED_ODB=$(SLICE_RESULTS)/2_floorplan.odb FEED_MODE=mesh FEED_LAYER=M5 FEED_OUT=signoff/rpb_slice.feed.toml \
+	  openroad -exit -no_init scripts/feed_points.tcl
+	FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_MODE=bumps FEED_LAYER=M9 FEED_OUT=signoff/adularia_rpb.feed.toml \
+	  openroad -exit -no_init scripts/feed_points.tcl
 
 # CI SET
-# The bench with coverage and mutants, the slice's flow through placement with its floorplan,
+# The bench with coverage and mutants, the four-state reset check, the slice's flow through placement with its floorplan,
 # constraint and Vt checks, the top's netlist, and the early sign-off runs of both levels.
-test: bench early
-	@echo "make test: bench, flow and early checks passed"
+test: bench reset-x early
+	@echo "make test: bench, reset X check, flow and early checks passed"
 
 bench:
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/adularia_rpb
@@ -25,6 +43,12 @@ bench:
 early: flow-ci
 	$(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --early build/flow/rpb_slice/place.odb --out $(CI_OUT)/rpb_slice.early
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --early build/flow/adularia_rpb/synth.v --out $(CI_OUT)/adularia_rpb.early
+
+# FOUR-STATE RESET CHECK
+# The top in Icarus, then each bad input, which must be caught.
+reset-x:
+	bash scripts/reset_x_sim.sh
+	for case in tests/cases/reset_x_*.sv; do bash scripts/reset_x_sim.sh --case $$case --expect-unknown || exit 1; done
 
 # PROTOCOL MODELS
 model:

@@ -44,19 +44,21 @@ $(SLICE_WORK)/synth.done: $(SLICE_WORK)/synth.hash
 	touch $@
 
 $(SLICE_WORK)/floorplan.hash: $(SLICE_WORK)/synth.hash flow-force
-	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl slice_pins.tcl slice_macros.tcl \
-	  taps.tcl slice_pdn.tcl wire_rc.tcl))
+	$(call stage_hash,$(FLOW_DIR)/rpb_slice/layout.mk $(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl \
+	  slice_pins.tcl slice_macros.tcl taps.tcl slice_pdn.tcl wire_rc.tcl))
 
 $(SLICE_WORK)/floorplan.done: $(SLICE_WORK)/floorplan.hash $(SLICE_WORK)/synth.done
 	$(SLICE_ORFS) do-floorplan
 	touch $@
 
 $(SLICE_WORK)/globalplace.hash: $(SLICE_WORK)/floorplan.hash flow-force
-	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl placed_cells.tcl))
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,spares_and_scan.tcl spare_cells.tcl scan_stitch.tcl \
+	  placed_cells.tcl))
 
 $(SLICE_WORK)/globalplace.done: $(SLICE_WORK)/globalplace.hash $(SLICE_WORK)/floorplan.done
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_WORK)/globalplace.odb
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_WORK)/scan_chains.txt
 	touch $@
 
 $(SLICE_WORK)/place.hash: $(SLICE_WORK)/globalplace.hash flow-force
@@ -67,29 +69,76 @@ $(SLICE_WORK)/place.done: $(SLICE_WORK)/place.hash $(SLICE_WORK)/globalplace.don
 	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_WORK)/place.odb
 	touch $@
 
-# Timing views of the placed slice for the top, one corner a session, from an SDC whose clock
-# port has no driving cell.
-SLICE_VIEWS := $(SLICE_WORK)/views
+# CLOCK TREE, ROUTING AND FINISHING
+# One stamp a stage, each with the hash of the stage before it, so that a change restarts from
+# the first stage that reads it. $(1): level, $(2): its ORFS command, $(3): its route.mk.
+define backend_stages
+$(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.hash flow-force
+	$$(call stage_hash,$(3) $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl cts_sram_clocks.tcl sdc_after_tree.tcl))
 
-$(SLICE_WORK)/views.hash: $(SLICE_WORK)/place.hash flow-force
-	$(call stage_hash,$(FLOW_DIR)/scripts/write_views.tcl)
+$(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_BUILD)/$(1)/place.done
+	$(2) do-cts
+	cp $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/4_cts.odb $(FLOW_BUILD)/$(1)/cts.odb
+	touch $$@
 
-$(SLICE_WORK)/views.done: $(SLICE_WORK)/views.hash $(SLICE_WORK)/place.done
-	@mkdir -p $(SLICE_VIEWS)
+$(FLOW_BUILD)/$(1)/grt.hash: $(FLOW_BUILD)/$(1)/cts.hash flow-force
+	$$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,grt_pre.tcl))
+
+$(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/grt.hash $(FLOW_BUILD)/$(1)/cts.done
+	$(2) do-5_1_grt
+	cp $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/5_1_grt.odb $(FLOW_BUILD)/$(1)/grt.odb
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/grt.hash flow-force
+	$$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,drt_pre.tcl))
+
+$(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/route.hash $(FLOW_BUILD)/$(1)/grt.done
+	$(2) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/5_route.odb $(FLOW_BUILD)/$(1)/route.odb
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/route.hash flow-force
+	$$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,final_pre.tcl))
+
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/final.hash $(FLOW_BUILD)/$(1)/route.done
+	$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $$@
+endef
+
+$(eval $(call backend_stages,rpb_slice,$$(SLICE_ORFS),$(FLOW_DIR)/rpb_slice/route.mk))
+
+# Timing views of the slice for the top, one corner a session, from an SDC whose clock port has
+# no driving cell. Views from the clock tree stage, with estimated wires, let the top be placed
+# while the slice is routed; the top's clock tree and everything after it read the views of the
+# routed slice with its extracted parasitics.
+define slice_views
+$(SLICE_WORK)/$(1).hash: $(SLICE_WORK)/$(2).hash flow-force
+	$$(call stage_hash,$(FLOW_DIR)/scripts/write_views.tcl)
+
+$(SLICE_WORK)/$(1).done: $(SLICE_WORK)/$(1).hash $(SLICE_WORK)/$(2).done
+	@mkdir -p $(SLICE_WORK)/$(1)
 	for corner in slow typical fast; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	  $$(SLICE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=$(1)_$$$$corner \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$(SLICE_WORK)/$(1) VIEW_ODB=$(3) VIEW_SPEF=$(4) || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(eval $(call slice_views,views_cts,cts,$(SLICE_WORK)/cts.odb,))
+$(eval $(call slice_views,views,final,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef))
+SLICE_VIEWS := $(SLICE_WORK)/views
+SLICE_VIEWS_CTS := $(SLICE_WORK)/views_cts
 
 # TOP
 TOP_WORK := $(FLOW_BUILD)/adularia_rpb
 TOP_RESULTS := $(TOP_WORK)/results/asap7/adularia_rpb/base
 TOP_CONFIG := $(FLOW_DIR)/adularia_rpb/config.mk
 TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
-TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ORFS_COMMON = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  TOP_RTL="$(TOP_RTL)" SLICE_RTL="$(SLICE_RTL)" SLICE_VIEWS=$(SLICE_VIEWS)
+  TOP_RTL="$(TOP_RTL)" SLICE_RTL="$(SLICE_RTL)"
+TOP_ORFS_EARLY = $(TOP_ORFS_COMMON) SLICE_VIEWS=$(SLICE_VIEWS_CTS)
+TOP_ORFS = $(TOP_ORFS_COMMON) SLICE_VIEWS=$(SLICE_VIEWS)
 
 $(TOP_WORK)/netlist.hash: flow-force
 	$(call stage_hash,$(TOP_CONFIG) $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv) $(SLICE_RTL) $(TOP_RTL) \
@@ -100,29 +149,37 @@ $(TOP_WORK)/netlist.done: $(TOP_WORK)/netlist.hash
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	touch $@
 
-$(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views.hash flow-force
-	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl top_pins.tcl top_macros.tcl \
-	  taps.tcl top_pdn.tcl wire_rc.tcl))
+$(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views_cts.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/adularia_rpb/layout.mk $(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl \
+	  top_pins.tcl top_macros.tcl taps.tcl top_pdn.tcl wire_rc.tcl))
 
-$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views.done
-	$(TOP_ORFS) do-1_synth do-floorplan
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views_cts.done
+	$(TOP_ORFS_EARLY) do-1_synth do-floorplan
 	touch $@
 
 $(TOP_WORK)/globalplace.hash: $(TOP_WORK)/floorplan.hash flow-force
-	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl placed_cells.tcl))
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,spares_and_scan.tcl spare_cells.tcl scan_stitch.tcl \
+	  placed_cells.tcl))
 
 $(TOP_WORK)/globalplace.done: $(TOP_WORK)/globalplace.hash $(TOP_WORK)/floorplan.done
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS_EARLY) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/globalplace.odb
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_WORK)/scan_chains.txt
 	touch $@
 
 $(TOP_WORK)/place.hash: $(TOP_WORK)/globalplace.hash flow-force
 	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,placed_cells.tcl place_repair.tcl))
 
 $(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/globalplace.done
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_ORFS_EARLY) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/place.odb
 	touch $@
+
+# The top's clock tree is balanced against the routed slice's views.
+$(TOP_WORK)/cts.hash: $(SLICE_WORK)/views.hash
+$(TOP_WORK)/cts.done: $(SLICE_WORK)/views.done
+
+$(eval $(call backend_stages,adularia_rpb,$$(TOP_ORFS),$(FLOW_DIR)/adularia_rpb/route.mk))
 
 # REPORTS
 # Slack at both corners, the worst paths and a picture of the placed layout.
@@ -131,7 +188,7 @@ $(FLOW_BUILD)/%/place_report.hash: $(FLOW_BUILD)/%/place.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/place_report.tcl)
 
 $(FLOW_BUILD)/%/place_report.done: $(FLOW_BUILD)/%/place_report.hash $(FLOW_BUILD)/%/place.done
-	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl \
+	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS_EARLY)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl \
 	  RUN_LOG_NAME_STEM=place_report FLOW_REPORT=$(FLOW_BUILD)/$*
 	touch $@
 
@@ -160,7 +217,7 @@ flow-slice-check: $(SLICE_WORK)/place.done
 	$(call flow_checks,$(SLICE_ORFS),$(SLICE_WORK)/place.odb,rpb_slice)
 
 flow-top-check: $(TOP_WORK)/place.done
-	$(call flow_checks,$(TOP_ORFS),$(TOP_WORK)/place.odb,adularia_rpb)
+	$(call flow_checks,$(TOP_ORFS_EARLY),$(TOP_WORK)/place.odb,adularia_rpb)
 
 # ENTRY POINTS
 .PHONY: flow-slice-synth flow-slice-floorplan flow-slice-globalplace flow-slice-place flow-slice-views
@@ -169,6 +226,11 @@ flow-slice-floorplan: $(SLICE_WORK)/floorplan.done
 flow-slice-globalplace: $(SLICE_WORK)/globalplace.done
 flow-slice-place: $(SLICE_WORK)/place.done $(SLICE_WORK)/place_report.done
 flow-slice-views: $(SLICE_WORK)/views.done
+.PHONY: flow-slice-cts flow-slice-grt flow-slice-route flow-slice-final
+flow-slice-cts: $(SLICE_WORK)/cts.done
+flow-slice-grt: $(SLICE_WORK)/grt.done
+flow-slice-route: $(SLICE_WORK)/route.done
+flow-slice-final: $(SLICE_WORK)/final.done
 
 # CI places the slice, legalized so that keep-outs and tap distances can be judged, and holds it
 # to its targets.
@@ -180,3 +242,8 @@ flow-top-netlist: $(TOP_WORK)/netlist.done
 flow-top-floorplan: $(TOP_WORK)/floorplan.done
 flow-top-globalplace: $(TOP_WORK)/globalplace.done
 flow-top-place: $(TOP_WORK)/place.done $(TOP_WORK)/place_report.done
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final
+flow-top-cts: $(TOP_WORK)/cts.done
+flow-top-grt: $(TOP_WORK)/grt.done
+flow-top-route: $(TOP_WORK)/route.done
+flow-top-final: $(TOP_WORK)/final.done

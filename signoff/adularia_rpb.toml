@@ -1,4 +1,4 @@
-include = "signoff/adularia_rpb.limits.toml"
+include = ["signoff/adularia_rpb.limits.toml", "signoff/adularia_rpb.feed.toml"]
 design = "design.json"
 patience = 8
 
@@ -6,6 +6,15 @@ patience = 8
 synth = "build/flow/adularia_rpb/synth.v"
 odb = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.odb"
 gds = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.gds"
+
+# MACRO POWER
+# The SRAM models carry no power, so each instance is given the power that the specification
+# assumes for it.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.5
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = "signoff/rpb_slice.limits.toml"
+include = ["signoff/rpb_slice.limits.toml", "signoff/rpb_slice.feed.toml"]
 design = "designs/rpb_slice.json"
 patience = 4
 
@@ -6,6 +6,15 @@ patience = 4
 synth = "build/flow/rpb_slice/synth.v"
 odb = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.odb"
 gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
+
+# MACRO POWER
+# The SRAM models carry no power, so each instance is given the power that the specification
+# assumes for it.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.5
 
 [[mode]]
 name = "func"

@@ -36,28 +36,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# FLOORPLAN
-export DIE_AREA = 0 0 919.836 460.08
-export CORE_AREA = 0.972 1.08 918.864 459.0
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
-export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
-export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
-
-# ROUTING LAYERS
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
-
-# PLACEMENT
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export SCAN_CHAINS = clk 96 118 reg_clk 119 119
+# LAYOUT STAGES
+# Floorplan and placement settings, and the clock tree, routing and finishing settings, sit in
+# files of their own, so that a change there redoes only the stages that read it.
+include $(PROJECT_DIR)/flow/adularia_rpb/layout.mk
+include $(PROJECT_DIR)/flow/adularia_rpb/route.mk

@@ -34,28 +34,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# FLOORPLAN
-export DIE_AREA = 0 0 147.204 210.06
-export CORE_AREA = 0.972 1.08 146.232 208.98
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
-export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
-export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
-
-# ROUTING LAYERS
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
-
-# PLACEMENT
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export SCAN_CHAINS = clk 0 11
+# LAYOUT STAGES
+# Floorplan and placement settings, and the clock tree, routing and finishing settings, sit in
+# files of their own, so that a change there redoes only the stages that read it.
+include $(PROJECT_DIR)/flow/rpb_slice/layout.mk
+include $(PROJECT_DIR)/flow/rpb_slice/route.mk

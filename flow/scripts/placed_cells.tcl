@@ -15,3 +15,12 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SPARE CELLS
+# The spare clusters stay fixed through global placement. From here the detailed placer may
+# shift them by a site or two, since some grid spots cover pins that the supply straps block.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -2,7 +2,8 @@
 # SCAN_CHAINS lists, for each clock port, the first and last chain index on scan_in and scan_out.
 # A domain's flops are cut into horizontal bands of equal count, one band a chain. Each band is
 # walked in three lanes (east, west, east), so every chain starts at the west edge and ends at
-# the east edge, and no chain mixes clocks.
+# the east edge, and no chain mixes clocks. The chains go, in order, to scan_chains.txt for the
+# shift simulation.
 
 proc clock_port {flop} {
   set net [[$flop findITerm CLK] getNet]
@@ -78,6 +79,7 @@ proc drop_if_unused {net} {
 }
 
 set block [ord::get_db_block]
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -128,9 +130,15 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
       drop_if_unused $old_net
     }
     utl::info FLW 932 "Chain $index on $clock: [llength $order] flops."
+    puts $chain_file "chain $index $clock [llength $order]"
+    foreach flop $order {
+      puts $chain_file "  [$flop getName]"
+    }
     incr index
   }
 }
+
+close $chain_file
 
 dict for {clock flops} $flops_by_clock {
   utl::error FLW 933 "[llength $flops] scan flops on clock port '$clock' have no chain."

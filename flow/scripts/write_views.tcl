@@ -3,7 +3,7 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(VIEW_ODB)
 
 # CLOCK PORT DRIVE
 # write_timing_model folds the clock port's driving cell into every arc (about 25 ps), which the
@@ -28,8 +28,16 @@ read_sdc $::env(SDC_FILE)
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
 
+# PARASITICS AND CLOCKS
+# The routed slice brings its extracted SPEF. Views written from the clock tree stage, which let
+# the top be placed before the slice is routed, take estimated wires.
+set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

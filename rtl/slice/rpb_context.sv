@@ -118,8 +118,8 @@ module rpb_context (
 
   // CELL COUNTS
   // The admit decision arrives late, so it only selects between sums
-  // formed from the registers.
-  always_ff @(posedge gated_clk) begin
+  // formed from the registers, and the count is clocked ungated.
+  always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
     end else if (admit && !take) begin

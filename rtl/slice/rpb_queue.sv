@@ -134,10 +134,11 @@ module rpb_queue #(
     assign pop_here     = order_pop && order_pop_ctx == 5'(c);
     assign drain_here[c] = drain_active && take_here;
 
-    // The admit decision is late in the cycle, so the gate opens for any
-    // cell at the verdict stage that can land in this context.
-    assign clock_enable = command_cycle | (lookup_valid && admit_here) | close_here | store_here
-                        | drain_here[c] | accept_here | pass_here | free_here | push_here | pop_here;
+    // The admit decision comes from the state table read too late for a clock
+    // gate's enable, so the cell count, the only register it changes, runs on
+    // the free clock.
+    assign clock_enable = command_cycle | close_here | store_here | drain_here[c] | accept_here
+                        | pass_here | free_here | push_here | pop_here;
 
     rpb_context u_context (
       .clk              (clk),

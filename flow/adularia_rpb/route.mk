@@ -1,0 +1,22 @@
+# Clock tree, routing and finishing of the top. Read by flow/adularia_rpb/config.mk.
+
+# CLOCK TREE
+export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/adularia_rpb.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_pre.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISHING
+# The slice's layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

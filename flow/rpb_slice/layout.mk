@@ -1,0 +1,30 @@
+# Floorplan and placement of the slice. Read by flow/rpb_slice/config.mk.
+
+# FLOORPLAN
+export DIE_AREA = 0 0 147.204 210.06
+export CORE_AREA = 0.972 1.08 146.232 208.98
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
+export SPARE_SHARE = 0.027
+export SPARE_HALO = $(MACRO_ROWS_HALO_X)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spares_and_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = clk 0 11

@@ -1,0 +1,23 @@
+# Clock tree, routing and finishing of the slice. Read by flow/rpb_slice/config.mk.
+
+# CLOCK TREE
+# The flow's repair inside the tree step runs before the port budgets can count from the tree,
+# so it is skipped and cts_post.tcl repairs once the SDC is read again.
+export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/rpb_slice.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_pre.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISHING
+# The SRAM models have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

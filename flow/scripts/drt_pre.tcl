@@ -1,0 +1,2 @@
+# BEFORE DETAILED ROUTING
+# Nothing yet beyond the flow's own step.

@@ -1,0 +1,2 @@
+# BEFORE GLOBAL ROUTING
+source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl

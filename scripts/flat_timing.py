@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Flat setup and hold of the whole hierarchy at the slow and fast corners in both modes."""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+LINE = re.compile(r"^flat_timing: (\w+) (\w+) setup (\S+) ps \(TNS (\S+)\) hold (\S+) ps \(TNS (\S+)\)$")
+
+
+def signoff_slack(report, figure):
+    value = report.get("figures", {}).get(figure)
+    return None if value is None else 1000.0 * float(value)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="build/signoff/adularia_rpb")
+    parser.add_argument("--slice", default="build/signoff/rpb_slice")
+    parser.add_argument("--out", default="build/flat")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    report_path = os.path.join(args.top, "report.json")
+    if not os.path.exists(report_path):
+        print(f"FAIL: missing {report_path}")
+        return 1
+    with open(report_path) as handle:
+        top_report = json.load(handle)
+
+    failed = False
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            env = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_TOP_OUT=args.top,
+                       FLAT_SLICE_OUT=args.slice, FLAT_REPORTS=args.out,
+                       FLAT_SDC=f"flow/sdc/adularia_rpb.{mode}.sdc")
+            log_path = os.path.join(args.out, f"sta_{mode}_{corner}.log")
+            try:
+                result = subprocess.run(["sta", "-no_init", "-exit", "scripts/flat_timing.tcl"], env=env,
+                                        capture_output=True, text=True, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                print(f"FAIL: sta timed out on {mode} {corner}")
+                return 1
+            with open(log_path, "w") as log:
+                log.write(result.stdout + result.stderr)
+            found = [LINE.match(line) for line in result.stdout.splitlines()]
+            found = [match for match in found if match]
+            if result.returncode != 0 or len(found) != 1 or "FAIL:" in result.stdout:
+                print(f"FAIL: sta on {mode} {corner} did not finish, see {log_path}")
+                return 1
+            setup, setup_tns, hold, hold_tns = (float(value) for value in found[0].groups()[2:])
+            by_views = (signoff_slack(top_report, f"setup_slack_{mode}_{corner}_ns"),
+                        signoff_slack(top_report, f"hold_slack_{mode}_{corner}_ns"))
+            rows.append((mode, corner, setup, setup_tns, hold, hold_tns) + by_views)
+            if setup < 0 or hold < 0:
+                failed = True
+
+    def show(value):
+        return "-" if value is None else f"{value:.1f}"
+
+    print(f"{'mode':6} {'corner':6} {'setup':>8} {'TNS':>9} {'hold':>8} {'TNS':>9} {'views setup':>12} {'views hold':>11}")
+    for mode, corner, setup, setup_tns, hold, hold_tns, view_setup, view_hold in rows:
+        print(f"{mode:6} {corner:6} {setup:8.1f} {setup_tns:9.1f} {hold:8.1f} {hold_tns:9.1f} "
+              f"{show(view_setup):>12} {show(view_hold):>11}")
+    print("flat_timing: " + ("FAIL, negative slack" if failed else "PASS") + " (ps; views = the top's sign-off by slice views)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

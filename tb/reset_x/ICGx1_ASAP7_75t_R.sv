@@ -1,0 +1,27 @@
+// Clock-gating cell model for the reset X check, reporting a gate whose enable is unknown at a clock edge.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // LATCH, OPEN WHILE CLK IS LOW
+  always @(CLK or ENA or SE) begin
+    if (CLK === 1'b0)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+  // An unknown enable makes an unknown clock, which Verilog takes as an edge,
+  // so the registers behind the gate load known data and the X never shows
+  // downstream. The gate itself is therefore checked.
+  always @(posedge CLK) begin
+    if (rpb_reset_x_tb.gates_armed && enable_latch !== 1'b0 && enable_latch !== 1'b1)
+      rpb_reset_x_tb.unknown($sformatf("clock gate enable of %m"), $sformatf("%b", enable_latch));
+  end
+
+endmodule
