@@ -136,9 +136,12 @@ module rpb_queue #(
 
     // The admit decision comes from the state table read too late for a clock
     // gate's enable, so the cell count, the only register it changes, runs on
-    // the free clock.
+    // the free clock. The order push, the return to PASS and the free each come
+    // out of a priority pick over all contexts, so the gate opens for every
+    // context that the pick could choose.
     assign clock_enable = command_cycle | close_here | store_here | drain_here[c] | accept_here
-                        | pass_here | free_here | push_here | pop_here;
+                        | pop_here | (sendable[c] && !in_order[c]) | (drainable[c] && count_zero[c])
+                        | (ctx_used[c] && ctx_returned[c] && outstanding_zero[c]);
 
     rpb_context u_context (
       .clk              (clk),
