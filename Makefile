@@ -7,7 +7,7 @@ CI_OUT := build/signoff/ci
 
 include flow/flow.mk
 
-.PHONY: all test bench early reset-x model docs signoff feed-points
+.PHONY: all test bench early reset-x model docs signoff feed-points scan scan-self-test scan-slice scan-top
 
 # BOTH LEVELS TO GDS
 # The slice is routed first, and its views of the routed layout time the top.
@@ -21,6 +21,7 @@ signoff: all
 	$(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rpb_slice
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/adularia_rpb
 	python3 scripts/flat_timing.py --top $(SIGNOFF_OUT)/adularia_rpb --slice $(SIGNOFF_OUT)/rpb_slice --out build/flat
+	$(MAKE) scan
 
 # SUPPLY FEED POINTS
 # Regenerates the committed feed points from the floorplans' straps.
@@ -33,8 +34,8 @@ feed-points: flow-slice-floorplan flow-top-floorplan
 # CI SET
 # The bench with coverage and mutants, the four-state reset check, the slice's flow through placement with its floorplan,
 # constraint and Vt checks, the top's netlist, and the early sign-off runs of both levels.
-test: bench reset-x early
-	@echo "make test: bench, reset X check, flow and early checks passed"
+test: bench reset-x scan-self-test early
+	@echo "make test: bench, reset X check, scan self-test, flow and early checks passed"
 
 bench:
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/adularia_rpb
@@ -49,6 +50,20 @@ early: flow-ci
 reset-x:
 	bash scripts/reset_x_sim.sh
 	for case in tests/cases/reset_x_*.sv; do bash scripts/reset_x_sim.sh --case $$case --expect-unknown || exit 1; done
+
+# SCAN SHIFT
+# Every chain of each level shifted in Icarus from the final netlist, the top with the slices'
+# netlists linked in, and the bad inputs of tests/cases first.
+scan: scan-self-test scan-slice scan-top
+
+scan-self-test:
+	python3 scripts/scan_shift.py --self-test
+
+scan-slice: $(SLICE_WORK)/final.done
+	python3 scripts/scan_shift.py rpb_slice
+
+scan-top: $(TOP_WORK)/final.done $(SLICE_WORK)/final.done
+	python3 scripts/scan_shift.py adularia_rpb
 
 # PROTOCOL MODELS
 model:

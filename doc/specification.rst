@@ -756,8 +756,19 @@ for setup and 8 ps for hold at the slow and fast corners.
   and on each pass bus stage. Their test enable is ``scan_en``, which opens
   them in shift mode. A gated register that has a reset gets its gate
   enabled during reset.
-- Each level has one ``core_clk`` tree. The SRAM clock pins are sinks of the
-  register tree and are balanced with the registers.
+- Each level has one ``core_clk`` tree. The SRAM clock pins are taken off the
+  clock net while the tree is built, and each then gets a leaf buffer of its
+  own on the branch net that feeds the leaf of its nearest ungated register.
+  Hung on a loaded leaf, an SRAM clock pin came about 60 ps after the
+  registers, and every SRAM input needed that much more hold on top of the
+  macro's own 50 ps. With its own leaf the SRAM is clocked slightly ahead of
+  its neighbours.
+- A context gate's enable holds only terms that are known early in the cycle.
+  The cell count, which the late admit decision changes, runs on the free
+  clock, and the order push, the return to ``PASS`` and the free open the
+  gate of every context that their priority picks could choose. The
+  registers behind a gate keep their own enables, so the wider enable
+  changes no state.
 - The top balances its registers against the slices' insertion delay as
   given by the slice's timing views.
 
@@ -799,6 +810,13 @@ block. Over the first-cut slice that is 1.28 W/mm². A bank row is denser. Its
 four macros and two pin channels cover 96.9 x 84 = 8,138 um² and draw 16 mW,
 which is 2.0 W/mm².
 
+The chip's bump array is taken as one bump per rail every 40 um in both
+directions, with the VSS array offset by half a pitch. Each bump lands on the
+nearest M9 strap of its rail, and its 16 um pad is drawn as four feed points
+along that strap. The slice is fed where the top's M8 straps, every 20 um,
+cross its M5 straps. The feed points are generated from the floorplans'
+straps (``make feed-points``).
+
 The static drop is limited to 3% of the supply, and the drops of the two
 levels add. We give 0.7% (4.9 mV at 0.7 V) to the slice, from its pins to its
 cells, and 2.3% (16.1 mV) to the top, from the feed points to the slice pins
@@ -837,14 +855,19 @@ clock domain.
 
 - The ``reg_clk`` flops of the register port form separate chains among
   the top's 24.
-- A lockup latch (DLLx1) is placed where a chain passes between clock-tree
-  branches that are far apart, for example from the west strip to the east
-  strip.
+- Every chain stays within one clock and one clock edge, so no chain needs a
+  lockup latch. Hold between distant branches of one tree is met by the
+  flow's hold repair, which sees the shift paths because the flow leaves the
+  scan enable free.
 - No chain ends on a synchronizer, and the synchronizers are not on chains.
-- Spare cells take 2 to 3% of the cell area at each level. They sit near the
-  command decode in both levels and near the state-table write and the
-  verdict logic in the slice, which are the places that the A1 changes touch.
-  Spare flops are on the ``core_clk`` tree and on scan chains.
+- Spare cells take 2 to 3% of the cell area at each level. They are placed
+  after the first global placement as clusters on a regular grid over the
+  core, so that every part of the logic, the command decode and the
+  state-table write that the A1 changes touch included, has a cluster within
+  about 20 um. A cluster holds two scan flops, two each of NAND2, NOR2 and
+  INV, and one each of BUF, AOI22, OAI22, AND2, OR2, XOR2 and NAND3, with
+  its inputs on a tie-low cell of its own. Spare flops are on the
+  ``core_clk`` tree and on scan chains.
 - SLVT cells are held to 35% of the cells at each level.
 
 Protocol models
