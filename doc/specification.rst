@@ -609,16 +609,19 @@ The slice contains eight bank macros and three register files.
      - 12,031.7
 
 All fakeram pins are on the west edge on M4. The two macros of a bank
-therefore face each other across a shared pin channel of about 15 um, one
-mirrored (MY) and one not (R0). The channel serves 2 x 267 = 534 signal pins,
-about three quarters of the 416 + 312 = 728 vertical tracks that M3 and M5
-give across 15 um. M5 over the macros, which block only M1 to M4, takes the
-rest of the load and the straps. A bank is then 16.72 + 15 + 16.72 = 48.4 um
-wide and 84 um tall.
+therefore face each other across a shared pin channel of 20 um, one mirrored
+(MY) and one not (R0). The channel serves 2 x 267 = 534 signal pins, and
+nearly all of them leave it through its mouth at the central band. Across
+20 um, M3 and M5 give 555 + 416 = 971 vertical tracks. The router derates
+each layer by a quarter and the M5 straps take another tenth of M5, which
+leaves about 690, so the pins take about three quarters of them. With 15 um
+channels the first full pass overflowed in global routing. A bank is then
+16.72 + 20 + 16.72 = 53.4 um wide and 84 um tall.
 
 - Banks 0 and 1 form the north row, and banks 2 and 3 the south row, mirrored
-  in Y. Two bank rows and a central band of 31 um give the height of 199 um.
-- The two banks of a row take 96.9 um. The west end of the slice, about 50 um
+  in Y. Two bank rows and a central band of 31 um give the first-cut height
+  of 199 um.
+- The two banks of a row take 106.9 um. The west end of the slice, about 50 um
   wide, holds the state, link and free-pool logic with the three small
   macros, centred on the band. The link macros are 33.6 um tall and do not fit
   in the band itself, and the bank rows start east of that region.
@@ -634,6 +637,16 @@ After the first synthesis the core is redone as (12,032 + cell area) / 0.53
 with the height kept at 199 um, and only the width changes. The redone outline
 and the cell area it was computed from are given in the runs table.
 
+The first full pass showed that the height is set by routing, not by area.
+The slice has only M2 and M4 for horizontal wiring, and the macros block
+both, so every west-to-east wire crosses in the central band. The three small
+macros sit at the band's west end, and in a band of 40 um the link macros
+left about 6 um beside them for the write data, lookup and command wires, and
+global routing overflowed there by 87,951 (run record of the first full
+pass). The band is now 55 um, which leaves 21 um beside the link macros,
+about 730 M2 and M4 tracks after the router's derating, for about 400 wires.
+The slice is 147.2 x 225.2 um.
+
 Top outline
 ~~~~~~~~~~~
 
@@ -645,7 +658,9 @@ and the 2:1 outline then gives 880 um. The remaining 256 um of width is shared
 by the west strip (ingress stage) and the east strip (arbiter, release FIFO
 and pass outputs). The strips are far larger than their cells need, and the
 east strip gives the eight drain buses room to converge on the arbiter. The
-outline follows the redone slice with the same strips and channels.
+outline follows the redone slice with the same strips and channels. With the
+slice of 147.2 x 225.2 um, the array is 624.8 x 462.4 um, and the die is
+919.8 x 490.3 um, 1.88:1.
 
 - Channels. A 12 um channel between two slice columns is about
   12 x 410 = 4,900 um² of rows.
@@ -807,8 +822,8 @@ chip's bump array, not whole straps.
 
 The macros alone draw 37.5 mW per slice, 54 mA at 0.7 V, and 300 mW for the
 block. Over the first-cut slice that is 1.28 W/mm². A bank row is denser. Its
-four macros and two pin channels cover 96.9 x 84 = 8,138 um² and draw 16 mW,
-which is 2.0 W/mm².
+four macros and two pin channels cover 106.9 x 84 = 8,980 um² and draw 16 mW,
+which is 1.8 W/mm².
 
 The chip's bump array is taken as one bump per rail every 40 um in both
 directions, with the VSS array offset by half a pitch. Each bump lands on the

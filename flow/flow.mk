@@ -74,7 +74,8 @@ $(SLICE_WORK)/place.done: $(SLICE_WORK)/place.hash $(SLICE_WORK)/globalplace.don
 # the first stage that reads it. $(1): level, $(2): its ORFS command, $(3): its route.mk.
 define backend_stages
 $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.hash flow-force
-	$$(call stage_hash,$(3) $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl cts_sram_clocks.tcl sdc_after_tree.tcl))
+	$$(call stage_hash,$(3) $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/sdc/$(1).flow.sdc \
+	  $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl cts_sram_clocks.tcl sdc_after_tree.tcl))
 
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_BUILD)/$(1)/place.done
 	$(2) do-cts

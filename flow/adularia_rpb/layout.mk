@@ -1,8 +1,8 @@
 # Floorplan and placement of the top. Read by flow/adularia_rpb/config.mk.
 
 # FLOORPLAN
-export DIE_AREA = 0 0 919.836 460.08
-export CORE_AREA = 0.972 1.08 918.864 459.0
+export DIE_AREA = 0 0 919.836 490.32
+export CORE_AREA = 0.972 1.08 918.864 489.24
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
@@ -20,6 +20,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# With the taller outline the first global placement diverged (GPL-0307) once the strip regions
+# were nearly spread, so both placements take smaller Nesterov steps.
+export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.03
+export MAX_PLACE_STEP_COEF = 1.03
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
 export SPARE_SHARE = 0.027
 export SPARE_HALO = $(MACRO_ROWS_HALO_X)

@@ -1,11 +1,12 @@
 # Clock tree, routing and finishing of the top. Read by flow/adularia_rpb/config.mk.
 
 # CLOCK TREE
-export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/adularia_rpb.func.sdc
+export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/adularia_rpb.flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1

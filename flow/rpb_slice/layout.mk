@@ -1,8 +1,8 @@
 # Floorplan and placement of the slice. Read by flow/rpb_slice/config.mk.
 
 # FLOORPLAN
-export DIE_AREA = 0 0 147.204 210.06
-export CORE_AREA = 0.972 1.08 146.232 208.98
+export DIE_AREA = 0 0 147.204 225.18
+export CORE_AREA = 0.972 1.08 146.232 224.1
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl

@@ -3,11 +3,12 @@
 # CLOCK TREE
 # The flow's repair inside the tree step runs before the port budgets can count from the tree,
 # so it is skipped and cts_post.tcl repairs once the SDC is read again.
-export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/rpb_slice.func.sdc
+export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/rpb_slice.flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1

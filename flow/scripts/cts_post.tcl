@@ -3,6 +3,7 @@ source $::env(FLOW_SCRIPTS_DIR)/cts_sram_clocks.tcl
 # TIMING REPAIR AFTER THE TREE
 source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
 estimate_parasitics -placement
+repair_design_helper
 # The platform bars every xp cell, the hold buffers HB1xp67 to HB4xp67 with them. Each SRAM
 # input needs about 50 ps of hold at every corner, which those delay cells give at a fifth of
 # the buffers.

@@ -1,9 +1,11 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin that cts_pre.tcl took off gets a leaf buffer of its own, driven from the
-# branch net that feeds the leaf of the nearest flop whose clock comes from the same port
-# through buffers only (no clock gate, no inversion). Hung on a loaded leaf, the large clock pin
-# came about 60 ps after the registers and every SRAM input needed that much more hold; with its
-# own leaf the SRAM is clocked a little ahead of its neighbour registers.
+# tree SRAM_CLOCK_LEVELS levels above the leaf of the nearest flop whose clock comes from the
+# same port through buffers only (no clock gate, no inversion). Hung on a loaded leaf, the large
+# clock pin came about 60 ps after the registers, and every SRAM input needed that much more hold
+# on top of the macro's own 50 ps, which took thousands of delay cells at the bank pin channels.
+# Clocked ahead of its registers, the SRAM needs little hold repair, and its read paths gain what
+# its write paths lose.
 set block [ord::get_db_block]
 
 proc ::tree_root {net} {
@@ -67,13 +69,18 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 952 "No register leaf of [$root getName] for [$inst getName]/$pin."
   }
   set branch $best
-  foreach leaf_pin [$best getITerms] {
-    if {[$leaf_pin isOutputSignal]} {
-      set input [[$leaf_pin getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set branch [$input getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set above ""
+    foreach branch_pin [$branch getITerms] {
+      if {[$branch_pin isOutputSignal]} {
+        set input [[$branch_pin getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set above [$input getNet]
+        }
       }
     }
+    if {$above eq ""} break
+    set branch $above
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] \
     "clkbuf_sram_${moved}"]

@@ -1,2 +1,9 @@
 # BEFORE GLOBAL ROUTING
 source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
+
+# ALLOWED OVERFLOW
+# The first full pass routes through global-routing overflow over the bank macros, so that
+# detailed routing and sign-off show every class of violation. Thirty rounds of rip-up left
+# most of it in place and took a minute each, so five are run. The overflow is recorded in the
+# run record and the floorplan is to remove it.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion"

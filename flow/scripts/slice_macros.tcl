@@ -78,7 +78,7 @@ set core_y1 [microns $row_y1]
 set bank_master [[[find_macro {u_bank_0_lo[./]u_macro$}] getMaster] getName]
 set bank_height [microns [[[ord::get_db] findMaster $bank_master] getHeight]]
 set west_strip 14.0
-set pin_channel 15.0
+set pin_channel 20.0
 set north_y [expr {$core_y1 - $bank_height}]
 set south_y $core_y0
 
@@ -111,8 +111,10 @@ place_on_grid $link_1 [expr {[microns [[$link_0 getBBox] xMax]] + $chase_channel
   [expr {$band_middle - $link_height / 2}] R0
 
 # CHANNEL BLOCKAGES
-# The bank pin channels carry 534 pins each. Global placement is kept out of them so that the
-# router keeps their vertical tracks. Repair buffers may still be legalized there.
+# The bank pin channels carry 534 pins each, which take about 15 um of M3 and M5 tracks at the
+# channel mouths after the router's derating, so the channels are 20 um wide. Global placement
+# is kept out of them so that the router keeps their vertical tracks. Repair buffers may still
+# be legalized there.
 foreach bank {0 1 2 3} {
   set lo [[find_macro "u_bank_${bank}_lo\[./\]u_macro\$"] getBBox]
   set hi [[find_macro "u_bank_${bank}_hi\[./\]u_macro\$"] getBBox]
