@@ -193,6 +193,27 @@ $(FLOW_BUILD)/%/place_report.done: $(FLOW_BUILD)/%/place_report.hash $(FLOW_BUIL
 	  RUN_LOG_NAME_STEM=place_report FLOW_REPORT=$(FLOW_BUILD)/$*
 	touch $@
 
+# Slack, worst paths, skew and a picture after the clock tree and of the final layout, the
+# latter with the extracted parasitics.
+.SECONDARY: $(foreach level,rpb_slice adularia_rpb,$(foreach stage,cts final,$(FLOW_BUILD)/$(level)/$(stage)_report.hash))
+$(FLOW_BUILD)/%/cts_report.hash: $(FLOW_BUILD)/%/cts.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/stage_report.tcl)
+
+$(FLOW_BUILD)/%/final_report.hash: $(FLOW_BUILD)/%/final.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/stage_report.tcl)
+
+$(FLOW_BUILD)/%/cts_report.done: $(FLOW_BUILD)/%/cts_report.hash $(FLOW_BUILD)/%/cts.done
+	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=cts_report REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_SPEF= REPORT_STAGE=cts \
+	  FLOW_REPORT=$(FLOW_BUILD)/$*
+	touch $@
+
+$(FLOW_BUILD)/%/final_report.done: $(FLOW_BUILD)/%/final_report.hash $(FLOW_BUILD)/%/final.done
+	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=final_report REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+	  REPORT_SPEF=$(FLOW_BUILD)/$*/results/asap7/$*/base/6_final.spef REPORT_STAGE=final FLOW_REPORT=$(FLOW_BUILD)/$*
+	touch $@
+
 # CHECKS
 # Constraints in every mode, floorplan and scan targets, and the SLVT share, on a placed database.
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in the shift
@@ -228,10 +249,10 @@ flow-slice-globalplace: $(SLICE_WORK)/globalplace.done
 flow-slice-place: $(SLICE_WORK)/place.done $(SLICE_WORK)/place_report.done
 flow-slice-views: $(SLICE_WORK)/views.done
 .PHONY: flow-slice-cts flow-slice-grt flow-slice-route flow-slice-final
-flow-slice-cts: $(SLICE_WORK)/cts.done
+flow-slice-cts: $(SLICE_WORK)/cts.done $(SLICE_WORK)/cts_report.done
 flow-slice-grt: $(SLICE_WORK)/grt.done
 flow-slice-route: $(SLICE_WORK)/route.done
-flow-slice-final: $(SLICE_WORK)/final.done
+flow-slice-final: $(SLICE_WORK)/final.done $(SLICE_WORK)/final_report.done
 
 # CI places the slice, legalized so that keep-outs and tap distances can be judged, and holds it
 # to its targets.
@@ -244,7 +265,7 @@ flow-top-floorplan: $(TOP_WORK)/floorplan.done
 flow-top-globalplace: $(TOP_WORK)/globalplace.done
 flow-top-place: $(TOP_WORK)/place.done $(TOP_WORK)/place_report.done
 .PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final
-flow-top-cts: $(TOP_WORK)/cts.done
+flow-top-cts: $(TOP_WORK)/cts.done $(TOP_WORK)/cts_report.done
 flow-top-grt: $(TOP_WORK)/grt.done
 flow-top-route: $(TOP_WORK)/route.done
-flow-top-final: $(TOP_WORK)/final.done
+flow-top-final: $(TOP_WORK)/final.done $(TOP_WORK)/final_report.done

@@ -2,10 +2,12 @@ Runs
 ====
 
 Every layout run that decided something is listed here, failed ones too.
-Slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% derates
-and the locked uncertainty, read from the flow's placement report. No run has
-reached clock tree synthesis, so hold figures are before the tree and no
-overflow or DRC figure exists yet.
+Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+corner, with 5% derates and the locked uncertainty. The trial runs were read
+from the flow's placement report with ideal clocks. The first full pass reads
+them from the flow's own report at the end of the clock tree step, with the
+tree propagated and estimated wires. Overflow is global routing's total.
+Records: ``trial1_slice.rst``, ``trial1_top.rst`` and ``pass1_slice.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +79,59 @@ overflow or DRC figure exists yet.
      - n/a
      - n/a
      - 24,435 cells at synthesis, 60.5% utilization, SLVT 5.5%; top RTL of 1f7c758 with the views of slice r2; record `trial1_top.rst`
+   * - slice p1 r1
+     - clock tree
+     - -290.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped in hold repair (RSZ-0060, 7,462 buffers); context gate enable fed from the state table read; RTL of 44263f8 before the fix
+   * - slice p1 r2
+     - clock tree
+     - -153.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gate enable fed by the order push pick; stopped; RTL of 44263f8
+   * - slice p1 r3
+     - clock tree
+     - -13.7
+     - n/a
+     - +14.7
+     - n/a
+     - n/a
+     - 4,460 hold buffers; RTL of e9c4506; ``scan_en`` unbuffered (5,540 pins), stopped at global routing
+   * - slice p1 r4
+     - clock tree
+     - -259.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - layout SDC with ``scan_mode`` free; stopped
+   * - slice p1 r5
+     - global route
+     - -13.7
+     - n/a
+     - +14.7
+     - 87,951 (scratch, no rip-up)
+     - n/a
+     - 4,461 hold buffers, ``scan_en`` tree of 263 buffers; did not converge, stopped
+   * - slice p1 r6
+     - global route
+     - +2.2
+     - n/a
+     - -21.1
+     - not converging
+     - n/a
+     - pin channels 20 um, SRAM clock leaves two levels up; stopped
+   * - slice p1 r7
+     - global route
+     - -16.5
+     - n/a
+     - -4.7
+     - 28,990 (allowed)
+     - see record
+     - band 55 um, slice 147.2 x 225.2 um, 1,226 hold buffers; commit 2ce324d

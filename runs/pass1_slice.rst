@@ -9,7 +9,7 @@ leaves and the repair after the tree. Eight threads, ORFS with
 Clock tree r1 and r2
 --------------------
 
-The first tree run stopped in hold repair with RSZ-0060 after 7,462 hold
+The first tree run, r1, stopped in hold repair with RSZ-0060 after 7,462 hold
 buffers. Setup had two causes, both in the RTL::
 
    -290.7  u_state_table.u_macro/rdata_out[12]  ->  u_queue.g_context[4].u_context.u_clock_gate.u_icg/ENA
@@ -23,7 +23,8 @@ comes from the state table read, and three priority picks over all sixteen
 contexts (order push, return to ``PASS``, free). The cell count, the only
 register that the admit changes, now runs on the free clock, and each pick
 is replaced in the enable by its per-context request (commits 44263f8 and
-e9c4506). The bench passes unchanged.
+e9c4506). Run r2 had the first of the two changes and stopped at the second
+path. The bench passes unchanged.
 
 Measured on the tree of r1 in a scratch session, the latencies at the slow
 corner were balanced at their medians (free registers 360 ps, gated 351 ps)
@@ -37,10 +38,10 @@ Trying ``-delay_buffer_derate 0.3`` and ``0`` changed nothing, and
 ``-no_insertion_delay`` made the gated branches 260 ps later than the free
 ones, so the stock tree settings stay.
 
-Clock tree r3
--------------
+Clock tree r3 to r5
+-------------------
 
-With both RTL changes the tree step ended at -13.7 ps setup and +14.7 ps hold
+With both RTL changes the tree step of r3 ended at -13.7 ps setup and +14.7 ps hold
 at the slow and fast corners, with 4,460 hold buffers. Global routing then
 showed ``scan_en`` as one net of 5,540 pins: the flow had read the functional
 SDC, whose case analysis holds the scan enable, so no buffer tree was built.
@@ -49,18 +50,15 @@ functional constraints with the scan enable free and ten cycles for its
 setup, and repairs the design before timing. Global routing of r3 was
 stopped.
 
-A first version of that SDC also freed ``scan_mode``. The reset port then
+In r4, a first version of that SDC also freed ``scan_mode``. The reset port then
 reached every reset through the synchronizer bypass at the core clock
 (-259.9 ps, ``rst_n`` to a context gate's enable), a path that exists only in
 shift mode at 10 ns. The scan mode stays held at 0 in the flow.
 
-Clock tree r5
--------------
-
-The scan enable got a tree of 263 buffers. Setup and hold after the tree are
+In r5 the scan enable got a tree of 263 buffers. Setup and hold after the tree are
 those of r3, -13.7 ps and +14.7 ps, with 4,461 hold buffers.
 
-Global routing r5 and r7
+Global routing r5 and r6
 ------------------------
 
 Global routing of r5 did not converge. In a scratch run without extra
@@ -70,16 +68,16 @@ block both, so every wire that crosses a bank row has to do so in the
 central band. The three small macros sit at the band's west end and left
 about 6 um of it free. The bank pin channels, at 15 um, were full as well.
 
-Run r7 widened the pin channels to 20 um, which cut the channels' share of the
+Run r6 widened the pin channels to 20 um, which cut the channels' share of the
 overflow but left the band as it was, and its global routing did not converge
-either. Run r8 made the band 55 um tall (slice 147.2 x 225.2 um, top
+either. Run r7 made the band 55 um tall (slice 147.2 x 225.2 um, top
 919.8 x 490.3 um) and hung each SRAM clock leaf two levels above the nearest
 register leaf.
 
-Run r8
+Run r7
 ------
 
-After the tree r8 stood at -16.5 ps setup and -4.7 ps hold, with 1,226 hold
+After the tree r7 stood at -16.5 ps setup and -4.7 ps hold, with 1,226 hold
 buffers against 4,461 in r5, since the SRAMs are now clocked ahead of their
 registers and their inputs need little hold. Global routing of the placed
 database in a scratch run, 30 iterations at a layer derating of 0.15, still
@@ -111,3 +109,17 @@ sides of each macro pair. That is left to the next pass. This pass routes
 with the overflow allowed (``flow/scripts/grt_pre.tcl``) and detailed
 routing bounded at 20 iterations (``flow/scripts/drt_pre.tcl``), so that
 sign-off shows every class of violation.
+
+Checks on r7
+------------
+
+- ``make flow-slice-check`` on the placed database failed. Every spare cell's
+  supply pins were open: the spares are dont_touch, and ``global_connect``
+  leaves dont_touch instances alone. ``flow/scripts/spare_cells.tcl`` now
+  joins them to VDD and VSS when it creates them, which takes effect from the
+  next placement, so r7 keeps the open pins. The check also still expected
+  pin channels of 15 um and now expects 20.
+- The scan shift simulation of the netlist after the clock tree, with the
+  hold buffers and the ``scan_en`` tree, passed: 12 chains, 5,512 flops, 524
+  shifts in 39 s. The netlist was written from the tree database with the
+  physical-only cells taken out, as the flow's final netlist is.

@@ -20,9 +20,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# With the taller outline the first global placement diverged (GPL-0307) once the strip regions
-# were nearly spread, so both placements take smaller Nesterov steps.
-export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.03
+# With the taller outline the first global placement, which only places the cells roughly for
+# the pin placer and the scan stitcher, diverged (GPL-0307) at an overflow of about 0.33 with the
+# stock and with smaller Nesterov steps, and blew up when asked to stop at 0.35. It keeps the
+# initial quadratic placement only.
+export GLOBAL_PLACEMENT_ARGS = -skip_nesterov_place
 export MAX_PLACE_STEP_COEF = 1.03
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
 export SPARE_SHARE = 0.027

@@ -100,6 +100,8 @@ proc ::spare_rows_from {rows y} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set placed 0
 set made_cells 0
@@ -139,8 +141,17 @@ for {set line 0} {$line < $lines && $placed < $clusters} {incr line} {
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       incr x [$master getWidth]
+      # The spares are dont_touch, which global_connect leaves alone, so their supply pins are
+      # joined here.
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getSigType] eq "POWER"} {
+          [$inst findITerm [$mterm getName]] connect $power_net
+          continue
+        }
+        if {[$mterm getSigType] eq "GROUND"} {
+          [$inst findITerm [$mterm getName]] connect $ground_net
+          continue
+        }
         set iterm [$inst findITerm [$mterm getName]]
         set pin [$mterm getName]
         if {[string match TIELO* $name] && $pin eq "L"} {

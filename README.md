@@ -8,78 +8,77 @@ straight through in 7 cycles. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as one top level (`adularia_rpb`) and eight copies of one
 hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
-![Top level after placement: eight slices in four columns and two rows](runs/trial1/adularia_rpb_place.png)
+![Slice after the clock tree of the first full pass](runs/pass1/rpb_slice_cts.png)
 
-The design is **not signed off**. It has been synthesized and placed at both
-levels (revision A0, trial netlist). Clock trees, routing, GDS and the full
-sign-off run come next.
+The design is **not signed off**. Revision A0 is in its first full pass: the
+slice has been taken through the clock tree and routing, and the top through
+placement. No `signoff run` of a whole level has passed, and the RTL is not
+frozen. `signoff/pending` lists every check that a whole run is known to fail,
+with its figure where one exists.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, CI set at c90437a |
-| Release rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, CI set at c90437a |
-| Pass latency | at most 9 cycles | 7 | bench `workload`, CI set at c90437a |
-| Pass latency spread | 0 cycles | 0 | bench `workload`, CI set at c90437a |
-| A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, CI set at c90437a |
+| Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, e9c4506 |
+| Release rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, e9c4506 |
+| Pass latency | at most 9 cycles | 7 | bench `workload`, e9c4506 |
+| Pass latency spread | 0 cycles | 0 | bench `workload`, e9c4506 |
+| A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, e9c4506 |
 | Line and branch coverage | at least 90% | 99.6% and 99.2% | CI set at c90437a |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | CI set at c90437a |
-| Slice placed worst slack, slow corner | about -50 ps or better (trial) | -4.4 ps (TNS -12.7 ps) | `runs/trial1` (slice r3), c90437a |
-| Top placed worst slack, slow corner | about -50 ps or better (trial) | -3.0 ps (TNS -9.8 ps) | `runs/trial1`, top RTL of 1f7c758 |
-| Slice cells at synthesis | about 22,000 | 26,995 | `runs/trial1` |
-| Top cells at synthesis | about 15,000 | 24,435 | `runs/trial1` |
-| Slice utilization | 53% at RTL freeze | 54.3% (trial floorplan) | `runs/trial1` |
-| SLVT share | at most 35% of cells per level | 14.3% slice, 5.5% top | `runs/trial1` |
+| Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets | `make reset-x`, 44263f8 |
+| Slice clock tree, slow and fast corners | no negative slack | setup -16.5 ps, hold -4.7 ps | `runs/pass1_slice.rst` r7, 2ce324d |
+| Slice global routing | no overflow | 28,990 (allowed in this pass) | `runs/pass1_slice.rst` r7, 2ce324d |
+| Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | 2ce324d |
+| Top outline | about 2:1, register port north | 919.8 x 490.3 um, 1.88:1 | 2ce324d |
+| Slice utilization | 53% at RTL freeze | about 51% at placement | `runs/pass1_slice.rst` r7 |
+| Spare cells | 2 to 3% of cell area per level | 2.7% of the placed cell area in both levels | r7 and the top's placement |
+| SLVT share | at most 35% of cells per level | 14.3% slice, 5.5% top (trial) | `runs/trial1` |
 | Static IR drop | 0.7% slice, 2.3% top | not run | open |
 | Setup and hold in every mode, routed | no negative slack | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
-| Spare cells | 2 to 3% of cell area per level | not placed yet | open |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
-something. The top's placement used the views of an earlier slice placement
-that was made from RTL in progress, so it must be repeated against a
-committed slice.
+something.
 
 ## What is closed and what is open
 
-Closed for the trial netlist:
+Closed:
 
 - Interface, specification, review table and protocol models (`doc/`).
 - Full-size RTL of both levels with all 88 macros behind wrappers.
 - Self-checking bench with twelve runs, written from the interface, with the
-  reference model in `model/`. All runs pass, coverage and mutants meet their
-  bars, and the workload meets the four locked goals.
-- Murphi models of the ordering protocol (`make model`), 23 of 23
-  configurations as expected.
-- Constraints for both levels in the `func` and `shift` modes, the flow
-  through placement with the project's floorplan, pin, macro, grid, tap and
-  scan hooks, and the early sign-off of both levels.
+  reference model in `model/`.
+- Murphi models of the ordering protocol (`make model`).
+- Constraints for both levels in the `func` and `shift` modes, and a layout
+  SDC per level with the scan enable free.
+- The flow through GDS at both levels in content-hashed stages: floorplan,
+  spare clusters, scan swap and stitching by location, placement, clock tree
+  with the SRAM clock pins on leaves of their own, repair, routing, fill,
+  extraction, GDS, and the slice's timing views for the top.
+- The four-state reset check in Icarus (`make reset-x`), the scan shift
+  simulation of every chain (`make scan`, self-test in CI), the supply feed
+  points from the floorplans (`make feed-points`) and the flat timing script
+  (run by `make signoff`).
 
 Open:
 
-- Clock trees, routing, GDS, extraction and the full `signoff run` at both
-  levels, in both modes (the next step).
-- `CONTEXTS` stays at 16 for this trial. At 16 the slice synthesizes to
-  26,995 cells against the estimate of 22,000. A synthesis at 8
-  contexts has not been run yet.
-- Surviving mutants with no test yet: 1, 17, 29, 93, 106 and 108 of the
-  current draw (listed in `build/signoff/ci/adularia_rpb/mutants/mutants.csv`
-  after `make bench`).
-- The stalled-drain case of the store bypass (model configuration
-  `pipeline_no_bypass_stalled`) has no directed bench case yet.
-- Revision A1 (ECO scripts, spare cells, A1 bench and sign-off) has not
-  started.
-- Scan shift simulation, the four-state reset simulation, flat timing across
-  the hierarchy and the own target scripts for spare cells and channels are
-  still to be written.
-- The message model lets the drain finish a frame that it has started when a
-  DROP arrives (`messages_drop_mid_frame`), while the Interface allows a DROP
-  to end a release inside a frame. The two must be brought into line.
-- The slice's global placement reports a routability congestion estimate of
-  1.42, which global routing has to confirm or disprove.
-
+- The slice's global routing overflows: the read data of the banks that face
+  pin channel 0 and the store data that joins the two pin channels of a row
+  cross the back-to-back bank macros, where M2 and M4 have no capacity. This
+  pass routes with the overflow allowed and detailed routing bounded, and the
+  floorplan has to remove it (`runs/pass1_slice.rst`).
+- The top's clock tree, routing and GDS, and whole `signoff run`s of both
+  levels in both modes, with flat timing and the scan shift on the final
+  netlists.
+- The top outline is 1.88:1 after the slice grew to 225.2 um. The outline
+  check allows 1.9 to 2.1.
+- RTL freeze. Two RTL changes came from the clock tree runs (the context
+  gate enables, commits 44263f8 and e9c4506). The floorplan change that the
+  routing asks for may bring more.
+- Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
 `signoff/pending`.
@@ -88,31 +87,35 @@ Every check that a full sign-off run would fail today is listed in
 
 The project needs these tools on the path: `signoff` (the project's sign-off
 command), OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
-`read_slang`, Verilator, KLayout and Python 3. `make model` also needs the
-Debian package `rumur` and a C compiler.
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `make model`
+also needs the Debian package `rumur` and a C compiler.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
-| `make flow-slice-place`, `make flow-top-place` | each level through detailed placement |
+| `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the four-state reset check, the scan self-test, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
+| `make all` | both levels through GDS, the slice first, and the slice's timing views for the top |
+| `make signoff` | `make all`, then `signoff run` on both levels, flat timing and the scan shift of both levels |
+| `make flow-slice-final`, `make flow-top-final` | one level through GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
+| `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
+| `make feed-points` | regenerates `signoff/*.feed.toml` from the floorplans' straps |
 | `make model` | the Murphi models, outside CI (about 13 minutes) |
 | `make docs` | the documents as HTML in `build/doc/` |
 
-The test command of this project is `make test`, and `.ci/run` calls it. From
-a clean checkout of d9a3faa with an empty build folder, `.ci/run` passed in
-18 minutes 23 seconds with `make -j2`.
+The test command of this project is `make test`, and `.ci/run` calls it. Flow
+runs are pinned at `FLOW_CORES` threads (8 for the slice and 6 for the top in
+the runs recorded here).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | `lib/` wrappers for macros, clock gates and synchronizers; `slice/`; `top/`; `macros/` models of the register files |
-| `tb/`, `model/` | the bench and its reference model; `model/murphi/` the protocol models |
-| `flow/` | configuration by level, SDC by level and mode, hook scripts, the make fragment |
-| `scripts/` | floorplan, constraint and Vt checks on a placed database |
-| `signoff/` | the specification's limits, the sign-off configurations and the pending list |
+| `tb/`, `model/` | the bench and its reference model; `tb/reset_x/` and `tb/scan/` the benches of the reset and scan checks; `model/murphi/` the protocol models |
+| `flow/` | configuration by level and stage, SDC by level and mode, hook scripts, the make fragment |
+| `scripts/` | floorplan, constraint, target, feed-point, scan-shift, reset and flat-timing scripts |
+| `signoff/` | the specification's limits, the sign-off configurations, the feed points and the pending list |
 | `doc/` | specification, interface, integration notes, review table, protocol models |
 | `runs/` | the run table, run records and layout pictures |
-| `tests/cases/` | test inputs written here (protocol-model traces) |
+| `tests/cases/` | test inputs written here (protocol-model traces, bad inputs of the project's checks) |
