@@ -21,7 +21,7 @@ signoff: all
 	$(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rpb_slice
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/adularia_rpb
 	python3 scripts/flat_timing.py --top $(SIGNOFF_OUT)/adularia_rpb --slice $(SIGNOFF_OUT)/rpb_slice --out build/flat
-	$(MAKE) scan
+	$(MAKE) scan targets targets-bad
 
 # SUPPLY FEED POINTS
 # Regenerates the committed feed points from the floorplans' straps.

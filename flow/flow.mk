@@ -231,15 +231,49 @@ define flow_checks
 	  CHECK_ODB=$(2) CHECK_SDC=$(FLOW_DIR)/sdc/$(3).shift.sdc CHECK_SETUP="$(FLOW_SETUP_shift)" \
 	  'CHECK_LIBS=$$(SLOW_LIB_FILES)'
 	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(2)
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_outline.tcl RUN_LOG_NAME_STEM=check_outline CHECK_ODB=$(2)
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_layers.tcl RUN_LOG_NAME_STEM=check_layers CHECK_ODB=$(2)
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares CHECK_ODB=$(2)
 	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share CHECK_ODB=$(2)
 endef
 
 .PHONY: flow-slice-check flow-top-check
 flow-slice-check: $(SLICE_WORK)/place.done
 	$(call flow_checks,$(SLICE_ORFS),$(SLICE_WORK)/place.odb,rpb_slice)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=check_utilization \
+	  CHECK_ODB=$(SLICE_WORK)/place.odb
 
 flow-top-check: $(TOP_WORK)/place.done
 	$(call flow_checks,$(TOP_ORFS_EARLY),$(TOP_WORK)/place.odb,adularia_rpb)
+	$(TOP_ORFS_EARLY) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_channels.tcl RUN_LOG_NAME_STEM=check_channels \
+	  CHECK_ODB=$(TOP_WORK)/place.odb
+
+# TARGETS
+# The targets that sign-off does not measure, on each level's final database, and each check's
+# bad inputs, which must fail.
+TARGETS_rpb_slice := check_outline check_spares vt_share check_layers
+TARGETS_adularia_rpb := check_outline check_channels check_spares vt_share check_layers
+
+define target_checks
+	@failed=0; for check in $(TARGETS_$(3)); do \
+	  $(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/$$check.tcl RUN_LOG_NAME_STEM=target_$$check \
+	    CHECK_ODB=$(2) || failed=1; \
+	done; exit $$failed
+endef
+
+.PHONY: targets targets-slice targets-top targets-bad
+targets: targets-slice targets-top
+
+targets-slice: $(SLICE_WORK)/final.done $(SLICE_WORK)/place.done
+	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=target_check_utilization \
+	  CHECK_ODB=$(SLICE_WORK)/place.odb
+	$(call target_checks,$(SLICE_ORFS),$(SLICE_RESULTS)/6_final.odb,rpb_slice)
+
+targets-top: $(TOP_WORK)/final.done
+	$(call target_checks,$(TOP_ORFS),$(TOP_RESULTS)/6_final.odb,adularia_rpb)
+
+targets-bad: $(SLICE_WORK)/final.done $(TOP_WORK)/final.done
+	tests/run_bad_floorplans.sh
 
 # ENTRY POINTS
 .PHONY: flow-slice-synth flow-slice-floorplan flow-slice-globalplace flow-slice-place flow-slice-views

@@ -1,12 +1,12 @@
 read_db $::env(CHECK_ODB)
+set design [[ord::get_db_block] getName]
 set limit 35.0
 
-# Taps, fill and decap carry no logic and are left out, as are macros.
+# Taps, end caps, fill and decap carry no logic and are left out, as are macros.
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     puts "FAIL: [$inst getName] is a [$master getName], of no known threshold flavour"
     exit 1
@@ -25,6 +25,7 @@ dict for {flavour count} $counts {
 set share [expr {100.0 * [dict get $counts SL] / $total}]
 if {$share > $limit} {
   puts [format "FAIL: SLVT is %.1f%% of %d cells, over %.0f%%" $share $total $limit]
+  puts [format "vt_share %s: SLVT %.1f%% of %d cells, over %.0f%%" $design $share $total $limit]
   exit 1
 }
-puts [format "vt_share: SLVT %.1f%% of %d cells, within %.0f%%" $share $total $limit]
+puts [format "vt_share %s: SLVT %.1f%% of %d cells, within %.0f%%" $design $share $total $limit]

@@ -1,0 +1,6 @@
+set block [ord::get_db_block]
+set widen [expr {30 * [$block getDbUnitsPerMicron]}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $widen}] [$die yMax]]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + $widen}] [$core yMax]]
