@@ -11,8 +11,9 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 ![Slice after the clock tree of the first full pass](runs/pass1/rpb_slice_cts.png)
 
 The design is **not signed off**. Revision A0 is in its first full pass: the
-slice has been taken through the clock tree and routing, and the top through
-placement. No `signoff run` of a whole level has passed, and the RTL is not
+slice has been taken through the clock tree and global routing, and the top's
+placement on the taller outline has not finished. No level has reached
+detailed routing or GDS, no whole `signoff run` exists, and the RTL is not
 frozen. `signoff/pending` lists every check that a whole run is known to fail,
 with its figure where one exists.
 
@@ -31,10 +32,11 @@ with its figure where one exists.
 | Slice clock tree, slow and fast corners | no negative slack | setup -16.5 ps, hold -4.7 ps | `runs/pass1_slice.rst` r7, 2ce324d |
 | Slice global routing | no overflow | 28,990 (allowed in this pass) | `runs/pass1_slice.rst` r7, 2ce324d |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | 2ce324d |
-| Top outline | about 2:1, register port north | 919.8 x 490.3 um, 1.88:1 | 2ce324d |
-| Slice utilization | 53% at RTL freeze | about 51% at placement | `runs/pass1_slice.rst` r7 |
-| Spare cells | 2 to 3% of cell area per level | 2.7% of the placed cell area in both levels | r7 and the top's placement |
-| SLVT share | at most 35% of cells per level | 14.3% slice, 5.5% top (trial) | `runs/trial1` |
+| Top outline | about 2:1, register port north | 919.8 x 490.3 um, 1.88:1 (miss) | 2ce324d |
+| Slice utilization | 53% at RTL freeze | 50.3% at placement | `check_utilization`, `runs/pass1_slice.rst` r7 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.55% placed, 2.2% after the tree | `check_spares`, r7 |
+| SLVT share | at most 35% of cells per level | slice 12.2% placed | `vt_share`, r7 |
+| Scan chains | every chain shifts in order | slice after the tree: 12 chains, 5,512 flops | `make scan`, r7 |
 | Static IR drop | 0.7% slice, 2.3% top | not run | open |
 | Setup and hold in every mode, routed | no negative slack | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
@@ -70,9 +72,13 @@ Open:
   cross the back-to-back bank macros, where M2 and M4 have no capacity. This
   pass routes with the overflow allowed and detailed routing bounded, and the
   floorplan has to remove it (`runs/pass1_slice.rst`).
-- The top's clock tree, routing and GDS, and whole `signoff run`s of both
-  levels in both modes, with flat timing and the scan shift on the final
-  netlists.
+- The top's placement on the taller outline (its first global placement
+  diverged three times, and detailed placement did not finish in 45 minutes),
+  its clock tree, routing and GDS, and whole `signoff run`s of both levels in
+  both modes, with flat timing, IR, the targets and the scan shift on the
+  final netlists.
+- The spare share falls from 2.7% at global placement to about 2.2% after the
+  slice's tree, so the clusters need a larger start.
 - The top outline is 1.88:1 after the slice grew to 225.2 um. The outline
   check allows 1.9 to 2.1.
 - RTL freeze. Two RTL changes came from the clock tree runs (the context
