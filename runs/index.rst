@@ -133,5 +133,29 @@ Records: ``trial1_slice.rst``, ``trial1_top.rst`` and ``pass1_slice.rst``.
      - n/a
      - -4.7
      - 28,990 (allowed)
-     - see record
-     - band 55 um, slice 147.2 x 225.2 um, 1,226 hold buffers; commit 2ce324d
+     - n/a
+     - band 55 um, slice 147.2 x 225.2 um, 1,226 hold buffers; commit 2ce324d; incremental routing after the global-route repair did not end in 90 minutes, stopped
+   * - top p1 r1
+     - global place
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - taller outline 919.8 x 490.3 um; first global placement diverged (GPL-0307) at an overflow of about 0.33
+   * - top p1 r2, r3
+     - global place
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - smaller Nesterov steps, then a stop at 0.35: diverged again
+   * - top p1 r4
+     - detailed place
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - first placement quadratic only; global placement ended, detailed placement had not ended after 95 minutes, stopped

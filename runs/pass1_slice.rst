@@ -110,6 +110,27 @@ with the overflow allowed (``flow/scripts/grt_pre.tcl``) and detailed
 routing bounded at 20 iterations (``flow/scripts/drt_pre.tcl``), so that
 sign-off shows every class of violation.
 
+Global routing of r7 with the overflow allowed
+-----------------------------------------------
+
+With five rounds of rip-up and the clock tree's double-spacing rule taken off
+its 63 nets (the router had been dropping it one net at a time, five minutes
+a net), global routing of r7 ended in 80 s with 28,990 of overflow, 23,213 of
+it on M2::
+
+   Layer    Resource    Demand    Usage (%)    Total Overflow
+   M2         551891    191565       34.71%             23213
+   M3         685868    345570       50.38%               807
+   M4         549248    136039       24.77%              4767
+   M5         508736    116009       22.80%               203
+
+The repair that follows in the same step inserted its buffers, and the
+incremental routing of the changed nets then ran for about 90 minutes without
+ending. The run was stopped there, so detailed routing, GDS and sign-off were
+not reached in this pass. The next pass needs the floorplan change first; the
+incremental routing of a design with this much overflow is not worth waiting
+for.
+
 Checks on r7
 ------------
 
