@@ -7,7 +7,7 @@ corner, with 5% derates and the locked uncertainty. The trial runs were read
 from the flow's placement report with ideal clocks. The first full pass reads
 them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
-Records: ``trial1_slice.rst``, ``trial1_top.rst`` and ``pass1_slice.rst``.
+Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst`` and ``pass1_top.rst``.
 
 .. list-table::
    :header-rows: 1
