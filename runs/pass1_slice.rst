@@ -110,13 +110,21 @@ with the overflow allowed (``flow/scripts/grt_pre.tcl``) and detailed
 routing bounded at 20 iterations (``flow/scripts/drt_pre.tcl``), so that
 sign-off shows every class of violation.
 
+The stage report after the tree (``flow/scripts/stage_report.tcl``, excerpt in
+``pass1/rpb_slice_cts_timing.txt``), in a session of its own with the layout
+SDC read again, gives -73.2 ps at the slow corner on input-port paths
+(``cmd_client[5]`` to ``u_command.hold_client[5]``) and -4.4 ps of hold at the
+fast corner. Why it differs from the flow's -16.5 ps has not been found; the
+port budgets count from the mean clock arrival, which both sessions take from
+the built tree.
+
 Global routing of r7 with the overflow allowed
 -----------------------------------------------
 
 With five rounds of rip-up and the clock tree's double-spacing rule taken off
 its 63 nets (the router had been dropping it one net at a time, five minutes
 a net), global routing of r7 ended in 80 s with 28,990 of overflow, 23,213 of
-it on M2::
+it on M2 (``pass1/rpb_slice_grt_congestion.txt``)::
 
    Layer    Resource    Demand    Usage (%)    Total Overflow
    M2         551891    191565       34.71%             23213
