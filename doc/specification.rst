@@ -621,12 +621,14 @@ channels the first full pass overflowed in global routing. A bank is then
 - Banks 0 and 1 form the north row, and banks 2 and 3 the south row, mirrored
   in Y. Two bank rows and a central band of 31 um give the first-cut height
   of 199 um.
-- The two banks of a row take 106.9 um. The west end of the slice, about 50 um
-  wide, holds the state, link and free-pool logic with the three small
-  macros, centred on the band. The link macros are 33.6 um tall and do not fit
-  in the band itself, and the bank rows start east of that region.
-- Write data enters on the west edge and runs east along the band. The output
-  FIFO and the ``dr_`` and ``vd_`` pins are at the east edge.
+- The two banks of a row take 106.9 um. The west strip, 24 um wide, holds the
+  three small macros flush with the core edge and their logic beside them.
+  The link macros are stacked in the north row, so that the pointer chase
+  between their read ports stays within about 35 um, and the state table sits
+  in the south row against the band.
+- Write data, lookup and the command bus enter on the west edge within the
+  height of the band. The output FIFO and the ``dr_`` and ``vd_`` pins are at
+  the east edge.
 - The slice routes on M1 to M5 only, and top wiring crosses it on M6 and M7.
 
 The first cut is 147 x 199 um = 29,253 um². The macros take 41% of it. At the
@@ -639,13 +641,23 @@ and the cell area it was computed from are given in the runs table.
 
 The first full pass showed that the height is set by routing, not by area.
 The slice has only M2 and M4 for horizontal wiring, and the macros block
-both, so every west-to-east wire crosses in the central band. The three small
-macros sit at the band's west end, and in a band of 40 um the link macros
-left about 6 um beside them for the write data, lookup and command wires, and
-global routing overflowed there by 87,951 (run record of the first full
-pass). The band is now 55 um, which leaves 21 um beside the link macros,
-about 730 M2 and M4 tracks after the router's derating, for about 400 wires.
-The slice is 147.2 x 225.2 um.
+both, so every west-to-east wire crosses in the central band. About 2,000
+nets cross any vertical line through the bank rows. With the small macros
+at the band's west end, a band of 40 um left about 6 um beside them and
+global routing overflowed by 87,951. A band of 55 um with the macros still
+there left 28,990, most of it on write data nets that joined the two pin
+channels of a row straight across the macros, and on scan links between the
+west and east strips. The slice is now 147.2 x 225.2 um with a band of 55 um
+that holds no macro:
+
+- the small macros stand in the west strip, as above;
+- each pin channel gets a write data register of its own, so that no write
+  data net joins the two channels;
+- the banks of a channel are selected first in the read multiplexer, so that
+  one 256-bit bus leaves each channel's mouth;
+- the west pins lie within the height of the band;
+- the scan chains run in vertical bands, so that no scan link crosses a bank
+  row.
 
 Top outline
 ~~~~~~~~~~~
@@ -845,7 +857,9 @@ Test
 
 Every flop except the synchronizers, spare flops included, is on a scan
 chain. Chains are stitched by location after placement and stay within one
-clock domain.
+clock domain. At the top a chain takes a horizontal band of flops. In the
+slice a chain takes a vertical band, walked north and south, because the bank
+rows leave no horizontal wiring between the west and east strips.
 
 .. list-table::
    :header-rows: 1

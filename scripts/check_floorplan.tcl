@@ -94,8 +94,8 @@ proc clock_port {flop} {
 }
 
 # TARGETS
-# Orientations and rows follow the floorplan: in the slice, banks 0 and 1 sit in the north row
-# and 2 and 3 in the south row mirrored in y.
+# Orientations and rows follow the floorplan: in the slice, banks 0 and 1 and the link macros sit
+# in the north row, and banks 2 and 3 and the state table in the south row mirrored in y.
 if {$design eq "rpb_slice"} {
   set keepout 1.0
   set chain_ports {clk 0 11}
@@ -105,13 +105,14 @@ if {$design eq "rpb_slice"} {
     {u_bank_[01]_hi[./]u_macro} R0
     {u_bank_[23]_lo[./]u_macro} R180
     {u_bank_[23]_hi[./]u_macro} MX
-    {u_state_table[./]u_macro} R0
-    {u_link_0[./]u_macro} MY
-    {u_link_1[./]u_macro} R0
+    {u_state_table[./]u_macro} MY
+    {u_link_[01][./]u_macro} MY
   }
   set rows {
     {u_bank_[01]_} north
     {u_bank_[23]_} south
+    {u_link_[01][./]} north
+    {u_state_table[./]} south
   }
   set pin_channel {19.0 21.0}
 } elseif {$design eq "adularia_rpb"} {
@@ -187,6 +188,28 @@ foreach {pattern row} $rows {
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     if {($row eq "north") != ($middle > $core_middle)} {
       fail "[$inst getName] is not in the $row row"
+    }
+  }
+}
+
+# CENTRAL BAND
+# Every west-to-east wire of the slice crosses between the bank rows, so no macro may stand there.
+if {$design eq "rpb_slice"} {
+  set band_bottom [$core yMin]
+  set band_top [$core yMax]
+  foreach inst $macros {
+    if {![string match u_bank_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $core_middle} {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } else {
+      set band_top [expr {min($band_top, [$box yMin])}]
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMin] < $band_top && [$box yMax] > $band_bottom} {
+      fail "[$inst getName] stands in the central band"
     }
   }
 }

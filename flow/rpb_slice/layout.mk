@@ -21,10 +21,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
-export SPARE_SHARE = 0.027
+export SPARE_SHARE = 0.032
 export SPARE_HALO = $(MACRO_ROWS_HALO_X)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spares_and_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = clk 0 11
+export SCAN_BANDS = vertical

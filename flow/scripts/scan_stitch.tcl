@@ -1,9 +1,10 @@
 # SCAN CHAINS BY LOCATION
 # SCAN_CHAINS lists, for each clock port, the first and last chain index on scan_in and scan_out.
-# A domain's flops are cut into horizontal bands of equal count, one band a chain. Each band is
-# walked in three lanes (east, west, east), so every chain starts at the west edge and ends at
-# the east edge, and no chain mixes clocks. The chains go, in order, to scan_chains.txt for the
-# shift simulation.
+# A domain's flops are cut into bands of equal count, one band a chain, and no chain mixes
+# clocks. Bands are horizontal by default, each walked in three lanes (east, west, east). With
+# SCAN_BANDS = vertical they are vertical, walked north and south, so that no link has to cross
+# a row of macros that blocks the horizontal layers. The chains go, in order, to scan_chains.txt
+# for the shift simulation.
 
 proc clock_port {flop} {
   set net [[$flop findITerm CLK] getNet]
@@ -87,11 +88,18 @@ foreach inst [$block getInsts] {
   dict lappend flops_by_clock [clock_port $inst] [concat [flop_centre $inst] [list $inst]]
 }
 
+set band_axis 1
+set lane_axis 0
+if {[info exists ::env(SCAN_BANDS)] && $::env(SCAN_BANDS) eq "vertical"} {
+  set band_axis 0
+  set lane_axis 1
+}
+
 foreach {clock first last} $::env(SCAN_CHAINS) {
   if {![dict exists $flops_by_clock $clock]} {
     utl::error FLW 930 "No scan flop is clocked from port $clock."
   }
-  set flops [lsort -integer -index 1 [dict get $flops_by_clock $clock]]
+  set flops [lsort -integer -index $band_axis [dict get $flops_by_clock $clock]]
   dict unset flops_by_clock $clock
   set chain_count [expr {$last - $first + 1}]
   set index $first
@@ -99,7 +107,7 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
     set order {}
     set direction increasing
     foreach lane [split_even $band 3] {
-      foreach entry [lsort -integer -index 0 -$direction $lane] {
+      foreach entry [lsort -integer -index $lane_axis -$direction $lane] {
         lappend order [lindex $entry 2]
       }
       set direction [expr {$direction eq "increasing" ? "decreasing" : "increasing"}]

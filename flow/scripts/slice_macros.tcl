@@ -77,7 +77,7 @@ set core_y1 [microns $row_y1]
 # The south row is the north row mirrored in y, so every read port faces the central band.
 set bank_master [[[find_macro {u_bank_0_lo[./]u_macro$}] getMaster] getName]
 set bank_height [microns [[[ord::get_db] findMaster $bank_master] getHeight]]
-set west_strip 14.0
+set west_strip 24.0
 set pin_channel 20.0
 set north_y [expr {$core_y1 - $bank_height}]
 set south_y $core_y0
@@ -95,20 +95,19 @@ foreach {north south} {0 2 1 3} {
 }
 
 # STATE AND LINK MACROS
-# The state table faces the lookup registers on the west strip. The two link macros face each
-# other across the chase channel, so the pointer loop sits between their read ports.
+# The central band carries every west-to-east wire, so the three small macros stand in the west
+# strip beside the bank rows, flush with the core edge and with their pins east. The two link
+# macros are stacked in the north row so that the pointer chase between their read ports stays
+# short, and the state table sits in the south row next to the lookup pins.
 set state_table [find_macro {u_state_table[./]u_macro$}]
 set link_0 [find_macro {u_link_0[./]u_macro$}]
 set link_1 [find_macro {u_link_1[./]u_macro$}]
 set link_height [microns [[$link_0 getMaster] getHeight]]
 set state_height [microns [[$state_table getMaster] getHeight]]
-set band_middle [expr {($south_y + $bank_height + $north_y) / 2}]
-set chase_channel 12.0
 
-place_on_grid $state_table [expr {$core_x0 + $west_strip}] [expr {$band_middle - $state_height / 2}] R0
-place_on_grid $link_0 [microns [[$state_table getBBox] xMax]] [expr {$band_middle - $link_height / 2}] MY
-place_on_grid $link_1 [expr {[microns [[$link_0 getBBox] xMax]] + $chase_channel}] \
-  [expr {$band_middle - $link_height / 2}] R0
+place_on_grid $link_0 $core_x0 $north_y MY
+place_on_grid $link_1 $core_x0 [expr {$north_y + $link_height}] MY
+place_on_grid $state_table $core_x0 [expr {$south_y + $bank_height - $state_height}] MY
 
 # CHANNEL BLOCKAGES
 # The bank pin channels carry 534 pins each, which take about 15 um of M3 and M5 tracks at the

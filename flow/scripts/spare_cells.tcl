@@ -31,7 +31,7 @@ set cluster_area 0.0
 foreach name $spare_kit {
   set master [$db findMaster $name]
   if {$master eq "NULL"} {
-    utl::error FLW 940 "Spare cell $name is not in the library."
+    utl::error FLW 960 "Spare cell $name is not in the library."
   }
   incr cluster_width [$master getWidth]
   set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -127,7 +127,7 @@ for {set line 0} {$line < $lines && $placed < $clusters} {incr line} {
       if {$spot ne ""} break
     }
     if {$spot eq ""} {
-      utl::error FLW 941 "No room for spare cluster $placed."
+      utl::error FLW 961 "No room for spare cluster $placed."
     }
     lassign $spot x y orient
     lappend obstacles [list $x $y [expr {$x + $cluster_width}] [expr {$y + $height}]]
@@ -175,5 +175,5 @@ for {set line 0} {$line < $lines && $placed < $clusters} {incr line} {
     incr placed
   }
 }
-utl::info FLW 942 [format "Placed %d spare clusters (%d cells, %.1f um2) against %.1f um2 of cells." \
+utl::info FLW 962 [format "Placed %d spare clusters (%d cells, %.1f um2) against %.1f um2 of cells." \
   $placed $made_cells [expr {$placed * $cluster_area}] $cell_area]

@@ -37,6 +37,7 @@ module rpb_output_fifo (
   logic                  data_gated_clk;
   logic                  output_gated_clk;
   logic [255:0]          read_data;
+  (* keep *) logic [1:0][255:0] channel_data;  // bank pair of each pin channel, kept through mapping
   logic                  entry_valid;
   logic [META_BITS-1:0]  entry_meta;
   logic [2:0]            write_ptr;
@@ -53,8 +54,13 @@ module rpb_output_fifo (
     .gated_clk   (data_gated_clk)
   );
 
+  // The banks that share a pin channel are selected first, so that one 256-bit bus per channel
+  // leaves the channel's mouth.
+  assign channel_data[0] = meta_bank[1] ? bank_read_data[2] : bank_read_data[0];
+  assign channel_data[1] = meta_bank[1] ? bank_read_data[3] : bank_read_data[1];
+
   always_ff @(posedge data_gated_clk) begin
-    read_data <= bank_read_data[meta_bank];
+    read_data <= meta_bank[0] ? channel_data[1] : channel_data[0];
   end
 
   always_ff @(posedge clk) begin

@@ -96,7 +96,7 @@ module rpb_slice #(
   logic [4:0]                store_ctx;
   logic                      store_eof;
   logic [4:0]                store_bytes;
-  logic [255:0]              store_data;
+  logic [1:0][255:0]         store_data;
   logic                      store_queue_nonempty;
   logic [9:0]                store_tail;
   logic                      store_tail_eof;
@@ -512,6 +512,7 @@ module rpb_slice #(
   );
 
   // CELL BANKS
+  // Banks 0 and 2 face pin channel 0 and take write data copy 0, banks 1 and 3 face channel 1.
   // Bank b is a low and a high macro. The store wins a bank over the drain,
   // so at most one of the two requests is active in a bank.
 
@@ -525,7 +526,7 @@ module rpb_slice #(
     .enable (bank_enable[0]),
     .write  (store_bank_write[0]),
     .addr   (bank_addr[0]),
-    .wdata  (store_data[127:0]),
+    .wdata  (store_data[0][127:0]),
     .rdata  (bank_read_data[0][127:0])
   );
 
@@ -534,7 +535,7 @@ module rpb_slice #(
     .enable (bank_enable[0]),
     .write  (store_bank_write[0]),
     .addr   (bank_addr[0]),
-    .wdata  (store_data[255:128]),
+    .wdata  (store_data[0][255:128]),
     .rdata  (bank_read_data[0][255:128])
   );
 
@@ -543,7 +544,7 @@ module rpb_slice #(
     .enable (bank_enable[1]),
     .write  (store_bank_write[1]),
     .addr   (bank_addr[1]),
-    .wdata  (store_data[127:0]),
+    .wdata  (store_data[1][127:0]),
     .rdata  (bank_read_data[1][127:0])
   );
 
@@ -552,7 +553,7 @@ module rpb_slice #(
     .enable (bank_enable[1]),
     .write  (store_bank_write[1]),
     .addr   (bank_addr[1]),
-    .wdata  (store_data[255:128]),
+    .wdata  (store_data[1][255:128]),
     .rdata  (bank_read_data[1][255:128])
   );
 
@@ -561,7 +562,7 @@ module rpb_slice #(
     .enable (bank_enable[2]),
     .write  (store_bank_write[2]),
     .addr   (bank_addr[2]),
-    .wdata  (store_data[127:0]),
+    .wdata  (store_data[0][127:0]),
     .rdata  (bank_read_data[2][127:0])
   );
 
@@ -570,7 +571,7 @@ module rpb_slice #(
     .enable (bank_enable[2]),
     .write  (store_bank_write[2]),
     .addr   (bank_addr[2]),
-    .wdata  (store_data[255:128]),
+    .wdata  (store_data[0][255:128]),
     .rdata  (bank_read_data[2][255:128])
   );
 
@@ -579,7 +580,7 @@ module rpb_slice #(
     .enable (bank_enable[3]),
     .write  (store_bank_write[3]),
     .addr   (bank_addr[3]),
-    .wdata  (store_data[127:0]),
+    .wdata  (store_data[1][127:0]),
     .rdata  (bank_read_data[3][127:0])
   );
 
@@ -588,7 +589,7 @@ module rpb_slice #(
     .enable (bank_enable[3]),
     .write  (store_bank_write[3]),
     .addr   (bank_addr[3]),
-    .wdata  (store_data[255:128]),
+    .wdata  (store_data[1][255:128]),
     .rdata  (bank_read_data[3][255:128])
   );
 

@@ -40,7 +40,7 @@ module rpb_verdict #(
   output logic [4:0]          store_ctx,
   output logic                store_eof,
   output logic [4:0]          store_bytes,
-  output logic [255:0]        store_data,
+  output logic [1:0][255:0]   store_data,  // one copy a pin channel
 
   // FRAME STATE
   output logic                lookup_valid,
@@ -108,7 +108,7 @@ module rpb_verdict #(
   logic [2:0]   first_kind;
   logic [6:0]   frame_cells;
   logic         frame_limit;
-  logic         data_gated_clk;
+  logic [1:0]   data_gated_clk;
 
   // STAGE I3
   always_ff @(posedge clk) begin
@@ -244,16 +244,21 @@ module rpb_verdict #(
     end
   end
 
-  // WRITE DATA REGISTER
-  rpb_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (b_valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_gated_clk)
-  );
+  // WRITE DATA REGISTERS
+  // The banks of each pin channel get a copy of their own, so that no write data net has to join
+  // the two channels across the macros. Each copy has its own clock gate, which also keeps
+  // synthesis from merging the two.
+  for (genvar c = 0; c < 2; c++) begin : g_write_data
+    rpb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (b_valid),
+      .test_enable (scan_en),
+      .gated_clk   (data_gated_clk[c])
+    );
 
-  always_ff @(posedge data_gated_clk) begin
-    store_data <= wr_data;
+    always_ff @(posedge data_gated_clk[c]) begin
+      store_data[c] <= wr_data;
+    end
   end
 
 endmodule
