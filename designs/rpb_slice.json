@@ -32,7 +32,7 @@
       "+test=modes +seed=2",
       "+test=limits +seed=3",
       "+test=ready +seed=4",
-      "+test=chains +seed=5",
+      "+test=chains +seed=5 +pool_starve",
       "+test=resets +seed=6",
       "+test=sweep +seed=7",
       "+test=sweep +seed=8 +reg_phase_ns=6.8 +reg_period_ns=10.013",

@@ -66,9 +66,18 @@ an entry marked open has no such run yet.
        other pair use the other macro's ports. A new cell goes to a bank that
        the drain is not reading, the drain yields only when no such bank has
        a cell ready, recycle FIFOs are kept at two or more, and admission
-       counts allocations in flight.
+       counts allocations in flight. The drain also holds back while all
+       recycle FIFOs together have one ready row or none and a free list can
+       refill one. Without that hold, a drain on the only pair with free-list
+       cells let a store find no bank, and the cell was linked without being
+       written.
      - ``workload`` (seed 1) stores at full rate into slice 3 while it drains,
-       with 1,000 cells per 1,000 cycles on ingress and release, pass
+       with 1,000 cells per 1,000 cycles on ingress and release, pass.
+       ``chains`` (seed 5, ``+pool_starve``) fills banks 2 and 3 of slice 0
+       and stores into the bank that the drain reads. In slice 6 it then goes
+       on storing behind that drain until only the hold keeps a row ready,
+       pass. Before the hold this run lost the stored chain (cells out of
+       order, wrong byte counts)
    * - DR-5
      - An 81-cell frame stores 80 cells without an end-of-frame bit, and the
        client's next frame is linked behind it, so the tunnel sees the two as
@@ -104,9 +113,10 @@ an entry marked open has no such run yet.
      - serious
      - When the drain reads the link entry of a tail in the cycle it is
        written, or the cycle after, it takes the entry from the store path.
-     - ``chains`` (seed 5) feeds a draining tail at every cycle offset, pass.
-       Murphi ``pipeline_no_bypass_read`` and ``pipeline_no_bypass_held``
-       reproduce the case
+     - ``chains`` (seed 5) feeds a draining tail at every cycle offset, and
+       behind a tail while the drain waits on a full output FIFO, pass.
+       Murphi ``pipeline_no_bypass_read``, ``pipeline_no_bypass_held`` and
+       ``pipeline_no_bypass_stalled`` reproduce the case
    * - DR-8
      - Eight pass bus stages between the ingress and output registers give a
        latency of ten cycles, over the limit of nine.
@@ -171,7 +181,8 @@ an entry marked open has no such run yet.
      - serious
      - Completion is evaluated each cycle from the context's state, and the
        client returns when the frame ends.
-     - ``limits`` (seed 3), pass. Murphi ``messages_event_return``,
+     - ``limits`` (seed 3) releases a client of every free context during a
+       frame that the pool drops, pass. Murphi ``messages_event_return``,
        ``messages_event_return_tail_drop`` and ``pipeline_event_return``
        reproduce the case
    * - SR-4

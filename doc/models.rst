@@ -49,9 +49,11 @@ made it exit 1:
 - a 5 second limit on ``pipeline_a1`` (``over 5 s``).
 
 Every invariant, assertion and liveness property of the two models was also
-seen to fail once. Those that no configuration breaks were broken by 38
+seen to fail once. Those that no configuration breaks were broken by 40
 scratch mutations of the models, for example an accept in the wrong context,
-a cell counted twice or a free without the drain order updated.
+a cell counted twice, a free without the drain order updated, or a dropped
+context that leaves its frame on ``rel_`` open for ever or closes it too
+early.
 
 Properties
 ----------
@@ -72,7 +74,9 @@ context not leaked               a context that has returned its client is
 data                             each released cell is the oldest live cell of
                                  its client, the live cells of each client are
                                  counted, and every frame on ``rel_`` starts
-                                 with ``rel_sof`` and ends with ``rel_eof``
+                                 with ``rel_sof`` and ends with ``rel_eof``,
+                                 except one that a DROP ends, after which the
+                                 client's next frame starts afresh
 order, A1                        no cell is passed while a cell of its client
                                  is stored or on the release path
 order, A0                        no cell is passed while a cell of its client
@@ -94,7 +98,9 @@ A message that a state does not expect is an explicit error. Every command is
 either carried out or answered REFUSED exactly as the interface table says,
 and the host may send any command in any mode. An accept for a context with
 nothing outstanding, a drain read of a context that is not in use and a store
-or frame in a context that the client does not own stop the run.
+or frame in a context that the client does not own stop the run. In the
+message model, so does a drain read for ``rel_`` of a client that has been
+dropped.
 
 Message model
 -------------
@@ -184,29 +190,29 @@ states of a failing run depend on the thread schedule.
 =================================== ============================== ============================= ========= =========== =======
 Run                                 Switches                       Expected                      States    Rules fired Seconds
 =================================== ============================== ============================= ========= =========== =======
-``messages_a1``                     none                           pass                          516,831   6,587,167   54
-``messages_a0``                     A0, A0 order                   pass                          232,959   2,955,799   23
-``messages_a0_overtake``            A0, A1 order                   passed cell overtakes         142       539         0
-``messages_chain_last``             no outstanding count           passed cell overtakes         1,718     9,860       0
-``messages_accept_client``          A0, accept names the client    accept with none outstanding  1,811     10,589      1
-``messages_event_return``           return at events only          deadlock                      3,176     20,179      0
-``messages_event_return_tail_drop`` return at events only, no DROP deadlock                      3,966     23,949      0
-``messages_open_tail``              open tail may be sent          end of frame lost             664       3,517       0
-``messages_close_requeue``          no re-queue on close           deadlock                      1,618     8,906       0
-``messages_drop_mid_frame``         DROP frees at once             frame without end on ``rel_`` 93,462    724,647     5
-``pipeline_a1``                     none                           pass                          698,083   10,796,175  98
-``pipeline_a0``                     A0, A0 order, lead bound 5     pass                          1,032,607 16,414,939  164
-``pipeline_a0_overtake``            A0, A1 order                   passed cell overtakes         50,248    469,235     5
-``pipeline_a0_lead``                A0, A0 order, lead bound 4     overtaking bounded            283,081   2,841,240   25
-``pipeline_chain_last``             no outstanding count           passed cell overtakes         638,726   7,960,980   79
-``pipeline_event_return``           return at events only          liveness                      982,721   14,118,665  130
-``pipeline_no_forward``             no I4 forward                  cell follows a freed context  257       776         0
-``pipeline_return_in_flight``       return ignores I4 and I5       cell follows a freed context  326       944         0
-``pipeline_no_bypass_read``         no bypass, read cycle          stale link entry              7,131     39,015      1
-``pipeline_no_bypass_held``         no bypass, cycle after         head of queue lost            6,369     31,447      0
-``pipeline_no_bypass_stalled``      no bypass, drain stalled       stale link entry              135,770   1,395,213   13
-``pipeline_no_yield``               drain keeps its bank           store and drain in one bank   9,419     56,607      1
-``pipeline_open_tail``              open tail may be sent          end of frame lost             25,397    178,203     1
+``messages_a1``                     none                           pass                          647,439   8,330,279   66
+``messages_a0``                     A0, A0 order                   pass                          350,919   4,486,391   33
+``messages_a0_overtake``            A0, A1 order                   passed cell overtakes         787       4,146       0
+``messages_chain_last``             no outstanding count           passed cell overtakes         1,843     10,429      1
+``messages_accept_client``          A0, accept names the client    accept with none outstanding  1,676     9,679       0
+``messages_event_return``           return at events only          deadlock                      3,285     19,661      0
+``messages_event_return_tail_drop`` return at events only, no DROP deadlock                      3,377     20,433      0
+``messages_open_tail``              open tail may be sent          end of frame lost             583       2,872       0
+``messages_close_requeue``          no re-queue on close           deadlock                      1,845     10,101      0
+``messages_drop_finish_frame``      drain finishes frame on DROP   cell read after its DROP      2,869     18,036      0
+``pipeline_a1``                     none                           pass                          698,083   10,796,175  100
+``pipeline_a0``                     A0, A0 order, lead bound 5     pass                          1,032,607 16,414,939  159
+``pipeline_a0_overtake``            A0, A1 order                   passed cell overtakes         44,224    401,940     4
+``pipeline_a0_lead``                A0, A0 order, lead bound 4     overtaking bounded            145,226   1,340,443   12
+``pipeline_chain_last``             no outstanding count           passed cell overtakes         693,969   8,728,254   74
+``pipeline_event_return``           return at events only          liveness                      982,721   14,118,665  129
+``pipeline_no_forward``             no I4 forward                  cell follows a freed context  654       1,236       0
+``pipeline_return_in_flight``       return ignores I4 and I5       cell follows a freed context  148       210         0
+``pipeline_no_bypass_read``         no bypass, read cycle          stale link entry              9,576     57,200      0
+``pipeline_no_bypass_held``         no bypass, cycle after         head of queue lost            8,035     48,319      0
+``pipeline_no_bypass_stalled``      no bypass, drain stalled       stale link entry              257,135   2,986,616   28
+``pipeline_no_yield``               drain keeps its bank           store and drain in one bank   5,896     33,106      0
+``pipeline_open_tail``              open tail may be sent          end of frame lost             17,547    110,711     1
 =================================== ============================== ============================= ========= =========== =======
 
 Findings
@@ -257,6 +263,11 @@ reproduced by switching its rule off.
   the cell.
 - Yield (``pipeline_no_yield``). With bank 1 full, a store and the drain need
   bank 0 in the same cycle.
+- DROP of a draining client (``messages_drop_finish_frame``). The Interface
+  lets a DROP end such a release inside a frame, and ``FLUSH`` frees the
+  stored cells without output. The model sends only the cells read before
+  the DROP and lets their frame end without ``rel_eof``. A drain that goes
+  on to finish the frame reads a cell that was still stored at the DROP.
 
 The models also found these, which the specification does not cover yet.
 
@@ -266,11 +277,6 @@ The models also found these, which the specification does not cover yet.
   any number of cycles. A store that links behind that cell during the stall
   leaves the held entry stale. The Drain engine section bypasses only the
   cycle of the write and the cycle after.
-- DROP must let the drain finish a frame that it has started on ``rel_``
-  (``messages_drop_mid_frame``). The Drain engine section walks ``FLUSH``
-  contexts without output, which leaves that frame on ``rel_`` without
-  ``rel_eof``, against the Interface rule that released frames are always
-  well formed.
 - The A0 window starts later than the Ordering section assumes. There the
   first passed cell is on ``pass_`` at *r* + 3. In the model it is at *r* + 5
   at the earliest, because the return is made from the registered count in
@@ -299,12 +305,13 @@ models pass with them.
   stored, dropped by tail drop or discarded under ``FLUSH``. Passed frames do
   not count. The flag is set and cleared at I5, together with the store.
 - A DROP ends a frame being stored at its last stored cell, as a new first
-  cell would, and the rest of that frame is discarded. Otherwise the rest is
-  stored into the ``FLUSH`` context, and, with the drain finishing the frame,
-  the whole frame would still leave ``rel_``.
-- After a DROP the drain completes the frame that it has started on ``rel_``,
-  and only the cells after its end are freed. Cells read before the DROP still
-  leave ``rel_``, and under A1 the client returns only after their accepts.
+  cell would, and the rest of that frame is discarded rather than stored into
+  the ``FLUSH`` context.
+- After a DROP the drain reads no more cells of the client. Cells read before
+  the DROP still leave ``rel_``, and under A1 the client returns only after
+  their accepts. The frame that those cells belong to can end on ``rel_``
+  without ``rel_eof``, and the client's next released frame starts with
+  ``rel_sof`` once the last of them is accepted.
 - When a store and the drain's own update meet on a context in one cycle, the
   re-queue is decided after the drain's update. When the drain sends the tail
   in the cycle a store links a cell behind it, the new head comes from the

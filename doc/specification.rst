@@ -467,6 +467,16 @@ ports when the drain or the store leaves them idle. Recycle FIFOs are kept at
 two entries or more per bank from the free lists whenever a link read port is
 idle, starting right after the sweep.
 
+The drain holds back in any cycle in which the four recycle FIFOs together
+have one ready row or none and some bank can be refilled from its free list.
+It then neither reads a link entry nor takes a cell, so both link read ports
+are free for refills and every store finds a ready row. Without the hold, a
+drain that keeps reading one link macro while the other pair's free lists are
+empty leaves the stores only the drained bank. Each cycle in which the drain
+yields that bank and then reads its link entry again costs one ready row,
+until a cell of an admitted frame finds no bank at all (DR-4). The hold is
+decided from the FIFO levels and the free-list counts, which are registers.
+
 Cell banks and bank choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -511,8 +521,9 @@ One item is still open. The store bypass must cover every cycle in which the
 drain holds a returned link entry, not only the write cycle and the one after,
 because the drain can stall for any number of cycles on a full output FIFO or
 on a store that takes its bank. The pipeline model shows the stalled case
-(``pipeline_no_bypass_stalled``), and the bench has no directed case for it
-yet.
+(``pipeline_no_bypass_stalled``). The ``chains`` bench run stores behind a
+tail while the drain waits on a full output FIFO, and into the bank that the
+drain reads.
 
 The loop has 1,000 - 30 - 218 - 50 = 702 ps for the selects, the bypass and
 the wire between the link macros, taking the clock-to-output time (218 ps)
@@ -898,6 +909,47 @@ rows leave no horizontal wiring between the west and east strips.
   its inputs on a tie-low cell of its own. Spare flops are on the
   ``core_clk`` tree and on scan chains.
 - SLVT cells are held to 35% of the cells at each level.
+
+Testbench
+---------
+
+The self-checking testbench drives the top level as the Interface document
+describes it, and the reference model checks every port. Sign-off runs its
+twelve runs at both levels and draws mutants at each level. The mutants below
+survived the draw of the current RTL. We judge each one equivalent by the
+argument given, which is not a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level
+     - Mutant
+     - Why no port can see it
+   * - top
+     - ``we_in`` of ``u_bank_2_hi`` in slice 3 stuck at 1
+     - Every access to the macro also writes. A store writes anyway. A drain
+       read returns the old word, because the kit's model of the macro reads
+       before it writes, and the row that it overwrites is freed by that
+       read. No read sees that row again before a store writes both halves
+       of it.
+   * - top
+     - term ``sendable && !in_order`` of the clock enable of context 12 in
+       slice 4 stuck at 1
+     - The gate opens in more cycles. Every register behind it has its own
+       enable, and the enable as designed already opens the gate in each
+       cycle in which one of those is true, so the extra edges change no
+       state.
+   * - slice
+     - ``drain_here`` of context 7 stuck at 0
+     - The term is part of the context's clock enable and blocks its return.
+       While the drain walks a context, that context is out of the drain order
+       and sendable (its head is not its tail, or its tail has ended), so
+       ``sendable && !in_order`` opens the gate in every such cycle. Its count
+       is also one or more throughout the walk, because the cell at the walk
+       pointer has been admitted and not yet taken, and the walk ends in the
+       cycle that takes the queue's last cell or parks. The return therefore
+       cannot be written during a walk.
 
 Protocol models
 ---------------

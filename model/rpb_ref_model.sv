@@ -7,6 +7,7 @@ package rpb_ref_model;
   localparam int ADMIT_FREE = 80;
   localparam int FRAME_LIMIT = 80;
   localparam int OVERTAKE_BOUND = 96;
+  localparam int PATH_CELLS = 16;       // slice output FIFO and release FIFO
   localparam int SWEEP_CYCLES = 128;
   localparam int PASS_LATENCY = 7;
   localparam int DISCARD_EDGES = 3;
@@ -475,6 +476,11 @@ package rpb_ref_model;
       int b;
       lo = 0;
       hi = 0;
+      // Settle the slice's releases first, so that a quiet context counts as free.
+      foreach (ctxs[i]) begin
+        if (ctxs[i].slice == s && ctx_of[ctxs[i].client] == i)
+          settle(ctxs[i].client, t);
+      end
       case (k)
         0, 1, 2, 3: begin
           lo = count_lo[s][k];
@@ -517,6 +523,8 @@ package rpb_ref_model;
         end
         default: ;
       endcase
+      if (lo < 0)
+        lo = 0;
       if (lo > 'hffff)
         lo = 'hffff;
       if (hi > 'hffff)

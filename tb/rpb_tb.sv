@@ -751,6 +751,14 @@ module rpb_tb;
     repeat (cycles) plan.push_back(s);
   endfunction
 
+  // a frame with idle cycles between its cells
+  function automatic void sparse_frame(input logic [11:0] client, input int length, input int gap, input bit eof);
+    for (int i = 0; i < length; i++) begin
+      add_cell(client, i == 0, eof && i == length - 1, 0, i == length - 1 ? 1 + below(32) : 32);
+      idle(gap);
+    end
+  endfunction
+
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -792,6 +800,38 @@ module rpb_tb;
       return 0;
     return int'(count * 1000 / (to - from + 1));
   endfunction
+
+  // cells of one client on rel_ from record first on, and those from edge from on
+  function automatic void client_releases(input int first, input logic [11:0] client, input longint from,
+                                          output int total, output int late);
+    total = 0;
+    late = 0;
+    for (int i = first; i < rels.size(); i++) begin
+      if (rels[i].client == client) begin
+        total++;
+        if (rels[i].cycle >= from)
+          late++;
+      end
+    end
+  endfunction
+
+  // RETURN AGAINST A STREAM OF FIRST CELLS
+  // One-cell frames of the client keep arriving every few cycles while a
+  // RELEASE or DROP empties its context, so the return meets a first cell at
+  // each stage of the lookup pipeline in turn.
+  task automatic stream_case(input logic [11:0] client, input logic [3:0] op, input int quota, input int period);
+    set_ready(READY_HIGH);
+    issue(OP_HOLD, client, 16'(quota), ST_OK);
+    for (int i = 0; i < 200 / period; i++) begin
+      frame(client, 1);
+      idle(period - 1);
+    end
+    wait_cycles(30);
+    issue(op, client, 16'(16'h5e00 + period), ST_OK);
+    wait_plan();
+    wait_cycles(30);
+    wait_pass(client);
+  endtask
 
   // START AND END OF A RUN
   task automatic startup();
@@ -1166,6 +1206,7 @@ module rpb_tb;
     expect_counter(4, 5, 79);
     expect_counter(4, 3, 1);
     expect_counter(4, 6, contexts - 1);
+    pool_dropped_release(4, far_client);
     issue(OP_DROP, pool_client, 16'h0, ST_OK);
     wait_pass(pool_client);
     expect_counter(4, 5, SLICE_CELLS);
@@ -1251,8 +1292,53 @@ module rpb_tb;
     wait_plan();
     wait_cycles(60);
     expect_mode(open_client, PASS);
+    issue(OP_HOLD, open_client, 16'd2047, ST_OK);
+    frame(open_client, 2, 0, 1, 0);
+    wait_plan();
+    issue(OP_RELEASE, open_client, 16'h2424, ST_OK);
+    wait_cycles(150);
+    frame(open_client, 2);
+    wait_plan();
+    wait_cycles(60);
+    expect_mode(open_client, PASS);
 
     finish_run(8'b1111_0110);
+  endtask
+
+  // POOL-DROPPED FRAMES OF RELEASED CLIENTS
+  // The slice has under 80 free cells, so every frame of these clients is
+  // dropped. A RELEASE that finds the queue empty must wait for the open
+  // frame and return the client when that frame closes, by its own last
+  // cell or by a first cell of another slice. Every free context of the
+  // slice takes a turn. The frames have idle cycles between their cells, so
+  // that the open frame alone holds the return.
+  task automatic pool_dropped_release(input int slice, input logic [11:0] elsewhere);
+    logic [11:0] member [32];
+    logic [15:0] free;
+    read_counter(slice, 6, free);
+    for (int i = 0; i < int'(free); i++) begin
+      member[i] = client_id(slice, 300 + i);
+      issue(OP_HOLD, member[i], 16'd2047, ST_OK);
+    end
+    for (int i = 0; i < int'(free); i++) begin
+      sparse_frame(member[i], 60, 3, i % 2 == 0);
+      wait_cycles(40);
+      issue(OP_RELEASE, member[i], 16'(16'h4d00 + i), ST_OK);
+      expect_mode(member[i], DRAIN);
+      wait_plan();
+      wait_cycles(20);
+      if (i % 2 == 1) begin
+        expect_mode(member[i], DRAIN);
+        frame(elsewhere, 1);
+        wait_plan();
+        wait_cycles(20);
+      end
+      expect_mode(member[i], PASS);
+    end
+
+    // released around a dropped first cell
+    for (int period = 3; period <= 6; period++)
+      stream_case(member[0], OP_RELEASE, 2047, period);
   endtask
 
   // RELEASE BACKPRESSURE
@@ -1371,9 +1457,99 @@ module rpb_tb;
       set_ready(READY_HIGH);
     end
 
-    finish_run(8'b0000_1010);
+    // drop during a drain
+    drop_in_drain(client_id(5, 60), 40, 1);
+    drop_in_drain(client_id(5, 61), 80, 0);
+    for (int delay = 0; delay <= 40; delay += 20)
+      drop_after_read(client_id(5, 62), delay);
+
+    finish_run(8'b0010_1010);
     $display("FIGURE a0_overtake_window_cycles %0d", model.overtake_max);
     $display("NOTE a0 overtakes seen %0d, judged with rel_ready high %0d", model.overtake_seen, model.overtake_checked);
+  endtask
+
+  // DROP DURING A DRAIN
+  // Only the cells that the drain has read before a DROP still leave rel_,
+  // and the slice output FIFO and the release FIFO hold at most PATH_CELLS of
+  // them, so a release can end inside a frame. The rest of the queue is
+  // freed and counted, and the client's next release starts a new frame.
+  task automatic drop_in_drain(input logic [11:0] client, input int length, input bit ready_low);
+    int slice = client[11:9];
+    int first;
+    int total;
+    int late;
+    longint ack;
+    logic [1:0] status;
+    logic [15:0] data;
+    logic [15:0] flushed_before;
+    logic [15:0] flushed_after;
+    logic [15:0] done_before;
+    logic [15:0] done_after;
+    read_counter(slice, 7, flushed_before);
+    read_counter(slice, 4, done_before);
+    issue(OP_HOLD, client, 16'd2047, ST_OK);
+    frame(client, length);
+    frame(client, 3);
+    wait_plan();
+    wait_cycles(20);
+    first = rels.size();
+    set_ready(ready_low ? READY_LOW : READY_HIGH);
+    issue(OP_RELEASE, client, 16'h6d6d, ST_OK);
+    if (ready_low)
+      wait_cycles(60);
+    command(OP_DROP, client, 16'h0, status, data);
+    ack = cmds[cmds.size() - 1].ack_cycle;
+    if (status !== ST_OK && (ready_low || status !== ST_REFUSED))
+      bench_fail($sformatf("DROP of draining client %03h answered %0d", client, status));
+    set_ready(READY_HIGH);
+    wait_quiet(32);
+    client_releases(first, client, ack, total, late);
+    $display("NOTE DROP of client %03h status %0d: %0d of %0d cells sent, %0d after the acknowledge",
+             client, status, total, length + 3, late);
+    if (late > PATH_CELLS)
+      bench_fail($sformatf("%0d cells of client %03h left rel_ after its DROP was acknowledged, at most %0d can have been read",
+                           late, client, PATH_CELLS));
+    if (ready_low && late == 0)
+      bench_fail($sformatf("no cell of client %03h read before its DROP left rel_", client));
+    wait_pass(client);
+    read_counter(slice, 7, flushed_after);
+    read_counter(slice, 4, done_after);
+    if (16'(flushed_after - flushed_before) !== 16'(length + 3 - total))
+      bench_fail($sformatf("counter 7 of slice %0d grew by %0d for client %03h, which stored %0d cells and sent %0d",
+                           slice, 16'(flushed_after - flushed_before), client, length + 3, total));
+    if (16'(done_after - done_before) !== 16'(status === ST_OK ? 0 : 1))
+      bench_fail($sformatf("counter 4 of slice %0d grew by %0d over a release ended by DROP status %0d",
+                           slice, 16'(done_after - done_before), status));
+
+    // next release from a new frame
+    issue(OP_HOLD, client, 16'd2047, ST_OK);
+    frame(client, 2);
+    frame(client, 1);
+    wait_plan();
+    issue(OP_RELEASE, client, 16'h6e6e, ST_OK);
+    wait_quiet(32);
+  endtask
+
+  // DROP BETWEEN THE LAST READ AND ITS ACCEPT
+  task automatic drop_after_read(input logic [11:0] client, input int delay);
+    logic [1:0] status;
+    logic [15:0] data;
+    issue(OP_HOLD, client, 16'd2047, ST_OK);
+    frame(client, 1);
+    wait_plan();
+    wait_cycles(10);
+    set_ready(READY_LOW);
+    issue(OP_RELEASE, client, 16'(16'h6f00 + delay), ST_OK);
+    wait_cycles(delay);
+    command(OP_DROP, client, 16'h0, status, data);
+    if (status !== ST_OK && status !== ST_REFUSED)
+      bench_fail($sformatf("DROP of client %03h after its last read answered %0d", client, status));
+    frame(client, 2);
+    wait_plan();
+    wait_cycles(20);
+    set_ready(READY_HIGH);
+    wait_quiet(32);
+    wait_pass(client);
   endtask
 
   // CHAINS, TAILS AND CONTEXT REUSE
@@ -1477,8 +1653,218 @@ module rpb_tb;
     $display("FIGURE case5_pool_drops %0d", data);
     for (int i = 1; i < 8; i++)
       issue(OP_RELEASE, rotation[i], 16'(16'h2200 + i), ST_OK);
+    wait_quiet();
 
-    finish_run(8'b0110_0101);
+    // stalled drain at a tail
+    for (int ahead = 12; ahead <= 19; ahead++)
+      stalled_tail_case(ahead, ahead % 4);
+
+    // return against first cells
+    for (int period = 2; period <= 5; period++)
+      stream_case(client_id(3, 90), OP_RELEASE, 0, period);
+    for (int period = 3; period <= 5; period++)
+      stream_case(client_id(3, 91), OP_RELEASE, 2047, period);
+    for (int period = 3; period <= 4; period++) begin
+      stream_case(client_id(3, 92), OP_DROP, 0, period);
+      stream_case(client_id(3, 93), OP_DROP, 2047, period);
+    end
+
+    // contexts reused after their cells moved on
+    reuse_case(3);
+
+    // drain order behind slow chains
+    order_case();
+
+    // store into the bank the drain reads
+    bank_yield_case(0, 20);
+    if ($test$plusargs("pool_starve"))
+      bank_yield_case(6, 60);
+
+    finish_run(8'b0110_1111);
+  endtask
+
+  // STORE INTO THE BANK THE DRAIN READS
+  // The stimulus aims at the case where only the bank that the drain reads
+  // has a free cell, so the store must take it. Bank ties are free in the
+  // specification, and the sequence is shaped for the present tie rule
+  // (lower bank first). A fill of one-cell frames in the pattern a, a, b, a
+  // then leaves the cells of b in banks 0 and 1, so dropping b after a final
+  // full frame leaves banks 2 and 3 full. A chain in banks 0 and 1 drains
+  // while two clients store in turn, which puts each of them in one bank.
+  // The drain of one of those keeps the read port of the first link macro
+  // busy, so the other bank of that macro cannot refill and the stores
+  // behind it take the drained bank. Whatever the banks, every check is the
+  // usual one on order, data and counters.
+  task automatic bank_yield_case(input int slice, input int stores);
+    logic [11:0] filler = client_id(slice, 400);
+    logic [11:0] spread = client_id(slice, 401);
+    logic [11:0] pair = client_id(slice, 402);
+    logic [11:0] even = client_id(slice, 403);
+    logic [11:0] odd = client_id(slice, 404);
+    logic [11:0] late = client_id(slice, 405);
+    logic [15:0] free;
+    set_ready(READY_HIGH);
+    read_counter(slice, 5, free);
+    issue(OP_HOLD, filler, 16'd2047, ST_OK);
+    issue(OP_HOLD, spread, 16'd2047, ST_OK);
+    for (int i = 0; i < (int'(free) - ADMIT_FREE) / 4; i++) begin
+      frame(filler, 1);
+      frame(filler, 1);
+      frame(spread, 1);
+      frame(filler, 1);
+    end
+    frame(filler, FRAME_LIMIT);
+    wait_plan();
+    wait_cycles(30);
+    issue(OP_DROP, spread, 16'h0, ST_OK);
+    wait_pass(spread);
+
+    // chain in banks 0 and 1
+    issue(OP_HOLD, pair, 16'd2047, ST_OK);
+    frame(pair, FRAME_LIMIT);
+    frame(pair, 70);
+    wait_plan();
+    wait_cycles(30);
+
+    // two clients in turn behind its drain
+    issue(OP_HOLD, even, 16'd2047, ST_OK);
+    issue(OP_HOLD, odd, 16'd2047, ST_OK);
+    issue(OP_RELEASE, pair, 16'hc0c0, ST_OK);
+    for (int i = 0; i < 60; i++) begin
+      frame(even, 1);
+      frame(odd, 1);
+    end
+    wait_plan();
+    wait_quiet(16);
+
+    // stores behind a one-bank drain
+    issue(OP_HOLD, late, 16'd2047, ST_OK);
+    issue(OP_RELEASE, even, 16'h5151, ST_OK);
+    for (int i = 0; i < stores; i++)
+      frame(late, 1);
+    wait_plan();
+    wait_quiet(16);
+
+    // stores while that drain waits for output room
+    set_ready(READY_LOW);
+    issue(OP_RELEASE, odd, 16'h5252, ST_OK);
+    wait_cycles(40);
+    for (int i = 0; i < 40; i++)
+      frame(late, 1);
+    wait_plan();
+    wait_cycles(20);
+    set_ready(READY_HIGH);
+    issue(OP_RELEASE, late, 16'h5353, ST_OK);
+    issue(OP_DROP, filler, 16'h0, ST_OK);
+    wait_quiet(16);
+    wait_pass(filler);
+  endtask
+
+  // STALLED DRAIN AT A TAIL
+  // With rel_ready low the drain runs out of output room in or just after
+  // the chain ahead, and waits at the one-cell queue behind it while cells
+  // are linked behind that queue's tail.
+  task automatic stalled_tail_case(input int ahead, input int gap);
+    logic [11:0] front = client_id(1, 200);
+    logic [11:0] behind = client_id(1, 201);
+    issue(OP_HOLD, front, 16'd2047, ST_OK);
+    issue(OP_HOLD, behind, 16'd2047, ST_OK);
+    frame(front, ahead);
+    frame(behind, 1);
+    wait_plan();
+    wait_cycles(10);
+    set_ready(READY_LOW);
+    issue(OP_RELEASE, front, 16'(16'h1a00 + ahead), ST_OK);
+    issue(OP_RELEASE, behind, 16'(16'h1b00 + ahead), ST_OK);
+    idle(gap);
+    frame(behind, 1);
+    idle(7);
+    frame(behind, 2);
+    idle(19);
+    frame(behind, 1);
+    wait_plan();
+    wait_cycles(30);
+    set_ready(READY_HIGH);
+    wait_quiet(32);
+  endtask
+
+  // CONTEXTS REUSED AFTER THEIR CELLS MOVED ON
+  // The tails of released chains go back to the pool and are taken by a long
+  // chain of another client, and then the same contexts are held again and
+  // each receives a first cell into its empty queue.
+  task automatic reuse_case(input int slice);
+    logic [11:0] carrier = client_id(slice, 150);
+    logic [11:0] user [8];
+    for (int i = 0; i < 8; i++) begin
+      user[i] = client_id(slice, 151 + i);
+      issue(OP_HOLD, user[i], 16'd2047, ST_OK);
+      frame(user[i], 2);
+    end
+    wait_plan();
+    for (int i = 0; i < 8; i++)
+      issue(OP_RELEASE, user[i], 16'(16'h3100 + i), ST_OK);
+    wait_quiet(32);
+    issue(OP_HOLD, carrier, 16'd2047, ST_OK);
+    frame(carrier, 70);
+    frame(carrier, 30);
+    wait_plan();
+    for (int i = 0; i < 8; i++) begin
+      issue(OP_HOLD, user[i], 16'd2047, ST_OK);
+      frame(user[i], 1);
+    end
+    wait_plan();
+    issue(OP_RELEASE, carrier, 16'h3200, ST_OK);
+    for (int i = 0; i < 8; i++)
+      issue(OP_RELEASE, user[i], 16'(16'h3300 + i), ST_OK);
+    wait_quiet(32);
+  endtask
+
+  // DRAIN ORDER BEHIND SLOW CHAINS
+  // Every context of every slice is held and released with rel_ready low, in
+  // an order rotated by slice. Each context then waits at the head of its
+  // slice's drain order while the chain ahead drains slowly, and some take
+  // more cells meanwhile. The lowest and highest client of each slice are
+  // among them.
+  function automatic logic [11:0] order_client(int slice, int i);
+    if (i == 0)
+      return client_id(slice, 0);
+    if (i == 1)
+      return client_id(slice, 511);
+    return client_id(slice, (130 + 23 * i) % 512);
+  endfunction
+
+  task automatic order_case();
+    logic [15:0] done_before [SLICES];
+    logic [15:0] data;
+    for (int s = 0; s < SLICES; s++)
+      read_counter(s, 4, done_before[s]);
+    set_ready(READY_HIGH);
+    for (int k = 0; k < contexts; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        issue(OP_HOLD, order_client(s, k), 16'd2047, ST_OK);
+        frame(order_client(s, k), 4 + (k + s) % 9);
+      end
+    end
+    wait_plan();
+    set_ready(READY_LOW);
+    for (int k = 0; k < contexts; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        issue(OP_RELEASE, order_client(s, (k + 3 * s) % contexts), 16'(16'h7000 + 32 * s + k), ST_OK);
+        if (k % 3 == 2)
+          frame(order_client(s, (k - 1 + 3 * s) % contexts), 2);
+      end
+    end
+    set_ready(READY_RANDOM, 30);
+    wait_cycles(2500);
+    set_ready(READY_HIGH);
+    wait_quiet();
+    wait_cycles(MODEL_LAG + 4);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_counter(s, 6, contexts);
+      read_counter(s, 4, data);
+      if (16'(data - done_before[s]) !== 16'(contexts))
+        bench_fail($sformatf("counter 4 of slice %0d grew by %0d over %0d releases", s, 16'(data - done_before[s]), contexts));
+    end
   endtask
 
   // RESETS IN TRAFFIC

@@ -16,7 +16,7 @@ const
   EVALUATE_EVERY_CYCLE : true;          -- else only at reads, accepts, flushes and commands
   KEEP_OPEN_TAIL : true;                -- the drain never sends the tail of an open frame
   REQUEUE_ON_CLOSE : true;              -- closing a tail puts its context back in the drain order
-  FINISH_FRAME_ON_DROP : true;          -- DROP lets the drain finish a frame it has started
+  FINISH_FRAME_ON_DROP : false;         -- DROP lets the drain finish a frame it has started
 
 type
   client_t : 0..CLIENTS-1;
@@ -46,6 +46,7 @@ type
     returned : boolean;                 -- client back in PASS, accepts still due
     queued : boolean;                   -- in the drain order
     mid_frame : boolean;                -- a frame has started on rel_ but not ended
+    dropped : boolean;                  -- a DROP has ended its release
   end;
 
   path_rec : record
@@ -183,11 +184,17 @@ begin
   context[x].queued := false;
 end;
 
+-- A DROP can end a release inside a frame. The client's next released frame
+-- then starts afresh once the last cell read from the dropped context is
+-- accepted.
 procedure free_context(x : context_t);
 begin
   assert context[x].count = 0 "context freed with stored cells";
   assert context[x].outstanding = 0 "context freed with cells on the release path";
   assert !context[x].queued "context freed in the drain order";
+  if context[x].dropped & context[x].mid_frame then
+    rel_open[context[x].client] := false;
+  endif;
   undefine context[x];
   context[x].busy := false;
 end;
@@ -502,6 +509,7 @@ ruleset c : client_t; op : op_t do
           context[x].returned := false;
           context[x].queued := false;
           context[x].mid_frame := false;
+          context[x].dropped := false;
           owner[c] := x;
           mode[c] := HOLD;
           result := OK;
@@ -525,6 +533,7 @@ ruleset c : client_t; op : op_t do
       case HOLD, DRAIN:
         x := owner[c];
         mode[c] := FLUSH;
+        context[x].dropped := true;
         if frame_active & frame_client = c & frame_action != SEND then
           close_stored_frame();
           frame_action := DISCARD;
@@ -557,6 +566,7 @@ begin
     dequeue_drain(x);
   else
     i := context[x].queue[0];
+    assert mode[cell[i].client] = DRAIN "cell read for rel_ after its client was dropped";
     path[path_count].client := cell[i].client;
     path[path_count].context := x;
     path[path_count].rank := cell[i].rank;

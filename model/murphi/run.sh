@@ -115,8 +115,8 @@ check messages_open_tail messages "end of frame lost" \
   KEEP_OPEN_TAIL=false
 check messages_close_requeue messages "deadlock" \
   REQUEUE_ON_CLOSE=false
-check messages_drop_mid_frame messages "released frame has no end of frame" \
-  FINISH_FRAME_ON_DROP=false
+check messages_drop_finish_frame messages "cell read for rel_ after its client was dropped" \
+  FINISH_FRAME_ON_DROP=true
 
 # PIPELINE MODEL
 check pipeline_a1 pipeline pass

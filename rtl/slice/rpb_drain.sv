@@ -54,6 +54,7 @@ module rpb_drain #(
 
   // FREE POOL
   input  logic [3:0][3:0]     recycle_level,
+  input  logic                drain_hold,
   output logic                release_valid,
   output logic [9:0]          release_ptr,
   output logic                flush_free,
@@ -158,7 +159,7 @@ module rpb_drain #(
   assign cell_ready    = !is_tail || ctx_tail_eof || append;
   assign recycle_ok    = recycle_level[walk_ptr[9:8]] <= RECYCLE_LIMIT;
   assign bank_ok       = !reading || !steal;
-  assign take          = walk_valid && cell_ready && recycle_ok && bank_ok;
+  assign take          = walk_valid && cell_ready && recycle_ok && bank_ok && !drain_hold;
 
   // POINTER CHASE
   // This path from the link read data to the next link read address is the
@@ -174,7 +175,7 @@ module rpb_drain #(
   assign successor  = is_tail ? store_cell : link_entry[15:6];
 
   assign room_ok       = !reading || (output_count + 4'(walk_valid && reading)) < OUTPUT_DEPTH;
-  assign issue_pending = walk_pending && room_ok;
+  assign issue_pending = walk_pending && room_ok && !drain_hold;
   assign issue_next    = take && has_successor && room_ok;
 
   assign link_read_valid = issue_pending || issue_next;
@@ -199,7 +200,7 @@ module rpb_drain #(
         walk_pending <= 1'b1;
       end
     end else if (walk_pending) begin
-      if (room_ok) begin
+      if (issue_pending) begin
         walk_valid   <= 1'b1;
         walk_pending <= 1'b0;
       end

@@ -20,6 +20,7 @@ module rpb_free_pool (
   input  logic             release_valid,
   input  logic [9:0]       release_ptr,
   output logic [3:0][3:0]  recycle_level,
+  output logic             drain_hold,
 
   // ADMISSION
   input  logic             admit_valid,
@@ -56,6 +57,7 @@ module rpb_free_pool (
   logic [3:0][7:0] fifo_push_row;
   logic [3:0]      fifo_pop_back;
   logic [3:0][9:0] bank_free;
+  logic [5:0]      ready_rows;
 
   logic [6:0]      sweep_index;
   logic [1:0][1:0] refill_lane;
@@ -141,6 +143,14 @@ module rpb_free_pool (
       end
     end
   end
+
+  // STORE RESERVE
+  // With one ready row left in all recycle FIFOs, the drain leaves the link
+  // read ports to the refills. Otherwise a drain that keeps the read port of
+  // the only pair with free cells lets stores in every cycle use up the last
+  // row, and a cell of an admitted frame finds no bank.
+  assign ready_rows = 6'(recycle_level[0]) + 6'(recycle_level[1]) + 6'(recycle_level[2]) + 6'(recycle_level[3]);
+  assign drain_hold = ready_rows <= 6'd1 && refill_need != '0;
 
   // LINK MEMORY PORTS
   // Macro 0 holds banks 0 and 1, macro 1 banks 2 and 3. Entry {bank[0], row}

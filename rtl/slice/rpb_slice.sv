@@ -117,6 +117,7 @@ module rpb_slice #(
   logic [3:0][7:0]           bank_row;
   logic [3:0][3:0]           bank_better;
   logic [3:0][3:0]           recycle_level;
+  logic                      drain_hold;
   logic [1:0]                link_read_enable;
   logic [1:0][6:0]           link_read_addr;
   logic [1:0][63:0]          link_read_data;
@@ -417,6 +418,7 @@ module rpb_slice #(
     .release_valid     (release_cell),
     .release_ptr       (release_ptr),
     .recycle_level     (recycle_level),
+    .drain_hold        (drain_hold),
     .admit_valid       (admit_valid),
     .free_cells        (free_cells),
     .pool_ok           (pool_ok),
@@ -497,6 +499,7 @@ module rpb_slice #(
     .bank_read            (drain_bank_read),
     .bank_read_row        (drain_bank_row),
     .recycle_level        (recycle_level),
+    .drain_hold           (drain_hold),
     .release_valid        (release_cell),
     .release_ptr          (release_ptr),
     .flush_free           (flush_free),
