@@ -21,7 +21,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
-export SPARE_SHARE = 0.032
+export SPARE_SHARE = 0.030
 export SPARE_HALO = $(MACRO_ROWS_HALO_X)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spares_and_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
