@@ -681,9 +681,11 @@ and the 2:1 outline then gives 880 um. The remaining 256 um of width is shared
 by the west strip (ingress stage) and the east strip (arbiter, release FIFO
 and pass outputs). The strips are far larger than their cells need, and the
 east strip gives the eight drain buses room to converge on the arbiter. The
-outline follows the redone slice with the same strips and channels. With the
-slice of 147.2 x 225.2 um, the array is 624.8 x 462.4 um, and the die is
-919.8 x 490.3 um, 1.88:1.
+outline follows the redone slice with the same channels. With the slice of
+147.2 x 225.2 um, the array is 624.8 x 462.4 um and the die is 490.3 um tall.
+The earlier width of 919.8 um would give 1.88:1, so the die is widened to
+956.1 um (1.95:1). The array is centred, which leaves each strip about 165 um
+wide.
 
 - Channels. A 12 um channel between two slice columns is about
   12 x 410 = 4,900 um² of rows.

@@ -1,8 +1,8 @@
 # Floorplan and placement of the top. Read by flow/adularia_rpb/config.mk.
 
 # FLOORPLAN
-export DIE_AREA = 0 0 919.836 490.32
-export CORE_AREA = 0.972 1.08 918.864 489.24
+export DIE_AREA = 0 0 956.124 490.32
+export CORE_AREA = 0.972 1.08 955.152 489.24
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
@@ -20,12 +20,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-# With the taller outline the first global placement, which only places the cells roughly for
-# the pin placer and the scan stitcher, diverged (GPL-0307) at an overflow of about 0.33 with the
-# stock and with smaller Nesterov steps, and blew up when asked to stop at 0.35. It keeps the
-# initial quadratic placement only.
-export GLOBAL_PLACEMENT_ARGS = -skip_nesterov_place
-export MAX_PLACE_STEP_COEF = 1.03
+# The top fills 2.4% of its rows. Below an overflow of about 0.3 the placer only pushes the last
+# cells off the slice edges and out of the channel between the slice rows, at twice the wire
+# length, so both global placements stop at 0.25 and leave the rest to the legalizer.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.25
+# Buffers kept from a late timing-driven pass land on their drivers while the density penalty is
+# high and blow the placement apart, so timing-driven placement only reweights nets.
+export GPL_KEEP_OVERFLOW = 0
+# The congestion that the placer sees is the wiring over the slices, which inflating the top's
+# cells does not relieve, and each inflation round sent the placement back 300 iterations.
+export GPL_ROUTABILITY_DRIVEN = 0
+# A cell left over a slice can be half a slice width from the nearest channel or strip, beyond
+# the legalizer's stock reach of 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 27}
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
 export SPARE_SHARE = 0.027
 export SPARE_HALO = $(MACRO_ROWS_HALO_X)

@@ -22,7 +22,6 @@ if {[llength $slices] != 8} {
 set core [$block getCoreArea]
 set slice_width [[[lindex $slices 0] getMaster] getWidth]
 set slice_height [[[lindex $slices 0] getMaster] getHeight]
-set west_strip [expr {round(130.0 * $dbu)}]
 set channel [expr {round(12.0 * $dbu)}]
 
 # Origins go on a 0.432 um grid in x and 2.16 um in y, common multiples of the site, the row
@@ -30,10 +29,14 @@ set channel [expr {round(12.0 * $dbu)}]
 # row starts from the previous one's edge rounded down, which keeps every channel at 12 um or less.
 set grid_x [expr {round(0.432 * $dbu)}]
 set grid_y [expr {round(2.16 * $dbu)}]
+set column_pitch [expr {(($slice_width + $channel) / $grid_x) * $grid_x}]
+set array_width [expr {3 * $column_pitch + $slice_width}]
+
+# The array is centred, so the west and east strips come out equal whatever the die width.
+set west_strip [expr {([$core dx] - $array_width) / 2}]
 set column_x [list [expr {(([$core xMin] + $west_strip + $grid_x - 1) / $grid_x) * $grid_x}]]
 for {set column 1} {$column < 4} {incr column} {
-  set edge [expr {[lindex $column_x end] + $slice_width + $channel}]
-  lappend column_x [expr {($edge / $grid_x) * $grid_x}]
+  lappend column_x [expr {[lindex $column_x end] + $column_pitch}]
 }
 set south_y [expr {(([$core yMin] + $grid_y - 1) / $grid_y) * $grid_y}]
 set north_y [expr {(($south_y + $slice_height + $channel) / $grid_y) * $grid_y}]
@@ -49,34 +52,95 @@ foreach inst $slices {
 }
 
 # EDGE STRIPS
-# The register stages that meet the ports are held in their strips during global placement:
+# The register stages that meet the ports are held at their edges during global placement:
 # ingress capture at the west edge, release FIFO, arbiter and pass outputs at the east edge, and
-# the register port and resets under the north edge. The rest of the pipeline places freely in the
-# channels between slices.
+# the register port and the reset synchronizers under the north edge. The global placer keeps
+# every other cell out of a region, so the west and east regions are bands along the die edge, and
+# the rest of each strip stays open to the pipeline and the port buffers.
+# The registers are found by name, but their logic has lost its hierarchy in synthesis and would
+# be kept out of the region, beside it. So a region also takes every cell whose loads all lie in
+# the region, repeated back through the logic cone until no more cells join.
 proc strip_region {name x0 y0 x1 y1 patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
-  set members 0
+  set members {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
-        incr members
+        lappend members $inst
         break
       }
     }
   }
-  utl::info FLW 942 "Region $name holds $members instances."
+  set registers [llength $members]
+
+  set pending $members
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach inst $pending {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set candidate [$driver getInst]
+          if {[$candidate getGroup] ne "NULL" || [[$candidate getMaster] isBlock]} continue
+          if {[all_loads_in_group $candidate $group]} {
+            $group addInst $candidate
+            lappend members $candidate
+            lappend next $candidate
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  set logic [expr {[llength $members] - $registers}]
+  utl::info FLW 942 "Region $name holds $registers named instances and $logic cells of their logic."
 }
 
+proc all_loads_in_group {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The release FIFO and the drain merge come to about 3,700 um2 with their logic. In an 80 um band
+# they pack into about 80 um of height at the placement density, which keeps the FIFO's write
+# select and the merge's valid fanout short.
+set west_band [expr {round(20.0 * $dbu)}]
+set east_band [expr {round(80.0 * $dbu)}]
 set array_x0 [lindex $column_x 0]
 set array_x1 [expr {[lindex $column_x end] + $slice_width}]
 set array_y1 [expr {$north_y + $slice_height}]
-strip_region west_strip [$core xMin] [$core yMin] [expr {$array_x0 - $channel}] [$core yMax] {u_ingress.u_i0_cell.*}
-strip_region east_strip [expr {$array_x1 + $channel}] [$core yMin] [$core xMax] [$core yMax] \
-  {u_release_fifo.* u_drain_arbiter.* u_pass_bus.u_i7_cell.*}
+strip_region west_strip [$core xMin] [$core yMin] [expr {[$core xMin] + $west_band}] [$core yMax] \
+  {u_ingress.u_i0_cell.*}
+
+# The drain channel registers feed the merge and the release FIFO's write in the same cycle, and
+# the verdict registers and pass bus stage 6 feed the pass output select, so both sit at the east
+# edge with the registers that they load. Left free, they settle beside their slices, and the
+# cycle after them crosses the die. The slice-to-register hop has the whole cycle for its wire.
+strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core xMax] [$core yMax] \
+  {u_release_fifo.* u_drain_arbiter.* u_drain_merge.* u_pass_bus.u_i6_cell.* u_pass_bus.verdict_*
+   u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*}
+
+# The command unit drives every slice, so it is left free to settle among them. Only the register
+# side and the synchronizers stay under the north edge.
 strip_region north_strip $array_x0 [expr {$array_y1 + $channel / 4}] $array_x1 [$core yMax] \
-  {u_cfg_port.* u_cfg_core.* u_reset.*}
+  {u_cfg_port.* u_cfg_core.u_request_sync.* u_reset.u_*}

@@ -39,7 +39,23 @@ if {$::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view_lib $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_lib
+
+# PIN SLEW LIMIT
+# The written model has no slew limit, so the top's repair left whole buses into the slices
+# unbuffered (a 2.4 ns edge at wr_data of the far slice). The view takes the kit's default
+# limit of 320 ps, in the model's own time unit.
+set channel [open $view_lib]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $text] ||
+    ![regsub {library \([^)]*\) \{\n} $text "&  default_max_transition : 320;\n" text]} {
+  utl::error FLW 971 "No library header with a time unit of 1ps in $view_lib."
+}
+set channel [open $view_lib w]
+puts -nonewline $channel $text
+close $channel
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
