@@ -20,6 +20,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Routability-driven placement inflated the cells by 86 to 109% and went back to its snapshot
+# twenty times or more, and two placements of one floorplan came out 0.5 ps and -757 ps after
+# repair. The congestion it reacts to is the band's, which the floorplan sets, so it is off.
+export GPL_ROUTABILITY_DRIVEN = 0
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
 export SPARE_SHARE = 0.030
 export SPARE_HALO = $(MACRO_ROWS_HALO_X)

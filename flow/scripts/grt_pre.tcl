@@ -1,11 +1,16 @@
 # BEFORE GLOBAL ROUTING
 source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
 
-# ALLOWED OVERFLOW
-# Scratch global routing of the placed slice left about 200 of overflow after ten rounds of
-# rip-up, in single gcells that detailed routing can resolve, so the step keeps going with it.
-# The overflow of each run is given in its run record.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion"
+# M2 CAPACITY
+# After the tree the slice's first global route left 33 of overflow, 30 of it on M2 at single
+# gcells, and the incremental route after the repair stops on any overflow (GRT-0232). M2 is
+# derated by a fifth instead of the platform's quarter; M3 to M5 keep the quarter.
+set_global_routing_layer_adjustment M2 0.20
+
+# OVERFLOW
+# The first route may still end with overflow, which detailed routing can resolve, so it keeps
+# going and reports it. The incremental routes after the repair do not take this setting.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion"
 
 # CLOCK NET RULES
 # With overflow left in, the router drops the clock tree's double-spacing rule one net at a time
