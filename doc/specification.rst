@@ -252,9 +252,16 @@ Structure
 ~~~~~~~~~
 
 - ``rst_n`` enters an ``rpb_reset_sync`` in the ``core_clk`` domain. Its output
-  goes through one distribution register in the top, which resets the top's
-  core registers and drives the ``rst_n`` input of each slice. Each slice
-  registers it once more at its edge.
+  loads two distribution registers in the top in the same cycle. The first
+  resets the top's core registers in the west strip, the channels and the
+  north strip, and drives the ``rst_n`` input of each slice. Each slice
+  registers it once more at its edge. The second resets the east strip (drain
+  channel registers, arbiter, release FIFO, pass bus stage 6, verdict
+  pipeline registers and pass output registers), so that no reset net
+  crosses the whole die. Both leave reset at the same edge, so the edge
+  counts under Resets in the Interface document hold for every register. The
+  second register holds the inverted value, because synthesis would
+  otherwise merge the two.
 - ``reg_rst_n`` enters an ``rpb_reset_sync`` in the ``reg_clk`` domain, which
   resets the register side of the register port.
 - The register side sees the core's distributed reset through an ``rpb_sync``,
@@ -566,6 +573,15 @@ Top
   ``rel_client`` is the slice number followed by ``dr_client``. For each
   accepted cell the top returns ``dr_accept`` with ``dr_accept_ctx`` to the
   cell's slice.
+- A drain channel register holds zeros whenever it holds no cell. It is
+  cleared in the cycle after its cell and during reset, so the merge of the
+  eight channels is a plain OR with no valid select.
+- Each release FIFO entry has a write enable register of its own. It is
+  decoded one cycle ahead from ``dr_valid`` at the channel inputs and the
+  one-hot write pointer of the next cycle, so the push decode and its fanout
+  stay off the path from the channel registers to the entries and the head.
+  The cycle in which a cell is written and the latency from ``dr_valid`` to
+  ``rel_valid`` are unchanged.
 - The register port sits in the north strip. Its register side captures each
   request and holds its address and data, and a request phase bit crosses to
   the core through an ``rpb_sync``. The core command unit decodes the op,
@@ -942,6 +958,13 @@ argument given, which is not a proof.
        enable, and the enable as designed already opens the gate in each
        cycle in which one of those is true, so the extra edges change no
        state.
+   * - top
+     - reset term of ``open_client`` in the verdict stage of slice 7 stuck
+       at 0
+     - ``open_client`` is read only together with ``open_valid``, by the
+       continuation compare and by the QUERY open-frame bit. The reset still
+       clears ``open_valid``, and the only branch that sets it also loads
+       ``open_client``, so a value left over from reset is never read.
    * - slice
      - ``drain_here`` of context 7 stuck at 0
      - The term is part of the context's clock enable and blocks its return.

@@ -45,6 +45,7 @@ module adularia_rpb (
   localparam int RELEASE_DEPTH = 8;
 
   logic             core_reset_n;
+  logic             east_reset_n;
   logic             reg_reset_n;
   logic             core_out_of_reset;
   logic             reg_out_of_reset;
@@ -75,7 +76,7 @@ module adularia_rpb (
   logic [7:0]       dr_accept;
   logic [4:0]       dr_accept_ctx;
 
-  logic             merged_valid;
+  logic             merged_next;
   logic [2:0]       merged_slice;
   logic [255:0]     merged_data;
   logic [15:0]      merged_tunnel;
@@ -110,6 +111,7 @@ module adularia_rpb (
     .reg_rst_n         (reg_rst_n),
     .scan_mode         (scan_mode),
     .core_reset_n      (core_reset_n),
+    .east_reset_n      (east_reset_n),
     .reg_reset_n       (reg_reset_n),
     .core_out_of_reset (core_out_of_reset),
     .reg_out_of_reset  (reg_out_of_reset)
@@ -145,6 +147,7 @@ module adularia_rpb (
   rpb_pass_bus u_pass_bus (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .east_rst_n  (east_reset_n),
     .scan_en     (scan_en),
     .i2_valid    (i2_valid),
     .i2_cell     (i2_cell),
@@ -163,7 +166,7 @@ module adularia_rpb (
 
   rpb_drain_merge u_drain_merge (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (east_reset_n),
     .scan_en     (scan_en),
     .dr_valid    (dr_valid),
     .dr_data     (dr_data),
@@ -173,7 +176,7 @@ module adularia_rpb (
     .dr_sof      (dr_sof),
     .dr_eof      (dr_eof),
     .dr_bytes    (dr_bytes),
-    .cell_valid  (merged_valid),
+    .cell_next   (merged_next),
     .cell_slice  (merged_slice),
     .cell_data   (merged_data),
     .cell_tunnel (merged_tunnel),
@@ -188,7 +191,7 @@ module adularia_rpb (
     .FIFO_DEPTH (RELEASE_DEPTH)
   ) u_drain_arbiter (
     .clk      (clk),
-    .rst_n    (core_reset_n),
+    .rst_n    (east_reset_n),
     .dr_push  (dr_push),
     .fifo_pop (release_pop),
     .dr_grant (dr_grant)
@@ -198,9 +201,9 @@ module adularia_rpb (
     .DEPTH (RELEASE_DEPTH)
   ) u_release_fifo (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (east_reset_n),
     .scan_en       (scan_en),
-    .push          (merged_valid),
+    .push_next     (merged_next),
     .push_slice    (merged_slice),
     .push_data     (merged_data),
     .push_tunnel   (merged_tunnel),

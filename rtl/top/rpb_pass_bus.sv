@@ -2,6 +2,7 @@
 module rpb_pass_bus (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         east_rst_n,   // stage 6 and the output registers
   input  logic         scan_en,
 
   input  logic         i2_valid,
@@ -20,7 +21,8 @@ module rpb_pass_bus (
 
   localparam int CELL_BITS = 277;  // {data, client, sof, eof, mcast, bytes}
 
-  logic [6:3]           stage_valid;
+  logic [5:3]           stage_valid;
+  logic                 i6_valid;
   logic [CELL_BITS-1:0] i3_cell;
   logic [CELL_BITS-1:0] i4_cell;
   logic [CELL_BITS-1:0] i5_cell;
@@ -38,7 +40,14 @@ module rpb_pass_bus (
     if (!rst_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[5:3], i2_valid};
+      stage_valid <= {stage_valid[4:3], i2_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n)
+      i6_valid <= 1'b0;
+    else
+      i6_valid <= stage_valid[5];
   end
 
   rpb_bus_register #(
@@ -84,7 +93,7 @@ module rpb_pass_bus (
   // VERDICT CHANNEL (I6)
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!east_rst_n)
       verdict_valid <= '0;
     else
       verdict_valid <= vd_valid;
@@ -97,10 +106,10 @@ module rpb_pass_bus (
   // PASS OUTPUT REGISTERS (I7)
 
   assign i6_owner  = i6_cell[20:18];  // client[11:9]
-  assign pass_load = stage_valid[6] & verdict_valid[i6_owner] & verdict_pass[i6_owner];
+  assign pass_load = i6_valid & verdict_valid[i6_owner] & verdict_pass[i6_owner];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!east_rst_n)
       pass_valid <= 1'b0;
     else
       pass_valid <= pass_load;

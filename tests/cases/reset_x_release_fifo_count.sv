@@ -6,7 +6,7 @@ module rpb_release_fifo #(
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         push,
+  input  logic         push_next,   // a cell is on push_ in the next cycle
   input  logic [2:0]   push_slice,
   input  logic [255:0] push_data,
   input  logic [15:0]  push_tunnel,
@@ -33,7 +33,10 @@ module rpb_release_fifo #(
   localparam int ENTRY_BITS = 297;  // {slice, data, tunnel, client, ctx, sof, eof, bytes}
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  logic                             push;
   logic [DEPTH-1:0]                 write_select;
+  logic [DEPTH-1:0]                 write_select_next;
+  logic [DEPTH-1:0]                 write_enable;
   logic [DEPTH-1:0]                 read_select;
   logic [COUNT_BITS-1:0]            count;
   logic [COUNT_BITS-1:0]            count_next;
@@ -57,22 +60,36 @@ module rpb_release_fifo #(
   // rel_ready goes straight to the pop, so a cell leaves in the cycle it is
   // taken and the next one is offered in the cycle after.
 
-  assign pop        = rel_valid & rel_ready;
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign pop               = rel_valid & rel_ready;
+  assign count_next        = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign write_select_next = push ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : write_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      push         <= 1'b0;
       write_select <= DEPTH'(1);
       read_select  <= DEPTH'(1);
       rel_valid    <= 1'b0;
     end else begin
-      if (push)
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      push         <= push_next;
+      write_select <= write_select_next;
       if (pop)
         read_select <= read_select_next;
       count     <= count_next;
       rel_valid <= count_next != '0;
     end
+  end
+
+  // WRITE ENABLES
+  // Each entry's write enable is decoded a cycle ahead into a register of its
+  // own, so the push decode stays off the path from the drain channel
+  // registers to the entries and the head.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_enable <= '0;
+    else
+      write_enable <= push_next ? write_select_next : '0;
   end
 
   // ENTRIES
@@ -83,7 +100,7 @@ module rpb_release_fifo #(
     ) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (push & write_select[i]),
+      .enable  (write_enable[i]),
       .d       (push_word),
       .q       (entry[i])
     );
@@ -98,7 +115,7 @@ module rpb_release_fifo #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      slot_next[i] = (push && write_select[i]) ? push_word : entry[i];
+      slot_next[i] = write_enable[i] ? push_word : entry[i];
     end
   end
 
