@@ -7,7 +7,9 @@ corner, with 5% derates and the locked uncertainty. The trial runs were read
 from the flow's placement report with ideal clocks. The first full pass reads
 them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
-Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst`` and ``pass1_top.rst``.
+Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
+``pass2_slice.rst`` and ``pass2_top.rst``. Pass 2 runs of the slice from r6 on are read from
+the flow's stage report in a session of its own, with the extracted SPEF at the final stage.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,67 @@ Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst`` and ``pas
      - n/a
      - n/a
      - first placement quadratic only; global placement ended, detailed placement had not ended after 95 minutes, stopped
+   * - slice p2 r1
+     - placement
+     - -8.5
+     - -41.8
+     - n/a
+     - 15,744 (scratch, 10 rounds)
+     - n/a
+     - write data per pin channel, read multiplexer by channel, vertical scan bands; record ``pass2_slice.rst``
+   * - slice p2 r2
+     - placement
+     - -29.3
+     - -151.2
+     - n/a
+     - 16,884 (scratch)
+     - n/a
+     - west pins in the band; DR-4 fix in progress
+   * - slice p2 r3
+     - placement
+     - +1.4
+     - 0.0
+     - n/a
+     - 2,383 (scratch, 30 rounds)
+     - n/a
+     - small macros in a 20 um west strip
+   * - slice p2 r4
+     - placement
+     - +0.5
+     - 0.0
+     - n/a
+     - 198 (scratch)
+     - n/a
+     - west strip 24 um; spares 3.08% placed
+   * - slice p2 r5
+     - placement
+     - -757
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spare share 3.0%; routability loop, stopped in placement repair
+   * - slice p2 r6
+     - final
+     - -31.4
+     - -289.0
+     - -12.0
+     - 0
+     - 0
+     - routability off, M2 derated 0.20; 607 hold buffers at global routing; stage report with SPEF; commits 89eb075 (layout) and ce332c4 (same slice RTL); sign-off run in ``pass2_slice.rst``
+   * - top p2 r1 to r9
+     - placement
+     - -266.4 (r7)
+     - -35.3 (r7)
+     - +4.8 (r7)
+     - n/a
+     - n/a
+     - scratch runs on the first pass's slice views; outline 956.1 x 490.3 um; record ``pass2_top.rst``
+   * - top p2 r10
+     - placement
+     - -128.6
+     - -29,433.6
+     - +6.2
+     - n/a
+     - n/a
+     - the flow's run at ebdd203 on slice p2 r6's views (slew limit in the views), top RTL before ce332c4; place stage 35 min

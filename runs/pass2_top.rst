@@ -102,6 +102,26 @@ east side, and the scan chains stitched from it held them there (write bus
 -523 ps). Both were stopped in the legalizer, and the floorplan script stays
 at r7.
 
+Run r10 in the flow
+-------------------
+
+Run r10 is the flow's own place stage (``make flow-top-place``, six threads)
+at commit ebdd203, with the timing views written from the slice's clock tree
+of its second pass, which carry the slew limit, and the top RTL from before
+the reset and FIFO changes of ce332c4. It took 35 minutes in the legalizer
+and repair. Setup is -128.6 ps (TNS -29.4 ns), hold +23.6 ps at the slow and
++6.2 ps at the fast corner::
+
+   -128.6  u_reset.core_reset_n$_DFF_P_/QN  ->  u_pass_bus.verdict_valid[4]$_SDFF_PN0_/D
+   -123.6  u_release_fifo.dr_accept_ctx[2]$_DFF_P_/QN  ->  u_slice_0/dr_accept_ctx[2]
+   -121.5  u_reset.core_reset_n$_DFF_P_/QN  ->  u_drain_arbiter.push_seen[4]$_SDFF_PN0_/D
+   -121.0  u_ingress.u_i4_data.q[226]$_DFF_P_/QN  ->  u_slice_4/wr_data[226]
+
+The reset paths are those that the east copy of the reset in ce332c4
+removes. The accept context to the far slices and the write bus remain. The
+59 spare clusters (944 cells, 126.5 um²) were placed against 4,507 um² of
+cells at global placement.
+
 Open
 ----
 

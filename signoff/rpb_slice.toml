@@ -35,6 +35,12 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# TIE-OFFS
+[[allow]]
+what = "constant_output"
+names = ["dr_ctx[4]"]
+reason = "the context field is five bits wide for 8 to 24 contexts, and with 16 contexts its top bit is always 0"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
