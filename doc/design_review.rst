@@ -52,8 +52,10 @@ an entry marked open has no such run yet.
      - ``rel_ready`` acts on the pop in the same cycle. 520 ps remain for
        that path after the 450 ps budget and 30 ps uncertainty.
      - ``ready`` (seed 4) with random and long-low ``rel_ready``, every cell
-       exactly once and in order, pass. Placed timing of the ``rel_ready``
-       paths is open
+       exactly once and in order, pass. In the placed top of run p2 r10
+       (estimated wires, slow corner) the ``rel_ready`` paths have +51.2 ps
+       to ``u_release_fifo.rel_valid`` and +62.6 ps to the FIFO head. Routed
+       timing is open
    * - DR-4
      - With one link read port for all banks, a full-rate drain blocks
        free-list pops for the other banks. A hard rule that a new cell avoids

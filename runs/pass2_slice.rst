@@ -189,7 +189,10 @@ The misses themselves:
        now listed under ``[[allow]]``
    * - ir
      - the feed points were those of the first pass's grid, and a point lay
-       on no wire; regenerated from r6's floorplan
+       on no wire. With points regenerated from r6's floorplan, a run of
+       ``power`` and ``ir`` alone read a static drop of 1.87% on VDD and
+       1.77% on VSS against 0.7%, worst at ``u_state_table.u_macro``
+       (5.2, 71.0 um), which now stands in the west strip
    * - record
      - no figures recorded yet
 

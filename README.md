@@ -8,38 +8,40 @@ straight through in 7 cycles. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as one top level (`adularia_rpb`) and eight copies of one
 hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
-![Slice after the clock tree of the first full pass](runs/pass1/rpb_slice_cts.png)
+![Routed slice of the second full pass](runs/pass2/rpb_slice_final.png)
 
-The design is **not signed off**. Revision A0 is in its first full pass: the
-slice has been taken through the clock tree and global routing, and the top's
-placement on the taller outline has not finished. No level has reached
-detailed routing or GDS, no whole `signoff run` exists, and the RTL is not
-frozen. `signoff/pending` lists every check that a whole run is known to fail,
-with its figure where one exists.
+The design is **not signed off**. Revision A0 is in its second full pass.
+The slice is routed to GDS with no router violation and has had a whole
+`signoff run` in both modes (`runs/pass2_slice.rst`, run p2 r6): it misses
+setup by 44.7 ps and hold by 16.2 ps on a few paths, and port skew, clock
+slew and pin slew on a few pins. The top is placed on its 1.95:1 outline and
+has no clock tree, routing or GDS yet. The RTL is not frozen.
+`signoff/pending` lists every check that a whole run is known to fail, with
+its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, e9c4506 |
-| Release rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, e9c4506 |
-| Pass latency | at most 9 cycles | 7 | bench `workload`, e9c4506 |
-| Pass latency spread | 0 cycles | 0 | bench `workload`, e9c4506 |
-| A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, e9c4506 |
-| Line and branch coverage | at least 90% | 99.6% and 99.2% | CI set at c90437a |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | CI set at c90437a |
-| Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets | `make reset-x`, 44263f8 |
-| Slice clock tree, slow and fast corners | no negative slack | setup -16.5 ps, hold -4.7 ps | `runs/pass1_slice.rst` r7, 2ce324d |
-| Slice global routing | no overflow | 28,990 (allowed in this pass) | `runs/pass1_slice.rst` r7, 2ce324d |
-| Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | 2ce324d |
-| Top outline | about 2:1, register port north | 919.8 x 490.3 um, 1.88:1 (miss) | 2ce324d |
-| Slice utilization | 53% at RTL freeze | 50.3% at placement | `check_utilization`, `runs/pass1_slice.rst` r7 |
-| Spare cells | 2 to 3% of cell area per level | slice 2.55% placed, 2.2% after the tree | `check_spares`, r7 |
-| SLVT share | at most 35% of cells per level | slice 12.2% placed | `vt_share`, r7 |
-| Scan chains | every chain shifts in order | slice after the tree: 12 chains, 5,512 flops | `make scan`, r7 |
-| Static IR drop | 0.7% slice, 2.3% top | not run | open |
-| Setup and hold in every mode, routed | no negative slack | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, ce332c4 |
+| Release rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, ce332c4 |
+| Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
+| Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
+| A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
+| Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off p2 r6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off p2 r6 |
+| Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets | `make reset-x`, ce332c4 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup -44.7 ps (SS), hold -16.2 ps (FF) | sign-off p2 r6, 89eb075 |
+| Slice routing and DRC | clean | no router violation, no DRC judged | sign-off p2 r6 |
+| Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
+| Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1 | `check_outline`, ebdd203 |
+| Slice utilization | 53% at RTL freeze | 53.9% (sign-off, macros counted), 50.4% placed (`check_utilization`) | p2 r6 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.41% final; top about 1.3% after placement repair (miss) | `check_spares` p2 r6; top p2 r10 |
+| SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells | `vt_share`, p2 r6 |
+| Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops | `make scan-slice`, p2 r6 |
+| Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
+| Top setup and hold | no negative slack | placed: setup -128.6 ps, hold +6.2 ps | top p2 r10, ebdd203 |
+| Top routing, DRC, LVS | clean | not run | open |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -52,38 +54,40 @@ Closed:
 - Interface, specification, review table and protocol models (`doc/`).
 - Full-size RTL of both levels with all 88 macros behind wrappers.
 - Self-checking bench with twelve runs, written from the interface, with the
-  reference model in `model/`.
-- Murphi models of the ordering protocol (`make model`).
+  reference model in `model/`, and the Murphi models of the ordering
+  protocol (`make model`).
 - Constraints for both levels in the `func` and `shift` modes, and a layout
   SDC per level with the scan enable free.
-- The flow through GDS at both levels in content-hashed stages: floorplan,
-  spare clusters, scan swap and stitching by location, placement, clock tree
-  with the SRAM clock pins on leaves of their own, repair, routing, fill,
-  extraction, GDS, and the slice's timing views for the top.
-- The four-state reset check in Icarus (`make reset-x`), the scan shift
-  simulation of every chain (`make scan`, self-test in CI), the supply feed
-  points from the floorplans (`make feed-points`) and the flat timing script
-  (run by `make signoff`).
+- The flow through GDS at both levels in content-hashed stages, with the
+  slice's timing views for the top, one corner a session, carrying a slew
+  limit.
+- The slice floorplan: a central band with no macro, write data per pin
+  channel, west pins within the band, vertical scan bands; global routing
+  with no overflow and detailed routing with no violation.
+- The four-state reset check (`make reset-x`), the scan shift of every chain
+  (`make scan`), the supply feed points (`make feed-points`) and the flat
+  timing script (run by `make signoff`).
 
 Open:
 
-- The slice's global routing overflows: the read data of the banks that face
-  pin channel 0 and the store data that joins the two pin channels of a row
-  cross the back-to-back bank macros, where M2 and M4 have no capacity. This
-  pass routes with the overflow allowed and detailed routing bounded, and the
-  floorplan has to remove it (`runs/pass1_slice.rst`).
-- The top's placement on the taller outline (its first global placement
-  diverged three times, and detailed placement did not finish in 45 minutes),
-  its clock tree, routing and GDS, and whole `signoff run`s of both levels in
-  both modes, with flat timing, IR, the targets and the scan shift on the
-  final netlists.
-- The spare share falls from 2.7% at global placement to about 2.2% after the
-  slice's tree, so the clusters need a larger start.
-- The top outline is 1.88:1 after the slice grew to 225.2 um. The outline
-  check allows 1.9 to 2.1.
-- RTL freeze. Two RTL changes came from the clock tree runs (the context
-  gate enables, commits 44263f8 and e9c4506). The floorplan change that the
-  routing asks for may bring more.
+- The slice's remaining misses: setup on the write data input paths, hold on
+  three scan-in pins, port skew on the write data copies' gate branch, clock
+  slew on four spare flops, pin slew on four pins. They are for a scripted
+  ECO round on the routed database and the next tree.
+- The slice's static drop is 1.87% against its 0.7% share, worst at the state
+  table, which now stands in the west strip; the grid over the small macros
+  needs more straps.
+- The top's place stage ends at -128.6 ps (p2 r10, before the reset and FIFO
+  RTL changes of ce332c4, which target its worst paths); its clock tree,
+  routing, GDS and whole `signoff run`, flat timing, the top's scan shift and
+  both levels' IR drop.
+- The top's spare clusters: a grid point over a slice falls back to the west
+  end of the east strip, and the clusters are sized before the placement
+  repair's buffers, so the top's share falls to about 1.3%.
+- RTL freeze. The second pass changed the RTL for the slice floorplan (write
+  data per channel, read multiplexer by channel), for DR-4 (the drain holds
+  back while the pool has one ready row), and for the top's placement (east
+  copy of the core reset, registered FIFO write enables).
 - Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
@@ -110,8 +114,8 @@ also needs the Debian package `rumur` and a C compiler.
 | `make docs` | the documents as HTML in `build/doc/` |
 
 The test command of this project is `make test`, and `.ci/run` calls it. From
-a clean clone of 0e29dce with an empty build folder and an empty home folder,
-`.ci/run` passed in 17 minutes 34 seconds with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice and
+a clean clone of ce332c4 with an empty build folder and an empty home folder,
+`.ci/run` passed in 14 minutes 10 seconds with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice and
 6 for the top in the runs recorded here).
 
 ## Layout of the repository
