@@ -153,8 +153,10 @@ an entry marked open has no such run yet.
        with feed points that stand for the bump array.
      - Slice placement at the slow corner, before the clock tree, has a
        worst slack of +53.8 ps and +54.1 ps on the loop from the
-       ``u_link_0`` read data to its read address. The ``ir`` check at both
-       levels is open
+       ``u_link_0`` read data to its read address. The routed slice of run
+       p2 r6 reads a static drop of 1.87% on VDD and 1.77% on VSS against its
+       0.7% share, worst at the state table in the west strip, so the slice
+       misses its share. The top's ``ir`` check is open
    * - SR-1
      - In A1 a draining client's last cell waits in the release FIFO while a
        new frame of the client is stored and read. If the return follows the
