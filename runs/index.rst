@@ -225,3 +225,11 @@ the flow's stage report in a session of its own, with the extracted SPEF at the 
      - n/a
      - n/a
      - the flow's run at ebdd203 on slice p2 r6's views (slew limit in the views), top RTL before ce332c4; place stage 35 min
+   * - top p2 r11
+     - detailed place
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the flow's run at ce332c4 (east reset copy, registered FIFO write enables); 18,336 repair buffers, 30 left unplaced over the slices (DPL-0036), stopped

@@ -122,6 +122,19 @@ removes. The accept context to the far slices and the write bus remain. The
 59 spare clusters (944 cells, 126.5 um²) were placed against 4,507 um² of
 cells at global placement.
 
+Run r11 with the reset and FIFO changes
+---------------------------------------
+
+Run r11 is the flow's place stage at ce332c4, with the east copy of the core
+reset and the registered FIFO write enables. Resizing inserted 18,336
+buffers on 2,994 nets, and the legalizer left 30 repeaters unplaced
+(DPL-0036, 30 placement failures), all ``wire`` buffers that the resizer had
+put over the slices beyond the 80 um reach. The stage stopped there, so the
+RTL change has no placed timing yet. The repeaters on the long buses have to
+be kept off the slices, for example by a wire estimate on M6 and M7 for the
+top, which spaces them further apart, or by placement blockages that let
+the resizer see where a buffer can stand.
+
 Open
 ----
 

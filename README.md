@@ -78,7 +78,8 @@ Open:
   table, which now stands in the west strip; the grid over the small macros
   needs more straps.
 - The top's place stage ends at -128.6 ps (p2 r10, before the reset and FIFO
-  RTL changes of ce332c4, which target its worst paths); its clock tree,
+  RTL changes of ce332c4, which target its worst paths). With those changes
+  (p2 r11) the legalizer left 30 repair repeaters over the slices. Its clock tree,
   routing, GDS and whole `signoff run`, flat timing, the top's scan shift and
   both levels' IR drop.
 - The top's spare clusters: a grid point over a slice falls back to the west
