@@ -212,3 +212,22 @@ stands at the mouth of its pin channel, 40 to 100 um from the west pins,
 and the port budget leaves the slice 370 ps. The hold and slew misses are
 single pins. They are left to a scripted ECO round on the routed database,
 and the port skew and the spare flop's clock slew to the next tree.
+
+A first ECO round on a copy of the routed database (repair with sign-off's SS
+and FF parasitics, unchanged cells locked, incremental global routing) was
+tried and not finished, so it is not part of the flow:
+
+- ``repair_design`` fixed the three slew pins it found (3 buffers, 2
+  resized);
+- setup repair with a 25 ps margin resized 152 cells on 352 endpoints and
+  left none under the margin in that session, which read setup 13 ps better
+  than sign-off;
+- hold repair added 83 buffers and left about -21.8 ps at
+  ``u_verdict.store_data[478]/D`` (RSZ-0064). The setup repair had made hold
+  on the ``wr_data`` to ``store_data`` paths worse, and these paths need a
+  change on the clock side or a buffer after the hold cell that drives the
+  40 to 100 um wire;
+- 236 cells moved (15.3 um at most) and 190 nets were rerouted globally with
+  no overflow, but detailed routing of the whole slice needs about 19 GB and
+  was stopped, so no GDS or sign-off figure exists for the round.
+
