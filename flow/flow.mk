@@ -303,3 +303,4 @@ flow-top-cts: $(TOP_WORK)/cts.done $(TOP_WORK)/cts_report.done
 flow-top-grt: $(TOP_WORK)/grt.done
 flow-top-route: $(TOP_WORK)/route.done
 flow-top-final: $(TOP_WORK)/final.done $(TOP_WORK)/final_report.done
+include $(FLOW_DIR)/eco.mk

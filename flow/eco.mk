@@ -1,0 +1,26 @@
+# TIMING ECO OF THE SLICE
+# A repair round on the routed slice, timed with sign-off's own extraction of it. The result is a
+# flow variant of its own, which ORFS finishes into 6_final.odb, .spef and .gds beside the base.
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/eco
+SLICE_ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/rpb_slice_rc/parasitics
+SLICE_ECO_SPEF := $(SLICE_ECO_PARASITICS)/SS.spef $(SLICE_ECO_PARASITICS)/FF.spef
+
+$(SLICE_WORK)/eco_rc.done: $(SLICE_WORK)/final.done
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --only parasitics \
+	  --out build/signoff/rpb_slice_rc
+	touch $@
+
+$(SLICE_WORK)/eco.hash: $(SLICE_WORK)/final.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/eco_timing.tcl)
+
+# Detailed routing in this stage peaks at about 19 GB. Malloc is held to two arenas so that the
+# router's threads do not add arenas of their own on top.
+$(SLICE_WORK)/eco.done: $(SLICE_WORK)/eco.hash $(SLICE_WORK)/final.done $(SLICE_WORK)/eco_rc.done
+	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=eco_timing ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_PARASITICS=$(SLICE_ECO_PARASITICS)
+	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: flow-slice-eco
+flow-slice-eco: $(SLICE_WORK)/eco.done

@@ -1,0 +1,253 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ROUTED SLICE
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+remove_fillers
+source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
+source $::env(LAYER_PARASITICS_FILE)
+
+# SIGN-OFF PARASITICS
+# Wires are estimated first so that repair has a wire model for every net it changes, and the
+# extracted parasitics then replace the estimate on every net of the routed slice. The fillers go
+# before the estimate, which otherwise stops the first repair (EST-0104), and the SDC is read
+# before both, because a load set after the SPEF is timed wrongly until the SPEF is read again.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+
+# BEFORE
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -violators
+
+# SNAPSHOT
+# Each cell's master, place and status, and each signal net's pins, so that the cells and nets
+# that the repair changes can be found afterwards.
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# The incremental route keeps the M2 derating that grt_pre.tcl gives the slice.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.20
+global_route -start_incremental
+
+repair_design -verbose
+
+# This session puts the clock arrival that the west inputs count from 13 ps earlier than sign-off
+# does (343 against 356 ps at the slow corner), so their setup reads that much better here and the
+# margin covers it. Buffers are not removed, because the global router then merges the two nets'
+# routes, which stopped on this slice with GRT-0703.
+set setup_margin 20
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+
+# The platform bars every xp cell, the HB delay cells with them.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# HOLD LEFTOVERS
+# repair_timing places its hold buffers at the driver, which on the write data inputs is the port
+# end of a wire of 40 to 100 um, where a delay cell costs setup more than it gives hold. Each
+# endpoint still short of hold gets delay cells beside its own pin instead, each sized up until
+# hold is met or setup would drop under its margin, and a second or third in series if the
+# largest is not enough.
+proc pin_slack {pin side} {
+  return [get_property [sta::find_pin $pin] slack_$side]
+}
+
+proc delay_at_pin {pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [sta::find_pin $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_pin -net_name hold_pin_net
+  foreach net_iterm [[$iterm getNet] getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set delay [[$net_iterm getInst] getName]
+    }
+  }
+
+  set kept [lindex $::delay_cells 0]
+  foreach cell [lrange $::delay_cells 1 end] {
+    if {[pin_slack $pin min] >= $::hold_margin} break
+    replace_cell $delay $cell
+    if {[pin_slack $pin max] < $::setup_margin} {
+      replace_cell $delay $kept
+      break
+    }
+    set kept $cell
+  }
+  return "$delay ($kept)"
+}
+
+# A cell added here can move other endpoints under the margin, so the search is repeated.
+for {set round 1} {$round <= 3} {incr round} {
+  set short_pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} {
+      lappend short_pins [get_full_name $pin]
+    }
+  }
+  utl::info FLW 983 "Round $round: [llength $short_pins] endpoints under the hold margin."
+  if {$short_pins eq ""} break
+
+  foreach pin $short_pins {
+    set cells {}
+    while {[llength $cells] < 3 && [pin_slack $pin min] < $hold_margin
+           && [pin_slack $pin max] >= $setup_margin} {
+      lappend cells [delay_at_pin $pin]
+    }
+    set hold [pin_slack $pin min]
+    set setup [pin_slack $pin max]
+    if {$hold < $hold_margin} {
+      utl::warn FLW 984 "$pin keeps hold $hold ps at setup $setup ps, with [llength $cells] delay cells."
+    } else {
+      utl::info FLW 985 "$pin: hold $hold ps, setup $setup ps, with [join $cells {, }]."
+    }
+  }
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -violators
+
+# LEGALIZE
+# Unchanged cells are locked, so that only new and resized cells move, and get their own status
+# back afterwards.
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  incr held
+}
+utl::info FLW 980 "Held $held unchanged cells in place."
+
+detailed_placement
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
+  }
+}
+
+# CHANGED NETS
+set added 0
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+utl::info FLW 981 "Repair added $added cells, resized or moved $changed and removed $removed."
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set destroyed 0
+foreach name [dict keys $touched] {
+  incr destroyed [destroy_wire [$block findNet $name]]
+}
+utl::info FLW 982 "Rerouting [dict size $touched] nets, $destroyed of them with their old wires taken off."
+
+# ROUTE
+global_route -end_incremental -verbose
+
+# The router can stop on a pin of an untouched net that has lost its access point beside a new
+# or moved cell (DRT-1231). The wire of that pin's net is taken off too and the route run again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 3 || $pins eq ""} {
+    error "Detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Detailed routing failed on $pin, which is no cell pin: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    destroy_wire $net
+    utl::warn FLW 986 "No access point on $pin, so [$net getName] is routed again."
+  }
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# FOR THE FINAL REPORT AND GDS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
