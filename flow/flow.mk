@@ -71,11 +71,12 @@ $(SLICE_WORK)/place.done: $(SLICE_WORK)/place.hash $(SLICE_WORK)/globalplace.don
 
 # CLOCK TREE, ROUTING AND FINISHING
 # One stamp a stage, each with the hash of the stage before it, so that a change restarts from
-# the first stage that reads it. $(1): level, $(2): its ORFS command, $(3): its route.mk.
+# the first stage that reads it. $(1): level, $(2): its ORFS command, $(3): its route.mk, $(4) and
+# $(5): the level's own hook scripts of the clock tree and global routing stages.
 define backend_stages
 $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.hash flow-force
 	$$(call stage_hash,$(3) $(FLOW_DIR)/sdc/$(1).func.sdc $(FLOW_DIR)/sdc/$(1).flow.sdc \
-	  $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl cts_sram_clocks.tcl sdc_after_tree.tcl))
+	  $(addprefix $(FLOW_DIR)/scripts/,cts_pre.tcl cts_post.tcl cts_sram_clocks.tcl sdc_after_tree.tcl) $(4))
 
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_BUILD)/$(1)/place.done
 	$(2) do-cts
@@ -83,7 +84,7 @@ $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_BUILD)/$(1)/plac
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/grt.hash: $(FLOW_BUILD)/$(1)/cts.hash flow-force
-	$$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,grt_pre.tcl))
+	$$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,grt_pre.tcl) $(5))
 
 $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/grt.hash $(FLOW_BUILD)/$(1)/cts.done
 	$(2) do-5_1_grt
@@ -169,7 +170,8 @@ $(TOP_WORK)/globalplace.done: $(TOP_WORK)/globalplace.hash $(TOP_WORK)/floorplan
 	touch $@
 
 $(TOP_WORK)/place.hash: $(TOP_WORK)/globalplace.hash flow-force
-	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,placed_cells.tcl place_repair.tcl))
+	$(call stage_hash,$(addprefix $(FLOW_DIR)/scripts/,placed_cells.tcl place_repair.tcl top_off_slices.tcl \
+	  top_fanout_trees.tcl))
 
 $(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/globalplace.done
 	$(TOP_ORFS_EARLY) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -180,7 +182,9 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/globalplace.done
 $(TOP_WORK)/cts.hash: $(SLICE_WORK)/views.hash
 $(TOP_WORK)/cts.done: $(SLICE_WORK)/views.done
 
-$(eval $(call backend_stages,adularia_rpb,$$(TOP_ORFS),$(FLOW_DIR)/adularia_rpb/route.mk))
+$(eval $(call backend_stages,adularia_rpb,$$(TOP_ORFS),$(FLOW_DIR)/adularia_rpb/route.mk,\
+  $(addprefix $(FLOW_DIR)/scripts/,top_cts_pre.tcl top_off_slices.tcl),\
+  $(addprefix $(FLOW_DIR)/scripts/,top_grt_pre.tcl top_off_slices.tcl)))
 
 # REPORTS
 # Slack at both corners, the worst paths and a picture of the placed layout.

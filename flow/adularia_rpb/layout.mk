@@ -33,11 +33,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # A cell left over a slice can be half a slice width from the nearest channel or strip, beyond
 # the legalizer's stock reach of 27 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 27}
+# The resizer's repeaters over the slices are moved to the nearest channel or strip before each
+# detailed placement (run p2 r11 left 30 of them unplaced, DPL-0036).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_off_slices.tcl
 export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
-export SPARE_SHARE = 0.027
+# The clusters are sized against the cells at global placement, before the resizer's repeaters
+# (4,507 um2 then, 9,651 um2 placed in run p2 r7), so the share is set for the placed area:
+# 5.5% of the first gives about 2.6% of the second.
+export SPARE_SHARE = 0.055
 export SPARE_HALO = $(MACRO_ROWS_HALO_X)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spares_and_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
+# Nets of more than 48 loads get a balanced buffer tree before the resizer, which would chain them.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_fanout_trees.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/placed_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = clk 96 118 reg_clk 119 119

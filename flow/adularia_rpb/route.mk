@@ -3,7 +3,7 @@
 # CLOCK TREE
 export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/adularia_rpb.flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS = 2
@@ -12,7 +12,7 @@ export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_pre.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -11,3 +11,8 @@ unset_case_analysis [get_ports scan_en]
 # core cycles for setup and keeps the hold check of the launch edge.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
+
+# The 1 ns bound between the clocks would otherwise take the enable's paths to the register
+# port's flops, which the run after the tree of p3 r3 read at -1.9 ns. Those flops keep the same
+# ten core cycles.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
