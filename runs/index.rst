@@ -8,8 +8,10 @@ from the flow's placement report with ideal clocks. The first full pass reads
 them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
-``pass2_slice.rst`` and ``pass2_top.rst``. Pass 2 runs of the slice from r6 on are read from
-the flow's stage report in a session of its own, with the extracted SPEF at the final stage.
+``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst`` and ``pass3_top.rst``. Pass 2 runs of
+the slice from r6 on are read from the flow's stage report in a session of its own, with the
+extracted SPEF at the final stage. Pass 3 runs of the top are read from the flow's stage reports
+with estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +235,35 @@ the flow's stage report in a session of its own, with the extracted SPEF at the 
      - n/a
      - n/a
      - the flow's run at ce332c4 (east reset copy, registered FIFO write enables); 18,336 repair buffers, 30 left unplaced over the slices (DPL-0036), stopped
+   * - top p3 r1, r2
+     - detailed place
+     - -3,929 (r2)
+     - -4,196,827 (r2)
+     - n/a
+     - n/a
+     - n/a
+     - repeaters moved off the slices before legalization (13,577); the east reset copy chained through 100 buffers by the resizer; stopped in repair
+   * - top p3 r3
+     - placement
+     - -283.6
+     - -12,016.9
+     - +4.6
+     - n/a
+     - n/a
+     - buffer trees on 38 nets of more than 48 loads (1,378 buffers); 45,449 cells, spares 2.77%, SLVT 4.7%; commit 156609e; the tree run stopped on the scan enable bound (-1.9 ns)
+   * - top p3 r4
+     - clock tree
+     - -648.3
+     - -168,607.6
+     - -49.7
+     - 13,249 (after 10 extra iterations)
+     - n/a
+     - scan enable keeps ten cycles to ``reg_clk``; clock gates on the slices' macro tree, register latency up to 1,475 ps; global routing stopped
+   * - top p3 r5
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 12,442 (after 10 extra iterations)
+     - n/a
+     - M6 and M7 derated 5%; horizontal overflow on M6 in the slices' pin bands; stopped

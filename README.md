@@ -10,12 +10,20 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Routed slice of the second full pass](runs/pass2/rpb_slice_final.png)
 
-The design is **not signed off**. Revision A0 is in its second full pass.
-The slice is routed to GDS with no router violation and has had a whole
-`signoff run` in both modes (`runs/pass2_slice.rst`, run p2 r6): it misses
-setup by 44.7 ps and hold by 16.2 ps on a few paths, and port skew, clock
-slew and pin slew on a few pins. The top is placed on its 1.95:1 outline and
-has no clock tree, routing or GDS yet. The RTL is not frozen.
+The design is **not signed off**. Revision A0 is in its third full pass, and
+the RTL is not frozen.
+
+- The slice (run p2 r6, commit 89eb075) is routed to GDS with no router
+  violation and has had a whole `signoff run` in both modes
+  (`runs/pass2_slice.rst`). It misses setup by 44.7 ps and hold by 16.2 ps on
+  a few paths, and port skew, clock slew, pin slew and static drop. A scripted
+  timing ECO round (`make flow-slice-eco`, `runs/pass3_slice.rst`) met hold
+  at every corner but left setup at -101.6 ps, so its result is not used.
+- The top (runs p3 r3 and r4, commit 156609e) is placed with every cell legal
+  and has its clock tree, at -648.3 ps setup and -49.7 ps hold with estimated
+  wires. It is not routed: global routing overflows on M6 over the slice rows
+  (`runs/pass3_top.rst`). It has no GDS and no sign-off run.
+
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
 
@@ -31,17 +39,17 @@ its figure.
 | Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off p2 r6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off p2 r6 |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets | `make reset-x`, ce332c4 |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup -44.7 ps (SS), hold -16.2 ps (FF) | sign-off p2 r6, 89eb075 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup -44.7 ps (SS), hold -16.2 ps (FF); ECO round: setup -101.6 ps, hold +8.1 ps (not used) | sign-off p2 r6, 89eb075; ECO: sign-off of the eco variant, 3ffecc1 |
 | Slice routing and DRC | clean | no router violation, no DRC judged | sign-off p2 r6 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1 | `check_outline`, ebdd203 |
 | Slice utilization | 53% at RTL freeze | 53.9% (sign-off, macros counted), 50.4% placed (`check_utilization`) | p2 r6 |
-| Spare cells | 2 to 3% of cell area per level | slice 2.41% final; top about 1.3% after placement repair (miss) | `check_spares` p2 r6; top p2 r10 |
-| SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells | `vt_share`, p2 r6 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.41% final; top 2.77% placed | `check_spares` p2 r6; top p3 r3, 156609e |
+| SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells; top 4.7% of 45,449 cells placed | `vt_share`, p2 r6; top p3 r3 |
 | Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops | `make scan-slice`, p2 r6 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
-| Top setup and hold | no negative slack | placed: setup -128.6 ps, hold +6.2 ps | top p2 r10, ebdd203 |
-| Top routing, DRC, LVS | clean | not run | open |
+| Top setup and hold | no negative slack | placed: setup -283.6 ps, hold +4.6 ps; after the tree: setup -648.3 ps, hold -49.7 ps | top p3 r3 and r4, 156609e |
+| Top routing, DRC, LVS | clean | not routed: global routing overflow on M6 (12,442 listed after ten extra iterations) | top p3 r5 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -58,37 +66,47 @@ Closed:
   protocol (`make model`).
 - Constraints for both levels in the `func` and `shift` modes, and a layout
   SDC per level with the scan enable free.
-- The flow through GDS at both levels in content-hashed stages, with the
+- The flow's stages through GDS for both levels, content-hashed, with the
   slice's timing views for the top, one corner a session, carrying a slew
-  limit.
+  limit. The slice has been through all of them; the top stops at global
+  routing.
 - The slice floorplan: a central band with no macro, write data per pin
   channel, west pins within the band, vertical scan bands; global routing
   with no overflow and detailed routing with no violation.
 - The four-state reset check (`make reset-x`), the scan shift of every chain
   (`make scan`), the supply feed points (`make feed-points`) and the flat
   timing script (run by `make signoff`).
+- The top's placement in the flow: buffer trees on nets of more than 48 loads
+  ahead of the resizer, and repeaters moved off the slices before every
+  detailed placement; every placement check of the top passes (p3 r3).
+- A scripted timing ECO stage of the slice on its routed database
+  (`make flow-slice-eco`), routed with no violation.
 
 Open:
 
 - The slice's remaining misses: setup on the write data input paths, hold on
   three scan-in pins, port skew on the write data copies' gate branch, clock
-  slew on four spare flops, pin slew on four pins. They are for a scripted
-  ECO round on the routed database and the next tree.
+  slew on four spare flops, pin slew on four pins. The first ECO round met
+  hold but put its hold cells at the driver end of the write data wires, and
+  its session timed the nets it made with estimates (+20 ps where sign-off
+  read -101.6 ps). The next round leaves hold to delay cells at the pins and
+  re-times every changed net.
 - The slice's static drop is 1.87% against its 0.7% share, worst at the state
-  table, which now stands in the west strip; the grid over the small macros
-  needs more straps.
-- The top's place stage ends at -128.6 ps (p2 r10, before the reset and FIFO
-  RTL changes of ce332c4, which target its worst paths). With those changes
-  (p2 r11) the legalizer left 30 repair repeaters over the slices. Its clock tree,
-  routing, GDS and whole `signoff run`, flat timing, the top's scan shift and
-  both levels' IR drop.
-- The top's spare clusters: a grid point over a slice falls back to the west
-  end of the east strip, and the clusters are sized before the placement
-  repair's buffers, so the top's share falls to about 1.3%.
-- RTL freeze. The second pass changed the RTL for the slice floorplan (write
-  data per channel, read multiplexer by channel), for DR-4 (the drain holds
-  back while the pool has one ready row), and for the top's placement (east
-  copy of the core reset, registered FIFO write enables).
+  table in the west strip; the grid over the small macros needs more straps.
+- The top's routing. The slices' pins sit in a band of about 70 um of each
+  slice's height, and the repeaters of the buses stand in the channels at the
+  band's height, so every bus crosses the next slice on M6 inside the band. A
+  trial that spread the channel repeaters over the row height cut global
+  routing's overflow after three iterations from 389,968 to 39,878
+  (`runs/pass3_top.rst`).
+- The top's clock tree: its clock gates are balanced with the slices rather
+  than with the registers that drive their enables (-648.3 ps on the ingress
+  gates' enables), and the core reset register sits at the west edge.
+- After those: the top's GDS, whole `signoff run`, flat timing, scan shift and
+  IR drop.
+- RTL freeze. The third pass made no RTL change, but the top's write bus to
+  the east column and the ingress clock gate enables still miss, and until
+  the top is routed we cannot say whether they need a register stage.
 - Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
@@ -110,6 +128,7 @@ also needs the Debian package `rumur` and a C compiler.
 | `make signoff` | `make all`, then `signoff run` on both levels, flat timing and the scan shift of both levels |
 | `make flow-slice-final`, `make flow-top-final` | one level through GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
+| `make flow-slice-eco` | the slice's timing ECO round on its routed database, as the `eco` variant |
 | `make feed-points` | regenerates `signoff/*.feed.toml` from the floorplans' straps |
 | `make model` | the Murphi models, outside CI (about 13 minutes) |
 | `make docs` | the documents as HTML in `build/doc/` |
@@ -126,7 +145,7 @@ a clean clone of ce332c4 with an empty build folder and an empty home folder,
 | `rtl/` | `lib/` wrappers for macros, clock gates and synchronizers; `slice/`; `top/`; `macros/` models of the register files |
 | `tb/`, `model/` | the bench and its reference model; `tb/reset_x/` and `tb/scan/` the benches of the reset and scan checks; `model/murphi/` the protocol models |
 | `flow/` | configuration by level and stage, SDC by level and mode, hook scripts, the make fragment |
-| `scripts/` | floorplan, constraint, target, feed-point, scan-shift, reset and flat-timing scripts |
+| `scripts/` | floorplan, constraint, target, feed-point, scan-shift, reset and flat-timing scripts, and the placement pictures and congestion summaries of the run records |
 | `signoff/` | the specification's limits, the sign-off configurations, the feed points and the pending list |
 | `doc/` | specification, interface, integration notes, review table, protocol models |
 | `runs/` | the run table, run records and layout pictures |
