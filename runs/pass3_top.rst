@@ -193,6 +193,41 @@ straight across the next slice inside the band. Spreading the crossing
 repeaters over the channel's height, or the slices' pins over more of their
 edge, has to come before the top is routed.
 
+Trial: channel repeaters spread over the row height
+---------------------------------------------------
+
+``flow/scripts/trial_spread_repeaters.tcl`` loads the tree database of p3 r4,
+moves the 11,287 cells in the three channels between slice columns to even
+heights over their slice row (in their order in y), legalizes, and routes
+globally with three extra iterations and the M6 and M7 derating of r5. It ran
+beside the same script with the cells left in place, four threads each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Trial
+     - M2 overflow
+     - M4 overflow
+     - M6 overflow
+     - Wire length (mm)
+   * - cells left in place
+     - 47,537
+     - 41,577
+     - 300,838
+     - 2.75
+   * - channel cells spread
+     - 0
+     - 720
+     - 39,115
+     - 3.00
+
+Total overflow after three iterations fell from 389,968 to 39,878, for 9%
+more wire. The timing of the spread placement was not read. Spreading the
+crossing repeaters, together with the repeaters of the west and east strips
+and a wider use of each slice's pin edge, is the first change of the next
+top run.
+
 Checks on the placed top
 ------------------------
 

@@ -79,4 +79,4 @@ foreach wide $wide_nets {
     set loads $next
   }
 }
-utl::info FLW 985 "Built buffer trees on [llength $wide_nets] nets with $count buffers."
+utl::info FLW 990 "Built buffer trees on [llength $wide_nets] nets with $count buffers."

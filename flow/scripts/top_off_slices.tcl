@@ -22,7 +22,7 @@ proc ::rpb_move_off_slices {} {
     }
   }
   if {[llength $slices] != 8} {
-    utl::error FLW 980 "Expected eight rpb_slice instances, found [llength $slices]."
+    utl::error FLW 987 "Expected eight rpb_slice instances, found [llength $slices]."
   }
   set moved 0
   set worst 0
@@ -52,7 +52,7 @@ proc ::rpb_move_off_slices {} {
         lappend spots [list [expr {$y1 - $cy}] [$box xMin] $y1]
       }
       if {[llength $spots] == 0} {
-        utl::error FLW 981 "No free side of the slice for [$inst getName]."
+        utl::error FLW 988 "No free side of the slice for [$inst getName]."
       }
       lassign [lindex [lsort -integer -index 0 $spots] 0] distance x y
       $inst setLocation $x $y
@@ -63,7 +63,7 @@ proc ::rpb_move_off_slices {} {
       break
     }
   }
-  utl::info FLW 982 "Moved $moved cells off the slices, the farthest by [expr {$worst / double($dbu)}] um."
+  utl::info FLW 989 "Moved $moved cells off the slices, the farthest by [expr {$worst / double($dbu)}] um."
 }
 
 if {[info commands ::rpb_dpl_detailed_placement] eq ""} {

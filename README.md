@@ -134,8 +134,8 @@ also needs the Debian package `rumur` and a C compiler.
 | `make docs` | the documents as HTML in `build/doc/` |
 
 The test command of this project is `make test`, and `.ci/run` calls it. From
-a clean clone of ce332c4 with an empty build folder and an empty home folder,
-`.ci/run` passed in 14 minutes 10 seconds with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice and
+a clean clone of 6a27dcd with an empty build folder and an empty home folder,
+`.ci/run` passed in about 13 minutes with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice and
 6 for the top in the runs recorded here).
 
 ## Layout of the repository
