@@ -1,6 +1,8 @@
 # BEFORE THE TOP'S GLOBAL ROUTING
-# Repeaters of the repair after global routing are kept off the slices as well.
+# Repeaters of the repair after global routing are kept off the slices as well. The channel cells
+# were spread in the placement and tree steps and stay put here.
 source $::env(FLOW_SCRIPTS_DIR)/top_off_slices.tcl
+set ::rpb_spread_channels 0
 source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
 
 # M6 AND M7 CAPACITY
