@@ -57,7 +57,71 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2 0.20
 global_route -start_incremental
 
-repair_design -verbose
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 60 ps at the typical corner. In p2 r6 three spare
+# flops at the far end of one leaf net read 83.7 ps, and one write data register 62 ps. Each leaf
+# net with a clock pin over 60 ps at the slow corner first gets its driver sized up; sinks still
+# over then get a clock buffer of their own at their centre, driven from that net.
+set clock_slew_limit 60
+proc slow_clock_pins {limit} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+    set slew [get_property [sta::find_pin [$inst getName]/CLK] slew_max]
+    if {$slew > $limit} {
+      dict lappend pins [[$iterm getNet] getName] [list $iterm $slew]
+    }
+  }
+  return $pins
+}
+set clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+dict for {net_name sinks} [slow_clock_pins $clock_slew_limit] {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+      replace_cell [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]
+      utl::info FLW 975 "Clock net $net_name: [$driver getName] sized up to [lindex $clock_sizes [expr {$size + 1}]]."
+    }
+  }
+}
+set clock_buffers 0
+dict for {net_name sinks} [slow_clock_pins $clock_slew_limit] {
+  set x 0
+  set y 0
+  set loads {}
+  foreach sink $sinks {
+    lassign $sink iterm slew
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    lappend loads [sta::find_pin [[$iterm getInst] getName]/CLK]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $sinks]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name clkbuf_eco -net_name clknet_eco
+  incr clock_buffers
+  utl::info FLW 976 "Clock net $net_name: $count sinks over $clock_slew_limit ps get a buffer of their own."
+}
+foreach net [$block getNets] {
+  if {[string match clknet_eco* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+foreach {net_name sinks} [slow_clock_pins $clock_slew_limit] {
+  utl::warn FLW 977 "Clock net $net_name keeps [llength $sinks] pins over $clock_slew_limit ps."
+}
+
+# The kit's slew limit is 320 ps. Repair aims 5% under it, since the extraction reads the
+# routed wires a little longer than the repair's estimate of the nets it changes.
+repair_design -slew_margin 5 -verbose
 
 # This session puts the clock arrival that the west inputs count from 13 ps earlier than sign-off
 # does (343 against 356 ps at the slow corner), so their setup reads that much better here and the
@@ -70,14 +134,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 # The platform bars every xp cell, the HB delay cells with them.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
-# HOLD LEFTOVERS
-# repair_timing places its hold buffers at the driver, which on the write data inputs is the port
-# end of a wire of 40 to 100 um, where a delay cell costs setup more than it gives hold. Each
-# endpoint still short of hold gets delay cells beside its own pin instead, each sized up until
-# hold is met or setup would drop under its margin, and a second or third in series if the
-# largest is not enough.
+# HOLD AT THE ENDPOINTS
+# repair_timing -hold puts its delay cells at the driver. In the first round (p3 eco) that was the
+# port end of the write data wires, 40 to 100 um long: an HB4 then drove the whole wire, read a
+# 354 ps slew at sign-off and took setup to -101.6 ps, where the session, timing the new nets by
+# estimate, had read +20 ps. Hold is therefore repaired only here: each endpoint short of hold
+# gets delay cells beside its own pin, each sized up until hold is met or setup would drop under
+# its margin, and a second or third in series if the largest is not enough.
 proc pin_slack {pin side} {
   return [get_property [sta::find_pin $pin] slack_$side]
 }
