@@ -16,19 +16,19 @@ add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -of
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 # The default via arrays on V6 stand 34 nm apart where the rules want 45, and those on V8 break
-# the layout's wire checks, so both get a wider cut pitch. The stacks from M5 to M8 keep four rows
+# the layout's wire checks, so both get a wider cut pitch. The stacks from M5 to M8 keep two rows
 # of cuts, as over the slices (below), since the buses cross the channels on M6 too.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2 -max_columns 2
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
 # Each slice offers its M5 straps as supply pins. The M8 straps above drop onto them.
 # The stacks stand every 3 um along each M8 strap, and with a full array they covered the strap's
 # whole width on M6 and M7: every M6 track under an M8 strap was lost, 2,425 of the congested
-# gcells of run p3 r4 had no capacity, and M6 is the only horizontal layer over the slices. Four
-# rows of cuts a stack keep the pads on M6 and M7 to a fifth of the strap's width. The slice draws
-# its current through about 800 stacks a net, so the smaller arrays add well under a tenth of a
-# percent of drop.
+# gcells of run p3 r4 had no capacity, and M6 is the only horizontal layer over the slices. With
+# four rows of cuts (0.29 um pads) a scratch route of the p3 r4 tree still listed 9,732 congested
+# gcells of capacity 3 at the pads after three extra iterations. Two rows keep the pads on M6 and
+# M7 at 0.13 um, two or three tracks. A slice draws its current through about 540 stacks a net.
 define_pdn_grid -name slice_grid -voltage_domains CORE -macro -cells {rpb_slice} \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid slice_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
+add_pdn_connect -grid slice_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2 -max_columns 2
