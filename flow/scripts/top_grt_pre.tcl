@@ -12,3 +12,34 @@ source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
 # extra iterations, all of it on M6 in the pin bands of the slice rows. Both layers keep 5%.
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+
+# OVERFLOW LEFT AFTER THE FIRST ROUTE
+# The incremental routes after the flow's repair stop on any overflow, which would end the step
+# after an hour of routing. Where the first route ends with overflow, the repair is skipped, the
+# step writes its database, and detailed routing takes the overflow on. The total is read from
+# the router's final congestion table; a table that cannot be read stops the step.
+if {[info commands ::rpb_grt_global_route] eq ""} {
+  rename ::global_route ::rpb_grt_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
+    }
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 [list ::rpb_grt_global_route {*}$args]} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      error $message
+    }
+    set tables [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output]
+    if {$tables eq ""} {
+      utl::error FLW 993 "No final congestion table in the global router's output."
+    }
+    set overflow [lindex $tables end]
+    if {$overflow > 0} {
+      set ::env(SKIP_INCREMENTAL_REPAIR) 1
+      utl::warn FLW 994 "Global routing ended with $overflow of overflow: the repair after it is skipped."
+    } else {
+      utl::info FLW 994 "Global routing ended without overflow."
+    }
+  }
+}
