@@ -109,32 +109,48 @@ if ! timeout 120 iverilog -g2012 -o "$work/sim.vvp" -s rpb_reset_x_tb \
 fi
 
 # SIMULATE
-set +e
-timeout 120 vvp -n "$work/sim.vvp" "${plusargs[@]}" > "$work/sim.log" 2>&1
-status=$?
-set -e
-grep '^RESET X' "$work/sim.log" || true
-result=$(grep '^RESET X \(PASS\|FAIL\)' "$work/sim.log" | tail -n 1 || true)
-seconds=$((SECONDS - start))
+# A register behind a clock gate with an unknown enable can load or hold in
+# silicon, and Icarus always loads. The bench therefore runs twice, the second
+# time with such gates kept shut. Each run is judged on its own, and a bad
+# input counts as caught when either run finds an unknown output.
+for gates in open shut; do
+  run_plusargs=("${plusargs[@]}")
+  if [[ "$gates" == shut ]]; then
+    run_plusargs+=(+unknown_gates_shut)
+  fi
+  log="$work/sim_$gates.log"
 
-if ((status == 124)); then
-  fail "simulation timed out after 120 s, see $work/sim.log"
-fi
-if [[ -z "$result" ]]; then
-  tail -n 5 "$work/sim.log"
-  fail "simulation ended without a result (exit $status), see $work/sim.log"
-fi
+  set +e
+  timeout 120 vvp -n "$work/sim.vvp" "${run_plusargs[@]}" > "$log" 2>&1
+  status=$?
+  set -e
+  grep '^RESET X' "$log" || true
+  result=$(grep '^RESET X \(PASS\|FAIL\)' "$log" | tail -n 1 || true)
+  seconds=$((SECONDS - start))
+
+  if ((status == 124)); then
+    fail "simulation with unknown gate enables $gates timed out after 120 s, see $log"
+  fi
+  if [[ -z "$result" ]]; then
+    tail -n 5 "$log"
+    fail "simulation with unknown gate enables $gates ended without a result (exit $status), see $log"
+  fi
+
+  if ((expect_unknown)); then
+    if [[ "$result" =~ ^RESET\ X\ FAIL:\ ([1-9][0-9]*)\ unknown ]]; then
+      echo "reset_x_sim: PASS, $case_file is caught with ${BASH_REMATCH[1]} unknown samples, unknown gate enables $gates (${seconds} s)"
+      exit 0
+    fi
+    continue
+  fi
+
+  if ((status != 0)) || [[ "$result" != "RESET X PASS"* ]]; then
+    fail "${result#RESET X FAIL: }, unknown gate enables $gates (${seconds} s), see $log"
+  fi
+  echo "reset_x_sim: unknown gate enables $gates, ${result#RESET X PASS: }"
+done
 
 if ((expect_unknown)); then
-  if [[ "$result" =~ ^RESET\ X\ FAIL:\ ([1-9][0-9]*)\ unknown ]]; then
-    echo "reset_x_sim: PASS, $case_file is caught with ${BASH_REMATCH[1]} unknown samples (${seconds} s)"
-    exit 0
-  fi
-  fail "$case_file is not caught: $result (${seconds} s)"
+  fail "$case_file is not caught with unknown gate enables open or shut (${seconds} s)"
 fi
-
-if ((status == 0)) && [[ "$result" == "RESET X PASS"* ]]; then
-  echo "reset_x_sim: PASS, ${result#RESET X PASS: } (${seconds} s)"
-  exit 0
-fi
-fail "${result#RESET X FAIL: } (${seconds} s), see $work/sim.log"
+echo "reset_x_sim: PASS, with unknown gate enables open and shut (${seconds} s)"
