@@ -5,6 +5,12 @@ source $::env(FLOW_SCRIPTS_DIR)/top_off_slices.tcl
 set ::rpb_spread_channels 0
 source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
 
+# ITERATIONS
+# A scratch route of the p3 r4 tree with the channel cells spread and two rows of cuts in the
+# supply stacks fell to 831 of overflow after ten extra iterations, each about four minutes on
+# three threads. Fifteen leave the rest to detailed routing.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion"
+
 # M6 AND M7 CAPACITY
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
 # on M7. Those runs are long and straight with no pin under them, and the platform's derating of a
