@@ -14,6 +14,9 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_pre.tcl
+# Global routing of p4 r1 left overflow on M6 over the slice rows. Detailed routing stops after
+# twenty iterations, and what it leaves is reported as router violations.
+export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_CLK_ROUTING_LAYER = M4
 
 # FINISHING
