@@ -6,10 +6,9 @@ set ::rpb_spread_channels 0
 source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
 
 # ITERATIONS
-# A scratch route of the p3 r4 tree with the channel cells spread and two rows of cuts in the
-# supply stacks fell to 831 of overflow after ten extra iterations, each about four minutes on
-# three threads. Fifteen leave the rest to detailed routing.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion"
+# In p4 r1 ten extra iterations left 3,999 of overflow after 40 minutes, and the next five took
+# 70 minutes more to reach 383. Ten leave the rest to detailed routing.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
 
 # M6 AND M7 CAPACITY
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
@@ -20,13 +19,21 @@ set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
 
 # OVERFLOW LEFT AFTER THE FIRST ROUTE
-# The incremental routes after the flow's repair stop on any overflow, which would end the step
-# after an hour of routing. Where the first route ends with overflow, the repair is skipped, the
-# step writes its database, and detailed routing takes the overflow on. The total is read from
-# the router's final congestion table; a table that cannot be read stops the step.
+# The incremental routes after the flow's repair, and the one after its power recovery, stop on
+# any overflow (GRT-0116, which ended p4 r1 after 1 h 57 min of routing). Where the first route
+# ends with overflow, the repair is skipped, the incremental routes that remain accept the
+# congestion, and detailed routing takes the overflow on. The total is read from the router's
+# final congestion table; a table that cannot be read stops the step.
+set ::rpb_grt_overflow 0
 if {[info commands ::rpb_grt_global_route] eq ""} {
   rename ::global_route ::rpb_grt_global_route
   proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      if {$::rpb_grt_overflow > 0 && "-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+      }
+      return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
+    }
     if {"-allow_congestion" ni $args} {
       return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
     }
@@ -40,10 +47,10 @@ if {[info commands ::rpb_grt_global_route] eq ""} {
     if {$tables eq ""} {
       utl::error FLW 993 "No final congestion table in the global router's output."
     }
-    set overflow [lindex $tables end]
-    if {$overflow > 0} {
+    set ::rpb_grt_overflow [lindex $tables end]
+    if {$::rpb_grt_overflow > 0} {
       set ::env(SKIP_INCREMENTAL_REPAIR) 1
-      utl::warn FLW 994 "Global routing ended with $overflow of overflow: the repair after it is skipped."
+      utl::warn FLW 994 "Global routing ended with $::rpb_grt_overflow of overflow: the repair after it is skipped."
     } else {
       utl::info FLW 994 "Global routing ended without overflow."
     }
