@@ -8,10 +8,11 @@ from the flow's placement report with ideal clocks. The first full pass reads
 them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
-``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst`` and ``pass3_top.rst``. Pass 2 runs of
+``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
+``pass4_top.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
-extracted SPEF at the final stage. Pass 3 runs of the top are read from the flow's stage reports
-with estimated wires.
+extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
+reports with estimated wires. ECO rounds of the slice are read from their whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,19 @@ with estimated wires.
      - 12,442 (after 10 extra iterations)
      - n/a
      - M6 and M7 derated 5%; horizontal overflow on M6 in the slices' pin bands; stopped
+   * - slice p4 eco
+     - ECO, routed
+     - -33.1
+     - -125.5
+     - +2.1
+     - n/a
+     - 0
+     - second ECO round on p2 r6 (commit aae9f80): hold by delay cells at the endpoints' pins only, buffers on clock pins over 60 ps; 151 cells added, 447 nets rerouted; whole sign-off: hold, clock slew and pin slew met, port skew 106.0 ps; not in use; record ``pass4_slice.rst``
+   * - top p4 r1
+     - global route
+     - -606.9
+     - -245,067.3
+     - -185.8
+     - 383 (after 15 extra iterations)
+     - n/a
+     - supply stacks to two rows of cuts, channel cells spread over the row height (commits 6bbaac9 to cac629b); placed -330.3 ps; ended with GRT-0116 at the incremental route after the power recovery, no database; record ``pass4_top.rst``

@@ -89,3 +89,69 @@ height of the pins that they drive. Placed with estimated wires
 
 The picture (``pass4/adularia_rpb_place.png``, same colours as in the third
 pass) shows the channels filled evenly over each slice row.
+
+Clock tree
+----------
+
+After the tree and its repair (``pass4/adularia_rpb_cts_timing.txt``)::
+
+   slow  setup wns   -606.9 ps  tns  -245067.3 ps  hold wns   -164.6 ps
+   fast  setup wns   -191.2 ps  tns     -646.6 ps  hold wns   -185.8 ps
+
+   -606.9  u_pass_bus.stage_valid[3]$_SDFF_PN0_/QN  ->  clone_1_u_ingress.u_i4_data.u_clock_gate.u_icg/ENA
+   -540.1  u_ingress.lk_client[1]$_DFF_P_/QN  ->  u_slice_7/lk_client[1]
+   -539.0  u_ingress.u_i0_cell.q[19]$_DFF_P_/QN  ->  u_ingress.u_i1_cell.q[19]$_DFF_P_/D
+   -185.8  u_ingress.u_i4_data.q[49]$_DFF_P_/QN  ->  u_cfg_core.answer_data[22]$_DFF_P_/SI   (hold, fast)
+
+The tree builder again cloned the ingress clock gates and hung all 31 gates on
+the macro tree with the slices. The tree is deep: the latest register clock
+pin (``u_ingress.lk_client[1]``) sees 1,451 ps of latency at the slow corner,
+against 731 ps at the slices' clock pins (``pass4/adularia_rpb_cts_skew.txt``).
+Hold repair started at -422.9 ps on 5,200 endpoints, nearly all scan hops
+from registers behind the ingress gates to ungated registers, and stopped
+with RSZ-0064 after 99 buffers. The setup repair took 14 minutes and stopped
+with RSZ-0062 at -602.7 ps. The tree, not the routing, now sets the top's
+timing: a tree of its own for the gated registers near their gates, and a
+shallower register tree, come before any further repair.
+
+Global routing
+--------------
+
+Fifteen extra iterations took 1 h 50 min, the later ones over ten minutes
+each, and ended with 383 of overflow (354 on M6) and 3,515 mm of wire. The
+flow then skipped its repair after global routing (``FLW-0994``) as planned,
+but the step still ran the incremental route that follows the power
+recovery, and that route stops on any overflow::
+
+   [WARNING FLW-0994] Global routing ended with 383 of overflow: the repair after it is skipped.
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Elapsed time: 1:56:37
+
+No database was written, so the routing of p4 r1 was lost. The hook now adds
+``-allow_congestion`` to every incremental route once the first route has
+left overflow. Run p4 r2 repeats the step from the same tree database with
+ten extra iterations instead of fifteen: the last five had taken 70 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Extra iterations (p4 r1)
+     - Overflow
+     - Listed gcells
+   * - 5
+     - over 10,000
+     - 10,000 (the report's limit)
+   * - 10
+     - 3,999
+     - 3,989
+   * - 15
+     - 383
+     - 381
+
+The last overflow lies over the north slice row, y 340 to 400 um, at gcells
+whose M6 capacity is 3 (``pass4/adularia_rpb_grt_congestion.txt``). Such
+gcells also lie over the slices where no supply shape is near, so the
+capacity that the router gives M6 over a slice is not set by the stacks
+alone. Where that capacity comes from is not yet understood.
