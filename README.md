@@ -10,19 +10,21 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Routed slice of the second full pass](runs/pass2/rpb_slice_final.png)
 
-The design is **not signed off**. Revision A0 is in its third full pass, and
+The design is **not signed off**. Revision A0 is in its fourth full pass, and
 the RTL is not frozen.
 
 - The slice (run p2 r6, commit 89eb075) is routed to GDS with no router
   violation and has had a whole `signoff run` in both modes
   (`runs/pass2_slice.rst`). It misses setup by 44.7 ps and hold by 16.2 ps on
-  a few paths, and port skew, clock slew, pin slew and static drop. A scripted
-  timing ECO round (`make flow-slice-eco`, `runs/pass3_slice.rst`) met hold
-  at every corner but left setup at -101.6 ps, so its result is not used.
-- The top (runs p3 r3 and r4, commit 156609e) is placed with every cell legal
-  and has its clock tree, at -648.3 ps setup and -49.7 ps hold with estimated
-  wires. It is not routed: global routing overflows on M6 over the slice rows
-  (`runs/pass3_top.rst`). It has no GDS and no sign-off run.
+  a few paths, and port skew, clock slew, pin slew and static drop. The second
+  scripted ECO round (`make flow-slice-eco`, commit aae9f80,
+  `runs/pass4_slice.rst`) met hold, clock slew and pin slew and left setup at
+  -33.1 ps, but took port skew to 106.0 ps. Its result is not used yet.
+- The top (run p4 r1, commits 6bbaac9 to cac629b) is placed and has its clock
+  tree, at -606.9 ps setup and -185.8 ps hold with estimated wires. Its global
+  routing reached 383 of overflow but the step then stopped on GRT-0116 and
+  wrote no database (`runs/pass4_top.rst`). The top has no detailed routing,
+  GDS or sign-off run yet.
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
@@ -38,8 +40,8 @@ its figure.
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
 | Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off p2 r6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off p2 r6 |
-| Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets | `make reset-x`, ce332c4 |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup -44.7 ps (SS), hold -16.2 ps (FF); ECO round: setup -101.6 ps, hold +8.1 ps (not used) | sign-off p2 r6, 89eb075; ECO: sign-off of the eco variant, 3ffecc1 |
+| Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup -44.7 ps (SS), hold -16.2 ps (FF); second ECO round: setup -33.1 ps, hold +2.1 ps (not used) | sign-off p2 r6, 89eb075; ECO: sign-off of the eco variant, aae9f80 |
 | Slice routing and DRC | clean | no router violation, no DRC judged | sign-off p2 r6 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1 | `check_outline`, ebdd203 |
@@ -48,8 +50,8 @@ its figure.
 | SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells; top 4.7% of 45,449 cells placed | `vt_share`, p2 r6; top p3 r3 |
 | Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops | `make scan-slice`, p2 r6 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
-| Top setup and hold | no negative slack | placed: setup -283.6 ps, hold +4.6 ps; after the tree: setup -648.3 ps, hold -49.7 ps | top p3 r3 and r4, 156609e |
-| Top routing, DRC, LVS | clean | not routed: global routing overflow on M6 (12,442 listed after ten extra iterations) | top p3 r5 |
+| Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; after the tree: setup -606.9 ps, hold -185.8 ps | top p4 r1, 6bbaac9 to cac629b |
+| Top routing, DRC, LVS | clean | global routing 383 of overflow after 15 extra iterations, then GRT-0116 with no database; not detailed-routed | top p4 r1 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -80,33 +82,51 @@ Closed:
   ahead of the resizer, and repeaters moved off the slices before every
   detailed placement; every placement check of the top passes (p3 r3).
 - A scripted timing ECO stage of the slice on its routed database
-  (`make flow-slice-eco`), routed with no violation.
+  (`make flow-slice-eco`), routed with no violation in both rounds.
+- The four-state reset check also runs with unknown clock gate enables held
+  shut, which catches a drain channel register that reset does not clear
+  (`tests/cases/reset_x_drain_merge_clear.sv`); the bench and the first form
+  of the check both passed such RTL.
+- The top's supply stacks from M5 to M8 with two rows of cuts, and its
+  channel cells spread over each slice row before every detailed placement.
 
 Open:
 
 - The slice's remaining misses: setup on the write data input paths, hold on
   three scan-in pins, port skew on the write data copies' gate branch, clock
-  slew on four spare flops, pin slew on four pins. The first ECO round met
-  hold but put its hold cells at the driver end of the write data wires, and
-  its session timed the nets it made with estimates (+20 ps where sign-off
-  read -101.6 ps). The next round leaves hold to delay cells at the pins and
-  re-times every changed net.
+  slew on four spare flops, pin slew on four pins. The second ECO round
+  (`runs/pass4_slice.rst`) met hold, clock slew and pin slew, and left setup
+  at -33.1 ps on 12 write data endpoints. Its clock buffer on the latest port
+  register took port skew from 66.6 to 106.0 ps, so a late port register needs
+  a place in the tree, not a buffer in series.
 - The slice's static drop is 1.87% against its 0.7% share, worst at the state
   table in the west strip; the grid over the small macros needs more straps.
-- The top's routing. The slices' pins sit in a band of about 70 um of each
-  slice's height, and the repeaters of the buses stand in the channels at the
-  band's height, so every bus crosses the next slice on M6 inside the band. A
-  trial that spread the channel repeaters over the row height cut global
-  routing's overflow after three iterations from 389,968 to 39,878
-  (`runs/pass3_top.rst`).
-- The top's clock tree: its clock gates are balanced with the slices rather
-  than with the registers that drive their enables (-648.3 ps on the ingress
-  gates' enables), and the core reset register sits at the west edge.
+- The top's routing. With two rows of cuts in the supply stacks over the
+  slices and the channel cells spread over the row height, global routing
+  fell to 383 of overflow after fifteen extra iterations (1 h 50 min), but the
+  flow's incremental route after its power recovery then stopped the step
+  (GRT-0116). The hook now lets the incremental routes accept the overflow,
+  and run p4 r2 repeats the step with ten extra iterations. Over a slice the
+  router gives M6 a capacity of 3 a gcell even where no supply shape is near;
+  why is not yet understood. The slices' pins are bunched in a band of about
+  55 um on both edges, which a slice with its east pins spread would relieve.
+- The top's clock tree: its 31 clock gates sit on the slices' macro tree and
+  the builder clones the ingress gates towards far sinks (-606.9 ps on their
+  enables); register latency reaches 1,451 ps against 731 ps at the slices'
+  clock pins; hold after the tree is -185.8 ps on scan hops from the gated
+  ingress registers, and its repair stopped after 99 buffers. The core reset
+  register still sits at the west edge.
 - After those: the top's GDS, whole `signoff run`, flat timing, scan shift and
   IR drop.
-- RTL freeze. The third pass made no RTL change, but the top's write bus to
+- RTL freeze. The fourth pass made no RTL change, but the top's write bus to
   the east column and the ingress clock gate enables still miss, and until
   the top is routed we cannot say whether they need a register stage.
+- Weakness: from random register contents at time zero (Verilator
+  `+verilator+rand+reset+2`), one start seed of 20 made the bench's `resets`
+  run fail on the unchanged RTL (`rel_valid` high at edge 2 during a core
+  reset). The likely cause is `rst_n` starting at 0, so that its first
+  assertion has no falling edge; whether the bench or the power-up behaviour
+  is at fault is not decided.
 - Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
@@ -135,8 +155,8 @@ also needs the Debian package `rumur` and a C compiler.
 
 The test command of this project is `make test`, and `.ci/run` calls it. From
 a clean clone of 6a27dcd with an empty build folder and an empty home folder,
-`.ci/run` passed in about 13 minutes with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice and
-6 for the top in the runs recorded here).
+`.ci/run` passed in about 13 minutes with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice's full runs,
+6 for its ECO rounds and the top's third pass, 8 for the top's fourth pass).
 
 ## Layout of the repository
 
