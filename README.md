@@ -153,10 +153,12 @@ also needs the Debian package `rumur` and a C compiler.
 | `make model` | the Murphi models, outside CI (about 13 minutes) |
 | `make docs` | the documents as HTML in `build/doc/` |
 
-The test command of this project is `make test`, and `.ci/run` calls it. From
-a clean clone of 6a27dcd with an empty build folder and an empty home folder,
-`.ci/run` passed in about 13 minutes with `make -j2`. Flow runs are pinned at `FLOW_CORES` threads (8 for the slice's full runs,
-6 for its ECO rounds and the top's third pass, 8 for the top's fourth pass).
+The test command of this project is `make test`, and `.ci/run` calls it.
+From a clean clone of 2842ee3 with an empty build folder and an empty home
+folder, `.ci/run` passed in about 21 minutes with `make -j2`, beside a layout
+run. Flow runs are pinned at `FLOW_CORES` threads: 8 for the slice's full
+runs, 6 for its ECO rounds and the top's third pass, and 8 for the top's
+fourth pass.
 
 ## Layout of the repository
 
