@@ -152,6 +152,16 @@ ten extra iterations instead of fifteen: the last five had taken 70 minutes.
 
 The last overflow lies over the north slice row, y 340 to 400 um, at gcells
 whose M6 capacity is 3 (``pass4/adularia_rpb_grt_congestion.txt``). Such
-gcells also lie over the slices where no supply shape is near, so the
-capacity that the router gives M6 over a slice is not set by the stacks
-alone. Where that capacity comes from is not yet understood.
+gcells lie over the slices also where no supply shape is near. The cause is
+in the global router's set-up of capacities: M6 counts as a transition layer,
+since its default via is wide against its 64 nm pitch, and the router halves
+a transition layer's capacity over every macro obstruction on the layer below
+it (``adjustTransitionLayers`` in OpenROAD's global router). The slice's
+abstract has an M5 obstruction over its whole area, so M6 over all eight
+slices starts at half its tracks, and the 5% derating then floors it to 3 a
+gcell, against 8 beside the slices. The average that this gives (5.2 a gcell
+over the die) matches the router's resource table (7,396,857 for M6, 5.1 a
+gcell). No via from M6 down is possible over a slice, so the halving there is
+lost capacity. The next top run takes the derating off M6 (4 a gcell over
+the slices) and tries the router's other engine (``global_route -use_cugr``),
+whose capacity model has not been read yet.
