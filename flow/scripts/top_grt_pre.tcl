@@ -7,30 +7,35 @@ source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
 
 # ITERATIONS
 # In p4 r1 ten extra iterations left 3,999 of overflow after 40 minutes, and the next five took
-# 70 minutes more to reach 383. Ten leave the rest to detailed routing.
+# 70 minutes more to reach 383; p4 r2 left 1,368 after ten. Ten leave the rest to detailed
+# routing.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
 
 # M6 AND M7 CAPACITY
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
-# on M7. Those runs are long and straight with no pin under them, and the platform's derating of a
-# quarter left M6 three tracks a gcell: run p3 r4 still had 13,249 of horizontal overflow after ten
-# extra iterations, all of it on M6 in the pin bands of the slice rows. Both layers keep 5%.
-set_global_routing_layer_adjustment M6 0.05
+# on M7. Those runs are long and straight with no pin under them. The router also halves M6 over
+# the slices, since its default via is wide and the slices obstruct M5 (a transition layer over
+# an obstruction), though no via can land there: with 5% derating that left 3 tracks a gcell of
+# the 9 that cross it, and p4 r1 and r2 kept their overflow there. M6 is not derated, M7 keeps 5%.
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.05
 
 # OVERFLOW LEFT AFTER THE FIRST ROUTE
-# The incremental routes after the flow's repair, and the one after its power recovery, stop on
-# any overflow (GRT-0116, which ended p4 r1 after 1 h 57 min of routing). Where the first route
-# ends with overflow, the repair is skipped, the incremental routes that remain accept the
-# congestion, and detailed routing takes the overflow on. The total is read from the router's
-# final congestion table; a table that cannot be read stops the step.
+# The incremental routes after the flow's repair and after its power recovery stop on any
+# overflow (GRT-0116, which ended p4 r1 after 1 h 57 min of routing). Allowed the congestion, the
+# last one left the router with no routes, and the parasitic estimate after it stopped p4 r2
+# (EST-0005). Where the first route ends with overflow, the repair is skipped, and so are the
+# incremental routes, since nothing changes between them (the top recovers no power), and the
+# antenna repair, which finds no diode in the kit. Detailed routing takes the overflow on. The total is read from the router's final congestion table; a
+# table that cannot be read stops the step.
 set ::rpb_grt_overflow 0
 if {[info commands ::rpb_grt_global_route] eq ""} {
   rename ::global_route ::rpb_grt_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args} {
-      if {$::rpb_grt_overflow > 0 && "-allow_congestion" ni $args} {
-        lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      if {$::rpb_grt_overflow > 0} {
+        utl::info FLW 996 "Incremental route skipped: global routing left overflow."
+        return
       }
       return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
     }
@@ -49,7 +54,11 @@ if {[info commands ::rpb_grt_global_route] eq ""} {
     }
     set ::rpb_grt_overflow [lindex $tables end]
     if {$::rpb_grt_overflow > 0} {
+      if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) != 0} {
+        utl::error FLW 997 "Global routing left overflow, and the power recovery after it needs an incremental route."
+      }
       set ::env(SKIP_INCREMENTAL_REPAIR) 1
+      set ::env(SKIP_ANTENNA_REPAIR) 1
       utl::warn FLW 994 "Global routing ended with $::rpb_grt_overflow of overflow: the repair after it is skipped."
     } else {
       utl::info FLW 994 "Global routing ended without overflow."
