@@ -284,3 +284,11 @@ reports with estimated wires. ECO rounds of the slice are read from their whole 
      - 383 (after 15 extra iterations)
      - n/a
      - supply stacks to two rows of cuts, channel cells spread over the row height (commits 6bbaac9 to cac629b); placed -330.3 ps; ended with GRT-0116 at the incremental route after the power recovery, no database; record ``pass4_top.rst``
+   * - top p4 r2
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 1,368 (after 10 extra iterations)
+     - n/a
+     - global routing again from the p4 r1 tree, incremental routes allowed the congestion (commit 8f8a964); ended with EST-0005 after the incremental route, no database

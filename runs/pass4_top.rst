@@ -128,10 +128,24 @@ recovery, and that route stops on any overflow::
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    Elapsed time: 1:56:37
 
-No database was written, so the routing of p4 r1 was lost. The hook now adds
-``-allow_congestion`` to every incremental route once the first route has
-left overflow. Run p4 r2 repeats the step from the same tree database with
-ten extra iterations instead of fifteen: the last five had taken 70 minutes.
+No database was written, so the routing of p4 r1 was lost. Run p4 r2 repeated
+the step from the same tree database with ten extra iterations instead of
+fifteen (the last five had taken 70 minutes), and with ``-allow_congestion``
+added to every incremental route once the first route had left overflow. It
+ended with 1,368 of overflow after 57 minutes, and the incremental route then
+passed, but the router had no routes left after it::
+
+   [WARNING FLW-0994] Global routing ended with 1368 of overflow: the repair after it is skipped.
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Again no database was written. Nothing changes the netlist between the first
+route and the end of the step when the repair is skipped (the top recovers no
+power, and the kit has no antenna diode), so the hook now skips the
+incremental routes and the antenna repair after a route that left overflow.
+Run p4 r3 repeats the step with that hook and with M6 no longer derated
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +176,7 @@ slices starts at half its tracks, and the 5% derating then floors it to 3 a
 gcell, against 8 beside the slices. The average that this gives (5.2 a gcell
 over the die) matches the router's resource table (7,396,857 for M6, 5.1 a
 gcell). No via from M6 down is possible over a slice, so the halving there is
-lost capacity. The next top run takes the derating off M6 (4 a gcell over
-the slices) and tries the router's other engine (``global_route -use_cugr``),
-whose capacity model has not been read yet.
+lost capacity. Run p4 r3 takes the derating off M6, which gives 4 a gcell
+over the slices and 9 beside them. The router's other engine
+(``global_route -use_cugr``), whose capacity model has not been read, is not
+tried yet.
