@@ -112,7 +112,11 @@ from registers behind the ingress gates to ungated registers, and stopped
 with RSZ-0064 after 99 buffers. The setup repair took 14 minutes and stopped
 with RSZ-0062 at -602.7 ps. The tree, not the routing, now sets the top's
 timing: a tree of its own for the gated registers near their gates, and a
-shallower register tree, come before any further repair.
+shallower register tree, come before any further repair. A scratch tree on
+the same placement without ``-repair_clock_nets`` cloned the same gates (five
+clones), so the cloning is the tree builder's own: the registers of the
+ingress stages I1, I2 and I4 lie in two groups far apart (255 and 21 sinks
+for I2), and each group got a gate of its own.
 
 Global routing
 --------------
