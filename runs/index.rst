@@ -292,3 +292,11 @@ reports with estimated wires. ECO rounds of the slice are read from their whole 
      - 1,368 (after 10 extra iterations)
      - n/a
      - global routing again from the p4 r1 tree, incremental routes allowed the congestion (commit 8f8a964); ended with EST-0005 after the incremental route, no database
+   * - top p4 r3
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 217 (after 10 extra iterations)
+     - n/a
+     - M6 not derated (the router halves it over the slices' M5 obstruction), incremental routes skipped after the overflowing route (commit 49af028); 3,190 mm of wire; detailed routing started

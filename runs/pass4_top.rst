@@ -169,7 +169,7 @@ Run p4 r3 repeats the step with that hook and with M6 no longer derated
      - 381
 
 The last overflow lies over the north slice row, y 340 to 400 um, at gcells
-whose M6 capacity is 3 (``pass4/adularia_rpb_grt_congestion.txt``). Such
+whose M6 capacity is 3 (``pass4/adularia_rpb_grt_r1_congestion.txt``). Such
 gcells lie over the slices also where no supply shape is near. The cause is
 in the global router's set-up of capacities: M6 counts as a transition layer,
 since its default via is wide against its 64 nm pitch, and the router halves
@@ -184,3 +184,47 @@ lost capacity. Run p4 r3 takes the derating off M6, which gives 4 a gcell
 over the slices and 9 beside them. The router's other engine
 (``global_route -use_cugr``), whose capacity model has not been read, is not
 tried yet.
+
+Run p4 r3
+---------
+
+Run p4 r3 repeats the global routing step from the p4 r1 tree database with
+M6 not derated and the incremental routes skipped after an overflowing route
+(commit 49af028). The router's table now gives M6 its full 8,831,759 and the
+congested gcells over the slices a capacity of 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run, ten extra iterations
+     - Overflow
+     - Wire (mm)
+     - Step time
+   * - p4 r2, M6 derated 5%
+     - 1,368
+     - 3,377
+     - 1 h 03 min, stopped (EST-0005)
+   * - p4 r3, M6 not derated
+     - 217 (216 on M6)
+     - 3,190
+     - 36 min, database written
+
+Both skipped incremental routes are logged (``FLW-0996``), and the step wrote
+its database. Detailed routing of p4 r3 (eight threads, at most twenty
+iterations) started at once and was still running when this record was
+written (``pass4/adularia_rpb_grt_r3_congestion.txt`` for the overflow left to
+it). The top's timing has not been read since the tree, since the repair
+after global routing was skipped.
+
+Open
+----
+
+- Detailed routing, fill, GDS and the whole sign-off run of the top in both
+  modes, then flat timing, the top's scan shift and static drop.
+- The clock tree: a tree of its own for each clock gate's registers near the
+  gate, the slices and gates balanced against the registers, and a shallower
+  register tree (1,451 ps of latency now). Hold after the tree is -185.8 ps.
+- The repair after global routing, which needs a route with no overflow.
+- The pins of the slice's east edge, bunched in about 60 um, and the
+  router's other engine for the top.

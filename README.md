@@ -24,8 +24,11 @@ the RTL is not frozen.
   tree, at -606.9 ps setup and -185.8 ps hold with estimated wires. Its global
   routing reached 383 of overflow (p4 r1) and 1,368 (p4 r2), but each time a
   later step of the flow's global routing stage stopped on the overflow
-  (GRT-0116, then EST-0005) and wrote no database (`runs/pass4_top.rst`). The
-  top has no detailed routing, GDS or sign-off run yet.
+  (GRT-0116, then EST-0005) and wrote no database. Run p4 r3 (commit 49af028)
+  took the derating off M6, skipped those steps, and ended global routing
+  with 217 of overflow and a database (`runs/pass4_top.rst`). Its detailed
+  routing had started but not ended at this commit. The top has no GDS or
+  sign-off run yet.
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
@@ -52,7 +55,7 @@ its figure.
 | Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops | `make scan-slice`, p2 r6 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; after the tree: setup -606.9 ps, hold -185.8 ps | top p4 r1, 6bbaac9 to cac629b |
-| Top routing, DRC, LVS | clean | global routing 383 of overflow after 15 extra iterations (p4 r1), 1,368 after 10 (p4 r2), each stage then stopped with no database; not detailed-routed | top p4 r1, r2 |
+| Top routing, DRC, LVS | clean | global routing 217 of overflow after 10 extra iterations with M6 not derated (p4 r3); detailed routing not ended | top p4 r3, 49af028 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -106,12 +109,13 @@ Open:
   slices and the channel cells spread over the row height, global routing
   fell to 383 of overflow after fifteen extra iterations (1 h 50 min), but
   the flow's incremental routes after it stopped the step twice (GRT-0116,
-  EST-0005). The hook now skips them after an overflowing route, and run
-  p4 r3 repeats the step. The router halves M6 over the slices (a transition
-  layer over the slices' M5 obstruction), which with the 5% derating left 3
-  tracks a gcell of 9; p4 r3 takes the derating off M6. The slices' pins are
-  bunched in a band of about 55 um on both edges, which a slice with its east
-  pins spread would relieve.
+  EST-0005). The hook now skips them after an overflowing route. The router
+  halves M6 over the slices (a transition layer over the slices' M5
+  obstruction), which with the 5% derating left 3 tracks a gcell of 9; with
+  the derating off, p4 r3 ended with 217 of overflow in 36 minutes, and its
+  detailed routing is the next result. The slices' pins are bunched in a band
+  of about 55 um on both edges, which a slice with its east pins spread would
+  relieve.
 - The top's clock tree: its 31 clock gates sit on the slices' macro tree and
   the builder clones the ingress gates towards far sinks (-606.9 ps on their
   enables); register latency reaches 1,451 ps against 731 ps at the slices'
