@@ -74,8 +74,9 @@ Closed:
   SDC per level with the scan enable free.
 - The flow's stages through GDS for both levels, content-hashed, with the
   slice's timing views for the top, one corner a session, carrying a slew
-  limit. The slice has been through all of them; the top stops at global
-  routing.
+  limit. The slice has been through all of them; the top has been through
+  global routing (p4 r3); its first detailed routing had not ended at this
+  commit.
 - The slice floorplan: a central band with no macro, write data per pin
   channel, west pins within the band, vertical scan bands; global routing
   with no overflow and detailed routing with no violation.
