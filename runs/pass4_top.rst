@@ -217,6 +217,14 @@ written (``pass4/adularia_rpb_grt_r3_congestion.txt`` for the overflow left to
 it). The top's timing has not been read since the tree, since the repair
 after global routing was skipped.
 
+A scratch route of the same tree database with the router's other engine
+(``global_route -use_cugr -allow_congestion``, four threads, the hook's layer
+settings) took 2 minutes against 30 for the stock engine's ten iterations.
+It ended with 2,317 of wire overflow on 10,503 nets and 2,833 mm of wire, and
+put its bottleneck on M4 in the east strip beside the drain logic, not on M6
+over the slices. Its overflow is counted differently, so the two are not yet
+comparable; detailed routing of its guides has not been tried.
+
 Open
 ----
 
