@@ -112,7 +112,19 @@ from registers behind the ingress gates to ungated registers, and stopped
 with RSZ-0064 after 99 buffers. The setup repair took 14 minutes and stopped
 with RSZ-0062 at -602.7 ps. The tree, not the routing, now sets the top's
 timing: a tree of its own for the gated registers near their gates, and a
-shallower register tree, come before any further repair. A scratch tree on
+shallower register tree, come before any further repair. The worst hold
+path shows the split (fast corner, estimated wires)::
+
+   launch   clk -> 5 buffers -> clkbuf_leaf_9_clk -> clone_1_u_ingress.u_i4_data.u_clock_gate.u_icg
+            -> 5 buffers of the gated tree -> u_ingress.u_i4_data.q[49]/CLK        650.0 ps
+   capture  clk -> clkbuf_regs_0_core_clk -> 14 buffers of the register tree
+            -> clkbuf_leaf_30_clk_regs -> u_cfg_core.answer_data[22]/CLK           1019.5 ps
+   slack    -185.8 ps (hold)
+
+The gate's branch reaches its registers 370 ps before the register tree
+reaches the neighbouring ungated ones, so every scan hop and data path from a
+gated stage to an ungated register loses that much hold, and every path the
+other way that much setup. A scratch tree on
 the same placement without ``-repair_clock_nets`` cloned the same gates (five
 clones), so the cloning is the tree builder's own: the registers of the
 ingress stages I1, I2 and I4 lie in two groups far apart (255 and 21 sinks
