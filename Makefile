@@ -7,7 +7,7 @@ CI_OUT := build/signoff/ci
 
 include flow/flow.mk
 
-.PHONY: all test bench early reset-x model docs signoff feed-points scan scan-self-test scan-slice scan-top
+.PHONY: all test bench early reset-x reset-random reset-random-bad model docs signoff feed-points scan scan-self-test scan-slice scan-top
 
 # BOTH LEVELS TO GDS
 # The slice is routed first, and its views of the routed layout time the top.
@@ -21,7 +21,7 @@ signoff: all
 	$(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rpb_slice
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/adularia_rpb
 	python3 scripts/flat_timing.py --top $(SIGNOFF_OUT)/adularia_rpb --slice $(SIGNOFF_OUT)/rpb_slice --out build/flat
-	$(MAKE) scan targets targets-bad
+	$(MAKE) scan targets targets-bad reset-random-bad
 
 # SUPPLY FEED POINTS
 # Regenerates the committed feed points from the floorplans' straps.
@@ -32,10 +32,10 @@ feed-points: flow-slice-floorplan flow-top-floorplan
 	  openroad -exit -no_init scripts/feed_points.tcl
 
 # CI SET
-# The bench with coverage and mutants, the four-state reset check, the slice's flow through placement with its floorplan,
-# constraint and Vt checks, the top's netlist, and the early sign-off runs of both levels.
-test: bench reset-x scan-self-test early
-	@echo "make test: bench, reset X check, scan self-test, flow and early checks passed"
+# The bench with coverage and mutants, the four-state and random-start reset checks, the slice's flow through placement
+# with its floorplan, constraint and Vt checks, the top's netlist, and the early sign-off runs of both levels.
+test: bench reset-x reset-random scan-self-test early
+	@echo "make test: bench, reset X check, random-start reset check, scan self-test, flow and early checks passed"
 
 bench:
 	$(SIGNOFF) run signoff/adularia_rpb.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/adularia_rpb
@@ -50,6 +50,15 @@ early: flow-ci
 reset-x:
 	bash scripts/reset_x_sim.sh
 	for case in tests/cases/reset_x_*.sv; do bash scripts/reset_x_sim.sh --case $$case --expect-unknown || exit 1; done
+
+# RANDOM-START RESET CHECK
+# The bench's resets run in Verilator from random register contents. Its bad input, which must be
+# caught, runs with make signoff.
+reset-random:
+	bash scripts/reset_random_start.sh
+
+reset-random-bad:
+	for case in tests/cases/reset_random_*.sv; do bash scripts/reset_random_start.sh --case $$case --expect-fail || exit 1; done
 
 # SCAN SHIFT
 # Every chain of each level shifted in Icarus from the final netlist, the top with the slices'

@@ -48,6 +48,7 @@ module rpb_tb;
   int unsigned seed;
   string inject;
   bit trace;
+  bit reset_edge_start;
   int random_length;
   real core_period;
   real reg_period;
@@ -262,6 +263,7 @@ module rpb_tb;
     if (!$value$plusargs("length=%d", random_length))
       random_length = 12000;
     trace = $test$plusargs("trace");
+    reset_edge_start = $test$plusargs("reset_edge_start");
   endfunction
 
   // CLOCKS
@@ -2349,8 +2351,24 @@ module rpb_tb;
     ing_eof = 1'b0;
     ing_mcast = 1'b0;
     ing_bytes = '0;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    // With +reset_edge_start both resets start high and fall 1 ps later. A
+    // two-state simulator sees no falling edge on a reset that starts low, so
+    // the asynchronous clear of the synchronizers would wait for the first edge
+    // of their clock, where silicon clears them on the level.
+    if (reset_edge_start) begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      fork
+        begin
+          #0.001;
+          rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+        end
+      join_none
+    end else begin
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+    end
     core_resets.push_back('{e1: 1, r1: -1});
     model.reset_fall(1);
     push_event(EV_RESET, 2, 0);

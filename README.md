@@ -94,6 +94,8 @@ Closed:
   of the check both passed such RTL.
 - The top's supply stacks from M5 to M8 with two rows of cuts, and its
   channel cells spread over each slice row before every detailed placement.
+- The random-start reset check (`make reset-random`, below), which settles
+  the one start seed of 20 that had failed the bench's `resets` run.
 
 Open:
 
@@ -128,16 +130,27 @@ Open:
 - RTL freeze. The fourth pass made no RTL change, but the top's write bus to
   the east column and the ingress clock gate enables still miss, and until
   the top is routed we cannot say whether they need a register stage.
-- Weakness: from random register contents at time zero (Verilator
-  `+verilator+rand+reset+2`), one start seed of 20 made the bench's `resets`
-  run fail on the unchanged RTL (`rel_valid` high at edge 2 during a core
-  reset). The likely cause is `rst_n` starting at 0, so that its first
-  assertion has no falling edge; whether the bench or the power-up behaviour
-  is at fault is not decided.
 - Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
 `signoff/pending`.
+
+## Random-start reset check
+
+`make reset-random` compiles the bench in Verilator and runs its `resets` run
+from random register contents (`+verilator+rand+reset+2`) for start seeds 1
+to 40. Each seed runs twice. With `+reset_edge_start` both resets start high
+and fall 1 ps after time zero, and this start is the one judged. The usual
+start holds both resets low from time zero, and Verilator then sees no falling
+edge, so the reset synchronizers keep their random value until the first edge
+of their clock. The kit's asynchronous-clear flop (`DFFASRHQNx1`, whose
+Liberty clear is the level `!RESETN`) clears at once in silicon. Failures of
+the usual start inside the 40 ns power-up reset are printed as `KNOWN MISS`:
+seeds 12, 21 and 33 with Verilator 5.046 (`rel_valid` high at edge 2, through
+`u_core_reset_sync.stage2` and `u_reset.east_reset`). The edge start passes
+all 40 seeds. The bad input `tests/cases/reset_random_sync_clear.sv`, a reset
+synchronizer with a synchronous clear, is caught on 7 of the 40 seeds and runs
+with `make signoff`. The check takes about 4 minutes with two threads.
 
 ## Tools
 
@@ -150,11 +163,12 @@ also needs the Debian package `rumur` and a C compiler.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the four-state reset check, the scan self-test, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
+| `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the four-state and random-start reset checks, the scan self-test, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
 | `make all` | both levels through GDS, the slice first, and the slice's timing views for the top |
 | `make signoff` | `make all`, then `signoff run` on both levels, flat timing and the scan shift of both levels |
 | `make flow-slice-final`, `make flow-top-final` | one level through GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
+| `make reset-random` | the bench's `resets` run in Verilator from random register contents, 40 start seeds |
 | `make flow-slice-eco` | the slice's timing ECO round on its routed database, as the `eco` variant |
 | `make feed-points` | regenerates `signoff/*.feed.toml` from the floorplans' straps |
 | `make model` | the Murphi models, outside CI (about 13 minutes) |
