@@ -12,7 +12,8 @@ Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_
 ``pass4_top.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
-reports with estimated wires. ECO rounds of the slice are read from their whole sign-off runs.
+reports with estimated wires, except p4 r3, which is read at the final stage with the flow's
+extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +294,10 @@ reports with estimated wires. ECO rounds of the slice are read from their whole 
      - n/a
      - global routing again from the p4 r1 tree, incremental routes allowed the congestion (commit 8f8a964); ended with EST-0005 after the incremental route, no database
    * - top p4 r3
-     - global route
-     - n/a
-     - n/a
-     - n/a
+     - GDS
+     - -731.1
+     - -275,159.5
+     - -228.9
      - 217 (after 10 extra iterations)
-     - n/a
-     - M6 not derated (the router halves it over the slices' M5 obstruction), incremental routes skipped after the overflowing route (commit 49af028); 3,190 mm of wire; detailed routing started
+     - 0 router violations
+     - M6 not derated (the router halves it over the slices' M5 obstruction), incremental routes skipped after the overflowing route (commit 49af028); detailed routing at twelve threads, eleven iterations, 3 h 02 min, 2,980 mm of wire; design area 277,429 um2 (60%); routed timing from the flow's extraction, register latency 1,599 ps against 729 ps at the slices; record ``pass4_top.rst``

@@ -223,11 +223,9 @@ congested gcells over the slices a capacity of 4:
      - 36 min, database written
 
 Both skipped incremental routes are logged (``FLW-0996``), and the step wrote
-its database. Detailed routing of p4 r3 (eight threads, at most twenty
-iterations) started at once and was still running when this record was
-written (``pass4/adularia_rpb_grt_r3_congestion.txt`` for the overflow left to
-it). The top's timing has not been read since the tree, since the repair
-after global routing was skipped.
+its database (``pass4/adularia_rpb_grt_r3_congestion.txt`` for the overflow
+left to detailed routing). The repair after global routing was skipped, so the
+top's timing was not read again until the routed database was extracted.
 
 A scratch route of the same tree database with the router's other engine
 (``global_route -use_cugr -allow_congestion``, four threads, the hook's layer
@@ -236,6 +234,110 @@ It ended with 2,317 of wire overflow on 10,503 nets and 2,833 mm of wire, and
 put its bottleneck on M4 in the east strip beside the drain logic, not on M6
 over the slices. Its overflow is counted differently, so the two are not yet
 comparable; detailed routing of its guides has not been tried.
+
+Detailed routing of p4 r3
+-------------------------
+
+A first detailed routing from this database, at eight threads, was stopped by
+the end of its session during its first iteration. Run p4 r3 repeated it from
+the same global routing database at twelve threads (at most twenty
+iterations). It ended after eleven iterations with no violation, in
+3 h 02 min and 38.5 GB at its peak::
+
+   [INFO DRT-0195] Start 10th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2980490 um.
+   Total number of vias = 754436.
+   [INFO DRT-0267] cpu time = 31:56:10, elapsed time = 03:02:03, memory = 32857.16 (MB), peak = 38454.95 (MB)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Iteration
+     - Violations after it
+     - Time
+   * - 0
+     - 22,957
+     - 1 h 12 min
+   * - 1
+     - 4,249
+     - 1 h 25 min
+   * - 2
+     - 3,764
+     - 12 min
+   * - 3
+     - 410
+     - 5 min
+   * - 4, 5
+     - 130, 40
+     - 2 min
+   * - 6 to 9
+     - 21, 18, 10, 10
+     - 6 min
+   * - 10
+     - 0
+     - 1 min
+
+The 217 gcells of overflow over the slices did not survive into detailed
+routing, where M6 over a slice keeps every track that the top's supply
+straps leave free: the halving is in the global router's capacity model only. The wire by layer is M2 483 mm, M3
+583 mm, M4 330 mm, M5 322 mm, M6 904 mm and M7 359 mm (2,980 mm in all,
+against 3,190 mm estimated by global routing). The routed picture
+(``pass4/adularia_rpb_route.png``, same colours as the placement picture)
+shows the channel cells still spread over each slice row, and the ingress
+(west) and drain (east) logic at the two ends of the die.
+
+Routed timing of p4 r3
+----------------------
+
+Fill, GDS and the flow's extraction followed (``make flow-top-final``, 26
+minutes). With the extracted parasitics and the slices' routed views
+(``pass4/adularia_rpb_final_timing.txt``)::
+
+   slow  setup wns   -731.1 ps  tns  -275159.5 ps  hold wns   -226.4 ps
+   fast  setup wns   -330.1 ps  tns    -5509.7 ps  hold wns   -228.9 ps
+
+   -731.1  u_pass_bus.stage_valid[3]$_SDFF_PN0_/QN  ->  clone_1_u_ingress.u_i4_data.u_clock_gate.u_icg/ENA
+   -707.6  u_ingress.lk_client[2]$_DFF_P_/QN  ->  u_slice_7/lk_client[2]
+   -646.9  u_release_fifo.dr_accept_ctx[0]$_DFF_P_/QN  ->  u_slice_4/dr_accept_ctx[0]
+   -645.1  u_ingress.u_i1_cell.q[15]$_DFF_P_/QN  ->  u_ingress.u_i2_cell.q[15]$_DFF_P_/D
+   -228.9  u_ingress.u_i4_data.q[49]$_DFF_P_/QN  ->  u_cfg_core.answer_data[22]$_DFF_P_/SI   (hold, fast)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top p4
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - placed (p4 r1, estimated wires)
+     - -330.3
+     - -38.3
+     - +4.6
+   * - after the tree (p4 r1, estimated wires)
+     - -606.9
+     - -245.1
+     - -185.8
+   * - routed (p4 r3, extracted)
+     - -731.1
+     - -275.2
+     - -228.9
+
+The worst paths are the ones that the tree left, 120 to 170 ps worse
+with routed wires. The skew report gives the cause in one line: a register
+of the ingress sees 1,599 ps of source latency at the slow corner and the
+slices' clock pins 729 ps, so every path from a top register into a slice
+starts 860 ps late (``pass4/adularia_rpb_final_skew.txt``). With ideal
+clocks the placed top was at -330.3 ps, and its bus paths into the slices at
+-160 ps or better. No path in these reports is long in logic; each is a
+clock tree or a wire across the die. The repair after global routing, which
+would have buffered those wires against routed estimates, was skipped
+because global routing left overflow.
+
+The routed picture (``pass4/adularia_rpb_final.png``) shows M6 over the
+slices (pink) and the ingress and drain logic at the two ends of the die.
 
 Open
 ----

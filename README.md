@@ -20,15 +20,13 @@ the RTL is not frozen.
   scripted ECO round (`make flow-slice-eco`, commit aae9f80,
   `runs/pass4_slice.rst`) met hold, clock slew and pin slew and left setup at
   -33.1 ps, but took port skew to 106.0 ps. Its result is not used yet.
-- The top (run p4 r1, commits 6bbaac9 to cac629b) is placed and has its clock
-  tree, at -606.9 ps setup and -185.8 ps hold with estimated wires. Its global
-  routing reached 383 of overflow (p4 r1) and 1,368 (p4 r2), but each time a
-  later step of the flow's global routing stage stopped on the overflow
-  (GRT-0116, then EST-0005) and wrote no database. Run p4 r3 (commit 49af028)
-  took the derating off M6, skipped those steps, and ended global routing
-  with 217 of overflow and a database (`runs/pass4_top.rst`). Its detailed
-  routing had started but not ended at this commit. The top has no GDS or
-  sign-off run yet.
+- The top (run p4 r3, commit 49af028 for the flow, RTL of ce332c4) is
+  routed to GDS with no router violation (`runs/pass4_top.rst`). Global
+  routing left 217 of overflow over the slices, which detailed routing
+  cleared in eleven iterations (3 h 02 min at twelve threads). With the
+  flow's extraction it reads -731.1 ps setup and -228.9 ps hold. Nearly all
+  of it is the clock tree: the top's registers see 1,599 ps of latency at the
+  slow corner against 729 ps at the slices' clock pins.
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
@@ -48,14 +46,14 @@ its figure.
 | Slice setup and hold, routed, every mode and corner | no negative slack | setup -44.7 ps (SS), hold -16.2 ps (FF); second ECO round: setup -33.1 ps, hold +2.1 ps (not used) | sign-off p2 r6, 89eb075; ECO: sign-off of the eco variant, aae9f80 |
 | Slice routing and DRC | clean | no router violation, no DRC judged | sign-off p2 r6 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
-| Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1 | `check_outline`, ebdd203 |
+| Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% (sign-off, macros counted), 50.4% placed (`check_utilization`) | p2 r6 |
 | Spare cells | 2 to 3% of cell area per level | slice 2.41% final; top 2.77% placed | `check_spares` p2 r6; top p3 r3, 156609e |
 | SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells; top 4.7% of 45,449 cells placed | `vt_share`, p2 r6; top p3 r3 |
 | Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops | `make scan-slice`, p2 r6 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
-| Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; after the tree: setup -606.9 ps, hold -185.8 ps | top p4 r1, 6bbaac9 to cac629b |
-| Top routing, DRC, LVS | clean | global routing 217 of overflow after 10 extra iterations with M6 not derated (p4 r3); detailed routing not ended | top p4 r3, 49af028 |
+| Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
+| Top routing, DRC, LVS | clean | global routing 217 of overflow (p4 r3); detailed routing 0 violations after 11 iterations; DRC and LVS by the whole sign-off run below | top p4 r3, 49af028 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -74,9 +72,7 @@ Closed:
   SDC per level with the scan enable free.
 - The flow's stages through GDS for both levels, content-hashed, with the
   slice's timing views for the top, one corner a session, carrying a slew
-  limit. The slice has been through all of them; the top has been through
-  global routing (p4 r3); its first detailed routing had not ended at this
-  commit.
+  limit. Both levels have been through all of them (slice p2 r6, top p4 r3).
 - The slice floorplan: a central band with no macro, write data per pin
   channel, west pins within the band, vertical scan bands; global routing
   with no overflow and detailed routing with no violation.
@@ -108,28 +104,21 @@ Open:
   a place in the tree, not a buffer in series.
 - The slice's static drop is 1.87% against its 0.7% share, worst at the state
   table in the west strip; the grid over the small macros needs more straps.
-- The top's routing. With two rows of cuts in the supply stacks over the
-  slices and the channel cells spread over the row height, global routing
-  fell to 383 of overflow after fifteen extra iterations (1 h 50 min), but
-  the flow's incremental routes after it stopped the step twice (GRT-0116,
-  EST-0005). The hook now skips them after an overflowing route. The router
-  halves M6 over the slices (a transition layer over the slices' M5
-  obstruction), which with the 5% derating left 3 tracks a gcell of 9; with
-  the derating off, p4 r3 ended with 217 of overflow in 36 minutes, and its
-  detailed routing is the next result. The slices' pins are bunched in a band
-  of about 55 um on both edges, which a slice with its east pins spread would
-  relieve.
-- The top's clock tree: its 31 clock gates sit on the slices' macro tree and
-  the builder clones the ingress gates towards far sinks (-606.9 ps on their
-  enables); register latency reaches 1,451 ps against 731 ps at the slices'
-  clock pins; hold after the tree is -185.8 ps on scan hops from the gated
-  ingress registers, and its repair stopped after 99 buffers. The core reset
-  register still sits at the west edge.
-- After those: the top's GDS, whole `signoff run`, flat timing, scan shift and
-  IR drop.
-- RTL freeze. The fourth pass made no RTL change, but the top's write bus to
-  the east column and the ingress clock gate enables still miss, and until
-  the top is routed we cannot say whether they need a register stage.
+- The top's clock tree, which sets its timing. Its 31 clock gates sit on the
+  slices' macro tree and the builder clones the ingress gates towards far
+  sinks (-731.1 ps on their enables, routed); register latency reaches
+  1,599 ps against 729 ps at the slices' clock pins, so every path into a
+  slice starts 860 ps late; hold is -228.9 ps on scan hops from the gated
+  ingress registers. The core reset register still sits at the west edge.
+- The top's global routing leaves 217 of overflow over the slices (the
+  router halves M6 above the slices' M5 obstruction), so the flow's repair
+  after global routing is skipped. Detailed routing clears it. The slices'
+  pins are bunched in a band of about 55 um on both edges, which a slice with
+  its east pins spread would relieve.
+- The top's whole `signoff run`, flat timing, scan shift and IR drop, started
+  on the p4 r3 database.
+- RTL freeze. The fourth pass made no RTL change. The routed top's misses are
+  clock tree and wire paths, not logic depth (`runs/pass4_top.rst`).
 - Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
