@@ -7,14 +7,11 @@ synth = "build/flow/adularia_rpb/synth.v"
 odb = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.odb"
 gds = "build/flow/adularia_rpb/results/asap7/adularia_rpb/base/6_final.gds"
 
-# MACRO POWER
-# The SRAM models carry no power, so each instance is given the power that the specification
-# assumes for it.
+# POWER
+# Every SRAM sits inside a slice, and each slice counts with the power of its own run, which
+# gives the SRAMs the power that the specification assumes.
 [power]
 mode = "func"
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.5
 
 [[mode]]
 name = "func"
@@ -41,11 +38,47 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# TIE-OFFS
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[2]", "cfg_rdata[3]", "cfg_rdata[4]", "cfg_rdata[5]", "cfg_rdata[6]", "cfg_rdata[7]",
+         "cfg_rdata[8]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[15]"]
+reason = "RESULT uses bits 31 to 16 and 1 to 0, and ID (0x5250_4201) sets bits 9 and 14 between them, so the other twelve bits read 0"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# REGISTER PORT
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_core.acknowledge_phase", "u_cfg_port.request_phase"]
+modes = ["func"]
+reason = "request and acknowledge phase bits of the register port, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_addr", "u_cfg_port.request_wdata", "u_cfg_port.request_write"]
+to = ["u_cfg_core.command_addr", "u_cfg_core.command_wdata", "u_cfg_core.command_write"]
+modes = ["func"]
+reason = "the request is held from its phase toggle until the acknowledge, and the core loads it on the synchronized request phase"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_core.response"]
+to = ["u_cfg_port.cfg_rdata"]
+modes = ["func"]
+reason = "the response is held from before the acknowledge phase toggles until the next command, and the port loads it on the synchronized acknowledge phase"
+
+# SLICE TIE-OFF
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.dr_ctx"]
+to = ["u_drain_merge.g_channel[*].u_cell.q"]
+modes = ["func"]
+reason = "dr_ctx[4] is tied to 0 inside the slice (16 contexts), so the slice's timing view has no arc for it"
 
 [[crossing]]
 scheme = "reset"
