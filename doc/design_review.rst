@@ -54,8 +54,13 @@ an entry marked open has no such run yet.
      - ``ready`` (seed 4) with random and long-low ``rel_ready``, every cell
        exactly once and in order, pass. In the placed top of run p2 r10
        (estimated wires, slow corner) the ``rel_ready`` paths have +51.2 ps
-       to ``u_release_fifo.rel_valid`` and +62.6 ps to the FIFO head. Routed
-       timing is open
+       to ``u_release_fifo.rel_valid`` and +62.6 ps to the FIFO head. In the
+       routed top of run p4 r3 (the flow's extraction, slow corner) the
+       worst ``rel_ready`` path misses by 290.8 ps at the FIFO head. The
+       port budget counts from the mean register clock arrival (1,344 ps),
+       the head's clock arrives at 1,115 ps, and a 162 ps hold buffer sits
+       on the input. Hold is +51.9 ps at the fast corner. The path stays
+       open until the top's clock tree is rebuilt
    * - DR-4
      - With one link read port for all banks, a full-rate drain blocks
        free-list pops for the other banks. A hard rule that a new cell avoids

@@ -9,7 +9,7 @@ them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
 ``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
-``pass4_top.rst``. Pass 2 runs of
+``pass4_top.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
 reports with estimated wires, except p4 r3, which is read at the final stage with the flow's

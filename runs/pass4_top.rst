@@ -339,14 +339,64 @@ because global routing left overflow.
 The routed picture (``pass4/adularia_rpb_final.png``) shows M6 over the
 slices (pink) and the ingress and drain logic at the two ends of the die.
 
+Whole sign-off run of p4 r3
+---------------------------
+
+The first whole ``signoff run`` of the top read its final netlist for the
+first time, and stopped us on three entries of the configuration, none of
+them in the RTL:
+
+- Twelve ``cfg_rdata`` bits are constant. They are the bits that neither
+  RESULT nor ID sets, so they read 0 by the register map, and they are now
+  listed with that reason.
+- The register port's crossings had no entries. They are the planned
+  handshake: the phase bits into two-stage synchronizers, and the request
+  and response words held until the other side loads them on its
+  synchronized phase (``qualified``). The slice's ``dr_ctx[4]``, tied to 0
+  inside the slice, has no arc in its view and counts as asynchronous; it is
+  listed as static.
+- The top's power named the SRAMs, which sit inside the slices. Each slice
+  now counts with the 81.91 mW of its own run.
+
+That run was stopped in its DRC windows (ten jobs, about four windows a
+minute of 960) and started again with these entries and fifteen jobs
+(commit 6725546). Its results, check by check, are in the run table of the
+README and in ``signoff/pending``. Equivalence, the RTL comparison, the
+gate-level bench, structure, crossings, placement, grid, power, parasitics
+and corners pass. The misses are the slack, clock, electrical and macro
+checks:
+
+- Setup -731.1 ps at SS on 1,930 of 19,569 endpoints, hold -233.5 ps at FF
+  on 636, as in the flow's report. Recovery misses by 282.8 ps from
+  ``rst_n`` to the register side's reset synchronizers, and in the shift
+  mode ``rst_n`` to ``u_reset.east_reset`` by 1,063 ps.
+- Port skew 227.2 ps at SS (``u_ingress.i0_valid``, 10 of 905 port
+  registers) and clock slew 151.9 ps at one clock pin.
+- 1,708 pins over the slew limit at SS. The worst is ``scan_mode``, which
+  the flow holds constant, so its repair never buffers the net (4.05 ns);
+  the rest are repeaters of long wires that were routed longer than placed,
+  up to 0.95 ns, since the repair after global routing was skipped. Nine
+  output buffers are over the capacitance limit.
+- The top's database holds the slice master from the slice's clock tree
+  stage, whose obstructions on 11 layers end 0.68 um short of the final
+  LEF's at the south and north edges (``macros:lef``). The top is floorplanned
+  before the slice is routed, and the master is never replaced.
+
+The worst ``rel_ready`` path of DR-3 (``pass4/adularia_rpb_rel_ready_paths.txt``,
+the flow's extraction) misses by 290.8 ps at the release FIFO head: its port
+budget counts from the mean register arrival of 1,344 ps, the head's clock
+arrives at 1,115 ps, and a hold buffer of 162 ps sits on the input.
+
 Open
 ----
 
-- Detailed routing, fill, GDS and the whole sign-off run of the top in both
-  modes, then flat timing, the top's scan shift and static drop.
 - The clock tree: a tree of its own for each clock gate's registers near the
   gate, the slices and gates balanced against the registers, and a shallower
-  register tree (1,451 ps of latency now). Hold after the tree is -185.8 ps.
-- The repair after global routing, which needs a route with no overflow.
+  register tree (1,599 ps of latency now, routed).
+- The repair after global routing, which needs a route with no overflow, and
+  a scripted repair of slew and hold on the routed database.
+- ``scan_mode`` buffered by the flow, and the reset synchronizers of the
+  register side placed near ``rst_n``.
+- The top floorplanned with the slice's final LEF.
 - The pins of the slice's east edge, bunched in about 60 um, and the
   router's other engine for the top.

@@ -10,8 +10,11 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Routed slice of the second full pass](runs/pass2/rpb_slice_final.png)
 
-The design is **not signed off**. Revision A0 is in its fourth full pass, and
-the RTL is not frozen.
+![Routed top of the fourth pass, run p4 r3](runs/pass4/adularia_rpb_final.png)
+
+The design is **not signed off**. Revision A0 is in its fourth full pass. The
+RTL is frozen at commit ce332c4 (`runs/rtl_freeze.rst`): slice outline
+147.2 x 225.2 um at 53.9% utilization, top outline 956.1 x 490.3 um.
 
 - The slice (run p2 r6, commit 89eb075) is routed to GDS with no router
   violation and has had a whole `signoff run` in both modes
@@ -26,10 +29,30 @@ the RTL is not frozen.
   cleared in eleven iterations (3 h 02 min at twelve threads). With the
   flow's extraction it reads -731.1 ps setup and -228.9 ps hold. Nearly all
   of it is the clock tree: the top's registers see 1,599 ps of latency at the
-  slow corner against 729 ps at the slices' clock pins.
+  slow corner against 729 ps at the slices' clock pins. Its whole
+  `signoff run` in both modes (commit 6725546, below) passes equivalence,
+  the RTL comparison, the gate-level bench, structure, crossings, placement,
+  grid, power, parasitics and corners, and misses slack, clocks, electrical
+  and the slice LEF check.
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
+
+## Sign-off of the top, run p4 r3
+
+| Check | Result | Figure |
+|---|---|---|
+| lock, design, size, bench, coverage, mutants | pass | coverage and mutants as in the table below |
+| equiv, rtl, gatesim | pass | scan compared with `scan_en` and `scan_mode` at 0 |
+| structure, crossings | pass | 12 constant `cfg_rdata` bits listed; register port handshake listed |
+| placement, grid, parasitics, corners | pass | |
+| power | pass | each slice counts with the 81.91 mW of its own run |
+| antenna | n/a | the kit has no antenna rules |
+| macros | open | the slice master is from the slice's clock tree stage (11 obstruction layers differ from the final LEF) |
+| slack | open | setup -731.1 ps (SS), hold -233.5 ps (FF), recovery -282.8 ps (SS) from `rst_n` |
+| clocks | open | port skew 227.2 ps, clock slew 151.9 ps at one pin |
+| electrical | open | 1,708 pins over 320 ps slew at SS, worst the unbuffered `scan_mode` (4.05 ns) |
+| ir, routing, drc, lvs, levels, record | running at this commit | |
 
 ## Targets and results
 
@@ -48,9 +71,11 @@ its figure.
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% (sign-off, macros counted), 50.4% placed (`check_utilization`) | p2 r6 |
-| Spare cells | 2 to 3% of cell area per level | slice 2.41% final; top 2.77% placed | `check_spares` p2 r6; top p3 r3, 156609e |
-| SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells; top 4.7% of 45,449 cells placed | `vt_share`, p2 r6; top p3 r3 |
-| Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops | `make scan-slice`, p2 r6 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.41% final; top 2.39% final | `check_spares` p2 r6; top p4 r3 |
+| SLVT share | at most 35% of cells per level | slice 11.1% of 35,907 cells; top 6.3% of 54,588 cells final | `vt_share`, p2 r6; top p4 r3 |
+| Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
+| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p2 r6, top p4 r3 |
+| Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops; top final netlist with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `make scan-slice`, p2 r6; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
 | Top routing, DRC, LVS | clean | global routing 217 of overflow (p4 r3); detailed routing 0 violations after 11 iterations; DRC and LVS by the whole sign-off run below | top p4 r3, 49af028 |
@@ -92,6 +117,10 @@ Closed:
   channel cells spread over each slice row before every detailed placement.
 - The random-start reset check (`make reset-random`, below), which settles
   the one start seed of 20 that had failed the bench's `resets` run.
+- RTL freeze at ce332c4, after the first full pass of both levels found no
+  miss with a cause in the RTL (`runs/rtl_freeze.rst`). An RTL change now
+  needs a reason from a report, a review or a failing test, named in its
+  commit.
 
 Open:
 
@@ -103,7 +132,7 @@ Open:
   register took port skew from 66.6 to 106.0 ps, so a late port register needs
   a place in the tree, not a buffer in series.
 - The slice's static drop is 1.87% against its 0.7% share, worst at the state
-  table in the west strip; the grid over the small macros needs more straps.
+  table in the west strip.
 - The top's clock tree, which sets its timing. Its 31 clock gates sit on the
   slices' macro tree and the builder clones the ingress gates towards far
   sinks (-731.1 ps on their enables, routed); register latency reaches
@@ -115,10 +144,15 @@ Open:
   after global routing is skipped. Detailed routing clears it. The slices'
   pins are bunched in a band of about 55 um on both edges, which a slice with
   its east pins spread would relieve.
-- The top's whole `signoff run`, flat timing, scan shift and IR drop, started
-  on the p4 r3 database.
-- RTL freeze. The fourth pass made no RTL change. The routed top's misses are
-  clock tree and wire paths, not logic depth (`runs/pass4_top.rst`).
+- The top's slews (`scan_mode` unbuffered, since the flow holds it constant,
+  and long routed wires with no repair after global routing), recovery from
+  `rst_n` to the register side's reset synchronizers, and a top floorplan
+  made with the slice's final LEF.
+- The end of the top's whole `signoff run` (IR drop, routing, DRC, LVS),
+  running on the p4 r3 database at this commit, and flat timing after it.
+- The slice's IR is worst at the centre nodes of the small macros in the west
+  strip, where three M5 straps cross an 8.4 um wide macro; denser straps over
+  those macros are the next step.
 - Revision A1 (ECO scripts, A1 bench and sign-off) has not started.
 
 Every check that a full sign-off run would fail today is listed in
