@@ -382,6 +382,30 @@ checks:
   LEF's at the south and north edges (``macros:lef``). The top is floorplanned
   before the slice is routed, and the master is never replaced.
 
+The top's static drop is the largest miss. The power check counts 701 mW in
+all, eight slices at 81.91 mW and 46 mW of the top's own, and with the supply
+held at the 1,152 feed points of the bump array the drop reads::
+
+   drop/VDD: 10.733 % (at most 2.3), 75.1 mV at u_slice_5 (398.789, 114.75)
+   drop/VSS: 11.1 % (at most 2.3), 77.7 mV at u_slice_5 (399.762, 114.75)
+
+The worst nodes are the slices' own, at their centres, where the solver
+puts each slice's current; the four south slices read 75 mV and the north
+ones 58 mV. The top's own cells reach 38.1 mV (5.4%) in the channel between
+slices 5 and 6, and 10,076 of them are over 2.3%; the average drop is
+1.5 mV. The supply stacks from M8 down to the slices' M5 pins carry two rows
+of cuts since this pass, for the M6 tracks. How much of the drop lies in
+those stacks, in the M8 and M9 straps and at the slices' lumped nodes has not
+been measured yet.
+
+The trace of the GDS for LVS finds 9 shorts between top nets
+(``i2_valid to net1088 to net1091 to net1097`` and 8 more). They have the
+same cause as the ``macros:lef`` finding: ``i2_valid`` runs on M3 and M4
+0.44 um inside the south edge of ``u_slice_1`` (``net37254`` on M3, 0.86 um
+inside the north edge of ``u_slice_4``), a band that the clock tree stage
+LEF left free and that the routed slice fills. The top must be placed and
+routed against the slice's final LEF.
+
 The worst ``rel_ready`` path of DR-3 (``pass4/adularia_rpb_rel_ready_paths.txt``,
 the flow's extraction) misses by 290.8 ps at the release FIFO head: its port
 budget counts from the mean register arrival of 1,344 ps, the head's clock
