@@ -110,9 +110,9 @@ endef
 $(eval $(call backend_stages,rpb_slice,$$(SLICE_ORFS),$(FLOW_DIR)/rpb_slice/route.mk))
 
 # Timing views of the slice for the top, one corner a session, from an SDC whose clock port has
-# no driving cell. Views from the clock tree stage, with estimated wires, let the top be placed
-# while the slice is routed; the top's clock tree and everything after it read the views of the
-# routed slice with its extracted parasitics.
+# no driving cell, from the routed slice with its extracted parasitics. The top is floorplanned
+# with this LEF too: a LEF from an earlier stage leaves free the edge bands that the routed slice
+# fills, and the top's wires there short to the slice (run p4 r3, 9 shorts).
 define slice_views
 $(SLICE_WORK)/$(1).hash: $(SLICE_WORK)/$(2).hash flow-force
 	$$(call stage_hash,$(FLOW_DIR)/scripts/write_views.tcl)
@@ -126,10 +126,8 @@ $(SLICE_WORK)/$(1).done: $(SLICE_WORK)/$(1).hash $(SLICE_WORK)/$(2).done
 	touch $$@
 endef
 
-$(eval $(call slice_views,views_cts,cts,$(SLICE_WORK)/cts.odb,))
 $(eval $(call slice_views,views,final,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef))
 SLICE_VIEWS := $(SLICE_WORK)/views
-SLICE_VIEWS_CTS := $(SLICE_WORK)/views_cts
 
 # TOP
 TOP_WORK := $(FLOW_BUILD)/adularia_rpb
@@ -139,7 +137,6 @@ TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 TOP_ORFS_COMMON = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   TOP_RTL="$(TOP_RTL)" SLICE_RTL="$(SLICE_RTL)"
-TOP_ORFS_EARLY = $(TOP_ORFS_COMMON) SLICE_VIEWS=$(SLICE_VIEWS_CTS)
 TOP_ORFS = $(TOP_ORFS_COMMON) SLICE_VIEWS=$(SLICE_VIEWS)
 
 $(TOP_WORK)/netlist.hash: flow-force
@@ -151,12 +148,12 @@ $(TOP_WORK)/netlist.done: $(TOP_WORK)/netlist.hash
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	touch $@
 
-$(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views_cts.hash flow-force
+$(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/adularia_rpb/layout.mk $(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl \
 	  top_pins.tcl top_macros.tcl taps.tcl top_pdn.tcl wire_rc.tcl))
 
-$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views_cts.done
-	$(TOP_ORFS_EARLY) do-1_synth do-floorplan
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views.done
+	$(TOP_ORFS) do-1_synth do-floorplan
 	touch $@
 
 $(TOP_WORK)/globalplace.hash: $(TOP_WORK)/floorplan.hash flow-force
@@ -164,7 +161,7 @@ $(TOP_WORK)/globalplace.hash: $(TOP_WORK)/floorplan.hash flow-force
 	  placed_cells.tcl))
 
 $(TOP_WORK)/globalplace.done: $(TOP_WORK)/globalplace.hash $(TOP_WORK)/floorplan.done
-	$(TOP_ORFS_EARLY) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/globalplace.odb
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_WORK)/scan_chains.txt
 	touch $@
@@ -174,13 +171,9 @@ $(TOP_WORK)/place.hash: $(TOP_WORK)/globalplace.hash flow-force
 	  top_fanout_trees.tcl))
 
 $(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/globalplace.done
-	$(TOP_ORFS_EARLY) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/place.odb
 	touch $@
-
-# The top's clock tree is balanced against the routed slice's views.
-$(TOP_WORK)/cts.hash: $(SLICE_WORK)/views.hash
-$(TOP_WORK)/cts.done: $(SLICE_WORK)/views.done
 
 $(eval $(call backend_stages,adularia_rpb,$$(TOP_ORFS),$(FLOW_DIR)/adularia_rpb/route.mk,\
   $(addprefix $(FLOW_DIR)/scripts/,top_cts_pre.tcl top_off_slices.tcl),\
@@ -193,7 +186,7 @@ $(FLOW_BUILD)/%/place_report.hash: $(FLOW_BUILD)/%/place.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/place_report.tcl)
 
 $(FLOW_BUILD)/%/place_report.done: $(FLOW_BUILD)/%/place_report.hash $(FLOW_BUILD)/%/place.done
-	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS_EARLY)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl \
+	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl \
 	  RUN_LOG_NAME_STEM=place_report FLOW_REPORT=$(FLOW_BUILD)/$*
 	touch $@
 
@@ -248,8 +241,8 @@ flow-slice-check: $(SLICE_WORK)/place.done
 	  CHECK_ODB=$(SLICE_WORK)/place.odb
 
 flow-top-check: $(TOP_WORK)/place.done
-	$(call flow_checks,$(TOP_ORFS_EARLY),$(TOP_WORK)/place.odb,adularia_rpb)
-	$(TOP_ORFS_EARLY) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_channels.tcl RUN_LOG_NAME_STEM=check_channels \
+	$(call flow_checks,$(TOP_ORFS),$(TOP_WORK)/place.odb,adularia_rpb)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_channels.tcl RUN_LOG_NAME_STEM=check_channels \
 	  CHECK_ODB=$(TOP_WORK)/place.odb
 
 # TARGETS
