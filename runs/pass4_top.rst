@@ -360,11 +360,17 @@ them in the RTL:
 
 That run was stopped in its DRC windows (ten jobs, about four windows a
 minute of 960) and started again with these entries and fifteen jobs
-(commit 6725546). Its results, check by check, are in the run table of the
-README and in ``signoff/pending``. Equivalence, the RTL comparison, the
-gate-level bench, structure, crossings, placement, grid, power, parasitics
-and corners pass. The misses are the slack, clock, electrical and macro
-checks:
+(commit 6725546). It took 2 h 12 min. DRC, which ran its deck on 960 of the
+die's 4,800 windows, reported after 1 h 54 min and the routing check after
+2 h 07 min.
+Its verdict::
+
+   SIGNOFF FAIL adularia_rpb (not signed off): 22 passed; failed: lvs; open: macros, ir, slack,
+   clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Equivalence, the RTL comparison, the gate-level bench, structure, crossings,
+placement, grid, routing (no marker, open or short), DRC, power, parasitics
+and corners pass. The misses:
 
 - Setup -731.1 ps at SS on 1,930 of 19,569 endpoints, hold -233.5 ps at FF
   on 636, as in the flow's report. Recovery misses by 282.8 ps from
@@ -410,6 +416,62 @@ The worst ``rel_ready`` path of DR-3 (``pass4/adularia_rpb_rel_ready_paths.txt``
 the flow's extraction) misses by 290.8 ps at the release FIFO head: its port
 budget counts from the mean register arrival of 1,344 ps, the head's clock
 arrives at 1,115 ps, and a hold buffer of 162 ps sits on the input.
+
+Flat timing of p4 r3
+--------------------
+
+``scripts/flat_timing.py`` reads the top's and the slices' routed netlists
+and the sign-off extraction of both levels in ``sta``, one session a mode and
+corner, and sets the result beside the top's sign-off by slice views
+(``pass4/adularia_rpb_flat_timing.txt``). Its first run on a routed top
+stopped twice on its own inputs, as it should: the sign-off output names its
+parasitics by corner (``SS.spef``), not ``slow.spef``, and the kit holds a
+second release of one fast library, which the script now skips by reading
+the flow's releases by date. The views' slack figures had been looked up
+under the same wrong names, and a missing figure now fails the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Mode
+     - Corner
+     - Flat setup (ps)
+     - Views setup (ps)
+     - Flat hold (ps)
+     - Views hold (ps)
+   * - func
+     - slow
+     - -819.4
+     - -731.1
+     - -238.4
+     - -226.4
+   * - func
+     - fast
+     - -356.6
+     - -348.5
+     - -233.5
+     - -233.5
+   * - shift
+     - slow
+     - -1,002.3
+     - -1,063.1
+     - -110.7
+     - -226.4
+   * - shift
+     - fast
+     - -414.5
+     - -409.1
+     - -162.1
+     - -233.5
+
+Flat timing is 88 ps worse than the views in setup at the slow corner. The
+worst flat path, ``u_ingress.lk_client[2]`` to ``u_verdict.a_client[2]``
+inside slice 7, reads -819.4 ps, where the views end it at the slice's pin
+at -707.6 ps; the release FIFO's accept paths into ``u_queue.accept_ctx_q``
+read 45 ps worse flat. The slice's views are optimistic by that much on
+paths that end on a slice register near its pins, and the top's repair must
+aim past them. In the shift mode the views are pessimistic in hold.
 
 Open
 ----

@@ -35,31 +35,46 @@ def main():
 
     failed = False
     rows = []
+    signoff_corner = {"slow": "SS", "fast": "FF"}
+    runs = []
     for mode in MODES:
         for corner in CORNERS:
             env = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_TOP_OUT=args.top,
                        FLAT_SLICE_OUT=args.slice, FLAT_REPORTS=args.out,
                        FLAT_SDC=f"flow/sdc/adularia_rpb.{mode}.sdc")
             log_path = os.path.join(args.out, f"sta_{mode}_{corner}.log")
-            try:
-                result = subprocess.run(["sta", "-no_init", "-exit", "scripts/flat_timing.tcl"], env=env,
-                                        capture_output=True, text=True, timeout=args.timeout)
-            except subprocess.TimeoutExpired:
-                print(f"FAIL: sta timed out on {mode} {corner}")
-                return 1
-            with open(log_path, "w") as log:
-                log.write(result.stdout + result.stderr)
-            found = [LINE.match(line) for line in result.stdout.splitlines()]
-            found = [match for match in found if match]
-            if result.returncode != 0 or len(found) != 1 or "FAIL:" in result.stdout:
-                print(f"FAIL: sta on {mode} {corner} did not finish, see {log_path}")
-                return 1
-            setup, setup_tns, hold, hold_tns = (float(value) for value in found[0].groups()[2:])
-            by_views = (signoff_slack(top_report, f"setup_slack_{mode}_{corner}_ns"),
-                        signoff_slack(top_report, f"hold_slack_{mode}_{corner}_ns"))
-            rows.append((mode, corner, setup, setup_tns, hold, hold_tns) + by_views)
-            if setup < 0 or hold < 0:
-                failed = True
+            log = open(log_path, "w")
+            process = subprocess.Popen(["sta", "-no_init", "-exit", "scripts/flat_timing.tcl"], env=env,
+                                       stdout=log, stderr=subprocess.STDOUT, text=True)
+            runs.append((mode, corner, log_path, log, process))
+
+    # The four sessions run side by side, each with one mode and one corner.
+    for mode, corner, log_path, log, process in runs:
+        try:
+            returncode = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            for other in runs:
+                other[4].kill()
+            print(f"FAIL: sta timed out on {mode} {corner}")
+            return 1
+        log.close()
+        with open(log_path) as handle:
+            output = handle.read()
+        found = [LINE.match(line) for line in output.splitlines()]
+        found = [match for match in found if match]
+        if returncode != 0 or len(found) != 1 or "FAIL:" in output:
+            print(f"FAIL: sta on {mode} {corner} did not finish, see {log_path}")
+            return 1
+        setup, setup_tns, hold, hold_tns = (float(value) for value in found[0].groups()[2:])
+        name = signoff_corner[corner]
+        by_views = (signoff_slack(top_report, f"setup_slack_{mode}_{name}_ns"),
+                    signoff_slack(top_report, f"hold_slack_{mode}_{name}_ns"))
+        if None in by_views:
+            print(f"FAIL: {report_path} has no slack figures for {mode} {name}")
+            return 1
+        rows.append((mode, corner, setup, setup_tns, hold, hold_tns) + by_views)
+        if setup < 0 or hold < 0:
+            failed = True
 
     def show(value):
         return "-" if value is None else f"{value:.1f}"

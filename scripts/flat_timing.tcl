@@ -18,9 +18,10 @@ proc need {path} {
 set kit_libs $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [dict get {slow SS typical TT fast FF} $corner]
 set libs {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
+# The kit holds a later SIMPLE_RVT_FF release too; the flow's releases are read.
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
   foreach flavour {LVT RVT SLVT} {
-    lappend libs {*}[glob -nocomplain $kit_libs/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*]
+    lappend libs {*}[glob -nocomplain $kit_libs/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${release}.lib*]
   }
 }
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
@@ -43,14 +44,14 @@ link_design adularia_rpb
 set ::clock_tree_built 1
 read_sdc [need $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
-read_spef [need $top_out/parasitics/$corner.spef]
+read_spef [need $top_out/parasitics/$process.spef]
 set slices [get_cells -filter "ref_name == rpb_slice" *]
 if {[llength $slices] != 8} {
   puts "FAIL: found [llength $slices] slice instances, expected 8"
   exit 1
 }
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] [need $slice_out/parasitics/$corner.spef]
+  read_spef -path [get_full_name $slice] [need $slice_out/parasitics/$process.spef]
 }
 report_parasitic_annotation > $report_dir/annotation_${mode}_${corner}.rpt
 

@@ -32,8 +32,9 @@ RTL is frozen at commit ce332c4 (`runs/rtl_freeze.rst`): slice outline
   slow corner against 729 ps at the slices' clock pins. Its whole
   `signoff run` in both modes (commit 6725546, below) passes equivalence,
   the RTL comparison, the gate-level bench, structure, crossings, placement,
-  grid, power, parasitics and corners, and misses slack, clocks, electrical
-  and the slice LEF check.
+  grid, routing, DRC, power, parasitics and corners. It fails LVS on 9
+  shorts and misses IR drop, slack, clocks, electrical and the slice LEF
+  check.
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
@@ -45,14 +46,24 @@ its figure.
 | lock, design, size, bench, coverage, mutants | pass | coverage and mutants as in the table below |
 | equiv, rtl, gatesim | pass | scan compared with `scan_en` and `scan_mode` at 0 |
 | structure, crossings | pass | 12 constant `cfg_rdata` bits listed; register port handshake listed |
-| placement, grid, parasitics, corners | pass | |
-| power | pass | each slice counts with the 81.91 mW of its own run |
+| placement, grid, parasitics, corners, sdc, constrained, exceptions, goals | pass | |
+| routing | pass | no router marker, open or short on the database; 2,980 mm, 754,436 vias |
+| drc | pass | the deck ran on 960 of the die's 4,800 windows, as the command draws them |
+| power | pass | 700.9 mW; each slice counts with the 81.91 mW of its own run |
 | antenna | n/a | the kit has no antenna rules |
+| lvs | fail | 9 shorts in the GDS trace, where top wires run in a slice's edge band that the clock tree stage LEF left free |
 | macros | open | the slice master is from the slice's clock tree stage (11 obstruction layers differ from the final LEF) |
-| slack | open | setup -731.1 ps (SS), hold -233.5 ps (FF), recovery -282.8 ps (SS) from `rst_n` |
+| ir | open | 10.73% on VDD, 11.10% on VSS against 2.3%, worst at the south slices' own nodes; the top's cells reach 5.4% |
+| slack | open | setup -731.1 ps (func, SS), -1,063 ps (shift, SS, from `rst_n`); hold -235.6 ps (TT); recovery -282.8 ps (SS) from `rst_n` |
 | clocks | open | port skew 227.2 ps, clock slew 151.9 ps at one pin |
 | electrical | open | 1,708 pins over 320 ps slew at SS, worst the unbuffered `scan_mode` (4.05 ns) |
-| ir, routing, drc, lvs, levels, record | running at this commit | |
+| levels, record | open | the slice's whole run says FAIL; no recorded figures |
+
+The verdict is `SIGNOFF FAIL adularia_rpb (not signed off): 22 passed;
+failed: lvs; open: macros, ir, slack, clocks, electrical, levels, record`
+(run of commit 6725546, 2 h 12 min at 15 jobs). The flow now floorplans the
+top with the slice's final LEF (98f8f25), which removes the cause of the LVS
+and macro findings in the next top run.
 
 ## Targets and results
 
@@ -76,9 +87,10 @@ its figure.
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p2 r6, top p4 r3 |
 | Scan chains | every chain shifts in order | slice final netlist: 12 chains, 5,784 flops; top final netlist with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `make scan-slice`, p2 r6; `make scan-top`, p4 r3 |
-| Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top not run | sign-off `power,ir` on p2 r6 |
+| Static IR drop | 0.7% slice, 2.3% top | slice VDD 1.87%, VSS 1.77% (miss), at the state table; top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW | sign-off p2 r6; top sign-off p4 r3 |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
-| Top routing, DRC, LVS | clean | global routing 217 of overflow (p4 r3); detailed routing 0 violations after 11 iterations; DRC and LVS by the whole sign-off run below | top p4 r3, 49af028 |
+| Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
+| Top routing, DRC, LVS | clean | global routing 217 of overflow; detailed routing 0 violations after 11 iterations; sign-off routing and DRC pass (DRC on 960 of 4,800 windows); LVS 9 shorts | top p4 r3, sign-off at 6725546 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -148,8 +160,8 @@ Open:
   and long routed wires with no repair after global routing), recovery from
   `rst_n` to the register side's reset synchronizers, and a top floorplan
   made with the slice's final LEF.
-- The end of the top's whole `signoff run` (IR drop, routing, DRC, LVS),
-  running on the p4 r3 database at this commit, and flat timing after it.
+- The top's static drop (10.73% against 2.3%) and its LVS shorts (a new
+  top run with the final slice LEF).
 - The slice's IR is worst at the centre nodes of the small macros in the west
   strip, where three M5 straps cross an 8.4 um wide macro; denser straps over
   those macros are the next step.
