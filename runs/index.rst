@@ -300,4 +300,4 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - -228.9
      - 217 (after 10 extra iterations)
      - 0 router violations
-     - M6 not derated (the router halves it over the slices' M5 obstruction), incremental routes skipped after the overflowing route (commit 49af028); detailed routing at twelve threads, eleven iterations, 3 h 02 min, 2,980 mm of wire; design area 277,429 um2 (60%); routed timing from the flow's extraction, register latency 1,599 ps against 729 ps at the slices; record ``pass4_top.rst``
+     - M6 not derated (the router halves it over the slices' M5 obstruction), incremental routes skipped after the overflowing route (commit 49af028); detailed routing at twelve threads, eleven iterations, 3 h 02 min, 2,980 mm of wire; design area 277,429 um2 (60%); routed timing from the flow's extraction, register latency 1,599 ps against 729 ps at the slices; whole sign-off (6725546): FAIL, 22 checks pass, routing and DRC pass, LVS 9 shorts (clock tree stage slice LEF), IR 10.73%, flat setup -819.4 ps; record ``pass4_top.rst``

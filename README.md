@@ -109,7 +109,9 @@ Closed:
   SDC per level with the scan enable free.
 - The flow's stages through GDS for both levels, content-hashed, with the
   slice's timing views for the top, one corner a session, carrying a slew
-  limit. Both levels have been through all of them (slice p2 r6, top p4 r3).
+  limit. Both levels have been through all of them and through a whole
+  `signoff run` in both modes (slice p2 r6, top p4 r3), with the flat timing,
+  scan shift and four-state scripts run on the results.
 - The slice floorplan: a central band with no macro, write data per pin
   channel, west pins within the band, vertical scan bands; global routing
   with no overflow and detailed routing with no violation.
