@@ -161,7 +161,10 @@ an entry marked open has no such run yet.
        ``u_link_0`` read data to its read address. The routed slice of run
        p2 r6 reads a static drop of 1.87% on VDD and 1.77% on VSS against its
        0.7% share, worst at the state table in the west strip, so the slice
-       misses its share. The top's ``ir`` check is open
+       misses its share. The routed top of run p4 r3 reads 10.73% on VDD
+       and 11.10% on VSS against its 2.3% share at 700.9 mW, worst at the
+       south slices, and its own cells reach 5.4% beside slice 5, so the top
+       misses its share too
    * - SR-1
      - In A1 a draining client's last cell waits in the release FIFO while a
        new frame of the client is stored and read. If the return follows the
