@@ -62,8 +62,8 @@ its figure.
 The verdict is `SIGNOFF FAIL adularia_rpb (not signed off): 22 passed;
 failed: lvs; open: macros, ir, slack, clocks, electrical, levels, record`
 (run of commit 6725546, 2 h 12 min at 15 jobs). The flow now floorplans the
-top with the slice's final LEF (98f8f25), which removes the cause of the LVS
-and macro findings in the next top run.
+top with the slice's final LEF (98f8f25), the cause of the LVS and macro
+findings; no top run has been made with it yet.
 
 ## Targets and results
 
