@@ -216,7 +216,8 @@ From a clean clone of 16756af with an empty build folder and an empty home
 folder, `.ci/run` passed in about 24 minutes with `make -j2`, on a shared
 machine. Flow runs are pinned at `FLOW_CORES` threads: 8 for the slice's full
 runs, 6 for its ECO rounds and the top's third pass, and 8 for the top's
-fourth pass up to global routing, 12 for its detailed routing (p4 r3).
+fourth pass up to global routing, 12 for its detailed routing and finishing
+(p4 r3).
 
 ## Layout of the repository
 
