@@ -42,6 +42,11 @@ set dbu [$block getDbUnitsPerMicron]
 set window [expr {$::env(PORT_BALANCE_PS) * 1.0}]
 set radius [expr {round($::env(PORT_BALANCE_RADIUS) * $dbu)}]
 
+# Leaf clock nets are routed on the signal layers M2 and M3 (the router keeps the clock layers for
+# nets between buffers), where the sign-off extraction of run p5 r6 gave 53.8 ohm/um and
+# 0.180 fF/um. Only clock arrivals are read here, so the estimate takes those values while the
+# registers are moved, and the stage's signal values after.
+set_wire_rc -signal -resistance 5.38E-02 -capacitance 1.80E-01
 foreach round {1 2} {
   estimate_parasitics -placement
   set arrivals [dict create]
@@ -106,3 +111,4 @@ foreach round {1 2} {
 foreach entry $stuck {
   utl::info FLW 981 "Port register left in place: $entry ps."
 }
+set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
