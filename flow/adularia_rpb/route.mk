@@ -5,6 +5,10 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/flow/sdc/adularia_rpb.flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# Local trees below the taps: leaf clusters of at most 20 um and 20 registers, as in the slice,
+# since leaf nets run on M2 and M3 (49.4 ohm/um in the sign-off extraction of run p4 r3).
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 20
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN = 15

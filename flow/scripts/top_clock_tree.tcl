@@ -595,6 +595,12 @@ if {[info commands ::rpb_tree_clock_tree_synthesis] eq ""} {
   rename ::clock_tree_synthesis ::rpb_tree_clock_tree_synthesis
   proc ::clock_tree_synthesis {args} {
     uplevel 1 [list ::rpb_tree_clock_tree_synthesis {*}$args]
+    if {[info exists ::leaf_wire_rc]} {
+      set_wire_rc -signal -resistance [lindex $::leaf_wire_rc 0] -capacitance [lindex $::leaf_wire_rc 1]
+    }
     ::rpb_tree_balance
+    if {[info exists ::signal_wire_rc]} {
+      set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+    }
   }
 }

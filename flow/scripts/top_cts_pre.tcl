@@ -7,3 +7,16 @@ source $::env(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 # The tree builder is left only the local trees below the taps, and its call is followed by the
 # balancing (top_clock_tree.tcl).
 source $::env(FLOW_SCRIPTS_DIR)/top_clock_tree.tcl
+
+# WIRE MODEL OF THE TOP'S TREE STAGE
+# cts_pre.tcl leaves the slice's values; the top takes its own, from the sign-off extraction of
+# run p4 r3 (scripts/wire_calibration.py, slow corner): signal nets 23.8 ohm/um and 0.169 fF/um
+# (mostly long nets on M4 to M7, where the platform's single value reads 32.3), clock nets
+# between buffers 23.1 and 0.152, and leaf clock nets 49.4 and 0.159, since the router keeps
+# the clock layers for nets between buffers only and runs the leaves on M2 and M3. The
+# balancing reads clock arrivals with the leaf values (top_clock_tree.tcl); the repair after
+# the tree takes the signal values.
+set ::signal_wire_rc {2.38E-02 1.69E-01}
+set ::leaf_wire_rc {4.94E-02 1.59E-01}
+set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+set_wire_rc -clock -resistance 2.31E-02 -capacitance 1.52E-01
