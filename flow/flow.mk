@@ -199,7 +199,7 @@ $(FLOW_BUILD)/%/place_report.done: $(FLOW_BUILD)/%/place_report.hash $(FLOW_BUIL
 
 # Slack, worst paths, skew and a picture after the clock tree and of the final layout, the
 # latter with the extracted parasitics.
-.SECONDARY: $(foreach level,rpb_slice adularia_rpb,$(foreach stage,cts final,$(FLOW_BUILD)/$(level)/$(stage)_report.hash))
+.SECONDARY: $(foreach level,rpb_slice adularia_rpb,$(foreach stage,cts grt final,$(FLOW_BUILD)/$(level)/$(stage)_report.hash))
 $(FLOW_BUILD)/%/cts_report.hash: $(FLOW_BUILD)/%/cts.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/stage_report.tcl $(FLOW_DIR)/scripts/port_latency.tcl)
 
@@ -210,6 +210,17 @@ $(FLOW_BUILD)/%/cts_report.done: $(FLOW_BUILD)/%/cts_report.hash $(FLOW_BUILD)/%
 	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_report.tcl \
 	  RUN_LOG_NAME_STEM=cts_report REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_SPEF= REPORT_STAGE=cts \
 	  FLOW_REPORT=$(FLOW_BUILD)/$*
+	touch $@
+
+$(FLOW_BUILD)/%/grt_report.hash: $(FLOW_BUILD)/%/grt.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/stage_report.tcl $(FLOW_DIR)/scripts/port_latency.tcl)
+
+# After global routing, with the wires of the global route, which is where a run is judged
+# before detailed routing.
+$(FLOW_BUILD)/%/grt_report.done: $(FLOW_BUILD)/%/grt_report.hash $(FLOW_BUILD)/%/grt.done
+	$(if $(filter rpb_slice,$*),$(SLICE_ORFS),$(TOP_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=grt_report REPORT_ODB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_SPEF=global_routing \
+	  REPORT_STAGE=grt FLOW_REPORT=$(FLOW_BUILD)/$*
 	touch $@
 
 $(FLOW_BUILD)/%/final_report.done: $(FLOW_BUILD)/%/final_report.hash $(FLOW_BUILD)/%/final.done
@@ -288,7 +299,7 @@ flow-slice-place: $(SLICE_WORK)/place.done $(SLICE_WORK)/place_report.done
 flow-slice-views: $(SLICE_WORK)/views.done
 .PHONY: flow-slice-cts flow-slice-grt flow-slice-route flow-slice-final
 flow-slice-cts: $(SLICE_WORK)/cts.done $(SLICE_WORK)/cts_report.done
-flow-slice-grt: $(SLICE_WORK)/grt.done
+flow-slice-grt: $(SLICE_WORK)/grt.done $(SLICE_WORK)/grt_report.done
 flow-slice-route: $(SLICE_WORK)/route.done
 flow-slice-final: $(SLICE_WORK)/final.done $(SLICE_WORK)/final_report.done
 
@@ -304,7 +315,7 @@ flow-top-globalplace: $(TOP_WORK)/globalplace.done
 flow-top-place: $(TOP_WORK)/place.done $(TOP_WORK)/place_report.done
 .PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final
 flow-top-cts: $(TOP_WORK)/cts.done $(TOP_WORK)/cts_report.done
-flow-top-grt: $(TOP_WORK)/grt.done
+flow-top-grt: $(TOP_WORK)/grt.done $(TOP_WORK)/grt_report.done
 flow-top-route: $(TOP_WORK)/route.done
 flow-top-final: $(TOP_WORK)/final.done $(TOP_WORK)/final_report.done
 include $(FLOW_DIR)/eco.mk

@@ -1,7 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
 source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
-if {$::env(REPORT_SPEF) ne ""} {
+# REPORT_SPEF names the extracted parasitics, or is global_routing for the wires of the global
+# route, or is empty for wires estimated from the placement.
+if {$::env(REPORT_SPEF) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} elseif {$::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
 } else {
   estimate_parasitics -placement
