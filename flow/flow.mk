@@ -11,7 +11,16 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # A stage is redone when the content of what it reads changes, never because of a file date.
 # Each stage keeps the hash of its inputs in NAME.hash, rewritten only when the hash differs,
 # and NAME.done marks the last run that finished with those inputs.
-FLOW_TOOLS_VERSION := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+# A probe that gives nothing would change every hash and redo every stage, so it stops make.
+OPENROAD_VERSION := $(strip $(shell openroad -version 2>/dev/null))
+YOSYS_VERSION := $(strip $(shell yosys -V 2>/dev/null))
+ifeq ($(OPENROAD_VERSION),)
+$(error openroad -version gave no version; the stage stamps cannot be computed)
+endif
+ifeq ($(YOSYS_VERSION),)
+$(error yosys -V gave no version; the stage stamps cannot be computed)
+endif
+FLOW_TOOLS_VERSION := $(OPENROAD_VERSION)  $(YOSYS_VERSION)
 
 define stage_hash
 	@mkdir -p $(dir $@)
