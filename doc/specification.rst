@@ -252,16 +252,16 @@ Structure
 ~~~~~~~~~
 
 - ``rst_n`` enters an ``rpb_reset_sync`` in the ``core_clk`` domain. Its output
-  loads two distribution registers in the top in the same cycle. The first
-  resets the top's core registers in the west strip, the channels and the
-  north strip, and drives the ``rst_n`` input of each slice. Each slice
-  registers it once more at its edge. The second resets the east strip (drain
-  channel registers, arbiter, release FIFO, pass bus stage 6, verdict
-  pipeline registers and pass output registers), so that no reset net
-  crosses the whole die. Both leave reset at the same edge, so the edge
-  counts under Resets in the Interface document hold for every register. The
-  second register holds the inverted value, because synthesis would
-  otherwise merge the two.
+  loads eleven distribution registers in the top in the same cycle, one for
+  each region: one for each slice, placed beside its ``rst_n`` pin (the slice
+  registers it once more at its edge), one for the ingress stage in the west
+  strip, one for the pass bus stages and the command unit, and one for the
+  east strip (drain channel registers, arbiter, release FIFO, pass bus stage
+  6, verdict pipeline registers and pass output registers). Every region thus
+  leaves reset at the same edge, so the edge counts under Resets in the
+  Interface document hold for every register, and no reset net crosses the
+  die. The east copy holds the inverted value, and the synthesis script keeps
+  the others apart, because synthesis would otherwise merge equal registers.
 - ``reg_rst_n`` enters an ``rpb_reset_sync`` in the ``reg_clk`` domain, which
   resets the register side of the register port.
 - The register side sees the core's distributed reset through an ``rpb_sync``,
@@ -272,11 +272,14 @@ Structure
 - With ``scan_mode`` at 1 the reset synchronizers pass their ports straight
   through, which gives the tester direct control of both resets.
 - Placement. The four synchronizers are held in the north strip under the
-  reset pins. The placer sets the two distribution registers between them and
-  their loads, and each drives a balanced buffer tree of at most 24 loads a
-  buffer, so that every register and slice sees the release at the same clock
-  edge. The path from a distribution register to its farthest register is
-  timed as any other core path, in one cycle.
+  reset pins. The placer sets each distribution register among its loads,
+  and each drives a buffer tree of its own region. The hop from the
+  synchronizer to each distribution register, up to about 770 um to the
+  south slices, and the hop from each distribution register to its loads are
+  timed as any other core path, in one cycle. A single distribution register
+  for the west strip, the channels and the slices was placed in the west
+  strip in run p6 r1, 380 um and 1.1 ns of buffers from slice 4's pin
+  (-552.9 ps at placement).
 - Timing. Both reset pins are asynchronous to both clocks. Their paths to
   the synchronizers are bound to 1 ns counted from the clock pin, not from the
   registers' mean clock arrival, and have no hold check. The synchronizers'

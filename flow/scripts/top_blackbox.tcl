@@ -19,3 +19,14 @@ set kept [tee -q -s result.string select -count rpb_ingress*/w:i3_valid rpb_pass
 if {![regexp {(\d+) objects} $kept -> count] || $count != 2} {
   error "stage 3 valid registers: expected 2 kept, found '$kept'"
 }
+
+# REGIONAL RESET COPIES
+# Each region's copy of the core reset distribution register loads the same value in the same
+# cycle, and synthesis would merge them into the one register that p6 r1 placed in the west strip,
+# 380 um and 1.1 ns of buffers from slice 4 (-552.9 ps at placement).
+setattr -set keep 1 {rpb_reset_ctrl*/t:$*dff*}
+set kept [tee -q -s result.string select -count rpb_reset_ctrl*/w:core_reset_n rpb_reset_ctrl*/w:west_reset_n \
+  {rpb_reset_ctrl*/w:g_slice[*].copy_n} %u %u %ci1 {t:$*dff*} %i a:keep %i]
+if {![regexp {(\d+) objects} $kept -> count] || $count != 10} {
+  error "reset copies: expected 10 kept, found '$kept'"
+}

@@ -45,6 +45,8 @@ module adularia_rpb (
   localparam int RELEASE_DEPTH = 8;
 
   logic             core_reset_n;
+  logic             west_reset_n;
+  logic [7:0]       slice_reset_n;
   logic             east_reset_n;
   logic             reg_reset_n;
   logic             core_out_of_reset;
@@ -111,6 +113,8 @@ module adularia_rpb (
     .reg_rst_n         (reg_rst_n),
     .scan_mode         (scan_mode),
     .core_reset_n      (core_reset_n),
+    .west_reset_n      (west_reset_n),
+    .slice_reset_n     (slice_reset_n),
     .east_reset_n      (east_reset_n),
     .reg_reset_n       (reg_reset_n),
     .core_out_of_reset (core_out_of_reset),
@@ -121,7 +125,7 @@ module adularia_rpb (
 
   rpb_ingress u_ingress (
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (west_reset_n),
     .scan_en    (scan_en),
     .ing_valid  (ing_valid),
     .ing_data   (ing_data),
@@ -271,7 +275,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_0 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[0]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[11:0]),
@@ -309,7 +313,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_1 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[1]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[23:12]),
@@ -347,7 +351,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_2 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[2]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[35:24]),
@@ -385,7 +389,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_3 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[3]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[47:36]),
@@ -423,7 +427,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_4 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[4]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[59:48]),
@@ -461,7 +465,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_5 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[5]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[71:60]),
@@ -499,7 +503,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_6 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[6]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[83:72]),
@@ -537,7 +541,7 @@ module adularia_rpb (
 
   rpb_slice u_slice_7 (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (slice_reset_n[7]),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in[95:84]),

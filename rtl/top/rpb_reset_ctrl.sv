@@ -5,7 +5,9 @@ module rpb_reset_ctrl (
   input  logic rst_n,
   input  logic reg_rst_n,
   input  logic scan_mode,
-  output logic core_reset_n,       // clk, to the slices and the west and middle of the top
+  output logic core_reset_n,       // clk, pass bus stages and command unit
+  output logic west_reset_n,       // clk, ingress stage in the west strip
+  output logic [7:0] slice_reset_n,  // clk, one copy beside each slice's rst_n pin
   output logic east_reset_n,       // clk, to the release path and pass outputs on the east edge
   output logic reg_reset_n,        // reg_clk
   output logic core_out_of_reset,  // reg_clk view of rst_n
@@ -24,8 +26,27 @@ module rpb_reset_ctrl (
     .rst_sync_n  (core_reset_sync_n)
   );
 
+  // REGIONAL COPIES
+  // Every copy loads in the same cycle, so each region leaves reset at the same
+  // edge. Each sits with its own loads, so that no reset net spans the die.
+  // Synthesis keeps them apart (flow/scripts/top_blackbox.tcl).
+
   always_ff @(posedge clk) begin
     core_reset_n <= core_reset_sync_n;
+  end
+
+  always_ff @(posedge clk) begin
+    west_reset_n <= core_reset_sync_n;
+  end
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    logic copy_n;
+
+    always_ff @(posedge clk) begin
+      copy_n <= core_reset_sync_n;
+    end
+
+    assign slice_reset_n[slice] = copy_n;
   end
 
   // EAST COPY
