@@ -15,9 +15,11 @@ export CTS_CLUSTER_SIZE = 20
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS = 2
 # Port registers further than 20 ps from the mean clock arrival move to a better leaf within
-# 20 um (flow/scripts/port_balance.tcl), since a leaf net runs on M2 and M3 at 54 ohm/um.
+# 30 um (flow/scripts/port_balance.tcl). The balance reads leaf wires at the extracted 54 ohm/um;
+# at 20 um the lookup registers below the state table found no earlier net and stayed 55 ps
+# late (run p6 r1, global route).
 export PORT_BALANCE_PS = 20
-export PORT_BALANCE_RADIUS = 20
+export PORT_BALANCE_RADIUS = 30
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1

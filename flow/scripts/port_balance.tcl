@@ -112,10 +112,11 @@ foreach round {1 2} {
 # LEAVES OF THEIR OWN
 # Port registers on the free clock sit on its latest leaves and stay late when no leaf of their
 # own source near them is earlier (the lookup registers below the state table, 55 to 66 ps late
-# in run p6 r1). Each such group gets a leaf buffer of its own at its centre, driven from the
-# latest net of the same source one or more levels up whose driver arrives early enough to leave
-# room for the buffer, and the buffer is sized for the group's mean arrival to come nearest the
-# port registers' mean. The registers still pass exactly one leaf buffer.
+# in run p6 r1). Each such group gets a leaf buffer of its own at its centre, driven from a net
+# of the same source one or more levels up. Of the nets whose driver stands within twice the
+# balance radius and arrives 15 to 150 ps before the mean (an SRAM's clock net among them),
+# the eight latest are tried with each buffer size, and the pair that brings the group's mean
+# arrival nearest the port registers' mean is kept. The registers still pass one leaf buffer.
 set leaf_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set leaf_radius [expr {round(2 * $::env(PORT_BALANCE_RADIUS) * $dbu)}]
@@ -126,16 +127,17 @@ foreach entry $stuck {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   dict lappend late_groups [[$iterm getNet] getName] $iterm
 }
-# The SRAMs' own clock nets are left to them.
-set macro_clock_nets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend macro_clock_nets [[$iterm getNet] getName]
-    }
+
+proc ::group_error {iterms mean} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [::pin_arrival $pin]}]
   }
+  return [expr {$sum / [llength $iterms] - $mean}]
 }
+
 set new_leaves 0
 dict for {net_name iterms} $late_groups {
   set sx 0
@@ -149,17 +151,14 @@ dict for {net_name iterms} $late_groups {
   set cy [expr {round($sy / [llength $iterms])}]
   set source [[::clock_source [$block findNet $net_name]] getName]
 
-  # the latest upstream net that leaves at least 25 ps for a leaf buffer
-  set upstream ""
-  set upstream_arrival -1
+  set upstream {}
   foreach candidate [dict get $candidates $source] {
     lassign $candidate other x y other_arrival
-    if {$other_arrival > $mean - 25.0 || $other_arrival <= $upstream_arrival} continue
-    if {[lsearch -exact $macro_clock_nets [$other getName]] >= 0} continue
+    if {$other_arrival > $mean - 15.0 || $other_arrival < $mean - 150.0} continue
     if {abs($x - $cx) + abs($y - $cy) > $leaf_radius || ![::clear_path $x $y $cx $cy $::clock_macros]} continue
-    set upstream $other
-    set upstream_arrival $other_arrival
+    lappend upstream [list $other $other_arrival]
   }
+  set upstream [lrange [lsort -real -decreasing -index 1 $upstream] 0 7]
   if {$upstream eq ""} {
     utl::warn FLW 1020 "No upstream clock net near the late port registers of $net_name."
     continue
@@ -171,7 +170,6 @@ dict for {net_name iterms} $late_groups {
   $leaf setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block "clknet_port_$new_leaves"]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect $upstream
   [$leaf findITerm Y] connect $leaf_net
   foreach iterm $iterms {
     $iterm disconnect
@@ -179,25 +177,27 @@ dict for {net_name iterms} $late_groups {
   }
   global_connect
 
-  set best_cell ""
+  set best {}
   set best_error 1e9
-  foreach cell $leaf_cells {
-    replace_cell $leaf_name $cell
-    estimate_parasitics -placement
-    set sum 0.0
-    foreach iterm $iterms {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set sum [expr {$sum + [::pin_arrival $pin]}]
-    }
-    set error [expr {abs($sum / [llength $iterms] - $mean)}]
-    if {$error < $best_error} {
-      set best_cell $cell
-      set best_error $error
+  foreach entry $upstream {
+    set other [lindex $entry 0]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $other
+    foreach cell $leaf_cells {
+      replace_cell $leaf_name $cell
+      set error [::group_error $iterms $mean]
+      if {abs($error) < abs($best_error)} {
+        set best [list $other $cell]
+        set best_error $error
+      }
     }
   }
-  replace_cell $leaf_name $best_cell
-  utl::info FLW 1021 [format "Port registers of %s: %d on a leaf of their own (%s) from %s, %.1f ps from the mean." \
-    $net_name [llength $iterms] $best_cell [$upstream getName] $best_error]
+  lassign $best other cell
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $other
+  replace_cell $leaf_name $cell
+  utl::info FLW 1021 [format "Port registers of %s: %d on a leaf of their own (%s) from %s, %+.1f ps from the mean." \
+    $net_name [llength $iterms] $cell [$other getName] $best_error]
   incr new_leaves
 }
 estimate_parasitics -placement
