@@ -76,10 +76,10 @@ scan: scan-self-test scan-slice scan-top
 scan-self-test:
 	python3 scripts/scan_shift.py --self-test
 
-scan-slice: $(SLICE_WORK)/final.done
+scan-slice: $(SLICE_WORK)/eco.done
 	python3 scripts/scan_shift.py rpb_slice
 
-scan-top: $(TOP_WORK)/final.done $(SLICE_WORK)/final.done
+scan-top: $(TOP_WORK)/final.done $(SLICE_WORK)/eco.done
 	python3 scripts/scan_shift.py adularia_rpb
 
 # PROTOCOL MODELS

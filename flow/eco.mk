@@ -6,7 +6,7 @@ SLICE_ECO_PARASITICS := $(PROJECT_DIR)/build/signoff/rpb_slice_rc/parasitics
 SLICE_ECO_SPEF := $(SLICE_ECO_PARASITICS)/SS.spef $(SLICE_ECO_PARASITICS)/FF.spef
 
 $(SLICE_WORK)/eco_rc.done: $(SLICE_WORK)/final.done
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/rpb_slice.toml -j $(SIGNOFF_CORES) --only parasitics \
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/rpb_slice_route.toml -j $(SIGNOFF_CORES) --only parasitics \
 	  --out build/signoff/rpb_slice_rc
 	touch $@
 

@@ -1,17 +1,17 @@
 # REVISION A1
-# The metal-only change of each level, a script on its final A0 database that connects spare
-# cells and routes the nets that change. Its result is the flow variant a1, which ORFS finishes
+# The metal-only change of each level, a script on its final A0 database (the slice's after its
+# timing ECO) that connects spare cells and routes the nets that change. Its result is the flow variant a1, which ORFS finishes
 # into 6_final.odb, .spef and .gds beside the base. The top's A1 GDS takes the A1 slice's.
 A1_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,eco_a1_logic.tcl eco_a1_record.tcl)
 SLICE_A1_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/a1
 TOP_A1_RESULTS := $(TOP_WORK)/results/asap7/adularia_rpb/a1
 
-$(SLICE_WORK)/a1.hash: $(SLICE_WORK)/final.hash flow-force
+$(SLICE_WORK)/a1.hash: $(SLICE_WORK)/eco.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/eco_a1_slice.tcl $(A1_SCRIPTS))
 
-$(SLICE_WORK)/a1.done: $(SLICE_WORK)/a1.hash $(SLICE_WORK)/final.done
+$(SLICE_WORK)/a1.done: $(SLICE_WORK)/a1.hash $(SLICE_WORK)/eco.done
 	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_a1_slice.tcl \
-	  RUN_LOG_NAME_STEM=eco_a1 ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef
+	  RUN_LOG_NAME_STEM=eco_a1 ECO_ODB=$(SLICE_ECO_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef
 	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=a1 do-6_report do-gds
 	cp $(SLICE_A1_RESULTS)/6_1_fill.sdc $(SLICE_A1_RESULTS)/6_final.sdc
 	touch $@

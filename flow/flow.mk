@@ -138,7 +138,9 @@ $(SLICE_WORK)/$(1).done: $(SLICE_WORK)/$(1).hash $(SLICE_WORK)/$(2).done
 	touch $$@
 endef
 
-$(eval $(call slice_views,views,final,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef))
+# The slice is delivered after its timing ECO (flow/eco.mk), and the views are of that layout.
+SLICE_SIGNED := $(SLICE_WORK)/results/asap7/rpb_slice/eco
+$(eval $(call slice_views,views,eco,$(SLICE_SIGNED)/6_final.odb,$(SLICE_SIGNED)/6_final.spef))
 SLICE_VIEWS := $(SLICE_WORK)/views
 
 # TOP
@@ -288,10 +290,10 @@ endef
 .PHONY: targets targets-slice targets-top targets-bad
 targets: targets-slice targets-top
 
-targets-slice: $(SLICE_WORK)/final.done $(SLICE_WORK)/place.done
+targets-slice: $(SLICE_WORK)/eco.done $(SLICE_WORK)/place.done
 	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_utilization.tcl RUN_LOG_NAME_STEM=target_check_utilization \
 	  CHECK_ODB=$(SLICE_WORK)/place.odb
-	$(call target_checks,$(SLICE_ORFS),$(SLICE_RESULTS)/6_final.odb,rpb_slice)
+	$(call target_checks,$(SLICE_ORFS),$(SLICE_SIGNED)/6_final.odb,rpb_slice)
 
 targets-top: $(TOP_WORK)/final.done
 	$(call target_checks,$(TOP_ORFS),$(TOP_RESULTS)/6_final.odb,adularia_rpb)

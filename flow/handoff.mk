@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift
 HANDOFF_VARIANT_a0 := base
 HANDOFF_VARIANT_a1 := a1
 
-HANDOFF_RESULTS_rpb_slice_a0 ?= $(SLICE_WORK)/results/asap7/rpb_slice/base
+HANDOFF_RESULTS_rpb_slice_a0 ?= $(SLICE_WORK)/results/asap7/rpb_slice/eco
 HANDOFF_RESULTS_rpb_slice_a1 ?= $(SLICE_WORK)/results/asap7/rpb_slice/a1
 HANDOFF_RESULTS_adularia_rpb_a0 ?= $(TOP_WORK)/results/asap7/adularia_rpb/base
 HANDOFF_RESULTS_adularia_rpb_a1 ?= $(TOP_WORK)/results/asap7/adularia_rpb/a1

@@ -19,6 +19,8 @@ CASE_DIR = PROJECT / "tests/cases"
 
 SLICE = "rpb_slice"
 TOP = "adularia_rpb"
+# The slice is delivered after its timing ECO, the top from its base flow.
+VARIANT = {SLICE: "eco", TOP: "base"}
 
 # CELL MODELS
 # Behavioural models come from the typical Liberty files of every Vt. The clock gate has only a
@@ -715,7 +717,7 @@ def run_level(args):
     start = time.monotonic()
     level = args.level
     work = Path(args.work or PROJECT / "build/scan" / level).resolve()
-    netlist = Path(args.netlist or PROJECT / f"build/flow/{level}/results/asap7/{level}/base/6_final.v")
+    netlist = Path(args.netlist or PROJECT / f"build/flow/{level}/results/asap7/{level}/{VARIANT[level]}/6_final.v")
     chain_file = Path(args.chains or PROJECT / f"build/flow/{level}/scan_chains.txt")
     print(f"scan_shift {level}: netlist {netlist}, chains {chain_file}")
 
@@ -732,7 +734,7 @@ def run_level(args):
     slice_modules = None
     slice_chains = None
     if level == TOP:
-        slice_netlist = Path(args.slice_netlist or PROJECT / f"build/flow/{SLICE}/results/asap7/{SLICE}/base/6_final.v")
+        slice_netlist = Path(args.slice_netlist or PROJECT / f"build/flow/{SLICE}/results/asap7/{SLICE}/{VARIANT[SLICE]}/6_final.v")
         slice_chain_file = Path(args.slice_chains or PROJECT / f"build/flow/{SLICE}/scan_chains.txt")
         print(f"scan_shift {level}: slice netlist {slice_netlist}, slice chains {slice_chain_file}")
         slice_chains = read_chains(slice_chain_file)

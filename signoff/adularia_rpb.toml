@@ -24,7 +24,7 @@ sdc = ["flow/sdc/adularia_rpb.shift.sdc"]
 [[macro]]
 name = "rpb_slice"
 lef = "build/flow/rpb_slice/views/rpb_slice.lef"
-gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
+gds = "build/flow/rpb_slice/results/asap7/rpb_slice/eco/6_final.gds"
 lib = { slow = "build/flow/rpb_slice/views/rpb_slice_slow.lib", typical = "build/flow/rpb_slice/views/rpb_slice_typical.lib", fast = "build/flow/rpb_slice/views/rpb_slice_fast.lib" }
 
 [[macro]]

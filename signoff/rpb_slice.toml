@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/rpb_slice/synth.v"
-odb = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.odb"
-gds = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds"
+odb = "build/flow/rpb_slice/results/asap7/rpb_slice/eco/6_final.odb"
+gds = "build/flow/rpb_slice/results/asap7/rpb_slice/eco/6_final.gds"
 
 # MACRO POWER
 # The SRAM models carry no power, so each instance is given the power that the specification

@@ -14,7 +14,7 @@ gds = "build/flow/rpb_slice/results/asap7/rpb_slice/a1/6_final.gds"
 # A1 changes vias and the metal above M1 only, so every cell, pin and clock tree sink of the A0
 # database stays where it is, and so do its M1 wires.
 [frozen]
-start = "build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.odb"
+start = "build/flow/rpb_slice/results/asap7/rpb_slice/eco/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
 

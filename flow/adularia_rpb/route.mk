@@ -27,6 +27,6 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # FINISHING
 # The slice's layout is merged into the top's GDS.
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rpb_slice/results/asap7/rpb_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rpb_slice/results/asap7/rpb_slice/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
