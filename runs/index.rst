@@ -333,3 +333,35 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - scripted tree on the p4 r3 placement (commit 231ebe4): port skew 36.6 ps, clock slew 57.3 ps at TT; record ``pass5_top_trials.rst``
+   * - slice p6 r1
+     - global route
+     - -11.8
+     - -36.3
+     - +4.2
+     - 0
+     - n/a
+     - tree with the extracted wire model, 20 um leaf clusters, port balance within 20 um (commit f95ab65); port skew 55.0 ps at global route (lookup registers 50 to 55 ps late), stopped for r2; record ``pass6_slice.rst``
+   * - slice p6 r2
+     - GDS
+     - -24.7
+     - -426.1
+     - +1.1
+     - 0
+     - 0 router violations
+     - port balance within 30 um; detailed routing at nine threads; sign-off timing groups only: port skew 50.1 ps (one register over by 0.1 ps), clock slew 161.8 ps at TT on two write data registers hung on a branch net, 11 slew pins; goes to the ECO stage; record ``pass6_slice.rst``
+   * - slice p6 r3
+     - global route (stopped)
+     - n/a
+     - n/a
+     - -8.3
+     - GRT-0232
+     - n/a
+     - late port registers on leaves of their own (within 2 ps of the mean at the tree stage); the incremental route after the hold repair stopped on congestion after 47 min; step taken out (00edae6); record ``pass6_slice.rst``
+   * - top p6 r1
+     - tree (trial)
+     - -658.4
+     - -325,308.2
+     - -8.9
+     - not finished
+     - n/a
+     - p5 r6 slice views; stage 3 valid registers kept apart; the one core reset distribution register 1.1 ns from slice 4 (-552.9 ps at placement), answered by the regional copies of f861e38; global route stopped after 70 min while the router took the tree's rule off branch nets one at a time; record ``pass6_top_trials.rst``

@@ -1,0 +1,149 @@
+Slice sixth pass
+================
+
+Run p6 starts from the placement of p5 r6 (``pass5_slice.rst``) and builds the
+tree again three times. Each run is read at the tree stage, at global routing
+and, for r2 and r3, routed. The misses of p5 r6 that it answers are the port
+skew (71.1 ps against 50), setup on the write data inputs (-24.4 ps) and the
+hold delay cells on those inputs, all three of which follow from where the
+port registers sit in the tree.
+
+Wire model
+----------
+
+The port registers of p5 r6 were within 33 ps of their mean at the tree stage
+and 71 to 78 ps once routed. ``scripts/wire_calibration.py`` compares the
+routed wires of p5 r6 with sign-off's extraction of them (slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Nets
+     - Wire (um)
+     - ohm/um
+     - fF/um
+   * - signal
+     - 391,211
+     - 42.2
+     - 0.179
+   * - clock, leaf (reach a register)
+     - 16,075
+     - 53.8
+     - 0.180
+   * - clock, between buffers
+     - 8,055
+     - 27.5
+     - 0.176
+   * - platform estimate, signal / clock (M5)
+     -
+     - 32.3 / 19.3
+     - 0.173 / 0.172
+
+The router keeps the clock layers (M4 and M5) for nets between buffers only.
+Leaf nets take the signal layers and run on M2 and M3. The worst case was a
+branch under write data gate 1 that drove 15 leaf buffers over 34 x 66 um:
+14 ps of wire at the tree stage, 70 ps extracted (3.3 kOhm to the far leaf).
+The tree stage now estimates with the extracted values, the port balance
+reads leaf arrivals with the leaf values, and leaf clusters are held to 20 um
+and 20 registers (the builder had chosen 50 um).
+
+Run r1 also held the port balance to 20 um. The write data copies then came
+within 40 ps of the mean, but the lookup and command registers below the state
+table found no earlier leaf and stayed 50 to 55 ps late at global routing. They
+hang on the free clock, whose leaves there are its latest (the clock detour
+step had moved several leaf buffers onto one branch, which then drove 17 loads
+at 114 ps of slew). Run r2 went back to 30 um.
+
+Port registers with a leaf of their own
+---------------------------------------
+
+In r2 the same registers were still 45 to 66 ps late, since every free leaf
+within reach was as late. From r3 on, each group of port registers still late
+after the moves gets a leaf buffer of its own at its centre, driven from an
+earlier net of the same source within 60 um. The eight latest such nets are
+tried with every buffer size, and the pair nearest the mean is kept. Near the
+state table these are SRAM clock nets. Tree stage of r3::
+
+   [INFO FLW-1021] Port registers of clknet_leaf_2_clk_regs: 14 on a leaf of their own (BUFx3_ASAP7_75t_L) from clknet_sram_13, +0.7 ps from the mean.
+   [INFO FLW-1021] Port registers of clknet_leaf_3_clk_regs: 16 on a leaf of their own (BUFx8_ASAP7_75t_L) from clknet_sram_13, -1.8 ps from the mean.
+   [INFO FLW-1021] Port registers of clknet_leaf_1_clk_regs: 1 on a leaf of their own (BUFx8_ASAP7_75t_L) from clknet_sram_13, -0.1 ps from the mean.
+
+Runs
+----
+
+Port skew is the largest distance of a port register's clock arrival from the
+mean over all port registers at the slow corner. The flow's figures come from
+its stage reports (``cts``, ``grt`` and ``final`` port latency), those of r2
+from sign-off's timing groups (``signoff run --only timing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Stage, figure
+     - p5 r6
+     - p6 r1
+     - p6 r2
+     - p6 r3
+     -
+   * - tree, port skew (ps, leaf model)
+     - 32.9 (platform model)
+     - 48.2 (platform model)
+     - 54.3
+     - 37.8 (trial of a first own-leaf step on the r2 placement)
+     -
+   * - global route, setup / hold (ps)
+     -
+     - -11.8 / +4.2
+     - -9.1 / -12.1
+     - stopped (GRT-0232)
+     -
+   * - global route, port skew (ps)
+     -
+     - 55.0
+     - 65.9
+     - stopped
+     -
+   * - routed (flow SPEF), setup / hold / port skew (ps)
+     - / / 77.7
+     - not routed
+     - -26.2 / +1.7 / 53.5
+     - not routed
+     -
+   * - sign-off, setup / hold / port skew (ps)
+     - -24.4 / -13.6 / 71.1
+     - not routed
+     - -24.7 / +1.1 / 50.1
+     - not routed
+     -
+   * - sign-off, clock slew TT / pins over 320 ps
+     - 53.2 / 36
+     - not routed
+     - 161.8 / 11
+     - not routed
+     -
+
+In r2 the write data registers' spread fell from 128 ps (p5 r6) to 70 ps, and
+one early write data register (``store_data[373]``, 299.7 ps against a mean
+of 349.9 ps) was the only port register over, by 0.1 ps. Two write data
+registers far south of their gate's other registers (``store_data[498]`` and
+``[351]``) hang straight on a branch net 110 um away, which gives 161.8 ps of
+clock slew and the 510 ps data slew on their inputs.
+
+Run r3 stopped in global routing, 47 minutes in. The hold repair after the
+route had taken hold from -66.8 ps to -8.3 ps, and the incremental route after
+it then found congestion that it may not leave (the flow allows overflow in
+the first route only)::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 20% to 18%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Whether the own leaves caused the extra hold buffers there was not measured.
+The own-leaf step is taken out of the flow again, and the slice goes on from
+r2, whose tree script is the committed one (00edae6). r3's tree stage
+database overwrote r2's ``4_cts.odb`` in the build folder, so r2's tree-stage
+database is not kept; every later stage of r2 is.
+
+The remaining misses of r2 go to the timing ECO stage (``flow/eco.mk``), whose
+result is the delivered slice from this pass on.

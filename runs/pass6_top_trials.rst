@@ -1,0 +1,65 @@
+Top sixth pass, trials
+======================
+
+Run p6 r1 took the top through placement and the scripted tree with the p5 r6
+slice views, to try the fixes of pass 5 on a placement of its own. It was not
+meant to be routed: the slice's views change once the slice is final, and the
+top is then laid out again from its floorplan.
+
+Stage 3 valid register
+----------------------
+
+Tree trial r5 (``pass5_top_trials.rst``) missed setup by 452.6 ps on the
+enable of the ingress's I4 write data gates. Synthesis had merged
+``u_ingress.i3_valid`` into ``u_pass_bus.stage_valid[3]``, since both register
+``i2_valid`` under the same reset, and the merged register enabled both the
+pass bus's I4 gate and the 46 copies of the ingress's gate in the west strip.
+The synthesis script now keeps both (``top_blackbox.tcl``). In p6 r1 no path of
+that enable is among the worst 20 at the tree stage.
+
+Core reset distribution
+-----------------------
+
+Placement report of p6 r1 (slow corner, ideal clocks)::
+
+   -552.9  u_reset.core_reset_n$_DFF_P_/QN  ->  u_slice_4/rst_n
+   -542.1  u_reset.core_reset_n$_DFF_P_/QN  ->  u_cfg_core.answer_done[3]$_SDFF_PN0_/D
+   -496.0  u_reset.core_reset_n$_DFF_P_/QN  ->  u_slice_5/rst_n
+
+The one distribution register for the west strip, the channels, the north
+strip and all eight slices was placed at (65, 393) among the ingress loads,
+and reached slice 4's pin through 21 buffers and 1.1 ns. At the tree stage the
+same path read -658.4 ps. The RTL now loads one copy for each region in the
+same cycle (f861e38), and the bench, the four-state check and the random-start
+reset check pass on it. Run p6 r2 places the top on that RTL.
+
+Tree
+----
+
+Tree stage of p6 r1, with the leaf wire values of the extraction while
+balancing::
+
+   [INFO FLW-1004] clk drives 1077 registers, 26 clock gates and 8 slice clock pins.
+   [INFO FLW-1005] 26 clock gates became 624, one a register cluster.
+   [INFO FLW-1013] Slice insertion delay at the slow corner: 333.3 ps (min 263.2, max 403.4).
+   [INFO FLW-1015] Balancing round 4: registers at 826.5 ps, largest miss 23.7 ps, 0 pads.
+
+Hold after the tree's repair was -0.4 ps at the slow corner and -8.9 ps at
+the fast one (three scan inputs into slice 7). Besides the reset, the worst
+setup path is the write data bus from the ingress to slice 3 (-406.7 ps at
+``u_slice_3/wr_data[128]``), timed with the platform's single wire value for
+a route that will run on M6 and M7.
+
+Global routing
+--------------
+
+The global route of p6 r1 was stopped after 70 minutes. With the slice's
+real M5 shapes in its abstract M6 lost 12.7% of its tracks (it was halved
+before), but overflow was left after the ten extra iterations, and the router
+then began to take the double-spacing rule off the tree's branch nets one at a
+time, each followed by ten more iterations::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_clock_branch_channel2_1
+
+No congestion report was written before the stop, so where the overflow lies
+is not known. This is open for the next top run.
