@@ -365,3 +365,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - not finished
      - n/a
      - p5 r6 slice views; stage 3 valid registers kept apart; the one core reset distribution register 1.1 ns from slice 4 (-552.9 ps at placement), answered by the regional copies of f861e38; global route stopped after 70 min while the router took the tree's rule off branch nets one at a time; record ``pass6_top_trials.rst``
+   * - top p6 r2
+     - placement (trial)
+     - -345.7
+     - -31,108.5
+     - +4.8
+     - n/a
+     - n/a
+     - regional core reset copies (f861e38), p5 r6 slice views; no reset path among the worst 20; worst the ingress I2 to I3 hop and the write data bus to slices 3 and 7 (-198.3 ps); record ``pass6_top_trials.rst``

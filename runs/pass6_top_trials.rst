@@ -31,7 +31,18 @@ strip and all eight slices was placed at (65, 393) among the ingress loads,
 and reached slice 4's pin through 21 buffers and 1.1 ns. At the tree stage the
 same path read -658.4 ps. The RTL now loads one copy for each region in the
 same cycle (f861e38), and the bench, the four-state check and the random-start
-reset check pass on it. Run p6 r2 places the top on that RTL.
+reset check pass on it. Run p6 r2 placed the top on that RTL (still with the
+p5 r6 slice views). No reset path is among its worst 20 at placement, and
+the worst setup went from -552.9 to -345.7 ps::
+
+   -345.7  u_ingress.u_i2_cell.q[238]$_DFF_P_/QN  ->  u_ingress.u_i3_data.q[217]$_DFF_P_/D
+   -318.2  u_ingress.u_i2_cell.q[248]$_DFF_P_/QN  ->  u_ingress.u_i3_data.q[227]$_DFF_P_/D
+   -198.3  u_ingress.u_i4_data.q[206]$_DFF_P_/QN  ->  u_slice_7/wr_data[206]
+   -195.5  u_ingress.u_i4_data.q[206]$_DFF_P_/QN  ->  u_slice_3/wr_data[206]
+
+The I2 to I3 hop inside the ingress and the write data bus to the far column
+(slices 3 and 7) are what the next top run has to answer; neither was read
+further in this pass.
 
 Tree
 ----
