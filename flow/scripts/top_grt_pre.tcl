@@ -4,20 +4,12 @@
 source $::env(FLOW_SCRIPTS_DIR)/top_off_slices.tcl
 set ::rpb_spread_channels 0
 
-# TRUNK RULE
-# grt_pre.tcl takes every non-default rule off before routing, since the router drops them one
-# net at a time under overflow. The trunk, branches and slice chains of top_clock_tree.tcl keep
-# their double-width, double-spacing rule.
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend trunk_nets [list $net $rule] }
-}
+# TREE RULE
+# grt_pre.tcl takes every non-default rule off before routing, the tree's own with the rest. Kept
+# on the 145 trunk, branch and slice chain nets of top_clock_tree.tcl, the rule was dropped by the
+# router one net at a time under overflow, each drop followed by ten more rounds (p6 r1, stopped
+# after 70 minutes). The tree's nets still route on M6 and M7 as clock nets between buffers.
 source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
-foreach entry $trunk_nets {
-  [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
-}
-utl::info FLW 1019 "Kept the trunk rule on [llength $trunk_nets] clock nets."
 
 # ITERATIONS
 # In p4 r1 ten extra iterations left 3,999 of overflow after 40 minutes, and the next five took
