@@ -123,12 +123,52 @@ foreach {net_name sinks} [slow_clock_pins $clock_slew_limit] {
 # routed wires a little longer than the repair's estimate of the nets it changes.
 repair_design -slew_margin 5 -verbose
 
+# LONG ROUTED NETS
+# repair_design sizes nets by their estimated wire, and a routed net that detours round a macro
+# can be twice as long. In p6 r2 one input buffer drove two write data registers over 305 um of
+# routed wire (510 ps at store_data[351]/D) while its estimate met the limit. Loads still over
+# the limit get a buffer halfway between their driver and their centre, driving only them.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set long_loads [dict create]
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+  set sta_pin [sta::find_pin $pin]
+  if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  dict lappend long_loads [[$iterm getNet] getName] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name iterms} $long_loads {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  set sx 0
+  set sy 0
+  set loads {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set mx [expr {($dx + $sx / [llength $iterms]) / 2.0 / $dbu}]
+  set my [expr {($dy + $sy / [llength $iterms]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $mx $my] \
+    -buffer_name slew_eco -net_name slew_eco_net
+  utl::info FLW 1022 [format "Net %s: %d loads over the slew limit get a buffer at (%.1f, %.1f)." \
+    $net_name [llength $iterms] $mx $my]
+}
+
 # This session puts the clock arrival that the west inputs count from 13 ps earlier than sign-off
 # does (343 against 356 ps at the slow corner), so their setup reads that much better here and the
 # margin covers it. Buffers are not removed, because the global router then merges the two nets'
-# routes, which stopped on this slice with GRT-0703.
-set setup_margin 20
-set hold_margin 10
+# routes, which stopped on this slice with GRT-0703. After the round on p6 r2, sign-off read one
+# path 25 ps worse than this session (_46473_ to u_drain.park_head[2], -7.1 ps) and one hold
+# endpoint 11.5 ps worse (wr_data[20] to store_data[276], -1.5 ps), so the margins are 30 and 15.
+set setup_margin 30
+set hold_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
 # The platform bars every xp cell, the HB delay cells with them.
