@@ -147,3 +147,32 @@ database is not kept; every later stage of r2 is.
 
 The remaining misses of r2 go to the timing ECO stage (``flow/eco.mk``), whose
 result is the delivered slice from this pass on.
+
+Timing ECO on r2
+----------------
+
+The ECO stage (``flow/scripts/eco_timing.tcl``) reads r2's routed database
+with sign-off's extraction of it, repairs clock pin slew, data slew, setup
+and hold, legalizes only new and resized cells, and routes the changed nets
+again. Its first round ran in a scratch folder with the stage's own inputs
+(the database and both SPEF files compared equal to the stage's, apart from
+the SPEF date line) and was carried into the build folder. In the session it
+went from -26.2 ps setup and +1.1 ps hold to +18.1 ps and +10.2 ps, with
+five clock nets given buffers for sinks over 60 ps, 124 cells added and 577
+nets routed again (0 router violations). Whole sign-off of that round::
+
+   SIGNOFF OPEN rpb_slice (not signed off): 25 passed; open: slack, clocks, electrical, record
+   fail setup/func/SS: -0.007145 ns, _46473_/QN to u_drain.park_head[2]$_DFFE_PP_/D; 1 of 12996 endpoints miss
+   fail hold/func/FF: -0.001544 ns, wr_data[20] to u_verdict.store_data[276]$_DFF_P_/D; 1 of 12996 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.050034 ns (at most 0.05), u_verdict.store_data[373]$_DFF_P_/CLK at 0.2996, mean 0.3496
+   fail slew/func/TT: 65.839 ps (at most 60), u_verdict.store_data[15]$_DFF_P_/CLK; 3 of 5784 pins over
+   fail slew/func/SS: 2 pins over; worst u_verdict.store_data[351]$_DFF_P_/D 0.51 ns (at most 0.32)
+
+Routing, DRC, LVS, equivalence, the static drop (0.59% VDD, 0.62% VSS),
+power (82.15 mW), the bench, coverage, mutants and gate simulation pass. The
+two slew pins are the loads of one input buffer whose routed wire detours
+round a macro (305 um), which repair_design sized by its shorter estimate;
+the setup and hold endpoints read 25 ps and 11.5 ps worse at sign-off than in
+the session. The stage now buffers loads still over the limit halfway to
+their driver, and its margins are 30 ps for setup and 15 ps for hold. The
+full list is in ``pass6/rpb_slice_p6r2_eco1_signoff.txt``.
