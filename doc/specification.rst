@@ -841,8 +841,10 @@ for setup and 8 ps for hold at the slow and fast corners.
 - The top's ``core_clk`` tree has a trunk from the ``clk`` pin on the north
   edge to the die centre, and BUFx12 branches from there along the row channel
   to every sink region: the west, east and north strips and the three column
-  channels. Trunk, branches and the chains to the slices' clock pins run on M6
-  and M7 under a double-width, double-spacing rule. Each clock gate is copied
+  channels. Trunk, branches and the chains to the slices' clock pins run on
+  M6 and M7. They are built with a double-width, double-spacing rule, which is
+  taken off before global routing, since the router drops it one net at a
+  time under overflow. Each clock gate is copied
   for every cluster of at most 20 of its registers within 30 um, so that it
   stands with them. Every register group and gate cluster is padded to one
   mean arrival, built to about 950 ps at the slow corner, 760 ps at typical
@@ -858,6 +860,13 @@ for setup and 8 ps for hold at the slow and fast corners.
   same source whose arrival comes nearest the mean, within 30 um, and no
   buffer is added in series. No clock sink is left on a net whose driver
   cannot reach it without crossing a macro.
+- Both trees are built and balanced with wire values measured against
+  sign-off's extraction of the routed level (``scripts/wire_calibration.py``),
+  not the platform's single values. The router keeps the clock layers for
+  nets between buffers only, so leaf nets run on M2 and M3 at about
+  50 ohm/um, twice the platform's estimate. Leaf clusters are held to 20 um
+  and 20 registers at both levels, so that no leaf wire is long enough for
+  that difference to matter.
 
 Power
 -----

@@ -8,39 +8,45 @@ straight through in 7 cycles. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as one top level (`adularia_rpb`) and eight copies of one
 hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
-![Routed slice of the fifth pass, run p5 r6](runs/pass5/rpb_slice_final.png)
+![Routed slice of the sixth pass, run p6 r2](runs/pass6/rpb_slice_p6r2_final.png)
 
 ![Routed top of the fourth pass, run p4 r3](runs/pass4/adularia_rpb_final.png)
 
-The design is **not signed off**. Revision A0 is in its fifth full pass. The
-RTL is frozen at commit ce332c4 (`runs/rtl_freeze.rst`): slice outline
-147.2 x 225.2 um at 53.9% utilization, top outline 956.1 x 490.3 um, both
-within the outline goals of the locked limits (33,710 and 476,770 um2).
+The design is **not signed off**. Revision A0 is in its sixth pass. The RTL
+froze at commit ce332c4 (`runs/rtl_freeze.rst`) and has had two changes
+since, each with its report in the commit: the synthesis script keeps the
+ingress's and the pass bus's stage 3 valid registers apart (a3c3daa), and
+the core reset is loaded into one distribution register for each region in
+the same cycle (f861e38). Slice outline 147.2 x 225.2 um, top outline
+956.1 x 490.3 um, both within the outline goals of the locked limits
+(33,710 and 476,770 um2).
 
-- The slice is being redone in run p5 (`runs/pass5_slice.rst`): drain pins
-  over the whole east edge, lookup and command pins below the state table,
-  denser M5 straps over the register files fed at the top's real M8
-  crossings, port registers balanced against their mean clock arrival, and
-  clock sinks kept on their drivers' side of the macros. Run p5 r6 (commit
-  900c0cb) is routed to GDS with no router violation, and its whole
-  `signoff run` passes 24 checks, the static drop (0.59% VDD, 0.62% VSS) and
-  clock slew (53.2 ps) among them. It misses setup by 24.4 ps on write data,
-  hold by 13.6 ps on six scan hops, port skew by 21.1 ps (71.1 ps) and pin
-  slew on 36 pins. The scripted ECO round on it is started but not read.
-- The top's fixes are in the flow but no top run uses them yet: a scripted
-  clock tree (trial r5 on the p4 r3 placement at the tree stage: port skew
-  36.6 ps, clock slew 57.3 ps, hold met, setup -452.6 ps on one gate enable
-  that crosses the die), a grid placed against the slice array (trial t3:
-  8.72% at the slices' centre nodes, the top's cells at most 1.79%), the
-  slice abstract with its real M5 shapes so that global routing no longer
-  halves M6 over the slices, repeaters on the test pins, and reset pins
-  timed from the clock port (`runs/pass5_top_trials.rst`). The last whole
-  top run is p4 r3 (below, `runs/pass4_top.rst`).
+- Slice: run p6 r2 with its timing ECO is the delivered slice
+  (`runs/pass6_slice.rst`). The tree is now built and balanced with wire
+  values measured against sign-off's extraction, with 20 um leaf clusters,
+  which brought the write data registers' clock spread from 128 ps to 70 ps.
+  The first ECO round on p6 r2 (eco stage of commit 00edae6) had a whole
+  `signoff run` with 25 checks passing, routing, DRC, LVS, equivalence and
+  the static drop (0.59% VDD, 0.62% VSS) among them. It missed setup by
+  7.1 ps and hold by 1.5 ps on one endpoint each, port skew by 0.03 ps
+  (50.03 ps, one early write data register), clock slew at three pins
+  (65.8 ps at TT) and data slew at two pins of one detoured net (510 ps).
+  The ECO stage now buffers such nets halfway and repairs with 30 ps and
+  15 ps of margin; its second round on p6 r2 had not finished at this
+  commit, and the figures here are of the first.
+- Top: no whole top run since p4 r3. Trials of pass 6
+  (`runs/pass6_top_trials.rst`) placed the top with the regional reset
+  copies (worst setup at placement from -552.9 to -345.7 ps, no reset path
+  left among the worst 20) and built its scripted tree. Global routing of
+  the trial was stopped after 70 minutes while the router took the tree's
+  spacing rule off one net at a time; the rule now comes off before
+  routing.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
-  in; no routed A1 database exists yet. The hand-off views build with
-  `make handoff-a0` (A1: `make handoff-a1`, once the A1 databases exist).
+  in; no routed A1 database exists yet. The A1 slice starts from the ECO'd
+  slice. The hand-off views build with `make handoff-a0` (A1:
+  `make handoff-a1`, once the A1 databases exist).
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
@@ -80,12 +86,12 @@ findings; no top run has been made with it yet.
 | Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
-| Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off p2 r6 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off p2 r6 |
+| Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off of p6 r2, first ECO round |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off of p6 r2, first ECO round |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup -24.4 ps (SS), hold -13.6 ps (FF) | sign-off p5 r6, 900c0cb |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 71.1 ps (SS); clock slew 53.2 ps | sign-off p5 r6, 900c0cb |
-| Slice routing, DRC, LVS | clean | no router violation; routing, DRC and LVS pass | sign-off p5 r6 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup -7.1 ps (SS, 1 endpoint), hold -1.5 ps (FF, 1 endpoint) | sign-off of p6 r2 after the first ECO round, 00edae6 |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 50.03 ps (SS; 43.1 ps TT, 43.9 ps FF); clock slew 65.8 ps at 3 of 5,784 pins | sign-off of p6 r2 after the first ECO round, 00edae6 |
+| Slice routing, DRC, LVS | clean | no router violation; routing, DRC and LVS pass | sign-off of p6 r2 after the first ECO round |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
@@ -94,7 +100,7 @@ findings; no top run has been made with it yet.
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p5 r6, top p4 r3 |
 | Scan chains | every chain shifts in order | slice final netlist of p5 r6: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `make scan-slice`, p5 r6; `make scan-top`, p4 r3 |
-| Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.27 mW; top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | sign-off p5 r6; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
+| Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.15 mW (p6 r2, first ECO round); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice sign-off p6 r2 first ECO round; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
 | Top routing, DRC, LVS | clean | global routing 217 of overflow; detailed routing 0 violations after 11 iterations; sign-off routing and DRC pass (DRC on 960 of 4,800 windows); LVS 9 shorts | top p4 r3, sign-off at 6725546 |
@@ -126,12 +132,19 @@ Closed:
   the routed p2 r6 slice (0.59% VDD, 0.62% VSS).
 - The slice's port registers balanced in the tree, and its clock sinks kept
   on their drivers' side of the macros.
+- The tree stage's wire model from sign-off's extraction of the routed
+  level (`scripts/wire_calibration.py`), 20 um leaf clusters at both levels,
+  a stage report at global routing (`grt_*.rpt`), and the top's stages
+  following the content of the slice's views rather than the slice's own
+  stage chain.
+- The slice's timing ECO as its last stage (`make flow-slice-eco`, the `eco`
+  variant): the slice's views, sign-off, the top's merged GDS, the A1 start
+  and the hand-off views all read the ECO'd slice.
 - The top's clock tree as a script and its grid placed against the slice
   array (trials in `runs/pass5_top_trials.rst`).
 - The four-state reset check (`make reset-x`), the random-start reset check
   (`make reset-random`), the scan shift of every chain (`make scan`), the
   supply feed points (`make feed-points`) and the flat timing script.
-- A scripted timing ECO stage of the slice (`make flow-slice-eco`).
 - Revision A1 sources and bench (`eco/a1/`, `make a1-rtl`, `make bench-a1`),
   its sign-off configurations and its metal-only ECO scripts of both levels
   (`make flow-slice-a1`, `make flow-top-a1`).
@@ -140,28 +153,34 @@ Closed:
 
 Open:
 
-- The slice's remaining misses (p5 r6): setup -24.4 ps on write data, hold
-  -13.6 ps on six scan hops from spare flops, 36 pins over the slew limit
-  (the ECO round, `make flow-slice-eco`, is started on r6), and port skew
-  71.1 ps: the tree's balance held to 33 ps at the tree stage, but the write
-  data leaves that run down the pin channels come out late once routed.
-- The top has not been run with its new tree, grid, abstract and test pin
-  repeaters. Its tree trial leaves -452.6 ps setup on the enable of the I4
-  write data gates, which comes from `u_pass_bus.stage_valid[3]` and crosses
-  the die. Its drop check takes each slice's current in at one node at its
-  centre, which the pending row records as a fault of the check with the
-  evidence from its own files; the top's own cells meet their share in the
-  trial.
+- The slice's last misses (first ECO round on p6 r2): setup -7.1 ps and hold
+  -1.5 ps on one endpoint each, port skew 50.03 ps against 50, clock slew
+  65.8 ps at three pins against 60, and two data pins of one detoured net
+  at 510 ps. The tree's own leaves for late port registers (p6 r3) met the
+  mean at the tree stage, but that run stopped in global routing on
+  congestion after the hold repair and the step is out of the flow again.
+- The top has not been run whole since p4 r3. Its next run is placed and
+  routed against the ECO'd slice's views. Known from the pass 6 trials: the
+  ingress I2 to I3 hop (-345.7 ps at placement) and the write data bus to
+  the far slice column (-198.3 ps) miss setup, and global routing left
+  overflow whose place is not yet read. Its drop check takes each slice's
+  current in at one node at its centre, which the pending row records as a
+  fault of the check (tried again with signoff 1.6d in trial t3, the same
+  result); the top's own cells meet their share in that trial.
 - LVS and the slice LEF check of the top wait for a top run with the final
   slice LEF.
 - Flat timing: the views now measure setup and hold with the derates, which
   took the worst setup by views from -731.1 to -794.5 ps against -819.4 ps
   flat on p4 r3; port paths of the flat script count their budgets from a
   mean that includes the slices' registers, so they are not compared.
-- Revision A1 has no routed database: the slice's ECO route stopped on a pin
-  without access point (DRT-1231) on an untouched net, and equivalence of the
-  slice's A1 netlist fails on 16 registers that the A1 synthesis numbers
-  differently. The top's A1 logic passes equivalence.
+- Revision A1 has no routed database. Equivalence of the slice's A1 netlist
+  fails on 16 registers that synthesis names by an internal counter: the
+  read-side registers that memory inference folds into the read ports of the
+  four recycle FIFOs and the drain's order FIFO and then gives back as
+  registers. Synthesizing both revisions with those registers kept out of
+  the read ports (`synth -nordff`) names them after the RTL, but changes the
+  A0 slice netlist, so it waits for the next slice pass. The top's A1 logic
+  passes equivalence.
 - Release 1.0 is not made.
 
 Every check that a full sign-off run would fail today is listed in
@@ -196,12 +215,11 @@ also needs the Debian package `rumur` and a C compiler.
 | Command | What it does |
 |---|---|
 | `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the four-state and random-start reset checks, the scan self-test, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
-| `make all` | both levels through GDS, the slice first, and the slice's timing views for the top |
-| `make signoff` | `make all`, then `signoff run` on both levels, flat timing and the scan shift of both levels |
+| `make all` | both levels through GDS, the slice first with its timing ECO, and the slice's timing views for the top |
 | `make flow-slice-final`, `make flow-top-final` | one level through GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
 | `make reset-random` | the bench's `resets` run in Verilator from random register contents, 40 start seeds |
-| `make flow-slice-eco` | the slice's timing ECO round on its routed database, as the `eco` variant |
+| `make flow-slice-eco` | the slice's timing ECO on its routed database, as the `eco` variant, which is the delivered slice |
 | `make a1-rtl`, `make a1-synth`, `make bench-a1` | the A1 sources (A0 plus `eco/a1/` patches) in `build/a1/src`, their netlists, and the A1 bench at both levels and on the A0 RTL |
 | `make flow-slice-a1`, `make flow-top-a1` | the metal-only A1 ECO on each level's final A0 database, as the `a1` variant |
 | `make handoff-a0`, `make handoff-a1` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level into `build/handoff/LEVEL/REV` |
@@ -212,10 +230,12 @@ also needs the Debian package `rumur` and a C compiler.
 The test command of this project is `make test`, and `.ci/run` calls it
 with `make -j4`, so that the two levels' bench runs go side by side. From a
 clean clone of 3c71f84 with an empty build folder and an empty home folder,
-`.ci/run` passed in 19 min 47 s on a shared machine. Flow runs are pinned at `FLOW_CORES` threads: 8 for the slice's full
-runs, 6 for its ECO rounds and the top's third pass, and 8 for the top's
-fourth pass up to global routing, 12 for its detailed routing and finishing
-(p4 r3).
+`.ci/run` passed in 19 min 47 s on a shared machine. Flow runs are pinned at
+`FLOW_CORES` threads. The delivered slice (p6 r2) was built at 9 threads
+from the tree stage through detailed routing, on the placement of p5 r6,
+and its ECO at 8 threads.
+The top's fourth pass ran at 8 threads up to global routing and 12 for its
+detailed routing and finishing (p4 r3).
 
 ## Layout of the repository
 
