@@ -25,15 +25,15 @@ the same cycle (f861e38). Slice outline 147.2 x 225.2 um, top outline
   (`runs/pass6_slice.rst`). The tree is now built and balanced with wire
   values measured against sign-off's extraction, with 20 um leaf clusters,
   which brought the write data registers' clock spread from 128 ps to 70 ps.
-  The first ECO round on p6 r2 (eco stage of commit 00edae6) had a whole
-  `signoff run` with 25 checks passing, routing, DRC, LVS, equivalence and
-  the static drop (0.59% VDD, 0.62% VSS) among them. It missed setup by
-  7.1 ps and hold by 1.5 ps on one endpoint each, port skew by 0.03 ps
-  (50.03 ps, one early write data register), clock slew at three pins
-  (65.8 ps at TT) and data slew at two pins of one detoured net (510 ps).
-  The ECO stage now buffers such nets halfway and repairs with 30 ps and
-  15 ps of margin; its second round on p6 r2 had not finished at this
-  commit, and the figures here are of the first.
+  Two ECO rounds ran on p6 r2. After the second (eco stage of 9592f5b:
+  long routed nets buffered halfway, 30 ps setup and 15 ps hold margins),
+  setup and every slew and capacitance limit are met, and the whole
+  `signoff run` leaves hold -9.5 ps on nine write data endpoints, port skew
+  50.15 ps (one early write data register) and clock slew 85.2 ps at 11 of
+  5,784 pins open. The first round had passed 25 checks, routing, DRC, LVS,
+  equivalence and the static drop (0.59% VDD, 0.62% VSS) among them, and
+  missed setup -7.1 ps, hold -1.5 ps, port skew 50.03 ps, clock slew 65.8 ps
+  at 3 pins and 2 data pins at 510 ps.
 - Top: no whole top run since p4 r3. Trials of pass 6
   (`runs/pass6_top_trials.rst`) placed the top with the regional reset
   copies (worst setup at placement from -552.9 to -345.7 ps, no reset path
@@ -89,8 +89,8 @@ findings; no top run has been made with it yet.
 | Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off of p6 r2, first ECO round |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off of p6 r2, first ECO round |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup -7.1 ps (SS, 1 endpoint), hold -1.5 ps (FF, 1 endpoint) | sign-off of p6 r2 after the first ECO round, 00edae6 |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 50.03 ps (SS; 43.1 ps TT, 43.9 ps FF); clock slew 65.8 ps at 3 of 5,784 pins | sign-off of p6 r2 after the first ECO round, 00edae6 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup met; hold -9.5 ps (FF, 9 endpoints) | sign-off of p6 r2 after the second ECO round |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 50.15 ps (SS); clock slew 85.2 ps at 11 of 5,784 pins | sign-off of p6 r2 after the second ECO round |
 | Slice routing, DRC, LVS | clean | no router violation; routing, DRC and LVS pass | sign-off of p6 r2 after the first ECO round |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
@@ -153,12 +153,13 @@ Closed:
 
 Open:
 
-- The slice's last misses (first ECO round on p6 r2): setup -7.1 ps and hold
-  -1.5 ps on one endpoint each, port skew 50.03 ps against 50, clock slew
-  65.8 ps at three pins against 60, and two data pins of one detoured net
-  at 510 ps. The tree's own leaves for late port registers (p6 r3) met the
-  mean at the tree stage, but that run stopped in global routing on
-  congestion after the hold repair and the step is out of the flow again.
+- The slice's last misses (second ECO round on p6 r2): hold -9.5 ps on nine
+  write data endpoints, port skew 50.15 ps against 50, and clock slew 85.2 ps
+  at 11 pins against 60. The second round cleared setup and data slew but
+  made hold and clock slew worse than the first. The tree's own leaves for
+  late port registers (p6 r3) met the mean at the tree stage, but that run
+  stopped in global routing on congestion after the hold repair and the step
+  is out of the flow again.
 - The top has not been run whole since p4 r3. Its next run is placed and
   routed against the ECO'd slice's views. Known from the pass 6 trials: the
   ingress I2 to I3 hop (-345.7 ps at placement) and the write data bus to
