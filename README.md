@@ -95,11 +95,11 @@ findings; no top run has been made with it yet.
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
-| Spare cells | 2 to 3% of cell area per level | slice 2.35% final; top 2.39% final | `check_spares` slice p5 r6; top p4 r3 |
-| SLVT share | at most 35% of cells per level | slice 10.8% of 37,173 cells; top 6.3% of 54,588 cells final | `vt_share`, slice p5 r6; top p4 r3 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.39% (944 cells, 126.5 um2) after the ECO; top 2.39% final | `check_spares` slice p6 r2 after the second ECO round; top p4 r3 |
+| SLVT share | at most 35% of cells per level | slice 11.8% of 36,311 cells after the ECO; top 6.3% of 54,588 cells final | `vt_share`, slice p6 r2 after the second ECO round; top p4 r3 |
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
-| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p5 r6, top p4 r3 |
-| Scan chains | every chain shifts in order | slice final netlist of p5 r6: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `make scan-slice`, p5 r6; `make scan-top`, p4 r3 |
+| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the ECO, top p4 r3 |
+| Scan chains | every chain shifts in order | slice netlist after the ECO of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 ECO; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.15 mW (p6 r2, first ECO round); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice sign-off p6 r2 first ECO round; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
