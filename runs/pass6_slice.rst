@@ -179,15 +179,20 @@ full list is in ``pass6/rpb_slice_p6r2_eco1_signoff.txt``.
 
 The second round (9592f5b) buffered the detoured net halfway (one buffer at
 31.3, 65.0) and repaired with the new margins: +23.6 ps setup and +15.0 ps
-hold in the session, 249 cells added, 0 router violations. Sign-off of the
-second round (partial at this record: slack, electrical and clocks read,
-the layout checks still running)::
+hold in the session, 249 cells added, 0 router violations. Whole sign-off of
+the second round::
 
+   SIGNOFF FAIL rpb_slice (not signed off): 25 passed; failed: electrical; open: slack, clocks, record
+   fail pending/*: nothing fails under the pending row rpb_slice:electrical: remove the row
    fail hold/func/FF: -0.009476 ns (at least 0), wr_data[20] to u_verdict.store_data[276]$_DFF_P_/D; 9 of 12996 endpoints miss
    fail port_skew/func/SS/core_clk: 0.050148 ns (at most 0.05), u_verdict.store_data[373]$_DFF_P_/CLK at 0.2999, mean 0.35
    fail slew/func/TT: 85.197 ps (at most 60), u_verdict.store_data[231]$_DFF_P_/CLK; 11 of 5784 pins over
 
-Setup and every slew and capacitance limit are met. Hold and clock slew are
-worse than after the first round, and the early write data register is still
-the one over on port skew. Not read yet: why the second round's repair
-moved hold and clock slew that way.
+The one failed item is the stale pending row for the electrical check, which
+now passes in full, and the row is removed. Setup is met (+5.2 ps), and
+routing, DRC, LVS, equivalence, the static drop (0.59% VDD, 0.62% VSS),
+power (82.17 mW), the bench, coverage, mutants and gate simulation pass.
+Hold and clock slew are worse than after the first round, and the early
+write data register is still the one over on port skew. Not read yet: why
+the second round's repair moved hold and clock slew that way. The full list
+is in ``pass6/rpb_slice_p6r2_eco2_signoff.txt``.
