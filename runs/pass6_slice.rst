@@ -193,6 +193,12 @@ now passes in full, and the row is removed. Setup is met (+5.2 ps), and
 routing, DRC, LVS, equivalence, the static drop (0.59% VDD, 0.62% VSS),
 power (82.17 mW), the bench, coverage, mutants and gate simulation pass.
 Hold and clock slew are worse than after the first round, and the early
-write data register is still the one over on port skew. Not read yet: why
-the second round's repair moved hold and clock slew that way. The full list
+write data register is still the one over on port skew. The clock pins over
+60 ps are on leaf 8 of write data gate 0, which drives 34 sinks over
+40 x 33 um: the tree built it for at most 20, and the port balance moved
+write data registers onto it because its arrival lay near the mean. The ECO
+gave five of them a buffer of their own; the rest were under its limit at
+the slow corner in the session and over 60 ps at typical in sign-off. The
+next slice pass needs a load cap on the leaves that the port balance fills.
+Why hold moved from -1.5 to -9.5 ps was not read. The full list
 is in ``pass6/rpb_slice_p6r2_eco2_signoff.txt``.
