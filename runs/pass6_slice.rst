@@ -202,3 +202,11 @@ the slow corner in the session and over 60 ps at typical in sign-off. The
 next slice pass needs a load cap on the leaves that the port balance fills.
 Why hold moved from -1.5 to -9.5 ps was not read. The full list
 is in ``pass6/rpb_slice_p6r2_eco2_signoff.txt``.
+
+A tree-stage trial on r2's placement held every leaf that the port balance
+fills to 24 sinks (a copy of ``port_balance.tcl`` in a scratch folder, not in
+the flow). Leaf 8 of write data gate 0 then kept 24 sinks, against 38 in r2
+before its ECO, and the port skew read with the leaf wire values was 52.7 ps
+against r2's 54.3 ps at the same stage; the lookup registers were still the
+late ones. The cap and the own leaves together are the tree changes for the
+next slice pass, with the global routing congestion of r3 to be read first.
