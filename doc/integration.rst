@@ -228,16 +228,19 @@ Power
 The supply is ``VDD`` and ``VSS``, 0.7 V nominal. The block's mesh is on M8 and M9,
 dropped through M5 to the slices' M5 straps and to the top's own rows. Its
 supply pins are its M9 straps, which run north to south over the whole
-height. In run p4 r3 they are 1.6 um wide at a pitch of 20 um on both layers,
-48 straps a net on M9. The pitches follow the floorplan script
-(``flow/scripts/top_pdn.tcl``), and the LEF of the delivered revision gives
-the straps.
+height: 2.0 um wide, 8 um apart on each rail. The M8 straps are 1.6 um wide at
+the slice row pitch over 14 (16.8 um), each VDD strap 2.802 um above a slice
+row's south edge plus a whole number of pitches and its VSS strap 2 um above
+it, so that every slice is fed where its own drop analysis takes its supply.
+The pitches follow the floorplan script (``flow/scripts/top_pdn.tcl``), and the
+LEF of the delivered revision gives the straps.
 
 We assume the chip's bump array at one bump per rail every 40 um in both
-directions, with the VSS array offset by half a pitch. Each bump lands on the
-nearest M9 strap of its rail with a 16 um pad, which the IR analysis draws as
-four feed points along the strap (``signoff/adularia_rpb.feed.toml``). The
-chip must feed the M9 mesh at least that densely.
+directions, with the VSS array offset by half a pitch. Each bump has a 16 um
+pad that lies on two M9 straps of its own rail, and the IR analysis draws it
+as feed points over the pad's footprint on those straps
+(``signoff/adularia_rpb.feed.toml``, 4,608 VDD and 4,416 VSS points). The chip
+must feed the M9 mesh at least that densely.
 
 The static drop limit of 3% of the supply is shared between the levels,
 because their drops add:
@@ -252,12 +255,13 @@ because their drops add:
      - Run
    * - slice, its pins to its cells
      - 0.7% (4.9 mV)
-     - 1.87% and 1.77%
-     - slice sign-off, p2 r6
+     - 0.59% and 0.62%
+     - slice sign-off, p6 r2 after its ECO
    * - top, feed points to the slice pins and the top's rows
      - 2.3% (16.1 mV)
-     - 10.73% and 11.10%
-     - top sign-off, p4 r3
+     - 10.73% and 11.10% (8.72% and 8.73% with the present grid, at the
+       slices' centre nodes; the top's own cells at most 1.79%)
+     - top sign-off, p4 r3; grid trial t3
 
 The block draws 700.9 mW at the workload's activity (top sign-off of p4 r3,
 each slice counted with the 81.91 mW of its own run). The SRAMs' share, about
