@@ -74,3 +74,24 @@ time, each followed by ten more iterations::
 
 No congestion report was written before the stop, so where the overflow lies
 is not known. This is open for the next top run.
+
+Run p6 r3, against the ECO'd slice
+----------------------------------
+
+Run p6 r3 is the first top run with the views of the delivered slice (p6 r2
+after its ECO, LEF with 7,382 real M5 shapes) and with the regional reset
+copies. It was started at the end of the pass and reached the tree stage.
+Placement and the first repair ended at -223.5 ps (worst
+``u_ingress.u_i3_data.q[207]/D``), the tree built itself as designed::
+
+   [INFO FLW-1005] 26 clock gates became 682, one a register cluster.
+   [INFO FLW-1013] Slice insertion delay at the slow corner: 317.0 ps (min 248.8, max 385.1).
+   [INFO FLW-1015] Balancing round 3: registers at 813.1 ps, largest miss 21.4 ps, 0 pads.
+
+and the repair after the tree started from -912.7 ps on the enable of the
+copies of the ingress's I3 data gate (``u_icg_30/ENA``), which ``i2_valid``
+drives together with the pass bus's I3 gate. That repair was at -347.7 ps and
+still running when the pass ended. The I3 and I4 data registers sit between
+the ingress and the slices that they feed (the I2 to I3 hop read -345.7 ps in
+p6 r2's placement), and the gate copies follow them, so this enable and the
+write data bus are one placement question for the next top pass.
