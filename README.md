@@ -32,10 +32,10 @@ the same cycle (f861e38). Slice outline 147.2 x 225.2 um, top outline
   drop at 0.59% VDD and 0.62% VSS among them) and leaves hold -9.5 ps on nine
   write data endpoints, port skew 50.15 ps (one early write data register)
   and clock slew 85.2 ps at 11 of 5,784 pins open. Its verdict was FAIL only
-  for the electrical pending row, which it found stale and which is removed. The first round had passed 25 checks, routing, DRC, LVS,
-  equivalence and the static drop (0.59% VDD, 0.62% VSS) among them, and
-  missed setup -7.1 ps, hold -1.5 ps, port skew 50.03 ps, clock slew 65.8 ps
-  at 3 pins and 2 data pins at 510 ps.
+  for the electrical pending row, which it found stale and which is
+  removed. The first round had passed 25 checks as well, and missed setup
+  -7.1 ps, hold -1.5 ps, port skew 50.03 ps, clock slew 65.8 ps at 3 pins
+  and 2 data pins at 510 ps.
 - Top: no whole top run since p4 r3. Trials of pass 6
   (`runs/pass6_top_trials.rst`) placed the top with the regional reset
   copies (worst setup at placement from -552.9 to -345.7 ps, no reset path
