@@ -374,10 +374,10 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - regional core reset copies (f861e38), p5 r6 slice views; no reset path among the worst 20; worst the ingress I2 to I3 hop and the write data bus to slices 3 and 7 (-198.3 ps); record ``pass6_top_trials.rst``
    * - top p6 r3
-     - tree (not finished)
-     - -347.7 (repair running)
+     - tree
+     - -589.2
+     - -270,533.5
+     - -7.4
      - n/a
      - n/a
-     - n/a
-     - n/a
-     - first run with the ECO'd slice's views and the regional reset copies; placement -223.5 ps; tree balanced to 813 ps with a largest miss of 21.4 ps; its repair started at -912.7 ps on the ingress I3 data gate copies' enable; record ``pass6_top_trials.rst``
+     - first run with the ECO'd slice's views and the regional reset copies; placement -223.5 ps; tree balanced to 813 ps with a largest miss of 21.4 ps; its repair went from -912.7 to -364.5 ps in its session, worst the enable of the ingress I3 data gate copies; stage report with the platform's wire values; record ``pass6_top_trials.rst``

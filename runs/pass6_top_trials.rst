@@ -90,8 +90,13 @@ Placement and the first repair ended at -223.5 ps (worst
 
 and the repair after the tree started from -912.7 ps on the enable of the
 copies of the ingress's I3 data gate (``u_icg_30/ENA``), which ``i2_valid``
-drives together with the pass bus's I3 gate. That repair was at -347.7 ps and
-still running when the pass ended. The I3 and I4 data registers sit between
+drives together with the pass bus's I3 gate. It ended at -364.5 ps setup and
+-8.4 ps hold in its own session (the top's extracted wire values). The tree
+stage's report, which estimates with the platform's single wire values,
+reads -589.2 ps setup at the slow corner and -7.4 ps hold at the fast one,
+every one of the worst 20 paths from ``u_ingress.i2_valid`` to a copy of the
+I3 data gate (``pass6/adularia_rpb_p6r3_cts_timing.txt``, picture
+``pass6/adularia_rpb_p6r3_cts.png``). Global routing was not started. The I3 and I4 data registers sit between
 the ingress and the slices that they feed (the I2 to I3 hop read -345.7 ps in
 p6 r2's placement), and the gate copies follow them, so this enable and the
 write data bus are one placement question for the next top pass.

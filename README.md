@@ -43,9 +43,9 @@ the same cycle (f861e38). Slice outline 147.2 x 225.2 um, top outline
   the trial was stopped after 70 minutes while the router took the tree's
   spacing rule off one net at a time; the rule now comes off before
   routing. Run p6 r3, the first against the ECO'd slice's views, reached the
-  tree stage: tree balanced to 813 ps with a largest miss of 21.4 ps, and
-  its repair starting from -912.7 ps on the enable of the ingress I3 data
-  gate copies.
+  tree stage: tree balanced to 813 ps with a largest miss of 21.4 ps,
+  setup -589.2 ps and hold -7.4 ps in the stage report, the worst paths all
+  on the enable of the ingress I3 data gate copies from `i2_valid`.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
