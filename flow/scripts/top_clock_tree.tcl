@@ -181,6 +181,82 @@ foreach gate $gates {
 }
 utl::info FLW 1005 "[llength $gates] clock gates became [llength $gate_groups], one a register cluster."
 
+# GATE ENABLES
+# The copies share their gate's enable net, which then reaches every cluster of the gate. In p6
+# r3 the repair after the tree made one chain of buffers of the ingress's I3 enable: it ran from
+# i2_valid to the inverter after it, which placement had left at the centre of its few loads of
+# that time, and back, so that a copy 40 um from i2_valid was 20 buffers and 1.4 ns away. An
+# inverter or buffer that drives an enable is now taken off the placement's repeaters and moved
+# beside the register or gate that they repeat, and every group of copies within 60 um gets a
+# buffer of its own on the enable.
+set enable_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set enable_buffers 0
+set enable_nets [dict create]
+foreach gate $gates {
+  set enable_net [[$gate findITerm ENA] getNet]
+  if {$enable_net ne "NULL"} {
+    dict set enable_nets [$enable_net getName] $enable_net
+  }
+}
+set moved_drivers 0
+dict for {name enable_net} $enable_nets {
+  set driver [$enable_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm A]
+    if {[regexp {^(BUF|INV)} [[$driver_inst getMaster] getName]] && $input ne "NULL"
+        && [$input getNet] ne "NULL" && [$driver_inst getPlacementStatus] eq "PLACED"} {
+      # Up through the placement's repeaters to the register or gate that they repeat.
+      set source_net [$input getNet]
+      while {[$source_net getFirstOutput] ne "NULL"} {
+        set upstream [[$source_net getFirstOutput] getInst]
+        set upstream_input [$upstream findITerm A]
+        if {![string match BUF* [[$upstream getMaster] getName]] || $upstream_input eq "NULL"
+            || [$upstream_input getNet] eq "NULL"} break
+        set source_net [$upstream_input getNet]
+      }
+      if {[$source_net getFirstOutput] ne "NULL"} {
+        if {$source_net ne [$input getNet]} {
+          $input disconnect
+          $input connect $source_net
+        }
+        lassign [::rpb_tree_centre [[$source_net getFirstOutput] getInst]] x y
+        set box [$driver_inst getBBox]
+        $driver_inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+        incr moved_drivers
+      }
+    }
+  }
+
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [::rpb_tree_centre [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 8} continue
+  foreach group [::rpb_tree_split $loads [expr {60 * $dbu}] 16] {
+    if {[llength $group] < 2} continue
+    set count [llength $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / $count}]
+    set buffer [odb::dbInst_create $block $enable_cell "enable_buffer_$enable_buffers"]
+    $buffer setLocation [expr {$x - [$enable_cell getWidth] / 2}] [expr {$y - [$enable_cell getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $enable_net
+    set group_net [odb::dbNet_create $block "enable_net_$enable_buffers"]
+    [$buffer findITerm Y] connect $group_net
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr enable_buffers
+  }
+}
+utl::info FLW 1023 "Gate enables: [dict size $enable_nets] nets, $moved_drivers drivers moved to their source, $enable_buffers buffers for groups of gate copies."
+
 # BUFFER CHAINS
 # A chain starts with a buffer at its first point and puts one at most every buffer_spacing along
 # the path, the last one at its end. It returns the net of its last buffer.
