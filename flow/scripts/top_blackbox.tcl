@@ -7,17 +7,17 @@ foreach {line name} [regexp -all -inline {parameter \\(\S+)} $dump] {
 }
 
 # STAGE 3 VALID, ONE COPY A REGION
-# The ingress's I3 valid and the pass bus's stage 3 valid are the same register in function, and
-# synthesis merges equal registers. The merged one then enabled both the pass bus's I4 gate and
-# the ingress's write data gates, which the tree clones over the west strip, and the enable
-# crossed the die (tree trial r5 on run p4 r3: -452.6 ps at 46 gate copies). Each module keeps its
-# own register, as the RTL has it. The processes become cells first so that the attribute lands
-# on the registers.
+# The ingress's I3 valids (one for each slice column) and the pass bus's stage 3 valid are the
+# same register in function, and synthesis merges equal registers. The merged one then enabled
+# both the pass bus's I4 gate and the ingress's write data gates, which the tree clones over the
+# west strip, and the enable crossed the die (tree trial r5 on run p4 r3: -452.6 ps at 46 gate
+# copies). Each keeps its own register, as the RTL has it. The processes become cells first so
+# that the attribute lands on the registers.
 yosys proc
-setattr -set keep 1 rpb_ingress*/w:i3_valid rpb_pass_bus*/w:stage_valid %u %ci1 {t:$*dff*} %i
-set kept [tee -q -s result.string select -count rpb_ingress*/w:i3_valid rpb_pass_bus*/w:stage_valid %u %ci1 {t:$*dff*} %i a:keep %i]
-if {![regexp {(\d+) objects} $kept -> count] || $count != 2} {
-  error "stage 3 valid registers: expected 2 kept, found '$kept'"
+setattr -set keep 1 rpb_ingress*/w:*i3_valid rpb_pass_bus*/w:stage_valid %u %ci1 {t:$*dff*} %i
+set kept [tee -q -s result.string select -count rpb_ingress*/w:*i3_valid rpb_pass_bus*/w:stage_valid %u %ci1 {t:$*dff*} %i a:keep %i]
+if {![regexp {(\d+) objects} $kept -> count] || $count != 5} {
+  error "stage 3 valid registers: expected 5 kept, found '$kept'"
 }
 
 # REGIONAL RESET COPIES

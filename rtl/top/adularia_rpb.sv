@@ -59,7 +59,7 @@ module adularia_rpb (
   logic             lk_eof;
   logic             lk_mcast;
   logic [5:0]       lk_bytes;
-  logic [255:0]     wr_data;
+  logic [3:0][255:0] wr_data;  // one copy a slice column
   logic             i2_valid;
   logic [276:0]     i2_cell;
   logic [7:0]       vd_valid;
@@ -287,7 +287,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[0]),
     .vd_valid      (vd_valid[0]),
     .vd_pass       (vd_pass[0]),
     .dr_push       (dr_push[0]),
@@ -325,7 +325,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[1]),
     .vd_valid      (vd_valid[1]),
     .vd_pass       (vd_pass[1]),
     .dr_push       (dr_push[1]),
@@ -363,7 +363,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[2]),
     .vd_valid      (vd_valid[2]),
     .vd_pass       (vd_pass[2]),
     .dr_push       (dr_push[2]),
@@ -401,7 +401,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[3]),
     .vd_valid      (vd_valid[3]),
     .vd_pass       (vd_pass[3]),
     .dr_push       (dr_push[3]),
@@ -439,7 +439,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[0]),
     .vd_valid      (vd_valid[4]),
     .vd_pass       (vd_pass[4]),
     .dr_push       (dr_push[4]),
@@ -477,7 +477,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[1]),
     .vd_valid      (vd_valid[5]),
     .vd_pass       (vd_pass[5]),
     .dr_push       (dr_push[5]),
@@ -515,7 +515,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[2]),
     .vd_valid      (vd_valid[6]),
     .vd_pass       (vd_pass[6]),
     .dr_push       (dr_push[6]),
@@ -553,7 +553,7 @@ module adularia_rpb (
     .lk_eof        (lk_eof),
     .lk_mcast      (lk_mcast),
     .lk_bytes      (lk_bytes),
-    .wr_data       (wr_data),
+    .wr_data       (wr_data[3]),
     .vd_valid      (vd_valid[7]),
     .vd_pass       (vd_pass[7]),
     .dr_push       (dr_push[7]),

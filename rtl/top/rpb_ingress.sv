@@ -1,5 +1,7 @@
 // West ingress stage: input registers, lookup launch and the write-data delay line.
-module rpb_ingress (
+module rpb_ingress #(
+  parameter int COLUMNS = 4  // slice columns, one write data copy each
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -19,7 +21,7 @@ module rpb_ingress (
   output logic         lk_eof,
   output logic         lk_mcast,
   output logic [5:0]   lk_bytes,
-  output logic [255:0] wr_data,
+  output logic [COLUMNS-1:0][255:0] wr_data,
 
   output logic         i2_valid,
   output logic [276:0] i2_cell
@@ -36,7 +38,6 @@ module rpb_ingress (
   logic [7:0]           i1_owner;
   logic [7:0]           i1_other;
 
-  logic                 i3_valid;
   logic [255:0]         i3_data;
 
   // INGRESS REGISTERS (I0)
@@ -125,13 +126,8 @@ module rpb_ingress (
   );
 
   // WRITE BUS LAUNCH (I3) AND CHANNEL (I4)
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      i3_valid <= 1'b0;
-    else
-      i3_valid <= i2_valid;
-  end
+  // I4 and its valid have one copy for each slice column, so that each copy can stand in the
+  // channel beside the two slices that it writes.
 
   rpb_bus_register #(
     .WIDTH (256)
@@ -143,14 +139,25 @@ module rpb_ingress (
     .q       (i3_data)
   );
 
-  rpb_bus_register #(
-    .WIDTH (256)
-  ) u_i4_data (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (i3_valid),
-    .d       (i3_data),
-    .q       (wr_data)
-  );
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    logic i3_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        i3_valid <= 1'b0;
+      else
+        i3_valid <= i2_valid;
+    end
+
+    rpb_bus_register #(
+      .WIDTH (256)
+    ) u_i4_data (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (i3_valid),
+      .d       (i3_data),
+      .q       (wr_data[column])
+    );
+  end
 
 endmodule
