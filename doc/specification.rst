@@ -420,7 +420,9 @@ spread of 0 (figures ``pass_latency_max_cycles`` and
 ``pass_latency_spread_cycles``).
 
 The write data is taken from the pass bus, launched at I3 and registered once
-more near the slices at I4. It is on the slice pins two cycles after the
+more near the slices at I4. I4 has one copy for each slice column, enabled by
+its own I3 valid, so that each copy stands in the channel beside the two
+slices that it writes. The data is on the slice pins two cycles after the
 header, so it reaches the slice together with the verdict, and the delay line
 sits once in the top and not in each slice.
 
@@ -571,8 +573,9 @@ Top
 
 - The ingress stage in the west strip holds the I0 registers, the header
   launch, the write-data launch and the start of the pass bus.
-- One lookup bus and one write bus are shared by the eight slices and
-  registered at I2 and I4. The layout buffers or duplicates them as needed.
+- One lookup bus is shared by the eight slices and registered at I2. The
+  write bus is registered at I3 for all slices and at I4 once for each slice
+  column. The layout buffers or duplicates them further as needed.
 - The pass bus has six stages (I1 to I6) of about 280 bits (data, client,
   frame flags, multicast flag, byte count and valid), clock gated by stage
   valid.
