@@ -132,10 +132,10 @@ set array_y1 [expr {$north_y + $slice_height}]
 strip_region west_strip [$core xMin] [$core yMin] [expr {[$core xMin] + $west_band}] [$core yMax] \
   {u_ingress.u_i0_cell.*}
 
-# The drain channel registers feed the merge and the release FIFO's write in the same cycle, and
-# the verdict registers and pass bus stage 6 feed the pass output select, so both sit at the east
-# edge with the registers that they load. Left free, they settle beside their slices, and the
-# cycle after them crosses the die. The slice-to-register hop has the whole cycle for its wire.
+# The drain cell register feeds the release FIFO's write in the same cycle, and the verdict
+# registers and pass bus stage 6 feed the pass output select, so both sit at the east edge with
+# the registers that they load. Left free, they settle beside their slices, and the cycle after
+# them crosses the die. The slice-to-register hop has the whole cycle for its wire and the merge.
 strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core xMax] [$core yMax] \
   {u_release_fifo.* u_drain_arbiter.* u_drain_merge.* u_pass_bus.u_i6_cell.* u_pass_bus.verdict_*
    u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*}
