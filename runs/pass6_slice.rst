@@ -210,3 +210,75 @@ before its ECO, and the port skew read with the leaf wire values was 52.7 ps
 against r2's 54.3 ps at the same stage; the lookup registers were still the
 late ones. The cap and the own leaves together are the tree changes for the
 next slice pass, with the global routing congestion of r3 to be read first.
+
+Touch-up round
+--------------
+
+The ECO stage now has two rounds. The first is the one above, as the variant
+``eco_r1`` (its database, extraction and report carried over unchanged, since
+its inputs are the same). The second, ``flow/scripts/eco_touchup.tcl``,
+reads the first round's layout with the flow's own extraction of it. Read
+into the same session, that SPEF and sign-off's gave the same figures
+(setup +4.7 ps, hold -11.4 ps against sign-off's own -9.5 ps, and the same
+13 clock pins over 60 ps at the slow corner). Only the nets that the round
+changes are estimated. It mends three things:
+
+- Clock slew. Leaf 8 of write data gate 0 had 13 clock pins over 60 ps at
+  the slow corner, six of them 28 um south of the leaf driver. A buffer in
+  series, as the first round gives, clocks its sinks about 30 ps later, and
+  that is what took hold on ``wr_data`` from -1.5 to -9.5 ps (the registers
+  behind the first round's buffer on leaf 20 of gate 1). The round copies
+  the leaf driver instead: the copy hangs on the same input net at the
+  centre of the slow sinks and takes them and every sink nearer to it.
+- Port skew. A port register more than 40 ps earlier than the mean at the
+  slow corner, counted midway between early and late as sign-off counts it,
+  gets a clock buffer of its own. The session's mean is 8.4 ps under
+  sign-off's (884 against 897 port registers), hence 40 and not 44.
+- Hold. Delay cells beside each endpoint's pin, as in the first round, with
+  10 ps margins for setup and hold.
+
+::
+
+   [INFO FLW-0991] Clock net clknet_leaf_8_u_verdict.g_write_data\[0\].u_data_gate.gated_clk: 13 sinks over 60 ps; a copy of its driver at (53.0, 100.0) takes 13 sinks.
+   [INFO FLW-0992] Port registers: 884, mean clock arrival 341.5 ps.
+   [INFO FLW-0993] Port register u_verdict.store_data[373]$_DFF_P_/CLK: 299.9 ps, early by 41.6 ps, gets a clock buffer.
+   [INFO FLW-0993] Port register u_verdict.store_data[491]$_DFF_P_/CLK: 300.5 ps, early by 40.9 ps, gets a clock buffer.
+   [INFO FLW-0983] Round 1: 25 endpoints under the hold margin.
+   [INFO FLW-0983] Round 2: 0 endpoints under the hold margin.
+   [INFO FLW-0982] Added 28 cells; rerouting 56 nets, 28 of them with their old wires taken off.
+
+Detailed routing went over the whole slice again (162 violations after the
+first pass, 0 after the fifth, 43 minutes at 8 threads). The resizer does not
+follow cells made in the database, so the round estimates and reads the
+extraction again after the copy; the first attempt stopped there with
+EST-0104.
+
+.. list-table::
+   :header-rows: 1
+
+   * - whole sign-off
+     - second round of p6 r2
+     - touch-up round
+   * - setup, SS
+     - +5.2 ps
+     - +5.2 ps
+   * - hold, every corner
+     - -9.5 ps (FF, 9 endpoints)
+     - +11.8 ps
+   * - port skew, SS
+     - 50.15 ps
+     - 45.5 ps
+   * - clock slew, TT
+     - 85.2 ps at 11 pins
+     - 52.7 ps
+   * - static drop VDD / VSS
+     - 0.59% / 0.62%
+     - 0.59% / 0.62%
+   * - power
+     - 82.17 mW
+     - 82.17 mW
+
+Every check passed except three pending rows (slack, clocks, record), which
+now fail as stale, and the record, which asks for a recorded run. The rows
+are removed and the run is recorded (``pass6/rpb_slice_p6r2_eco3_signoff.txt``
+holds the list of the first run).
