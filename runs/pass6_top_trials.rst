@@ -100,3 +100,72 @@ I3 data gate (``pass6/adularia_rpb_p6r3_cts_timing.txt``, picture
 the ingress and the slices that they feed (the I2 to I3 hop read -345.7 ps in
 p6 r2's placement), and the gate copies follow them, so this enable and the
 write data bus are one placement question for the next top pass.
+
+Run p6 r4, gate enables
+-----------------------
+
+Run p6 r4 is the tree stage of p6 r3 again, on the same placement, with the
+enable change of ``top_clock_tree.tcl`` (8272724). The path that r3 missed
+by 589.2 ps ran from ``i2_valid`` through the placement's repeaters to the
+inverter after it, which placement had left at the centre of its few loads of
+that time, and from there back through the repair's chain to the gate copies,
+20 buffers and 1.4 ns in all to a copy 40 um from ``i2_valid``. Each
+inverter or buffer that drives a gate enable is now taken off those repeaters
+and put beside the register that it repeats, and every group of copies
+within 60 um gets a buffer of its own::
+
+   [INFO FLW-1023] Gate enables: 25 nets, 15 drivers moved to their source, 161 buffers for groups of gate copies.
+   [INFO FLW-1015] Balancing round 3: registers at 813.1 ps, largest miss 21.4 ps, 0 pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - p6 r3
+     - p6 r4
+   * - setup at SS, stage report
+     - -589.2 ps
+     - -348.1 ps
+   * - setup at FF, stage report
+     - -281.8 ps
+     - -38.9 ps
+   * - hold at FF, stage report
+     - -7.4 ps
+     - -9.8 ps
+   * - setup at the end of the repair session
+     - -364.5 ps
+     - -201.0 ps
+
+No gate enable is left among the worst 20 paths. All of them now run from
+the single I4 write data register set to the far slices' ``wr_data`` pins
+(``u_slice_3`` and ``u_slice_4``, 8 buffers and 600 ps for the wire), and
+the hold misses are on ``rel_ready`` into the release FIFO
+(``pass6/adularia_rpb_p6r4_cts_timing.txt``, picture
+``pass6/adularia_rpb_p6r4_cts.png``). The RTL now gives each slice column
+its own I4 copy (f61ba3e), which the next top run places.
+
+Global routing trial g1
+-----------------------
+
+The overflow that stopped p6 r1 was located with a global route of p6 r3's
+tree-stage database in a scratch folder (the flow's ``do-5_1_grt`` with the
+committed ``top_grt_pre.tcl``, four threads, 49 minutes)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             9814383       1430082           14.57%             3 /  0 / 3723
+   M7            11375720        695219            6.11%             1 / 10 / 35
+   Total         44918680       5287391           11.77%             5 / 10 / 3760
+
+Every overflowed gcell is horizontal, nearly all on M6, and 3,300 of the
+3,725 listed lie between y = 180 and 300 um and x = 400 and 800 um: the
+inner edges of the two slice rows and the row channel, over the east half
+of the array (``pass6/adularia_rpb_g1_congestion.txt``). Over a slice only
+M6 runs east and west. That band carries the drain buses. Each of the eight
+slices has its own 294-bit channel register in ``rpb_drain_merge``, and the
+eight are merged by one OR in front of the release FIFO. Placement put all
+eight registers in the east strip (x = 877 um), stacked between y = 75 and
+400 um with their means at 174 to 289 um, so about 2,350 wires run east from
+the slices' east edges and bunch toward the middle of the die over the east
+columns. Merging in the channels (each column's two slices, then the column
+to the west) would bring that to 294 wires across each column boundary. That
+is a change to the drain merge and was not made in this pass.
