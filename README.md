@@ -12,30 +12,30 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Routed top of the fourth pass, run p4 r3](runs/pass4/adularia_rpb_final.png)
 
-The design is **not signed off**. Revision A0 is in its sixth pass. The RTL
-froze at commit ce332c4 (`runs/rtl_freeze.rst`) and has had two changes
-since, each with its report in the commit: the synthesis script keeps the
-ingress's and the pass bus's stage 3 valid registers apart (a3c3daa), and
-the core reset is loaded into one distribution register for each region in
-the same cycle (f861e38). Slice outline 147.2 x 225.2 um, top outline
+The slice is **signed off** (`SIGNOFF PASS rpb_slice`, recorded in
+`runs/signoff.csv`). The top, and so the design, is **not signed off**.
+Revision A0 is in its sixth pass at the slice and its seventh at the top.
+The RTL froze at commit ce332c4 (`runs/rtl_freeze.rst`) and has had four
+changes since, all in the top, each with its report in the commit: the
+synthesis script keeps the ingress's and the pass bus's stage 3 valid
+registers apart (a3c3daa), the core reset is loaded into one distribution
+register for each region in the same cycle (f861e38), the I4 write data
+register has one copy for each slice column (f61ba3e), and the drain merge
+ORs the eight slice buses ahead of one cell register (813c388). Slice outline 147.2 x 225.2 um, top outline
 956.1 x 490.3 um, both within the outline goals of the locked limits
 (33,710 and 476,770 um2).
 
-- Slice: run p6 r2 with its timing ECO is the delivered slice
-  (`runs/pass6_slice.rst`). The tree is now built and balanced with wire
-  values measured against sign-off's extraction, with 20 um leaf clusters,
-  which brought the write data registers' clock spread from 128 ps to 70 ps.
-  Two ECO rounds ran on p6 r2. After the second (eco stage of 9592f5b:
-  long routed nets buffered halfway, 30 ps setup and 15 ps hold margins),
-  setup and every slew and capacitance limit are met, and the whole
-  `signoff run` passes 25 checks (routing, DRC, LVS, equivalence, the static
-  drop at 0.59% VDD and 0.62% VSS among them) and leaves hold -9.5 ps on nine
-  write data endpoints, port skew 50.15 ps (one early write data register)
-  and clock slew 85.2 ps at 11 of 5,784 pins open. Its verdict was FAIL only
-  for the electrical pending row, which it found stale and which is
-  removed. The first round had passed 25 checks as well, and missed setup
-  -7.1 ps, hold -1.5 ps, port skew 50.03 ps, clock slew 65.8 ps at 3 pins
-  and 2 data pins at 510 ps.
+- Slice: run p6 r2 with its two-round timing ECO is the delivered and
+  signed-off slice (`runs/pass6_slice.rst`). The tree is built and balanced
+  with wire values measured against sign-off's extraction, with 20 um leaf
+  clusters. The ECO's first round repairs on sign-off's extraction of the
+  routed slice; its touch-up round (d5414de) reads the first round's own
+  extraction, gives a slow clock leaf a copy of its driver instead of a
+  buffer in series, gives the two earliest port registers a clock buffer and
+  mends hold beside the endpoints. The whole `signoff run` of that layout
+  says `SIGNOFF PASS rpb_slice: 28 passed`, with setup +5.2 ps, hold
+  +11.8 ps, port skew 45.5 ps, clock slew 52.7 ps at TT, static drop 0.59%
+  VDD and 0.62% VSS, and 82.17 mW.
 - Top: no whole top run since p4 r3. Trials of pass 6
   (`runs/pass6_top_trials.rst`) placed the top with the regional reset
   copies (worst setup at placement from -552.9 to -345.7 ps, no reset path
@@ -91,12 +91,12 @@ findings; no top run has been made with it yet.
 | Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
-| Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: sign-off of p6 r2, first ECO round |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: sign-off of p6 r2, first ECO round |
+| Line and branch coverage | at least 90% | top 100% and 99.5%, slice 100% and 99.2% | top: bench at ce332c4; slice: signed-off run of p6 r2 after the touch-up |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 29 of 30, 20 of 20 | top: ce332c4; slice: signed-off run of p6 r2 after the touch-up |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup met; hold -9.5 ps (FF, 9 endpoints) | sign-off of p6 r2 after the second ECO round |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 50.15 ps (SS); clock slew 85.2 ps at 11 of 5,784 pins | sign-off of p6 r2 after the second ECO round |
-| Slice routing, DRC, LVS | clean | no router violation; routing, DRC and LVS pass | sign-off of p6 r2 after the first ECO round |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup +5.2 ps (SS), hold +11.8 ps | signed-off run of p6 r2 after the touch-up (d5414de) |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 45.5 ps (SS); clock slew 52.7 ps | signed-off run of p6 r2 after the touch-up |
+| Slice routing, DRC, LVS | clean | no router violation; routing, DRC and LVS pass | signed-off run of p6 r2 after the touch-up |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
@@ -105,7 +105,7 @@ findings; no top run has been made with it yet.
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the ECO, top p4 r3 |
 | Scan chains | every chain shifts in order | slice netlist after the ECO of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 ECO; `make scan-top`, p4 r3 |
-| Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.15 mW (p6 r2, first ECO round); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice sign-off p6 r2 first ECO round; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
+| Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.17 mW (p6 r2 after the touch-up); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice signed-off run p6 r2 after the touch-up; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
 | Top routing, DRC, LVS | clean | global routing 217 of overflow; detailed routing 0 violations after 11 iterations; sign-off routing and DRC pass (DRC on 960 of 4,800 windows); LVS 9 shorts | top p4 r3, sign-off at 6725546 |
@@ -158,21 +158,16 @@ Closed:
 
 Open:
 
-- The slice's last misses (second ECO round on p6 r2): hold -9.5 ps on nine
-  write data endpoints, port skew 50.15 ps against 50, and clock slew 85.2 ps
-  at 11 pins against 60. The second round cleared setup and data slew but
-  made hold and clock slew worse than the first. The tree's own leaves for
-  late port registers (p6 r3) met the mean at the tree stage, but that run
-  stopped in global routing on congestion after the hold repair and the step
-  is out of the flow again.
-- The top has not been run whole since p4 r3. Its next run is placed and
-  routed against the ECO'd slice's views. Known from the pass 6 trials: the
-  ingress I2 to I3 hop (-345.7 ps at placement) and the write data bus to
-  the far slice column (-198.3 ps) miss setup, and global routing left
-  overflow whose place is not yet read. Its drop check takes each slice's
-  current in at one node at its centre, which the pending row records as a
-  fault of the check (tried again with signoff 1.6d in trial t3, the same
-  result); the top's own cells meet their share in that trial.
+- The top has not been run whole since p4 r3, and none of its layouts yet
+  uses the signed-off slice. Pass 6 and 7 trials (`runs/pass6_top_trials.rst`,
+  `runs/pass7_top.rst`): the gate enables no longer chain across the die
+  (tree stage from -589.2 to -348.1 ps); global routing trial g1 located
+  the overflow (3,760, on M6 over the east columns, from the eight drain
+  buses), which the new drain merge answers; the I4 copies for each column
+  are held beside their columns in the floorplan. Its drop check takes each
+  slice's current in at one node at its centre, which the pending row
+  records as a fault of the check (last tried with signoff 1.6d in trial
+  t3, the same result); the top's own cells meet their share in that trial.
 - LVS and the slice LEF check of the top wait for a top run with the final
   slice LEF.
 - Flat timing: the views now measure setup and hold with the derates, which
