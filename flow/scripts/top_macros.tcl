@@ -59,8 +59,9 @@ foreach inst $slices {
 # the rest of each strip stays open to the pipeline and the port buffers.
 # The registers are found by name, but their logic has lost its hierarchy in synthesis and would
 # be kept out of the region, beside it. So a region also takes every cell whose loads all lie in
-# the region, repeated back through the logic cone until no more cells join.
-proc strip_region {name x0 y0 x1 y1 patterns} {
+# the region, repeated back through the logic cone until no more cells join, except the cones of
+# the registers named in free_cones.
+proc strip_region {name x0 y0 x1 y1 patterns {free_cones {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -78,7 +79,18 @@ proc strip_region {name x0 y0 x1 y1 patterns} {
   }
   set registers [llength $members]
 
-  set pending $members
+  set pending {}
+  foreach inst $members {
+    set free 0
+    foreach pattern $free_cones {
+      if {[string match $pattern [$inst getName]]} {
+        set free 1
+      }
+    }
+    if {!$free} {
+      lappend pending $inst
+    }
+  }
   while {[llength $pending] > 0} {
     set next {}
     foreach inst $pending {
@@ -136,9 +148,24 @@ strip_region west_strip [$core xMin] [$core yMin] [expr {[$core xMin] + $west_ba
 # registers and pass bus stage 6 feed the pass output select, so both sit at the east edge with
 # the registers that they load. Left free, they settle beside their slices, and the cycle after
 # them crosses the die. The slice-to-register hop has the whole cycle for its wire and the merge.
+# The merge itself stays out of the region, so that its OR can be built on the way east. Taken
+# in with the register's cone (p7 r1), it brought all eight buses to the east strip.
 strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core xMax] [$core yMax] \
   {u_release_fifo.* u_drain_arbiter.* u_drain_merge.* u_pass_bus.u_i6_cell.* u_pass_bus.verdict_*
-   u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*}
+   u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*} {u_drain_merge.u_cell.*}
+
+# WRITE DATA CHANNEL REGISTERS
+# Each column's I4 copy drives the write data pins of its two slices, which lie in the middle
+# band of each slice's west edge. Left free, all four copies settled in the west strip beside I3
+# (p7 r1 placement: -227.9 ps at u_slice_3/wr_data), so each is held in the channel west of its
+# column, where it crosses the row channel, halfway between the two bands.
+set row_middle [expr {($south_y + $slice_height + $north_y) / 2}]
+set box_half [expr {round(18.0 * $dbu)}]
+for {set column 0} {$column < 4} {incr column} {
+  set x1 [lindex $column_x $column]
+  strip_region i4_column_$column [expr {$x1 - $channel}] [expr {$row_middle - $box_half}] $x1 \
+    [expr {$row_middle + $box_half}] [list "u_ingress.g_column?\\\[$column?\\\].u_i4_data.*"]
+}
 
 # The command unit drives every slice, so it is left free to settle among them. Only the register
 # side and the synchronizers stay under the north edge.

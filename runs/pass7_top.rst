@@ -1,0 +1,40 @@
+Top seventh pass
+================
+
+Pass 7 places the top on two RTL changes that answer the pass 6 trials
+(``pass6_top_trials.rst``): each slice column has its own I4 write data
+register and I3 valid (f61ba3e), and the drain merge ORs the eight slice
+buses ahead of one cell register (813c388). The tree script of pass 6 with
+its enable buffering (8272724) is used as it is. The slice views are still
+those of p6 r2 after its second ECO round.
+
+Run p7 r1
+---------
+
+Placement and the repair after it ended at -227.9 ps, worst
+``u_slice_3/wr_data[229]``. The four I4 copies did not move to their
+columns: they settled in the west strip next to I3, each drawn only by its
+two slices' pins against I3 and the scan chain::
+
+   I3       256  x   2-163 um  mean  82
+   I4 col0  256  x  52-149 um  mean 104
+   I4 col1  256  x  36-137 um  mean  87
+   I4 col2  256  x   2-142 um  mean  59
+   I4 col3  256  x   2-161 um  mean  62
+
+The tree built as in p6 r4 (22 gates became 708 copies, 19 enable drivers
+moved, 162 group buffers, registers at 810.9 ps with a largest miss of
+18.8 ps). Its stage report reads -357.6 ps setup at SS and -13.3 ps hold at
+FF (``pass7/adularia_rpb_p7r1_cts_timing.txt``, picture
+``pass7/adularia_rpb_p7r1_cts.png``). The worst paths are the column 3 copy
+to slice 3 (-357.6 ps), the release FIFO's ``dr_accept_ctx`` registers to
+slices 7 and 3 (-353.6 ps), and I2 to the pass bus's I3 stage (-267.5 ps).
+
+The drain merge did not spread either. The east strip region takes every
+cell whose loads all lie in it, back through the logic cone, and the OR in
+front of the one cell register was taken in whole, so the eight buses still
+ran to the east strip. Its global route was not run.
+
+The floorplan now holds each I4 copy in the channel west of its column
+where that crosses the row channel (a 12 x 36 um region each), and leaves
+the cone of the drain cell register out of the east strip region.
