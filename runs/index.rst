@@ -381,3 +381,35 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - first run with the ECO'd slice's views and the regional reset copies; placement -223.5 ps; tree balanced to 813 ps with a largest miss of 21.4 ps; its repair went from -912.7 to -364.5 ps in its session, worst the enable of the ingress I3 data gate copies; stage report with the platform's wire values; record ``pass6_top_trials.rst``
+   * - slice p6 r2 ECO
+     - ECO, routed
+     - +5.2
+     - 0
+     - +11.8
+     - 0
+     - 0 router violations
+     - two rounds on p6 r2: eco_timing.tcl (9592f5b), then the touch-up (d5414de: copy of a slow leaf's driver, clock buffers on the two earliest port registers, hold beside the endpoints, 28 cells); whole sign-off SIGNOFF PASS, 28 checks, port skew 45.5 ps, clock slew 52.7 ps, recorded in ``signoff.csv``; the delivered slice; record ``pass6_slice.rst``
+   * - top p6 r4
+     - tree
+     - -348.1
+     - n/a
+     - -9.8
+     - n/a
+     - n/a
+     - p6 r3's placement with the gate enables off the placement's repeaters and buffered by group (8272724); repair session ended at -201.0 ps; worst the one I4 set to the far slices; record ``pass6_top_trials.rst``
+   * - top g1
+     - global route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 3,760
+     - n/a
+     - p6 r3's tree stage in a scratch folder, 49 min at four threads; 3,723 of the overflow on M6, horizontal, y 180 to 300 um over the east columns, from the eight drain buses; record ``pass6_top_trials.rst``
+   * - top p7 r1
+     - tree
+     - -357.6
+     - -224,768.0
+     - -13.3
+     - n/a
+     - n/a
+     - I4 for each column (f61ba3e) and the drain merge's OR ahead of one register (813c388); placement -227.9 ps with all four I4 copies in the west strip and the merge taken into the east strip region; record ``pass7_top.rst``
