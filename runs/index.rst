@@ -392,7 +392,7 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
    * - top p6 r4
      - tree
      - -348.1
-     - n/a
+     - -184,287.3
      - -9.8
      - n/a
      - n/a
