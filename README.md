@@ -36,16 +36,17 @@ ORs the eight slice buses ahead of one cell register (813c388). Slice outline 14
   says `SIGNOFF PASS rpb_slice: 28 passed`, with setup +5.2 ps, hold
   +11.8 ps, port skew 45.5 ps, clock slew 52.7 ps at TT, static drop 0.59%
   VDD and 0.62% VSS, and 82.17 mW.
-- Top: no whole top run since p4 r3. Trials of pass 6
-  (`runs/pass6_top_trials.rst`) placed the top with the regional reset
-  copies (worst setup at placement from -552.9 to -345.7 ps, no reset path
-  left among the worst 20) and built its scripted tree. Global routing of
-  the trial was stopped after 70 minutes while the router took the tree's
-  spacing rule off one net at a time; the rule now comes off before
-  routing. Run p6 r3, the first against the ECO'd slice's views, reached the
-  tree stage: tree balanced to 813 ps with a largest miss of 21.4 ps,
-  setup -589.2 ps and hold -7.4 ps in the stage report, the worst paths all
-  on the enable of the ingress I3 data gate copies from `i2_valid`.
+- Top: no whole top run since p4 r3. The pass 6 trials
+  (`runs/pass6_top_trials.rst`) brought in the regional reset copies, took
+  the gate enables off the placement's repeaters and buffered them by group
+  of gate copies (tree stage of p6 r3's placement from -589.2 to -348.1 ps),
+  and located the global routing overflow (trial g1: 3,760, on M6 over the
+  east columns, from the eight drain buses running to the east strip).
+  Pass 7 (`runs/pass7_top.rst`) gives each slice column its own I4 copy and
+  ORs the drain buses ahead of one register. Its first run, p7 r1, left the
+  I4 copies in the west strip and the merge in the east strip region
+  (-357.6 ps at the tree stage); the floorplan now holds both where they
+  belong, and run p7 r2 places the top against the signed-off slice's views.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
@@ -100,11 +101,11 @@ findings; no top run has been made with it yet.
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
-| Spare cells | 2 to 3% of cell area per level | slice 2.39% (944 cells, 126.5 um2) after the ECO; top 2.39% final | `check_spares` slice p6 r2 after the second ECO round; top p4 r3 |
-| SLVT share | at most 35% of cells per level | slice 11.8% of 36,311 cells after the ECO; top 6.3% of 54,588 cells final | `vt_share`, slice p6 r2 after the second ECO round; top p4 r3 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.39% (944 cells, 126.5 um2) after the ECO; top 2.39% final | `check_spares` slice p6 r2 after the touch-up; top p4 r3 |
+| SLVT share | at most 35% of cells per level | slice 11.8% of 36,339 cells after the ECO; top 6.3% of 54,588 cells final | `vt_share`, slice p6 r2 after the touch-up; top p4 r3 |
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
-| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the ECO, top p4 r3 |
-| Scan chains | every chain shifts in order | slice netlist after the ECO of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 ECO; `make scan-top`, p4 r3 |
+| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the touch-up, top p4 r3 |
+| Scan chains | every chain shifts in order | slice netlist after the touch-up of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 after the touch-up; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.17 mW (p6 r2 after the touch-up); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice signed-off run p6 r2 after the touch-up; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
 | Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
