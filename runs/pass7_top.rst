@@ -38,3 +38,32 @@ ran to the east strip. Its global route was not run.
 The floorplan now holds each I4 copy in the channel west of its column
 where that crosses the row channel (a 12 x 36 um region each), and leaves
 the cone of the drain cell register out of the east strip region.
+
+Run p7 r2
+---------
+
+Run p7 r2 placed the top with the four I4 regions and the drain merge's cone
+left free, against the signed-off slice's views. The regions took what they
+were meant to, and the east strip took 1,774 cells less logic::
+
+   [INFO FLW-0942] Region east_strip holds 3676 named instances and 12419 cells of their logic.
+   [INFO FLW-0942] Region i4_column_0 holds 257 named instances and 2 cells of their logic.
+
+   I4 col0  256  x 161-165 um  mean 164   y 215-249 um
+   I4 col3  256  x 631-636 um  mean 632   y 215-249 um
+
+Placement and its repair ended at -906.4 ps in the flow's report (worst
+``u_pass_bus.u_i3_cell.q[152]/D``); it was stopped at the tree stage. Read
+with the top's wire model, the worst classes after placement were::
+
+   -496.2   49 endpoints  u_ingress.u_i2_cell    ->  u_pass_bus.u_i3_cell
+   -255.6   59 endpoints  I4 copies and release FIFO  ->  slice pins
+   -244.1  167 endpoints  slice dr_ pins         ->  u_drain_merge.u_cell
+
+The pass bus stages I3 to I7 were all in the east strip (x = 872 to 940 um),
+in p6 r3's placement as well, so the hop from I2 in the west crossed the die
+in one cycle (973.8 ps slew on its last wire). The drain merge's OR gates
+settled between the slices, and slice 3's bus ran west to its gate and back
+east to the cell register (about 560 ps of wire before the OR). The pass bus
+stages I3 to I5 and the write data launch register now have regions of their
+own in the channels west of columns 1 to 3 (``top_macros.tcl``).

@@ -167,6 +167,23 @@ for {set column 0} {$column < 4} {incr column} {
     [expr {$row_middle + $box_half}] [list "u_ingress.g_column?\\\[$column?\\\].u_i4_data.*"]
 }
 
+# PASS BUS AND WRITE LAUNCH STAGES
+# The pass bus runs from I2 in the ingress to I6 in the east strip. Left free, I3 to I5 settled in
+# the east strip with I6, so the hop from I2 crossed the die in one cycle (p7 r2 placement:
+# -496 ps at u_pass_bus.u_i3_cell). I3, I4 and I5 are held in the channels west of columns 1, 2
+# and 3, above the I4 copies, and the write data launch register I3 in the channel west of
+# column 1, below them, so that each hop spans about one column.
+set stage_bottom [expr {$row_middle + $box_half}]
+set stage_top [expr {$row_middle + 3 * $box_half}]
+foreach {column stage} {1 3 2 4 3 5} {
+  set x1 [lindex $column_x $column]
+  strip_region pass_i$stage [expr {$x1 - $channel}] $stage_bottom $x1 $stage_top \
+    [list u_pass_bus.u_i${stage}_cell.*]
+}
+set x1 [lindex $column_x 1]
+strip_region write_i3 [expr {$x1 - $channel}] [expr {$row_middle - 3 * $box_half}] $x1 \
+  [expr {$row_middle - $box_half}] {u_ingress.u_i3_data.*}
+
 # The command unit drives every slice, so it is left free to settle among them. Only the register
 # side and the synchronizers stay under the north edge.
 strip_region north_strip $array_x0 [expr {$array_y1 + $channel / 4}] $array_x1 [$core yMax] \
