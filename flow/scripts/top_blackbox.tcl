@@ -30,3 +30,13 @@ set kept [tee -q -s result.string select -count rpb_reset_ctrl*/w:core_reset_n r
 if {![regexp {(\d+) objects} $kept -> count] || $count != 10} {
   error "reset copies: expected 10 kept, found '$kept'"
 }
+
+# ACCEPT CONTEXT, ONE COPY A COLUMN
+# The release FIFO returns the accepted cell's context to the slices from one register a slice
+# column, which synthesis would merge back into the one register that reached all eight slices
+# through one chain of repeaters (p7 r1 tree stage: -353.6 ps at u_slice_7/dr_accept_ctx[2]).
+setattr -set keep 1 rpb_release_fifo*/w:dr_accept_ctx %ci1 {t:$*dff*} %i
+set kept [tee -q -s result.string select -count rpb_release_fifo*/w:dr_accept_ctx %ci1 {t:$*dff*} %i a:keep %i]
+if {![regexp {(\d+) objects} $kept -> count] || $count != 4} {
+  error "accept context copies: expected 4 kept, found '$kept'"
+}

@@ -76,7 +76,7 @@ module adularia_rpb (
   logic [7:0]       dr_eof;
   logic [7:0][5:0]  dr_bytes;
   logic [7:0]       dr_accept;
-  logic [4:0]       dr_accept_ctx;
+  logic [3:0][4:0]  dr_accept_ctx;  // one copy a slice column
 
   logic             merged_next;
   logic [2:0]       merged_slice;
@@ -301,7 +301,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[0]),
     .dr_bytes      (dr_bytes[0]),
     .dr_accept     (dr_accept[0]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[0]),
     .cmd_valid     (cmd_valid[0]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -339,7 +339,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[1]),
     .dr_bytes      (dr_bytes[1]),
     .dr_accept     (dr_accept[1]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[1]),
     .cmd_valid     (cmd_valid[1]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -377,7 +377,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[2]),
     .dr_bytes      (dr_bytes[2]),
     .dr_accept     (dr_accept[2]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[2]),
     .cmd_valid     (cmd_valid[2]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -415,7 +415,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[3]),
     .dr_bytes      (dr_bytes[3]),
     .dr_accept     (dr_accept[3]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[3]),
     .cmd_valid     (cmd_valid[3]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -453,7 +453,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[4]),
     .dr_bytes      (dr_bytes[4]),
     .dr_accept     (dr_accept[4]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[0]),
     .cmd_valid     (cmd_valid[4]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -491,7 +491,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[5]),
     .dr_bytes      (dr_bytes[5]),
     .dr_accept     (dr_accept[5]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[1]),
     .cmd_valid     (cmd_valid[5]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -529,7 +529,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[6]),
     .dr_bytes      (dr_bytes[6]),
     .dr_accept     (dr_accept[6]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[2]),
     .cmd_valid     (cmd_valid[6]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),
@@ -567,7 +567,7 @@ module adularia_rpb (
     .dr_eof        (dr_eof[7]),
     .dr_bytes      (dr_bytes[7]),
     .dr_accept     (dr_accept[7]),
-    .dr_accept_ctx (dr_accept_ctx),
+    .dr_accept_ctx (dr_accept_ctx[3]),
     .cmd_valid     (cmd_valid[7]),
     .cmd_op        (cmd_op),
     .cmd_client    (cmd_client),

@@ -27,7 +27,7 @@ module rpb_release_fifo #(
 
   output logic         pop,
   output logic [7:0]   dr_accept,
-  output logic [4:0]   dr_accept_ctx
+  output logic [3:0][4:0] dr_accept_ctx  // one copy a slice column
 );
 
   localparam int ENTRY_BITS = 297;  // {slice, data, tunnel, client, ctx, sof, eof, bytes}
@@ -159,8 +159,12 @@ module rpb_release_fifo #(
       dr_accept <= accept_slice;
   end
 
-  always_ff @(posedge clk) begin
-    dr_accept_ctx <= accept_ctx;
+  // Each slice column has its own copy of the context register, so that no one register drives
+  // all eight slices.
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    always_ff @(posedge clk) begin
+      dr_accept_ctx[column] <= accept_ctx;
+    end
   end
 
 endmodule
