@@ -588,7 +588,8 @@ Top
   ``rel_ready`` acts on the pop in the same cycle without a register (DR-3).
   ``rel_client`` is the slice number followed by ``dr_client``. For each
   accepted cell the top returns ``dr_accept`` with ``dr_accept_ctx`` to the
-  cell's slice.
+  cell's slice. The ``dr_accept_ctx`` register has one copy for each slice
+  column.
 - The eight ``dr_`` buses are each gated by their ``dr_valid`` and merged
   by a plain OR ahead of one drain cell register in the east strip, since
   at most one slice presents a cell in any cycle. The OR can then be built
