@@ -67,3 +67,28 @@ settled between the slices, and slice 3's bus ran west to its gate and back
 east to the cell register (about 560 ps of wire before the OR). The pass bus
 stages I3 to I5 and the write data launch register now have regions of their
 own in the channels west of columns 1 to 3 (``top_macros.tcl``).
+
+Run p7 r3
+---------
+
+Run p7 r3 adds the regions for the pass bus stages I3 to I5 and the write
+data launch register. They took their stages::
+
+   u_ingress.u_i3_data     x 313-324 um   y 204-214 um
+   u_pass_bus.u_i3_cell    x 315-324 um   y 251-282 um
+   u_pass_bus.u_i4_cell    x 479-483 um   y 251-285 um
+   u_pass_bus.u_i5_cell    x 638-642 um   y 251-286 um
+   u_pass_bus.u_i6_cell    x 876-930 um   (east strip)
+
+Right after the resizer, read with the top's wire model, the pass bus hops
+met (+194.1 ps from I3 to I4) and the worst classes were all in the east:
+the drain cell register (-342.2 ps, 292 endpoints), ``dr_accept``
+(-235.8 ps) and the arbiter's grant registers (-195.1 ps). After the flow's
+repair the pass bus hop from I3 to I4 read -337.1 ps again, and the path
+showed why: the inverter between I3's QN and I4's D stood in the east strip
+(x = 874 um), on the east strip region's list. The region's walk back
+through the loads had passed through registers, so in p6 r3 and p7 r2 it had
+taken the pass bus stages I3 to I5 into the east strip with I6, which is
+why they sat there. Regions of their own took the registers out again, but
+not the inverters between them. The walk now stops at registers and clock
+gates.

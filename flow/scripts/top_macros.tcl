@@ -60,7 +60,10 @@ foreach inst $slices {
 # The registers are found by name, but their logic has lost its hierarchy in synthesis and would
 # be kept out of the region, beside it. So a region also takes every cell whose loads all lie in
 # the region, repeated back through the logic cone until no more cells join, except the cones of
-# the registers named in free_cones.
+# the registers named in free_cones. The walk stops at registers and clock gates: through them it
+# had taken the pass bus stages I3 to I5 into the east strip with I6, and the inverters between
+# them stayed there once those stages had regions of their own (p7 r3: an inverter at x = 874 um
+# between I3 at 322 um and I4 at 482 um).
 proc strip_region {name x0 y0 x1 y1 patterns {free_cones {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -101,7 +104,8 @@ proc strip_region {name x0 y0 x1 y1 patterns {free_cones {}}} {
         foreach driver [$net getITerms] {
           if {![$driver isOutputSignal]} continue
           set candidate [$driver getInst]
-          if {[$candidate getGroup] ne "NULL" || [[$candidate getMaster] isBlock]} continue
+          if {[$candidate getGroup] ne "NULL" || [[$candidate getMaster] isBlock]
+              || [$candidate findITerm CLK] ne "NULL"} continue
           if {[all_loads_in_group $candidate $group]} {
             $group addInst $candidate
             lappend members $candidate
@@ -168,11 +172,11 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # PASS BUS AND WRITE LAUNCH STAGES
-# The pass bus runs from I2 in the ingress to I6 in the east strip. Left free, I3 to I5 settled in
-# the east strip with I6, so the hop from I2 crossed the die in one cycle (p7 r2 placement:
-# -496 ps at u_pass_bus.u_i3_cell). I3, I4 and I5 are held in the channels west of columns 1, 2
-# and 3, above the I4 copies, and the write data launch register I3 in the channel west of
-# column 1, below them, so that each hop spans about one column.
+# The pass bus runs from I2 in the ingress to I6 in the east strip. The east strip's walk through
+# registers took I3 to I5 in with I6 in p6 r3 and p7 r2, so the hop from I2 crossed the die in
+# one cycle (p7 r2 placement: -496 ps at u_pass_bus.u_i3_cell). I3, I4 and I5 are held in the
+# channels west of columns 1, 2 and 3, above the I4 copies, and the write data launch register
+# I3 in the channel west of column 1, below them, so that each hop spans about one column.
 set stage_bottom [expr {$row_middle + $box_half}]
 set stage_top [expr {$row_middle + 3 * $box_half}]
 foreach {column stage} {1 3 2 4 3 5} {
