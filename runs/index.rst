@@ -413,3 +413,19 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - I4 for each column (f61ba3e) and the drain merge's OR ahead of one register (813c388); placement -227.9 ps with all four I4 copies in the west strip and the merge taken into the east strip region; record ``pass7_top.rst``
+   * - top p7 r2
+     - placement
+     - -906.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - signed-off slice's views; I4 copies in their regions, drain merge's cone left free; pass bus I3 to I7 in the east strip, I2 to I3 across the die (-496.2 ps with the top's wire model); stopped at the tree stage; record ``pass7_top.rst``
+   * - top p7 r3
+     - tree
+     - -560.2
+     - -301,367.0
+     - +9.2
+     - n/a
+     - n/a
+     - regions for the pass bus I3 to I5 and the write launch; the inverters between the pass bus stages left in the east strip by the region walk (-560.2 ps on I3 to I4); first top tree stage with hold met; record ``pass7_top.rst``

@@ -92,3 +92,13 @@ taken the pass bus stages I3 to I5 into the east strip with I6, which is
 why they sat there. Regions of their own took the registers out again, but
 not the inverters between them. The walk now stops at registers and clock
 gates.
+
+The tree stage of p7 r3 (``pass7/adularia_rpb_p7r3_cts_timing.txt``)
+reads -560.2 ps setup at SS, all of the worst 20 but one on the pass bus
+hop from I3 to I4 through those inverters, and +9.2 ps hold at FF, the first
+top tree stage with hold met. The next class is the drain merge
+(``u_slice_2/dr_valid`` to the drain cell register, -497.2 ps). The
+registers stay in their channels, but detailed placement spreads them along
+the channel beyond their 36 um boxes (pass bus I3 at y = 249 to 367 um), as
+the picture shows (``pass7/adularia_rpb_p7r3_cts_cells.png``: the I4 copies
+and the pass bus I3 stage in white, the drain and release logic in red).
