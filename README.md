@@ -143,9 +143,11 @@ Closed:
   a stage report at global routing (`grt_*.rpt`), and the top's stages
   following the content of the slice's views rather than the slice's own
   stage chain.
-- The slice's timing ECO as its last stage (`make flow-slice-eco`, the `eco`
-  variant): the slice's views, sign-off, the top's merged GDS, the A1 start
-  and the hand-off views all read the ECO'd slice.
+- The slice's timing ECO as its last stage (`make flow-slice-eco`, the
+  `eco_r1` and `eco` variants, a repair round and a touch-up round): the
+  slice's views, sign-off, the top's merged GDS, the A1 start and the
+  hand-off views all read the ECO'd slice.
+- The slice: `SIGNOFF PASS rpb_slice`, recorded in `runs/signoff.csv`.
 - The top's clock tree as a script and its grid placed against the slice
   array (trials in `runs/pass5_top_trials.rst`).
 - The four-state reset check (`make reset-x`), the random-start reset check
