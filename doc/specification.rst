@@ -192,7 +192,7 @@ all eight slices have cells to send.
      - *r* + 68
    * - cell on ``dr_`` at the slice pins (two cycles after the grant)
      - *r* + 70
-   * - written into the release FIFO after the drain cell register
+   * - written into the release FIFO after the drain channel register
      - *r* + 72
    * - accepted on ``rel_`` behind at most 7 cells, one per cycle
      - *r* + 79
@@ -256,7 +256,7 @@ Structure
   each region: one for each slice, placed beside its ``rst_n`` pin (the slice
   registers it once more at its edge), one for the ingress stage in the west
   strip, one for the pass bus stages and the command unit, and one for the
-  east strip (drain cell register, arbiter, release FIFO, pass bus stage
+  east strip (drain channel registers, arbiter, release FIFO, pass bus stage
   6, verdict pipeline registers and pass output registers). Every region thus
   leaves reset at the same edge, so the edge counts under Resets in the
   Interface document hold for every register, and no reset net crosses the
@@ -590,15 +590,13 @@ Top
   accepted cell the top returns ``dr_accept`` with ``dr_accept_ctx`` to the
   cell's slice. The ``dr_accept_ctx`` register has one copy for each slice
   column.
-- The eight ``dr_`` buses are each gated by their ``dr_valid`` and merged
-  by a plain OR ahead of one drain cell register in the east strip, since
-  at most one slice presents a cell in any cycle. The OR can then be built
-  on the way east, and fewer wires cross the east columns than eight whole
-  buses. The register holds zeros whenever it holds no cell.
+- A drain channel register holds zeros whenever it holds no cell. It is
+  cleared in the cycle after its cell and during reset, so the merge of the
+  eight channels is a plain OR with no valid select.
 - Each release FIFO entry has a write enable register of its own. It is
   decoded one cycle ahead from ``dr_valid`` at the channel inputs and the
   one-hot write pointer of the next cycle, so the push decode and its fanout
-  stay off the path from the drain cell register to the entries and the head.
+  stay off the path from the channel registers to the entries and the head.
   The cycle in which a cell is written and the latency from ``dr_valid`` to
   ``rel_valid`` are unchanged.
 - The register port sits in the north strip. Its register side captures each
