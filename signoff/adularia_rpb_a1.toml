@@ -88,7 +88,7 @@ reason = "the response is held from before the acknowledge phase toggles until t
 [[crossing]]
 scheme = "static"
 from = ["u_slice_*.dr_ctx"]
-to = ["u_drain_merge.u_cell.q"]
+to = ["u_drain_merge.g_channel[*].u_cell.q"]
 modes = ["func"]
 reason = "dr_ctx[4] is tied to 0 inside the slice (16 contexts), so the slice's timing view has no arc for it"
 

@@ -59,12 +59,11 @@ foreach inst $slices {
 # the rest of each strip stays open to the pipeline and the port buffers.
 # The registers are found by name, but their logic has lost its hierarchy in synthesis and would
 # be kept out of the region, beside it. So a region also takes every cell whose loads all lie in
-# the region, repeated back through the logic cone until no more cells join, except the cones of
-# the registers named in free_cones. The walk stops at registers and clock gates: through them it
-# had taken the pass bus stages I3 to I5 into the east strip with I6, and the inverters between
-# them stayed there once those stages had regions of their own (p7 r3: an inverter at x = 874 um
-# between I3 at 322 um and I4 at 482 um).
-proc strip_region {name x0 y0 x1 y1 patterns {free_cones {}}} {
+# the region, repeated back through the logic cone until no more cells join. The walk stops at
+# registers and clock gates. Through them it had taken the pass bus stages I3 to I5 into the east
+# strip with I6, and the inverters between them stayed there once those stages had regions of
+# their own (p7 r3: an inverter at x = 874 um between I3 at 322 um and I4 at 482 um).
+proc strip_region {name x0 y0 x1 y1 patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -82,18 +81,7 @@ proc strip_region {name x0 y0 x1 y1 patterns {free_cones {}}} {
   }
   set registers [llength $members]
 
-  set pending {}
-  foreach inst $members {
-    set free 0
-    foreach pattern $free_cones {
-      if {[string match $pattern [$inst getName]]} {
-        set free 1
-      }
-    }
-    if {!$free} {
-      lappend pending $inst
-    }
-  }
+  set pending $members
   while {[llength $pending] > 0} {
     set next {}
     foreach inst $pending {
@@ -148,15 +136,13 @@ set array_y1 [expr {$north_y + $slice_height}]
 strip_region west_strip [$core xMin] [$core yMin] [expr {[$core xMin] + $west_band}] [$core yMax] \
   {u_ingress.u_i0_cell.*}
 
-# The drain cell register feeds the release FIFO's write in the same cycle, and the verdict
-# registers and pass bus stage 6 feed the pass output select, so both sit at the east edge with
-# the registers that they load. Left free, they settle beside their slices, and the cycle after
-# them crosses the die. The slice-to-register hop has the whole cycle for its wire and the merge.
-# The merge itself stays out of the region, so that its OR can be built on the way east. Taken
-# in with the register's cone (p7 r1), it brought all eight buses to the east strip.
+# The drain channel registers feed the merge and the release FIFO's write in the same cycle, and
+# the verdict registers and pass bus stage 6 feed the pass output select, so both sit at the east
+# edge with the registers that they load. Left free, they settle beside their slices, and the
+# cycle after them crosses the die. The slice-to-register hop has the whole cycle for its wire.
 strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core xMax] [$core yMax] \
   {u_release_fifo.* u_drain_arbiter.* u_drain_merge.* u_pass_bus.u_i6_cell.* u_pass_bus.verdict_*
-   u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*} {u_drain_merge.u_cell.*}
+   u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*}
 
 # WRITE DATA CHANNEL REGISTERS
 # Each column's I4 copy drives the write data pins of its two slices, which lie in the middle

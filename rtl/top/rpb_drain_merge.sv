@@ -1,4 +1,4 @@
-// Merge of the eight slices' drain buses onto one registered release input.
+// Drain channel registers of the eight slices and their merge onto one release input.
 module rpb_drain_merge (
   input  logic              clk,
   input  logic              rst_n,
@@ -26,10 +26,14 @@ module rpb_drain_merge (
 
   localparam int CELL_BITS = 294;  // {data, tunnel, client, ctx, sof, eof, bytes}
 
-  logic [7:0]           channel_valid;
-  logic                 merged_enable;
-  logic [CELL_BITS-1:0] merged_next;
-  logic [CELL_BITS-1:0] merged_cell;
+  logic [7:0]                channel_valid;
+  logic [7:0]                channel_load;
+  logic [7:0]                channel_enable;
+  logic [7:0][CELL_BITS-1:0] channel_next;
+  logic [7:0][CELL_BITS-1:0] channel_cell;
+  logic [CELL_BITS-1:0]      merged_cell;
+
+  // CHANNEL REGISTERS
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -40,38 +44,35 @@ module rpb_drain_merge (
 
   assign cell_next = |dr_valid;
 
-  // MERGE
-  // The grants are one per cycle and every slice answers with the same latency, so at most one
-  // bus carries a cell and a plain OR of the buses, each gated by its valid, selects it. The OR
-  // comes ahead of the one register, so that it can be made in the channels on the way east and
-  // fewer wires cross the east columns than eight whole buses.
-  always_comb begin
-    merged_next = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (dr_valid[s])
-        merged_next = merged_next | {dr_data[s], dr_tunnel[s], dr_client[s], dr_ctx[s], dr_sof[s],
-                                     dr_eof[s], dr_bytes[s]};
-    end
+  // A channel register holds zeros whenever it holds no cell, so the merge
+  // needs no valid select. It loads in the cycle after a cell to clear, and
+  // in reset.
+
+  for (genvar s = 0; s < 8; s++) begin : g_channel
+    assign channel_load[s]   = rst_n & dr_valid[s];
+    assign channel_enable[s] = dr_valid[s] | channel_valid[s] | !rst_n;
+    assign channel_next[s]   = channel_load[s] ? {dr_data[s], dr_tunnel[s], dr_client[s], dr_ctx[s], dr_sof[s], dr_eof[s], dr_bytes[s]} : '0;
+
+    rpb_bus_register #(
+      .WIDTH (CELL_BITS)
+    ) u_cell (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (channel_enable[s]),
+      .d       (channel_next[s]),
+      .q       (channel_cell[s])
+    );
   end
 
-  // CELL REGISTER
-  // It holds zeros whenever it holds no cell. It loads in the cycle after a cell to clear, and
-  // in reset.
-  assign merged_enable = (|dr_valid) | (|channel_valid) | !rst_n;
-
-  rpb_bus_register #(
-    .WIDTH (CELL_BITS)
-  ) u_cell (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (merged_enable),
-    .d       (rst_n ? merged_next : '0),
-    .q       (merged_cell)
-  );
+  // MERGE
+  // The grants are one per cycle and every slice answers with the same
+  // latency, so at most one channel holds a cell and a plain OR selects it.
 
   always_comb begin
-    cell_slice = '0;
+    merged_cell = '0;
+    cell_slice  = '0;
     for (int s = 0; s < 8; s++) begin
+      merged_cell = merged_cell | channel_cell[s];
       if (channel_valid[s])
         cell_slice = cell_slice | 3'(s);
     end
