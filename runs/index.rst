@@ -429,3 +429,19 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - regions for the pass bus I3 to I5 and the write launch; the inverters between the pass bus stages left in the east strip by the region walk (-560.2 ps on I3 to I4); first top tree stage with hold met; record ``pass7_top.rst``
+   * - top g3
+     - global route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 41,196 after 5 iterations
+     - n/a
+     - p7 r3's tree stage in a scratch folder; horizontal and vertical overflow at the row channel beside columns 2 and 3, where the 36 um channel regions and the drain merge's OR gates sit (g1: 5,674 at the same point); the drain merge is reverted; record ``pass7_top.rst``
+   * - top p7 r4
+     - tree
+     - -545.1
+     - -193,469.7
+     - +14.3
+     - n/a
+     - n/a
+     - region walk stopped at registers, accept context per column (7c821f4); 17 of the worst 20 on the drain merge (reverted in 2605542); no pass bus, write data or accept context path among them; record ``pass7_top.rst``

@@ -102,3 +102,55 @@ registers stay in their channels, but detailed placement spreads them along
 the channel beyond their 36 um boxes (pass bus I3 at y = 249 to 367 um), as
 the picture shows (``pass7/adularia_rpb_p7r3_cts_cells.png``: the I4 copies
 and the pass bus I3 stage in white, the drain and release logic in red).
+
+Global routing trial g3
+-----------------------
+
+p7 r3's tree-stage database was routed globally in a scratch folder, as g1
+was for p6 r3, to see what the drain merge and the channel regions did to
+the overflow. After five extra iterations the router listed far more than
+g1 at the same point, in both directions now::
+
+   g1 (p6 r3)   5,289 gcells listed, overflow 5,674, all horizontal
+   g3 (p7 r3)  20,000 gcells listed (the report's cap), overflow 41,196,
+               10,000 horizontal and 10,000 vertical
+
+   y 180-240 um  x 500-600 um   9,881      y 240-300 um  x 500-600 um   6,951
+   y 180-240 um  x 700-800 um   8,626      y 240-300 um  x 700-800 um   7,356
+
+(``pass7/adularia_rpb_g3_congestion_it5.txt`` against
+``pass6/adularia_rpb_g1_congestion_it5.txt``.) The overflow now sits at the
+row channel beside columns 2 and 3, where the 36 um regions gather whole
+277-bit and 256-bit stages into 12 um of channel, and where the drain
+merge's OR gates settled. The merge made the drain path worse as well
+(slice ``dr_valid`` to the drain cell register, -497.2 ps at the tree stage
+against no drain path among p6 r4's worst), so it is reverted to the eight
+channel registers of p6. The stage regions helped timing (no pass bus or
+write data path among the worst after the walk fix) and hurt routing. The
+next pass spreads each stage over the channel's height, between the two
+rows' pin bands, rather than at the crossing.
+
+Run p7 r4
+---------
+
+Run p7 r4 has the region walk that stops at registers, the accept context
+copies (7c821f4) and still the drain merge of 813c388. The east strip took
+10,923 cells of logic (12,419 in p7 r3), and the pass bus regions took the
+inverters in front of their own stages (278 each for I4 and I5). Its tree
+stage (``pass7/adularia_rpb_p7r4_cts_timing.txt``, picture
+``pass7/adularia_rpb_p7r4_cts_cells.png`` with the channel stages in white)::
+
+   slow  setup wns   -545.1 ps  tns  -193469.7 ps  hold wns     17.0 ps
+   fast  setup wns   -218.6 ps  tns    -2543.0 ps  hold wns     14.3 ps
+
+   -545.1  u_slice_4/dr_valid  ->  u_drain_merge.u_cell.q[36]$_SDFF_PP0_/D
+   -432.9  scan_in[13]         ->  u_slice_1/scan_in[1]
+   -410.8  u_drain_arbiter.dr_grant[3]$_SDFF_PP0_/QN  ->  u_cfg_core.command_wdata[25]$_DFFE_PP_/SI
+
+No pass bus, write data or accept context path is left among the worst 20;
+17 of them are the drain merge, which is reverted (2605542), and hold is met
+at both corners. The total negative slack at SS fell from -301,367 ps
+(p7 r3) to -193,470 ps. The scan inputs into the slices (400 ps of input
+delay in the func mode, then the length of the die) and one scan hop from
+the arbiter into the command unit come next. No global route was run on
+p7 r4.
