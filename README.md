@@ -20,8 +20,10 @@ changes since, all in the top, each with its report in the commit: the
 synthesis script keeps the ingress's and the pass bus's stage 3 valid
 registers apart (a3c3daa), the core reset is loaded into one distribution
 register for each region in the same cycle (f861e38), the I4 write data
-register has one copy for each slice column (f61ba3e), and the drain merge
-ORs the eight slice buses ahead of one cell register (813c388). Slice outline 147.2 x 225.2 um, top outline
+register has one copy for each slice column (f61ba3e), and so has the
+accept context register (7c821f4). A fifth, a drain merge ahead of one
+register (813c388), was measured worse on timing and routing and reverted
+(2605542). Slice outline 147.2 x 225.2 um, top outline
 956.1 x 490.3 um, both within the outline goals of the locked limits
 (33,710 and 476,770 um2).
 
@@ -36,17 +38,19 @@ ORs the eight slice buses ahead of one cell register (813c388). Slice outline 14
   says `SIGNOFF PASS rpb_slice: 28 passed`, with setup +5.2 ps, hold
   +11.8 ps, port skew 45.5 ps, clock slew 52.7 ps at TT, static drop 0.59%
   VDD and 0.62% VSS, and 82.17 mW.
-- Top: no whole top run since p4 r3. The pass 6 trials
-  (`runs/pass6_top_trials.rst`) brought in the regional reset copies, took
-  the gate enables off the placement's repeaters and buffered them by group
-  of gate copies (tree stage of p6 r3's placement from -589.2 to -348.1 ps),
-  and located the global routing overflow (trial g1: 3,760, on M6 over the
-  east columns, from the eight drain buses running to the east strip).
-  Pass 7 (`runs/pass7_top.rst`) gives each slice column its own I4 copy and
-  ORs the drain buses ahead of one register. Its first run, p7 r1, left the
-  I4 copies in the west strip and the merge in the east strip region
-  (-357.6 ps at the tree stage); the floorplan now holds both where they
-  belong, and run p7 r2 places the top against the signed-off slice's views.
+- Top: no whole top run since p4 r3, and none yet against the signed-off
+  slice's GDS. The pass 6 trials (`runs/pass6_top_trials.rst`) took the
+  gate enables off the placement's repeaters (tree stage from -589.2 to
+  -348.1 ps) and located the global routing overflow (trial g1: 3,760, on
+  M6 over the east columns, from the drain buses). Pass 7
+  (`runs/pass7_top.rst`) gave each slice column its own I4 and accept
+  context copy, held the write data and pass bus stages in the channels,
+  and stopped the strip regions' walk at registers, which had pulled the
+  pass bus stages into the east strip. Its last run, p7 r4, reads -545.1 ps
+  at the tree stage, all but three of the worst 20 on the drain merge that
+  is now reverted, with hold met at both corners. The channel regions
+  crowd the row channel: trial g3 on p7 r3 listed 41,196 of overflow after
+  five extra iterations against g1's 5,674.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
@@ -162,15 +166,18 @@ Closed:
 Open:
 
 - The top has not been run whole since p4 r3, and none of its layouts yet
-  uses the signed-off slice. Pass 6 and 7 trials (`runs/pass6_top_trials.rst`,
-  `runs/pass7_top.rst`): the gate enables no longer chain across the die
-  (tree stage from -589.2 to -348.1 ps); global routing trial g1 located
-  the overflow (3,760, on M6 over the east columns, from the eight drain
-  buses), which the new drain merge answers; the I4 copies for each column
-  are held beside their columns in the floorplan. Its drop check takes each
-  slice's current in at one node at its centre, which the pending row
-  records as a fault of the check (last tried with signoff 1.6d in trial
-  t3, the same result); the top's own cells meet their share in that trial.
+  uses the signed-off slice. Known from pass 7: the channel regions for
+  the write data and pass bus stages must spread each stage over the
+  channel's height, since at the row channel crossing they overflow global
+  routing (g3); the drain path (eight 294-bit buses to the east strip) is
+  both the g1 overflow and, merged, a timing miss, and needs a structure of
+  its own; the scan inputs into the slices miss by up to 432.9 ps in the
+  func mode at the tree stage; `rel_ready` (DR-3) and the register side's
+  paths have not been read since p4 r3. Its drop check takes each slice's
+  current in at one node at its centre, which the pending row records as a
+  fault of the check (last tried with signoff 1.6d in trial t3, the same
+  result; signoff is still 1.6d); the top's own cells meet their share in
+  that trial.
 - LVS and the slice LEF check of the top wait for a top run with the final
   slice LEF.
 - Flat timing: the views now measure setup and hold with the derates, which
