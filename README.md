@@ -192,6 +192,12 @@ Open:
   the read ports (`synth -nordff`) names them after the RTL, but changes the
   A0 slice netlist, so it waits for the next slice pass. The top's A1 logic
   passes equivalence.
+- The stage stamps: during this pass the slice's placement hash changed
+  content between two make runs with none of its inputs changed (scripts,
+  tool versions, the stage before), so every later slice stage read as out
+  of date. The cause was not found. The stamps were set back by hand after
+  checking that no input of those stages had changed since their runs; a
+  rebuild from a clean build folder is not affected.
 - Release 1.0 is not made.
 
 Every check that a full sign-off run would fail today is listed in
