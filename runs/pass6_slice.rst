@@ -282,3 +282,6 @@ Every check passed except three pending rows (slack, clocks, record), which
 now fail as stale, and the record, which asks for a recorded run. The rows
 are removed and the run is recorded (``pass6/rpb_slice_p6r2_eco3_signoff.txt``
 holds the list of the first run).
+
+The signed-off layout is pictured in ``pass6/rpb_slice_p6r2_eco_signed_off.png``
+(the flow's own final picture of the ``eco`` variant).

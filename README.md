@@ -8,7 +8,7 @@ straight through in 7 cycles. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as one top level (`adularia_rpb`) and eight copies of one
 hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
-![Routed slice of the sixth pass, run p6 r2](runs/pass6/rpb_slice_p6r2_final.png)
+![Signed-off slice: run p6 r2 after its ECO rounds](runs/pass6/rpb_slice_p6r2_eco_signed_off.png)
 
 ![Routed top of the fourth pass, run p4 r3](runs/pass4/adularia_rpb_final.png)
 
