@@ -434,9 +434,9 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - n/a
-     - 41,196 after 5 iterations
+     - 72,563
      - n/a
-     - p7 r3's tree stage in a scratch folder; horizontal and vertical overflow at the row channel beside columns 2 and 3, where the 36 um channel regions and the drain merge's OR gates sit (g1: 5,674 at the same point); the drain merge is reverted; record ``pass7_top.rst``
+     - p7 r3's tree stage in a scratch folder; horizontal and vertical overflow at the row channel beside columns 2 and 3, where the 36 um channel regions and the drain merge's OR gates sit (g1: 3,760); 1 h 20 min at four threads; the drain merge is reverted; record ``pass7_top.rst``
    * - top p7 r4
      - tree
      - -545.1

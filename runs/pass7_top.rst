@@ -118,8 +118,10 @@ g1 at the same point, in both directions now::
    y 180-240 um  x 500-600 um   9,881      y 240-300 um  x 500-600 um   6,951
    y 180-240 um  x 700-800 um   8,626      y 240-300 um  x 700-800 um   7,356
 
-(``pass7/adularia_rpb_g3_congestion_it5.txt`` against
-``pass6/adularia_rpb_g1_congestion_it5.txt``.) The overflow now sits at the
+After all ten extra iterations (1 h 20 min) g3 ended with 72,563 of
+overflow, 47,210 of it on M6 and 12,086 on M7, against g1's 3,760
+(``pass7/adularia_rpb_g3_congestion.txt`` against
+``pass6/adularia_rpb_g1_congestion_it5.txt``). The overflow now sits at the
 row channel beside columns 2 and 3, where the 36 um regions gather whole
 277-bit and 256-bit stages into 12 um of channel, and where the drain
 merge's OR gates settled. The merge made the drain path worse as well

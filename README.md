@@ -49,8 +49,8 @@ register (813c388), was measured worse on timing and routing and reverted
   pass bus stages into the east strip. Its last run, p7 r4, reads -545.1 ps
   at the tree stage, all but three of the worst 20 on the drain merge that
   is now reverted, with hold met at both corners. The channel regions
-  crowd the row channel: trial g3 on p7 r3 listed 41,196 of overflow after
-  five extra iterations against g1's 5,674.
+  crowd the row channel: global routing trial g3 on p7 r3 ended with
+  72,563 of overflow against g1's 3,760.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
