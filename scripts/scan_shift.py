@@ -459,6 +459,30 @@ class Links:
         return reached
 
 
+    # Every pin that a bit reaches through buffers, inverters and assignments, other than those
+    # cells' own inputs; None stands for a loop. An output port is no reader.
+    def readers(self, bit):
+        found = []
+        pending = [bit]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                found.append(None)
+                continue
+            seen.add(current)
+            for sink in self.sinks.get(current, []):
+                if sink[0] == "assign":
+                    pending.append(sink[1])
+                    continue
+                _, instance, pin = sink
+                if pin == "A" and (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)):
+                    pending.extend(instance.pins.get("Y", []))
+                    continue
+                found.append((instance, pin))
+        return found
+
+
 def bit_name(bit):
     return bit[0] if bit[1] is None else f"{bit[0]}[{bit[1]}]"
 
@@ -491,6 +515,27 @@ def check_module(module, links, chains, failures):
             enable, parity = links.pin_source(instance, "SE")
             if enable != "scan_en" or parity:
                 chain_faults[chain.index].append(f"SE of {flop} comes from {enable}{' inverted' if parity else ''}")
+
+    # SCAN INPUTS
+    # The functional mode's constraints drop the setup check from each scan_in port to the slices'
+    # scan_in pins, since only a flop's scan input, selected by scan_en, reads them. So each scan_in
+    # bit may reach, through buffers and inverters, only scan inputs of scan flops or the scan_in
+    # pins of a slice. With every scan flop's SE from scan_en, checked above, no functional path
+    # reads a scan_in port while scan_en is low.
+    if "scan_in" in module.ports:
+        direction, msb, lsb = module.ports["scan_in"]
+        for bit in bus_bits("scan_in", msb, lsb):
+            for reader in links.readers(bit):
+                if reader is None:
+                    failures.append(f"{module.name}: {bit_name(bit)} reaches a loop")
+                    continue
+                instance, pin = reader
+                if SCAN_FLOP.match(instance.cell) and pin == "SI":
+                    continue
+                if instance.cell == SLICE and pin == "scan_in":
+                    continue
+                failures.append(f"{module.name}: {bit_name(bit)} reaches pin {pin} of {instance.name} ({instance.cell}), "
+                                f"which is not a scan input")
 
     for instance in module.instances.values():
         if CLOCK_GATE.match(instance.cell):
@@ -817,6 +862,8 @@ CASES = [
      r"FAIL: rpb_slice: scan_in\[1\] starts no chain"),
     ("count wrong", SLICE, "scan_slice.v", "scan_slice_chains_count.txt", None, None,
      r"FAIL: .*chain 0 declares 5 flops and lists 4"),
+    ("scan input read by logic", SLICE, "scan_slice_input_read.v", "scan_slice_chains.txt", None, None,
+     r"FAIL: rpb_slice: scan_in\[0\] reaches pin B of _11_ \(NAND2xp5_ASAP7_75t_R\), which is not a scan input"),
     ("clock gate shut", SLICE, "scan_slice_gate.v", "scan_slice_chains.txt", None, None,
      r"FAIL: rpb_slice: test enable of clock gate"),
     ("slice input cut at the top", TOP, "scan_top_cut.v", "scan_top_chains.txt", "scan_slice.v", "scan_slice_chains.txt",

@@ -71,6 +71,7 @@ proc strip_region {name x0 y0 x1 y1 patterns} {
   set group [odb::dbGroup_create $region $name]
   set members {}
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -133,6 +134,25 @@ set east_band [expr {round(80.0 * $dbu)}]
 set array_x0 [lindex $column_x 0]
 set array_x1 [expr {[lindex $column_x end] + $slice_width}]
 set array_y1 [expr {$north_y + $slice_height}]
+
+# DRAIN CHANNEL REGISTERS
+# Each slice's drain pins are spread over its whole east edge. In the east strip the eight
+# channel registers stacked about the middle of the die (p6 r3: means at y = 174 to 289 um), so
+# about 2,350 wires bunched toward the middle over the east columns, where global routing trial g1
+# overflowed M6 (3,723 of its 3,760). Each row's four channel registers are therefore held east
+# of the array within that row's height, so that every drain wire runs straight east at its own
+# pin's height, and only the merge and the release FIFO, beyond them, gather the cell. These
+# regions come before the east strip, which then leaves their cells alone.
+set drain_x0 [expr {$array_x1 + round(6.0 * $dbu)}]
+set drain_x1 [expr {$array_x1 + round(46.0 * $dbu)}]
+foreach {row y0 slices_of_row} [list north $north_y {0 1 2 3} south $south_y {4 5 6 7}] {
+  set patterns {}
+  foreach slice $slices_of_row {
+    lappend patterns "u_drain_merge.g_channel?\\\[$slice?\\\].u_cell.*"
+  }
+  strip_region drain_$row $drain_x0 $y0 $drain_x1 [expr {$y0 + $slice_height}] $patterns
+}
+
 strip_region west_strip [$core xMin] [$core yMin] [expr {[$core xMin] + $west_band}] [$core yMax] \
   {u_ingress.u_i0_cell.*}
 
@@ -144,35 +164,39 @@ strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core x
   {u_release_fifo.* u_drain_arbiter.* u_drain_merge.* u_pass_bus.u_i6_cell.* u_pass_bus.verdict_*
    u_pass_bus.pass_valid* u_pass_bus.u_i7_cell.*}
 
-# WRITE DATA CHANNEL REGISTERS
+# CHANNEL STAGES
 # Each column's I4 copy drives the write data pins of its two slices, which lie in the middle
 # band of each slice's west edge. Left free, all four copies settled in the west strip beside I3
 # (p7 r1 placement: -227.9 ps at u_slice_3/wr_data), so each is held in the channel west of its
-# column, where it crosses the row channel, halfway between the two bands.
-set row_middle [expr {($south_y + $slice_height + $north_y) / 2}]
-set box_half [expr {round(18.0 * $dbu)}]
+# column. The pass bus runs from I2 in the ingress to I6 in the east strip, and the east strip's
+# walk through registers took I3 to I5 in with I6 (p7 r2 placement: -496 ps at
+# u_pass_bus.u_i3_cell), so I3, I4 and I5 are held in the channels west of columns 1, 2 and 3,
+# and the write data launch register I3 in the channel west of column 1, so that each hop spans
+# about one column.
+# Boxes of 36 um at the crossing of the row channel gathered whole 256-bit and 277-bit stages
+# there, and global routing trial g3 overflowed at those crossings. Each stage now has a long
+# stretch of its channel, away from the crossing: the I4 copies beside the south row, from the
+# height of its write data pins to the row channel; the pass bus stages beside the north row,
+# from the row channel to above its write data pins; the write launch register below the I4 copy
+# of column 1. The crossing itself is left to the wires.
+set keep [expr {round(2.0 * $dbu)}]
+set south_top [expr {$south_y + $slice_height - $keep}]
+set north_bottom [expr {$north_y + $keep}]
+set stage_length [expr {round(150.0 * $dbu)}]
+set write_split [expr {$south_top - $stage_length}]
 for {set column 0} {$column < 4} {incr column} {
   set x1 [lindex $column_x $column]
-  strip_region i4_column_$column [expr {$x1 - $channel}] [expr {$row_middle - $box_half}] $x1 \
-    [expr {$row_middle + $box_half}] [list "u_ingress.g_column?\\\[$column?\\\].u_i4_data.*"]
+  strip_region i4_column_$column [expr {$x1 - $channel}] $write_split $x1 $south_top \
+    [list "u_ingress.g_column?\\\[$column?\\\].u_i4_data.*"]
 }
-
-# PASS BUS AND WRITE LAUNCH STAGES
-# The pass bus runs from I2 in the ingress to I6 in the east strip. The east strip's walk through
-# registers took I3 to I5 in with I6 in p6 r3 and p7 r2, so the hop from I2 crossed the die in
-# one cycle (p7 r2 placement: -496 ps at u_pass_bus.u_i3_cell). I3, I4 and I5 are held in the
-# channels west of columns 1, 2 and 3, above the I4 copies, and the write data launch register
-# I3 in the channel west of column 1, below them, so that each hop spans about one column.
-set stage_bottom [expr {$row_middle + $box_half}]
-set stage_top [expr {$row_middle + 3 * $box_half}]
 foreach {column stage} {1 3 2 4 3 5} {
   set x1 [lindex $column_x $column]
-  strip_region pass_i$stage [expr {$x1 - $channel}] $stage_bottom $x1 $stage_top \
-    [list u_pass_bus.u_i${stage}_cell.*]
+  strip_region pass_i$stage [expr {$x1 - $channel}] $north_bottom $x1 \
+    [expr {$north_bottom + $stage_length}] [list u_pass_bus.u_i${stage}_cell.*]
 }
 set x1 [lindex $column_x 1]
-strip_region write_i3 [expr {$x1 - $channel}] [expr {$row_middle - 3 * $box_half}] $x1 \
-  [expr {$row_middle - $box_half}] {u_ingress.u_i3_data.*}
+strip_region write_i3 [expr {$x1 - $channel}] [expr {max($south_y, $write_split - $stage_length / 2)}] \
+  $x1 [expr {$write_split - $keep}] {u_ingress.u_i3_data.*}
 
 # The command unit drives every slice, so it is left free to settle among them. Only the register
 # side and the synchronizers stay under the north edge.

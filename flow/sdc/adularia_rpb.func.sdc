@@ -88,3 +88,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[119]}]
 # scan_out follows the last flop of each chain, which the tester reads only while shifting at
 # 10 ns. The functional mode keeps the hold check and drops the setup check.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+# The slices' views keep the setup check of each scan input pin, whose first flop inside the
+# slice selects it only while scan_en is high, and functional operation holds scan_en low. The
+# shift mode times these paths at its 10 ns period; here the hold check stays.
+set_false_path -setup -from [get_ports $core_scan_in] -to [get_pins {u_slice_*/scan_in[*]}]
