@@ -64,21 +64,29 @@ foreach inst $slices {
 # strip with I6, and the inverters between them stayed there once those stages had regions of
 # their own (p7 r3: an inverter at x = 874 um between I3 at 322 um and I4 at 482 um).
 proc strip_region {name x0 y0 x1 y1 patterns} {
+  set named {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend named $inst
+        break
+      }
+    }
+  }
+  region_of $name $x0 $y0 $x1 $y1 $named
+}
+
+proc region_of {name x0 y0 x1 y1 named} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   set members {}
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} continue
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        lappend members $inst
-        break
-      }
-    }
+  foreach inst $named {
+    $group addInst $inst
+    lappend members $inst
   }
   set registers [llength $members]
 
@@ -139,18 +147,80 @@ set array_y1 [expr {$north_y + $slice_height}]
 # Each slice's drain pins are spread over its whole east edge. In the east strip the eight
 # channel registers stacked about the middle of the die (p6 r3: means at y = 174 to 289 um), so
 # about 2,350 wires bunched toward the middle over the east columns, where global routing trial g1
-# overflowed M6 (3,723 of its 3,760). Each row's four channel registers are therefore held east
-# of the array within that row's height, so that every drain wire runs straight east at its own
-# pin's height, and only the merge and the release FIFO, beyond them, gather the cell. These
-# regions come before the east strip, which then leaves their cells alone.
+# overflowed M6 (3,723 of its 3,760). Held east of the array within their row's height (p8 r1),
+# the registers still gathered toward the release FIFO, at y = 134 to 351 um, and global routing
+# overflowed M6 between those heights (7,053 listed after five extra iterations). So each
+# register bit is held in a band of its row at the height of the slice pin that it captures, and
+# every drain wire runs east at about its own pin's height. The bit's pin is found through the
+# gate in front of its D input. The clock gate of each channel register goes with the middle band
+# of its row. These regions come before the east strip, which then leaves their cells alone.
+proc slice_pin_height {flop} {
+  set d [$flop findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+    return ""
+  }
+  set nets [list [$d getNet]]
+  foreach iterm [[$d getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  # The gate also reads the slice's valid, which fans out to the whole register, so the pin
+  # whose net has the fewest loads is the bit's own.
+  set height ""
+  set loads 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "rpb_slice"} continue
+      set count [llength [$net getITerms]]
+      if {$height eq "" || $count < $loads} {
+        set box [$iterm getBBox]
+        set height [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads $count
+      }
+    }
+  }
+  return $height
+}
+
 set drain_x0 [expr {$array_x1 + round(6.0 * $dbu)}]
 set drain_x1 [expr {$array_x1 + round(46.0 * $dbu)}]
+set drain_bands 8
+set band_height [expr {$slice_height / $drain_bands}]
 foreach {row y0 slices_of_row} [list north $north_y {0 1 2 3} south $south_y {4 5 6 7}] {
-  set patterns {}
-  foreach slice $slices_of_row {
-    lappend patterns "u_drain_merge.g_channel?\\\[$slice?\\\].u_cell.*"
+  for {set band 0} {$band < $drain_bands} {incr band} {
+    set members($band) {}
   }
-  strip_region drain_$row $drain_x0 $y0 $drain_x1 [expr {$y0 + $slice_height}] $patterns
+  set unplaced 0
+  foreach slice $slices_of_row {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match "u_drain_merge.g_channel?\\\[$slice?\\\].u_cell.*" $name]} continue
+      if {[$inst findITerm D] eq "NULL"} {
+        lappend members([expr {$drain_bands / 2}]) $inst
+        continue
+      }
+      set y [slice_pin_height $inst]
+      if {$y eq ""} {
+        incr unplaced
+        lappend members([expr {$drain_bands / 2}]) $inst
+        continue
+      }
+      set band [expr {min($drain_bands - 1, max(0, ($y - $y0) / $band_height))}]
+      lappend members($band) $inst
+    }
+  }
+  if {$unplaced > 0} {
+    utl::warn FLW 943 "$unplaced drain channel registers of the $row row have no slice pin found in front of them."
+  }
+  for {set band 0} {$band < $drain_bands} {incr band} {
+    set bottom [expr {$y0 + $band * $band_height}]
+    region_of drain_${row}_$band $drain_x0 $bottom $drain_x1 [expr {$bottom + $band_height}] $members($band)
+  }
 }
 
 strip_region west_strip [$core xMin] [$core yMin] [expr {[$core xMin] + $west_band}] [$core yMax] \
@@ -177,16 +247,21 @@ strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core x
 # there, and global routing trial g3 overflowed at those crossings. Each stage now has a long
 # stretch of its channel, away from the crossing: the I4 copies beside the south row, from the
 # height of its write data pins to the row channel; the pass bus stages beside the north row,
-# from the row channel to above its write data pins; the write launch register below the I4 copy
-# of column 1. The crossing itself is left to the wires.
+# from the row channel to above its write data pins. The write launch register I3 shares the
+# channel west of column 1 with that column's I4 copy, each in half its width over the same
+# height, so that its 256 wires to the other copies spread over that height: held below the I4
+# copies (p8 r1), they ran over the south row's lowest 73 um and overflowed M6 there. The crossing
+# itself is left to the wires.
 set keep [expr {round(2.0 * $dbu)}]
 set south_top [expr {$south_y + $slice_height - $keep}]
 set north_bottom [expr {$north_y + $keep}]
 set stage_length [expr {round(150.0 * $dbu)}]
 set write_split [expr {$south_top - $stage_length}]
+set half_channel [expr {(($channel / 2) / $grid_x) * $grid_x}]
 for {set column 0} {$column < 4} {incr column} {
   set x1 [lindex $column_x $column]
-  strip_region i4_column_$column [expr {$x1 - $channel}] $write_split $x1 $south_top \
+  set x0 [expr {$column == 1 ? $x1 - $half_channel : $x1 - $channel}]
+  strip_region i4_column_$column $x0 $write_split $x1 $south_top \
     [list "u_ingress.g_column?\\\[$column?\\\].u_i4_data.*"]
 }
 foreach {column stage} {1 3 2 4 3 5} {
@@ -194,9 +269,8 @@ foreach {column stage} {1 3 2 4 3 5} {
   strip_region pass_i$stage [expr {$x1 - $channel}] $north_bottom $x1 \
     [expr {$north_bottom + $stage_length}] [list u_pass_bus.u_i${stage}_cell.*]
 }
-set x1 [lindex $column_x 1]
-strip_region write_i3 [expr {$x1 - $channel}] [expr {max($south_y, $write_split - $stage_length / 2)}] \
-  $x1 [expr {$write_split - $keep}] {u_ingress.u_i3_data.*}
+set x1 [expr {[lindex $column_x 1] - $half_channel}]
+strip_region write_i3 [expr {[lindex $column_x 1] - $channel}] $write_split $x1 $south_top {u_ingress.u_i3_data.*}
 
 # The command unit drives every slice, so it is left free to settle among them. Only the register
 # side and the synchronizers stay under the north edge.

@@ -16,10 +16,3 @@ set_multicycle_path 9 -hold -from [get_ports scan_en]
 # port's flops, which the run after the tree of p3 r3 read at -1.9 ns. Those flops keep the same
 # ten core cycles.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
-
-# SCAN HOPS
-# A flop's scan input is selected only while scan_en is high, which the shift mode does at its
-# 10 ns period, so each core clock hop into a scan input gets ten cycles for setup here as well.
-set_multicycle_path 10 -setup -from [get_clocks core_clk] -to [get_pins -hierarchical */SI]
-# Those hops keep the hold check of the launch edge, as the shift mode checks them.
-set_multicycle_path 9 -hold -from [get_clocks core_clk] -to [get_pins -hierarchical */SI]
