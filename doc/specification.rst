@@ -742,6 +742,26 @@ wide.
   column and on to the far row is about 680 um. With a repeater each 150 to
   200 um, the wire adds about 20 ps a piece, about 90 ps in all, before the
   repeaters' delay.
+- Placement regions. The floorplan script (``flow/scripts/top_macros.tcl``)
+  holds each register stage where its data flow puts it, and with it every
+  cell whose loads all lie in that region:
+
+  * west strip: ingress capture I0, in a 20 um band along the west edge;
+  * channels: each column's I4 write data copy in the channel west of its
+    column beside the south row, over 150 um up to the row channel; the
+    write launch I3 beside column 1's copy, each in half that channel's
+    width; the pass bus stages I3, I4 and I5 in the channels west of
+    columns 1, 2 and 3 beside the north row. The crossing with the row
+    channel is left to the wires;
+  * drain channel registers: in a 40 um column just east of the array,
+    each row's registers in eight bands of that row's height, each bit in
+    the band of the slice pin that it captures, so that every drain wire
+    crosses the array at about its own pin's height;
+  * east strip: release FIFO, drain arbiter and merge, pass bus stages 6
+    and 7 with the verdict pipeline, in an 80 um band along the east edge;
+  * north strip: the register port and the reset synchronizers.
+
+  The command unit and the lookup pipeline are left free among the slices.
 
 Port margins
 ~~~~~~~~~~~~

@@ -9,7 +9,7 @@ them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
 ``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
-``pass4_top.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
+``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst`` and ``pass8_top.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
 reports with estimated wires, except p4 r3, which is read at the final stage with the flow's
@@ -445,3 +445,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - region walk stopped at registers, accept context per column (7c821f4); 17 of the worst 20 on the drain merge (reverted in 2605542); no pass bus, write data or accept context path among them; record ``pass7_top.rst``
+   * - top p8 r1
+     - tree; global route stopped
+     - -320.5
+     - -104,807.3
+     - +9.7
+     - 7,053 listed after 5 extra iterations (stopped)
+     - n/a
+     - drain channel registers by row east of the array, channel stages along the channels, func SDC without setup at scan inputs (5fafb4c, 13b451f); fast corner -37.6 ps; record ``pass8_top.rst``

@@ -1,0 +1,100 @@
+Top eighth pass
+===============
+
+Pass 8 runs the top from synthesis on the RTL of 2605542 (the drain merge
+of 813c388 reverted to eight channel registers and one OR) against the
+signed-off slice's views, with a floorplan designed against the two global
+routing trials of passes 6 and 7 (``pass6_top_trials.rst``,
+``pass7_top.rst``). The flow runs at 8 threads.
+
+Run p8 r1
+---------
+
+Changes (5fafb4c):
+
+- Each row's four drain channel registers are held in a region 6 to 46 um
+  east of the array, within that row's height, instead of in the east strip
+  with the release FIFO, so that each drain wire runs east near its own
+  pin's height.
+- The I4 copies, the pass bus stages I3 to I5 and the write launch I3 each
+  have a 150 um stretch of their channel, away from the row channel
+  crossing where g3 overflowed: the I4 copies beside the south row, the pass
+  bus stages beside the north row, I3 below the I4 copy of column 1.
+- The functional SDC drops the setup check from the ``scan_in`` ports to
+  the slices' ``scan_in`` pins, whose views keep a check that inside the
+  slice only a scan input selected by ``scan_en`` reads. The hold check
+  stays. ``scripts/scan_shift.py`` now fails where a ``scan_in`` bit
+  reaches anything but a scan flop's SI or a slice's ``scan_in`` pin
+  (bad input ``tests/cases/scan_slice_input_read.v``); with its check that
+  every scan flop's SE comes from ``scan_en``, that proves the exception.
+  The signed-off slice's netlist passes (12 chains, 5,784 flops).
+
+The regions took what they were meant to::
+
+   [INFO FLW-0942] Region drain_north holds 1180 named instances and 1431 cells of their logic.
+   [INFO FLW-0942] Region drain_south holds 1180 named instances and 1427 cells of their logic.
+   [INFO FLW-0942] Region east_strip holds 3396 named instances and 11879 cells of their logic.
+
+Placement. The repair after detailed placement ran on 2,325 endpoints and
+stayed at -368.4 ps on a scan hop (``u_pass_bus.u_i3_cell.q[16]/SI``): the
+functional SDC times SI pins, since the kit's scan flops carry their SI
+checks without the ``scan_en`` condition, and the case analysis on
+``scan_en`` does not remove them. Read with the top's wire model and the SI
+checks left out, the placement's worst setup was -295.5 ps (TNS
+-27,050 ps, ideal clocks), 295 of the 478 failing endpoints on the drain
+channel registers (84 of them slice 0's) and 89 on the lookup and command
+pins of slices 3 and 7. The functional SDC now drops setup at every SI pin
+(13b451f), with the same proof; the shift mode times the hops at 10 ns. That
+exception matches no pin before the scan flops are swapped in after the
+floorplan, so placement is the same with it; the CTS stage of p8 r1 already
+read it. The stage stamps of p8 r1's synthesis to tree stages were set by
+hand after that SDC change, for this reason, so that its global route could
+start from its tree stage.
+
+Tree stage (``pass8/adularia_rpb_p8r1_cts_timing.txt``)::
+
+   slow  setup wns   -320.5 ps  tns  -104807.3 ps  hold wns     11.0 ps
+   fast  setup wns    -37.6 ps  tns     -124.5 ps  hold wns      9.7 ps
+
+   -320.5  u_slice_0/dr_data[77]          ->  u_drain_merge.g_channel[0].u_cell.q[115]/D
+   -319.4  u_cfg_core.cmd_client[6]/QN    ->  u_slice_3/cmd_client[6]
+   -311.2  u_ingress.lk_bytes[1]/QN       ->  u_slice_3/lk_bytes[1]
+
+The tree: 29 clock gates became 652 copies, 19 enable drivers moved to their
+source, 110 group buffers; slice insertion delay 317.0 ps at SS; registers
+balanced at 809.6 ps with a largest miss of 24.5 ps. From -545.1 ps (p7 r4)
+and -348.1 ps (p6 r4) to -320.5 ps, with hold met at both corners and the
+fast corner's setup at -37.6 ps.
+
+The three worst paths are each a single hop across the array: slice 0's
+drain pins to the drain registers east of column 3 (about 490 um), and the
+lookup and command registers in the west to slice 3's west pins (about
+480 um). Repeaters can stand only in the channels, about 159 um apart, and
+the stage report's wire model is the platform's signal average. Read again
+with M6's resistance and capacitance for every signal wire (the layer that
+those buses take over the slices), the same three paths have +66.8 ps,
+-20.2 ps and -3.1 ps. So the tree stage overstates these hops, and global
+routing, which gives each wire its layer, is where they are judged.
+
+Global route. Started from the tree stage with the committed
+``top_grt_pre.tcl`` and stopped after five extra iterations, which listed::
+
+   6,068 congested gcells, overflow 7,053, 5,975 of them horizontal
+   y 160-300 um: 5,026 of the horizontal overflow; x 650-800 um: 4,675
+   y   0-60 um: 1,046, at x 300-600 um
+
+(``pass8/adularia_rpb_p8r1_congestion_it5.txt``; g1 listed 5,674 at the
+same point.) Nearly every listed gcell has a capacity of 3, where the M8
+to M5 stacks stand on M6. The picture (``pass8/adularia_rpb_p8r1_cts_cells.png``,
+drain registers and channel stages in white) shows why: within their row
+regions the drain registers gathered toward the release FIFO, at y = 134 to
+351 um, so the drain wires still turned east between those heights, over
+column 3. The band at y = 0 to 60 um is the write launch I3, which its region
+put at the bottom of the channel west of column 1, with its 768 wires to the
+other three I4 copies over the south row's lowest 73 um.
+
+Changes for p8 r2 (13b451f): each row's drain registers are split into
+eight bands of its height, each bit in the band of the slice pin that it
+captures (found through the gate in front of its D input, by the pin net
+with the fewest loads); I3 shares the channel west of column 1 with that
+column's I4 copy, each in half its width over the same 150 um.
