@@ -168,7 +168,7 @@ SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/rpb_slice,.lef _slow.lib _typical
 
 $(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views.done flow-force
 	$(call stage_hash,$(FLOW_DIR)/adularia_rpb/layout.mk $(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl \
-	  top_pins.tcl top_macros.tcl taps.tcl top_pdn.tcl wire_rc.tcl) $(SLICE_VIEW_FILES))
+	  top_pins.tcl top_macros.tcl taps.tcl top_pdn.tcl wire_rc.tcl top_wire_rc.tcl) $(SLICE_VIEW_FILES))
 
 $(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views.done
 	$(TOP_ORFS) do-1_synth do-floorplan

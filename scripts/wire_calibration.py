@@ -2,8 +2,10 @@
 of net: signal nets, leaf clock nets (those that reach a register) and clock nets between
 buffers. Run under OpenROAD's Python:
 
-    openroad -python -exit scripts/wire_calibration.py DESIGN.odb CORNER.spef
+    openroad -python -exit scripts/wire_calibration.py DESIGN.odb CORNER.spef [MIN_UM]
 
+With MIN_UM, signal nets shorter than that are left out, which gives the values of the long nets
+that cross the top's slices.
 Lengths come from the routed wires in the database, resistance and capacitance from the SPEF
 (its total net capacitance, which counts coupling and no pin). The tree stage's wire model in
 flow/scripts/cts_pre.tcl is taken from this report.
@@ -23,11 +25,15 @@ def wl(w):
             if sh.isVia(): vias+=1; continue
             tot += max(sh.getDX(), sh.getDY())/dbu
     return tot, vias
+min_length = float(sys.argv[3]) if len(sys.argv) > 3 else 0.0
 kinds={}
 for n in b.getNets():
     if n.getSigType() in ("POWER","GROUND") or not n.getWire(): continue
     if n.getSigType()!="CLOCK":
-        kinds[n.getName()] = ("signal", wl(n.getWire())); continue
+        length = wl(n.getWire())
+        if length[0] >= min_length:
+            kinds[n.getName()] = ("signal", length)
+        continue
     leaf = any((not it.getMTerm().getMaster().getName().startswith(('BUF','ICG','INV','CKINV'))) and it.isInputSignal() for it in n.getITerms())
     kinds[n.getName()] = ('leaf' if leaf else 'branch', wl(n.getWire()))
 # SPEF

@@ -16,7 +16,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_wire_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -77,6 +77,44 @@ proc strip_region {name x0 y0 x1 y1 patterns} {
   region_of $name $x0 $y0 $x1 $y1 $named
 }
 
+# A bus stage in bands of its region's height: bit i of a stage of width w goes to band
+# i * bands / w, so that the same bit of successive stages shares a band and their wires run
+# at that band's height. Cells without a bit index (the stage's clock gate) go to the middle.
+proc banded_region {name x0 y0 x1 y1 bands patterns} {
+  set named {}
+  set width 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set index ""
+        regexp {\.q\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+        lappend named [list $inst $index]
+        if {$index ne "" && $index + 1 > $width} {
+          set width [expr {$index + 1}]
+        }
+        break
+      }
+    }
+  }
+  if {$width == 0} {
+    utl::error FLW 944 "Region $name: no register bit found."
+  }
+  for {set band 0} {$band < $bands} {incr band} {
+    set members($band) {}
+  }
+  foreach item $named {
+    lassign $item inst index
+    set band [expr {$index eq "" ? $bands / 2 : $index * $bands / $width}]
+    lappend members($band) $inst
+  }
+  set height [expr {($y1 - $y0) / $bands}]
+  for {set band 0} {$band < $bands} {incr band} {
+    set bottom [expr {$y0 + $band * $height}]
+    region_of ${name}_$band $x0 $bottom $x1 [expr {$bottom + $height}] $members($band)
+  }
+}
+
 proc region_of {name x0 y0 x1 y1 named} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -249,30 +287,45 @@ strip_region east_strip [expr {[$core xMax] - $east_band}] [$core yMin] [$core x
 # height of its write data pins to the row channel; the pass bus stages beside the north row,
 # from the row channel to above its write data pins. The write launch register I3 shares the
 # channel west of column 1 with that column's I4 copy, each in half its width over the same
-# height, so that its 256 wires to the other copies spread over that height: held below the I4
-# copies (p8 r1), they ran over the south row's lowest 73 um and overflowed M6 there. The crossing
-# itself is left to the wires.
+# height: held below the I4 copies (p8 r1), its 768 wires to the other copies ran over the south
+# row's lowest 73 um and overflowed M6 there. Within its stretch each stage is set in five bands
+# by bit (banded_region), the same bits of the write stages at the same height and those of the
+# pass bus stages likewise: in one region each stage gathered at the end next to the row channel
+# (p8 r2: I3 at y = 137 to 221 um, I4 of column 3 at 149 to 222 um, pass bus I4 at 245 to 346
+# um), and global routing overflowed M6 most between y = 200 and 260 um (1,955 of 4,155 after
+# five extra iterations). The crossing itself is left to the wires.
 set keep [expr {round(2.0 * $dbu)}]
 set south_top [expr {$south_y + $slice_height - $keep}]
 set north_bottom [expr {$north_y + $keep}]
 set stage_length [expr {round(150.0 * $dbu)}]
 set write_split [expr {$south_top - $stage_length}]
 set half_channel [expr {(($channel / 2) / $grid_x) * $grid_x}]
+set stage_bands 5
 for {set column 0} {$column < 4} {incr column} {
   set x1 [lindex $column_x $column]
   set x0 [expr {$column == 1 ? $x1 - $half_channel : $x1 - $channel}]
-  strip_region i4_column_$column $x0 $write_split $x1 $south_top \
+  banded_region i4_column_$column $x0 $write_split $x1 $south_top $stage_bands \
     [list "u_ingress.g_column?\\\[$column?\\\].u_i4_data.*"]
 }
 foreach {column stage} {1 3 2 4 3 5} {
   set x1 [lindex $column_x $column]
-  strip_region pass_i$stage [expr {$x1 - $channel}] $north_bottom $x1 \
-    [expr {$north_bottom + $stage_length}] [list u_pass_bus.u_i${stage}_cell.*]
+  banded_region pass_i$stage [expr {$x1 - $channel}] $north_bottom $x1 \
+    [expr {$north_bottom + $stage_length}] $stage_bands [list u_pass_bus.u_i${stage}_cell.*]
 }
 set x1 [expr {[lindex $column_x 1] - $half_channel}]
-strip_region write_i3 [expr {[lindex $column_x 1] - $channel}] $write_split $x1 $south_top {u_ingress.u_i3_data.*}
+banded_region write_i3 [expr {[lindex $column_x 1] - $channel}] $write_split $x1 $south_top $stage_bands \
+  {u_ingress.u_i3_data.*}
 
-# The command unit drives every slice, so it is left free to settle among them. Only the register
-# side and the synchronizers stay under the north edge.
+# The register side and the synchronizers stay under the north edge.
 strip_region north_strip $array_x0 [expr {$array_y1 + $channel / 4}] $array_x1 [$core yMax] \
   {u_cfg_port.* u_cfg_core.u_request_sync.* u_reset.u_*}
+
+# COMMAND UNIT AND LOOKUP LAUNCH
+# The command registers and the lookup launch registers (I2) each drive one pin of all eight
+# slices, at the west edges of all four columns. Left free, both settled in the west strip
+# (p8 r2: command registers at x = 48 to 260 um), about 500 um from column 3's pins, and with
+# them the command unit's logic, scattered as far as the die's south-west corner. They are held
+# in the row channel over columns 1 and 2, at the middle of the array, where no slice pin is:
+# from there every slice's command and lookup pins lie within about 420 um.
+strip_region command_lookup [lindex $column_x 1] [expr {$south_y + $slice_height}] \
+  [expr {[lindex $column_x 2] + $slice_width}] $north_y {u_cfg_core.* u_ingress.lk_*}

@@ -77,6 +77,13 @@ proc ::rpb_move_off_slices {} {
 # more wire. Clock tree cells, flops and clock gates (any pin on a clock net) and spares stay
 # where they are. The top's global routing step turns the spreading off (::rpb_spread_channels),
 # so that its incremental repair moves only the cells it changes.
+# Each cell moves at most 20 um. Spread over the whole row, the repeaters of one long net took
+# places of their rank in each channel, not of their net: in p8 r2 the command bit
+# cmd_client[6] ran from y = 293 um up to 410, down to 235 and up to 388 on its way to slice 3's
+# pin at 290, 540 um of detours on a 480 um path (-708.2 ps at the tree stage). The drain, write
+# and pass buses now arrive spread over the height at their own registers, so the move only
+# evens out what is left. Clamping each evenly spread place to 20 um of the cell's own keeps the
+# cells' order.
 if {![info exists ::rpb_spread_channels]} {
   set ::rpb_spread_channels 1
 }
@@ -100,6 +107,7 @@ proc ::rpb_spread_channel_cells {} {
     utl::error FLW 991 "Expected the slices in four columns and two rows."
   }
   set margin [expr {5 * $dbu}]
+  set reach [expr {20 * $dbu}]
   set groups [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
@@ -131,8 +139,9 @@ proc ::rpb_spread_channel_cells {} {
     set count [llength $cells]
     set index 0
     foreach cell [lsort -integer -index 1 $cells] {
-      set inst [lindex $cell 0]
-      $inst setLocation [lindex [$inst getLocation] 0] [expr {$y0 + int($span * ($index + 0.5) / $count)}]
+      lassign $cell inst y
+      set even [expr {$y0 + int($span * ($index + 0.5) / $count)}]
+      $inst setLocation [lindex [$inst getLocation] 0] [expr {max($y - $reach, min($y + $reach, $even))}]
       incr index
       incr moved
     }
