@@ -453,3 +453,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 7,053 listed after 5 extra iterations (stopped)
      - n/a
      - drain channel registers by row east of the array, channel stages along the channels, func SDC without setup at scan inputs (5fafb4c, 13b451f); fast corner -37.6 ps; record ``pass8_top.rst``
+   * - top p8 r2
+     - tree; global route stopped
+     - -708.2
+     - -226,123.0
+     - +7.7
+     - 4,155 listed after 5 extra iterations (stopped)
+     - n/a
+     - drain registers in bands at their pins' heights, write launch I3 beside column 1's I4 copy (13b451f); worst on the command bus from the west strip to slice 3; record ``pass8_top.rst``

@@ -98,3 +98,70 @@ eight bands of its height, each bit in the band of the slice pin that it
 captures (found through the gate in front of its D input, by the pin net
 with the fewest loads); I3 shares the channel west of column 1 with that
 column's I4 copy, each in half its width over the same 150 um.
+
+Run p8 r2
+---------
+
+Placement from the floorplan of 13b451f. The drain bands took 132 to 168
+registers each (80 in the middle band, with the four clock gates)::
+
+   [INFO FLW-0942] Region drain_north_0 holds 132 named instances and 151 cells of their logic.
+   [INFO FLW-0942] Region drain_north_4 holds 80 named instances and 81 cells of their logic.
+
+and the drain registers now cover each row's height (picture
+``pass8/adularia_rpb_p8r2_cts_cells.png``, drain registers, channel stages
+and command registers in white): slice 0's between y = 238 and 447 um,
+slice 4's between 28 and 227 um. Within their 150 um stretches the channel
+stages still gathered at the end next to the row channel (I3 at y = 137 to
+221 um, the I4 copy of column 3 at 149 to 222 um, the pass bus I4 at 245 to
+346 um).
+
+Tree stage (``pass8/adularia_rpb_p8r2_cts_timing.txt``)::
+
+   slow  setup wns   -708.2 ps  tns  -226123.0 ps  hold wns     12.4 ps
+   fast  setup wns   -314.0 ps  tns    -3101.4 ps  hold wns      7.7 ps
+
+   -708.2  u_cfg_core.cmd_client[6]/QN  ->  u_slice_3/cmd_client[6]
+   -630.7  u_cfg_core.cmd_client[3]/QN  ->  u_slice_3/cmd_client[3]
+   -493.3  u_cfg_core.cmd_arg[0]/QN     ->  u_slice_3/cmd_arg[0]
+
+The command unit, left free, sat in the west (its command registers at
+x = 48 to 260 um), and the placement of ``cmd_client[6]`` shows two faults
+of the floorplan. The bit's inverter was placed at (29.7, 49.4) um, in the
+die's south-west corner, and the path ran back from there. The repeaters
+then took the y of their rank in each channel, which the channel spreading
+of ``top_off_slices.tcl`` gives every cell over the whole row height::
+
+   (164, 293) -> (315, 410) -> (323, 296) -> (412, 235) -> (481, 294) -> (481, 388) -> pin (643, 290)
+
+That is 540 um of vertical detour on a 480 um path.
+
+Global route, stopped after five extra iterations
+(``pass8/adularia_rpb_p8r2_congestion_it5.txt``)::
+
+   3,938 congested gcells, overflow 4,155 (p8 r1: 7,053), 3,935 of them horizontal
+   y 200-260 um: 1,955; y 0-60 um: 667; x 500-750 um: 2,886
+
+The drain bands took the overflow from 7,053 to 4,155. Nearly all of what
+is left sits in gcells of capacity 3 at the M8 to M5 stacks, and the most
+of it between y = 200 and 260 um, where each channel stage gathered next to
+the row channel. Over a south slice of column 3, the buses that cross it
+add up to about 960 wires in 225 um, 4.3 a micron against about 13.6 M6
+tracks, so the overflow is where the wires bunch, not a lack of tracks.
+
+Changes for p8 r3 (94a7187):
+
+- The I4 copies, the write launch I3 and the pass bus stages I3 to I5 each
+  take five bands of their 150 um stretch, by bit: bit *i* of a stage of
+  width *w* goes to band *i* x 5 / *w*, so that the same bits of successive
+  stages share a height.
+- The command unit and the lookup launch registers (I2) are held in the row
+  channel over columns 1 and 2, within about 420 um of every slice's command
+  and lookup pins, rather than about 500 um from column 3's.
+- The channel spreading moves each cell at most 20 um, which keeps the
+  order of the cells and takes out the detours.
+- Placement and the tree stage take the wire values of the signal nets of
+  100 um or more in p4 r3's extraction, 17.83 ohm/um and 0.165 fF/um
+  (``scripts/wire_calibration.py`` with a length floor, over 8,838 nets and
+  1,819 mm), instead of the platform's 32.3 ohm/um at placement and the
+  average of all signal nets, 23.8 ohm/um, at the tree stage.
