@@ -92,7 +92,12 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # slice selects it only while scan_en is high, and functional operation holds scan_en low. The
 # shift mode times these paths at its 10 ns period; here the hold check stays.
 set_false_path -setup -from [get_ports $core_scan_in] -to [get_pins {u_slice_*/scan_in[*]}]
-# Functional operation holds scan_en low, and every scan flop's SE comes from scan_en, as the
-# scan shift script checks, so no flop selects its scan input. The kit's scan flops keep their
-# setup check at SI without that condition, so it is dropped; the shift mode times the hops.
-set_false_path -setup -to [get_pins -hierarchical */SI]
+# The flow swaps the scan flops in after the floorplan, so the synthesized netlist has no SI pin
+# and the exception below applies from the floorplan on.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs] > 0} {
+  # Functional operation holds scan_en low, and every scan flop's SE comes from scan_en, as the
+  # scan shift script checks, so no flop selects its scan input. The kit's scan flops keep their
+  # setup check at SI without that condition, so it is dropped; the shift mode times the hops.
+  set_false_path -setup -to $scan_inputs
+}
