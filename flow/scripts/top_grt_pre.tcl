@@ -21,7 +21,11 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
 # on M7. The slice's abstract obstructs M5 by its real shapes (flow/scripts/slice_abstract.tcl),
 # so the router no longer halves M6 there, and M5 over each slice is taken out of the router's
-# capacity so that the top's wires stay above the slice's. M6 and M7 keep 5%.
+# capacity so that the top's wires stay above the slice's. M7 keeps 5%. M6 is not derated: at
+# the M8 to M5 stacks over the slices a gcell has about 4 free M6 tracks, which 5% floors to 3,
+# and in p8 r3 2,268 of the 2,276 of overflow left after ten extra iterations were on M6, nearly
+# all of 1 in a gcell of capacity 3 at a stack. Without the derating p4 r3 left 217, and detailed
+# routing then ended with no violation.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "rpb_slice"} continue
@@ -32,7 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set_global_routing_region_adjustment $region -layer M5 -adjustment 1.0
 }
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.05
 
 # OVERFLOW LEFT AFTER THE FIRST ROUTE
