@@ -751,8 +751,14 @@ wide.
     column beside the south row, over 150 um up to the row channel; the
     write launch I3 beside column 1's copy, each in half that channel's
     width; the pass bus stages I3, I4 and I5 in the channels west of
-    columns 1, 2 and 3 beside the north row. The crossing with the row
-    channel is left to the wires;
+    columns 1, 2 and 3 beside the north row. Each of these stages is set in
+    five bands of its 150 um by bit, bit *i* of a stage of width *w* in band
+    *i* x 5 / *w*, so that the same bits of successive stages share a height
+    and their wires spread over it. The crossing with the row channel is
+    left to the wires;
+  * row channel over columns 1 and 2: the command unit and the lookup
+    launch registers (I2), which drive every slice's command and lookup
+    pins, within about 420 um of all of them;
   * drain channel registers: in a 40 um column just east of the array,
     each row's registers in eight bands of that row's height, each bit in
     the band of the slice pin that it captures, so that every drain wire
@@ -761,7 +767,9 @@ wide.
     and 7 with the verdict pipeline, in an 80 um band along the east edge;
   * north strip: the register port and the reset synchronizers.
 
-  The command unit and the lookup pipeline are left free among the slices.
+  Repeaters are kept off the slices, in the nearest channel or strip, and
+  within each channel they are evened out over the row's height by at most
+  20 um each, keeping their order.
 
 Port margins
 ~~~~~~~~~~~~

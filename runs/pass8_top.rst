@@ -165,3 +165,73 @@ Changes for p8 r3 (94a7187):
   (``scripts/wire_calibration.py`` with a length floor, over 8,838 nets and
   1,819 mm), instead of the platform's 32.3 ohm/um at placement and the
   average of all signal nets, 23.8 ohm/um, at the tree stage.
+
+Run p8 r3
+---------
+
+Placement from the floorplan of 94a7187, with the banded stages, the
+command unit and lookup launch in the row channel (picture
+``pass8/adularia_rpb_p8r3_cts_cells.png``, the same groups in white, and the
+command and lookup registers)::
+
+   [INFO FLW-0942] Region i4_column_3_0 holds 52 named instances and 0 cells of their logic.
+   [INFO FLW-0942] Region pass_i4_0 holds 56 named instances and 56 cells of their logic.
+   [INFO FLW-0942] Region command_lookup holds 350 named instances and 517 cells of their logic.
+
+The repair after detailed placement, with the long-net wire values, started
+at -290.2 ps on 726 endpoints and ended at +0.3 ps with none failing, in
+86 seconds (p8 r1: 2,045 seconds, ending at -368.4 ps).
+
+Tree stage (``pass8/adularia_rpb_p8r3_cts_timing.txt``)::
+
+   slow  setup wns    -18.5 ps  tns      -87.1 ps  hold wns     15.9 ps
+   fast  setup wns    196.0 ps  tns        0.0 ps  hold wns     11.4 ps
+
+   -18.5  u_cfg_core.cmd_op[0]/QN      ->  u_slice_0/cmd_op[0]
+   -12.2  u_ingress.lk_bytes[1]/QN     ->  u_slice_3/lk_bytes[1]
+   -12.1  u_ingress.lk_client[2]/QN    ->  u_slice_3/lk_client[2]
+   -10.5  u_cfg_core.cmd_arg[3]/QN     ->  u_slice_7/cmd_arg[3]
+
+Ten endpoints fail, all on the command and lookup buses into the slices,
+by at most 18.5 ps. The tree: 29 gates became 719 copies, 150 group buffers,
+registers at 815.8 ps with a largest miss of 29.0 ps. From -708.2 ps (p8 r2)
+and -320.5 ps (p8 r1), and setup now within the 50 ps at which detailed
+routing may start, once global routing leaves no overflow.
+
+Global route of p8 r3, with the committed ``top_grt_pre.tcl`` (M6 and M7
+derated 5%), ten extra iterations in 42 minutes at 8 threads
+(``pass8/adularia_rpb_p8r3_congestion.txt``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             9813678       1220577           12.44%             3 /  0 / 2268
+   M7            11375720        834970            7.34%             0 /  3 / 8
+   Total         44912468       5114762           11.39%             3 /  3 / 2276
+
+   after five extra iterations 2,384 listed (p8 r2: 4,155; p8 r1: 7,053)
+   final: 2,112 gcells listed, 1,990 of capacity 3, y 0-40 um: 1,102, y 200-260 um: 768
+
+What is left is nearly all an overflow of 1 in gcells of capacity 3 at the
+M8 to M5 stacks, where the 5% derating floors about four free M6 tracks to
+three. The rows of them that hold the most (y = 162.4, 53.0, 34.8, 399.6
+and 344.9 um after five iterations) are those of the stacks, and the nets
+in them are mostly the drain buses and their repeaters.
+
+The global route was read with its own wires
+(``pass8/adularia_rpb_p8r3_grt_timing.txt``; with overflow the flow skips
+the repair after global routing)::
+
+   slow  setup wns   -524.9 ps  tns  -200905.5 ps  hold wns     11.0 ps
+   fast  setup wns   -159.9 ps  tns   -18912.4 ps  hold wns      1.8 ps
+
+   -524.9  u_slice_0/dr_data[131]  ->  u_drain_merge.g_channel[0].u_cell.q[169]/D
+   -468.7  u_slice_0/dr_valid      ->  u_release_fifo.write_enable[2]/D
+
+The worst path shows what the overflow costs. The segment from the
+repeater in the channel west of column 3, at (640, 421) um, to the bit's
+gate in its drain band at (810, 361) um, takes 430.6 ps. Its global route
+climbs the channel to y = 472 um, above the array, and runs 147 um east on
+M2 over the north strip (172 um of its guides on M2, 82 on M3, 13 on M6),
+around the congested M6 over column 3. The 17.83 ohm/um of the tree stage
+holds for wires on M6 and M7, not for such detours. The next global route
+takes the derating off M6 (b006a9f), as p4 r3 did, where 217 were left and
+detailed routing ended clean.

@@ -14,7 +14,7 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 The slice is **signed off** (`SIGNOFF PASS rpb_slice`, recorded in
 `runs/signoff.csv`). The top, and so the design, is **not signed off**.
-Revision A0 is in its sixth pass at the slice and its seventh at the top.
+Revision A0 is in its sixth pass at the slice and its eighth at the top.
 The RTL froze at commit ce332c4 (`runs/rtl_freeze.rst`) and has had four
 changes since, all in the top, each with its report in the commit: the
 synthesis script keeps the ingress's and the pass bus's stage 3 valid
@@ -38,19 +38,20 @@ register (813c388), was measured worse on timing and routing and reverted
   says `SIGNOFF PASS rpb_slice: 28 passed`, with setup +5.2 ps, hold
   +11.8 ps, port skew 45.5 ps, clock slew 52.7 ps at TT, static drop 0.59%
   VDD and 0.62% VSS, and 82.17 mW.
-- Top: no whole top run since p4 r3, and none yet against the signed-off
-  slice's GDS. The pass 6 trials (`runs/pass6_top_trials.rst`) took the
-  gate enables off the placement's repeaters (tree stage from -589.2 to
-  -348.1 ps) and located the global routing overflow (trial g1: 3,760, on
-  M6 over the east columns, from the drain buses). Pass 7
-  (`runs/pass7_top.rst`) gave each slice column its own I4 and accept
-  context copy, held the write data and pass bus stages in the channels,
-  and stopped the strip regions' walk at registers, which had pulled the
-  pass bus stages into the east strip. Its last run, p7 r4, reads -545.1 ps
-  at the tree stage, all but three of the worst 20 on the drain merge that
-  is now reverted, with hold met at both corners. The channel regions
-  crowd the row channel: global routing trial g3 on p7 r3 ended with
-  72,563 of overflow against g1's 3,760.
+- Top: no top layout routed since p4 r3, and none yet against the
+  signed-off slice's GDS. Pass 8 (`runs/pass8_top.rst`) ran the top three
+  times from the floorplan against the signed-off slice's views, each run
+  changing the floorplan at the cause that the previous one showed: the
+  drain channel registers in bands at their slice pins' heights, the
+  channel bus stages in bit bands, the command unit and lookup launch in
+  the row channel, a wire model from the long nets of p4 r3's extraction,
+  and the channel spreading bounded to 20 um. Its third run, p8 r3, reads
+  -18.5 ps setup at the tree stage (10 endpoints, on the command and
+  lookup buses; p7 r4: -545.1 ps) with hold met at both corners. Its
+  global route still left 2,276 of overflow (g1: 3,760), nearly all in
+  gcells of capacity 3 at the M8 to M5 stacks, and the detours around them
+  read -524.9 ps with the global route's wires. The next global route takes
+  the 5% derating off M6 (b006a9f).
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
@@ -132,6 +133,11 @@ Closed:
   protocol (`make model`).
 - Constraints for both levels in the `func` and `shift` modes, one reason
   above each exception, and a layout SDC per level with the scan enable free.
+  The top's functional mode drops the setup check at scan inputs (every SI
+  pin, and the slices' `scan_in` pins from the ports), with the hold check
+  kept; `scripts/scan_shift.py` proves both exceptions on the netlist (every
+  scan flop's SE from `scan_en`, every `scan_in` bit reaching only scan
+  inputs), and its bad input `tests/cases/scan_slice_input_read.v` is caught.
 - The flow's stages through GDS for both levels, content-hashed, with the
   slice's timing views for the top (one corner a session, setup and hold
   measured again with the derates) and the slice abstract with its real M5
@@ -165,19 +171,19 @@ Closed:
 
 Open:
 
-- The top has not been run whole since p4 r3, and none of its layouts yet
-  uses the signed-off slice. Known from pass 7: the channel regions for
-  the write data and pass bus stages must spread each stage over the
-  channel's height, since at the row channel crossing they overflow global
-  routing (g3); the drain path (eight 294-bit buses to the east strip) is
-  both the g1 overflow and, merged, a timing miss, and needs a structure of
-  its own; the scan inputs into the slices miss by up to 432.9 ps in the
-  func mode at the tree stage; `rel_ready` (DR-3) and the register side's
-  paths have not been read since p4 r3. Its drop check takes each slice's
-  current in at one node at its centre, which the pending row records as a
-  fault of the check (last tried with signoff 1.6d in trial t3, the same
-  result; signoff is still 1.6d); the top's own cells meet their share in
-  that trial.
+- The top has not been routed since p4 r3, and none of its layouts yet
+  uses the signed-off slice. Pass 8's third run (p8 r3) meets the 50 ps
+  at which detailed routing may start at its tree stage (-18.5 ps), but its
+  global route left 2,276 of overflow, so detailed routing was not started;
+  the global route without M6's derating is the next step, then the repair
+  after it, detailed routing (about 3 hours), the finishing stage and the
+  whole sign-off run (about 2 hours). `rel_ready` (DR-3) is not among the
+  worst paths of p8 r3's tree stage, but has not been read on a routed
+  top since p4 r3. The top's drop check takes each slice's current in at
+  one node at its centre, which the pending row records as a fault of the
+  check (signoff is still 1.6d; tried again on p4 r3's layout this pass,
+  where the committed feed points lie on none of that older grid's wires,
+  so it needs a layout with the committed grid).
 - LVS and the slice LEF check of the top wait for a top run with the final
   slice LEF.
 - Flat timing: the views now measure setup and hold with the derates, which
