@@ -461,3 +461,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 4,155 listed after 5 extra iterations (stopped)
      - n/a
      - drain registers in bands at their pins' heights, write launch I3 beside column 1's I4 copy (13b451f); worst on the command bus from the west strip to slice 3; record ``pass8_top.rst``
+   * - top p8 r3
+     - global route
+     - -18.5 (tree); -524.9 (global route's wires)
+     - -87.1 (tree); -200,905.5
+     - +11.4 (tree); +1.8
+     - 2,276 (M6 and M7 derated 5%)
+     - n/a
+     - stages in bit bands, command unit and lookup launch in the row channel, long-net wire model, spreading bounded to 20 um (94a7187); overflow at the M8 stacks, detours on M2; record ``pass8_top.rst``
