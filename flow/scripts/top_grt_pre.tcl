@@ -13,9 +13,10 @@ source $::env(FLOW_SCRIPTS_DIR)/grt_pre.tcl
 
 # ITERATIONS
 # In p4 r1 ten extra iterations left 3,999 of overflow after 40 minutes, and the next five took
-# 70 minutes more to reach 383; p4 r2 left 1,368 after ten. Ten leave the rest to detailed
-# routing.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
+# 70 minutes more to reach 383; p4 r2 left 1,368 after ten. With the floorplan of pass 8 and M6
+# not derated, p8 r4 listed 237 after five and left 37 after ten, each iteration about a minute,
+# and any overflow left skips the repair after global routing (below). Twenty are allowed.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion"
 
 # M5 TO M7 OVER THE SLICES
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
