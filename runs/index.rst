@@ -469,3 +469,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 2,276 (M6 and M7 derated 5%)
      - n/a
      - stages in bit bands, command unit and lookup launch in the row channel, long-net wire model, spreading bounded to 20 um (94a7187); overflow at the M8 stacks, detours on M2; record ``pass8_top.rst``
+   * - top p8 r4
+     - global route
+     - -284.9 (global route's wires)
+     - -32,584.4
+     - +1.8
+     - 37 (M6 not derated)
+     - n/a
+     - p8 r3's tree database routed again with M6 not derated (b006a9f); repair after global routing skipped on the 37 left; record ``pass8_top.rst``

@@ -235,3 +235,47 @@ around the congested M6 over column 3. The 17.83 ohm/um of the tree stage
 holds for wires on M6 and M7, not for such detours. The next global route
 takes the derating off M6 (b006a9f), as p4 r3 did, where 217 were left and
 detailed routing ended clean.
+
+``rel_ready`` (DR-3) at p8 r3's tree stage, with the tree propagated and the
+tree stage's wire values: setup +8.0 ps at SS (to
+``u_release_fifo.rel_valid``), hold +20.6 ps at FF. It is met there but
+close; it has not been read on a routed top since p4 r3.
+
+Run p8 r4
+---------
+
+The global route of p8 r3's tree database again, with M6 not derated
+(b006a9f), M7 still derated 5% (``pass8/adularia_rpb_p8r4_congestion.txt``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6            11248087       1333359           11.85%             1 /  0 / 26
+   M7            11375720        576158            5.06%             0 /  3 / 11
+   Total         46346877       4742096           10.23%             1 /  3 / 37
+
+   after five extra iterations 237 listed, all in gcells of capacity 4; final 37
+
+So the derating was the overflow: the stacks' gcells now have capacity 4,
+and 37 are left after ten iterations of about a minute each (the whole step
+24 minutes). Any overflow left still skips the repair after global routing,
+so the global route was read as it stands
+(``pass8/adularia_rpb_p8r4_grt_timing.txt``)::
+
+   slow  setup wns   -284.9 ps  tns   -32584.4 ps  hold wns     11.9 ps
+   fast  setup wns     90.2 ps  tns        0.0 ps  hold wns      1.8 ps
+
+   -284.9  u_cfg_core.cmd_arg[3]/QN    ->  u_slice_7/cmd_arg[3]
+   -274.8  u_cfg_core.cmd_client[8]/QN ->  u_slice_4/cmd_client[8]
+   -147.8  u_slice_0/dr_valid          ->  u_release_fifo.write_enable[2]/D
+
+The drain paths went from -524.9 ps to -147.8 ps with the detours gone.
+The command and lookup buses into the south slices are now worst, by up to
+274 ps more than at the tree stage. ``cmd_arg[3]`` to slice 7 shows why: its
+buffer tree runs from the row channel west to the channel west of column 1,
+down it to y = 16 um and back east to column 3, and its last segment, 250 um
+of guides (164 on M6, 46 on M5, 27 on M7) from the channel west of column 2,
+takes 240.8 ps. The clock moved little between the two readings (the
+command register's capture latency 919.4 ps at the tree stage and 898.5 ps
+here, slice 7's clock pin 597.6 and 556.2 ps). The repair after global
+routing, which sizes and buffers on the global route's wires, is meant for
+such paths, and runs only without overflow. The next global route allows
+twenty extra iterations (f517ce1).
