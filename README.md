@@ -256,8 +256,8 @@ also needs the Debian package `rumur` and a C compiler.
 
 The test command of this project is `make test`, and `.ci/run` calls it
 with `make -j4`, so that the two levels' bench runs go side by side. From a
-clean clone of 3c71f84 with an empty build folder and an empty home folder,
-`.ci/run` passed in 19 min 47 s on a shared machine. Flow runs are pinned at
+clean clone of 96a073d with an empty build folder and an empty home folder,
+`.ci/run` passed in 12 min 50 s. Flow runs are pinned at
 `FLOW_CORES` threads. The delivered slice (p6 r2) was built at 9 threads
 from the tree stage through detailed routing, on the placement of p5 r6,
 and its ECO at 8 threads.
