@@ -477,3 +477,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 37 (M6 not derated)
      - n/a
      - p8 r3's tree database routed again with M6 not derated (b006a9f); repair after global routing skipped on the 37 left; record ``pass8_top.rst``
+   * - top p8 r5
+     - global route
+     - -356.9 (global route's wires)
+     - -96,846.0
+     - +1.8
+     - 16 (5 on M6, 11 on M7), twenty extra iterations
+     - n/a
+     - as p8 r4 with twenty extra iterations (f517ce1); repair after global routing skipped; record ``pass8_top.rst``

@@ -279,3 +279,31 @@ here, slice 7's clock pin 597.6 and 556.2 ps). The repair after global
 routing, which sizes and buffers on the global route's wires, is meant for
 such paths, and runs only without overflow. The next global route allows
 twenty extra iterations (f517ce1).
+
+Run p8 r5
+---------
+
+The same global route with twenty extra iterations (f517ce1), 56 minutes
+in all (``pass8/adularia_rpb_p8r5_congestion.txt``)::
+
+   M6            11248087       1311049           11.66%             1 /  0 /  5
+   M7            11375720        674580            5.93%             0 /  3 / 11
+   Total         46346877       4878176           10.53%             1 /  3 / 16
+
+   listed after 10 extra iterations: 20; after 15: 5; final: 16 (5 on M6, 11 on M7)
+
+The ten more iterations took M6 from 26 to 5 and left M7's 11, which are
+vertical, in gcells of capacity 3: M7 is still derated 5%, which floors its
+stack gcells as it did M6's. Read on its wires
+(``pass8/adularia_rpb_p8r5_grt_timing.txt``)::
+
+   slow  setup wns   -356.9 ps  tns   -96846.0 ps  hold wns     11.9 ps
+   fast  setup wns      6.9 ps  tns        0.0 ps  hold wns      1.8 ps
+
+   -356.9  u_ingress.lk_bytes[1]/QN  ->  u_slice_3/lk_bytes[1]
+   -337.4  u_ingress.lk_bytes[5]/QN  ->  u_slice_7/lk_bytes[5]
+   -284.6  u_slice_1/dr_valid        ->  u_release_fifo.write_enable[2]/D
+
+Setup is 72 ps worse than after ten iterations, since the router clears
+the last overflow by longer routes, and the repair after global routing is
+still skipped. The next global route takes the derating off M7 as well.

@@ -22,10 +22,11 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 20 -congestion_report_iter_
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
 # on M7. The slice's abstract obstructs M5 by its real shapes (flow/scripts/slice_abstract.tcl),
 # so the router no longer halves M6 there, and M5 over each slice is taken out of the router's
-# capacity so that the top's wires stay above the slice's. M7 keeps 5%. M6 is not derated: at
-# the M8 to M5 stacks over the slices a gcell has about 4 free M6 tracks, which 5% floors to 3,
-# and in p8 r3 2,268 of the 2,276 of overflow left after ten extra iterations were on M6, nearly
-# all of 1 in a gcell of capacity 3 at a stack. Without the derating p4 r3 left 217, and detailed
+# capacity so that the top's wires stay above the slice's. M6 and M7 are not derated: at the M8
+# to M5 stacks over the slices a gcell has about 4 free tracks on each, which 5% floors to 3. In
+# p8 r3 2,268 of the 2,276 of overflow left after ten extra iterations were on M6, nearly all of
+# 1 in a gcell of capacity 3 at a stack; without M6's derating p8 r4 left 37 and p8 r5, after
+# twenty, 16, of which 11 on M7 at its stacks. Without M6's derating p4 r3 left 217, and detailed
 # routing then ended with no violation.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -38,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set_global_routing_region_adjustment $region -layer M5 -adjustment 1.0
 }
 set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M7 0
 
 # OVERFLOW LEFT AFTER THE FIRST ROUTE
 # The incremental routes after the flow's repair and after its power recovery stop on any
