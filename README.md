@@ -50,11 +50,13 @@ register (813c388), was measured worse on timing and routing and reverted
   lookup buses; p7 r4: -545.1 ps) with hold met at both corners. Its
   global route left 2,276 of overflow (g1: 3,760), nearly all in gcells of
   capacity 3 at the M8 to M5 stacks, where the 5% derating of M6 floors
-  four tracks to three. Routed again without that derating (p8 r4), 37 are
-  left, and the global route's wires read -284.9 ps setup at SS on the
-  command and lookup buses into the south slices, +90.2 ps at FF, with
-  hold met; the repair after global routing, which runs only without
-  overflow, has not run on it yet.
+  four tracks to three. Routed again without that derating, 37 are left
+  after ten extra iterations (p8 r4, whose wires read -284.9 ps setup at SS
+  on the command and lookup buses into the south slices, +90.2 ps at FF,
+  hold met) and 16 after twenty (p8 r5, -356.9 ps, 11 of them on M7, still
+  derated). The repair after global routing, which runs only without
+  overflow, has not run yet; the next global route takes M7's derating off
+  too (31252c5).
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
@@ -177,9 +179,9 @@ Open:
 - The top has not been routed since p4 r3, and none of its layouts yet
   uses the signed-off slice. Pass 8's third run (p8 r3) meets the 50 ps
   at which detailed routing may start at its tree stage (-18.5 ps), but its
-  global route left overflow (2,276, and 37 without M6's derating in p8
-  r4), so detailed routing was not started. Next: a global route with no
-  overflow (twenty extra iterations, f517ce1), the repair after it,
+  global route left overflow (2,276; 37 and 16 without M6's derating in
+  p8 r4 and r5), so detailed routing was not started. Next: a global route
+  with no overflow (M7 not derated either, 31252c5), the repair after it,
   detailed routing (about 3 hours), the finishing stage and the whole
   sign-off run (about 2 hours). `rel_ready` (DR-3) is not among the
   worst paths of p8 r3's tree stage, but has not been read on a routed
