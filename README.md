@@ -117,7 +117,7 @@ findings; no top run has been made with it yet.
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the touch-up, top p4 r3 |
 | Scan chains | every chain shifts in order | slice netlist after the touch-up of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 after the touch-up; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.17 mW (p6 r2 after the touch-up); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice signed-off run p6 r2 after the touch-up; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
-| Top setup and hold | no negative slack | placed: setup -330.3 ps, hold +4.6 ps; routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | placed p4 r1; routed p4 r3, 49af028 |
+| Top setup and hold | no negative slack | tree stage: setup -18.5 ps, hold +11.4 ps; global route's wires: setup -284.9 ps, hold +1.8 ps; last routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | tree p8 r3 (94a7187); global route p8 r4 (b006a9f); routed p4 r3, 49af028 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
 | Top routing, DRC, LVS | clean | global routing 217 of overflow; detailed routing 0 violations after 11 iterations; sign-off routing and DRC pass (DRC on 960 of 4,800 windows); LVS 9 shorts | top p4 r3, sign-off at 6725546 |
 
