@@ -485,3 +485,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 16 (5 on M6, 11 on M7), twenty extra iterations
      - n/a
      - as p8 r4 with twenty extra iterations (f517ce1); repair after global routing skipped; record ``pass8_top.rst``
+   * - top p8 r6
+     - global route
+     - -407.4 (global route's wires)
+     - -84,345.6
+     - +1.8
+     - 7 (3 on M6, 4 on M7), M6 and M7 not derated, twenty extra iterations
+     - n/a
+     - as p8 r5 with M7 not derated (31252c5); repair after global routing skipped; fast corner setup -42.7 ps; record ``pass8_top.rst``

@@ -307,3 +307,37 @@ stack gcells as it did M6's. Read on its wires
 Setup is 72 ps worse than after ten iterations, since the router clears
 the last overflow by longer routes, and the repair after global routing is
 still skipped. The next global route takes the derating off M7 as well.
+
+Run p8 r6
+---------
+
+The same global route with M7 not derated either (31252c5), twenty extra
+iterations, 56 minutes (``pass8/adularia_rpb_p8r6_congestion.txt``)::
+
+   M6            11248087       1300878           11.57%             1 /  0 /  3
+   M7            12816263        732570            5.72%             0 /  1 /  4
+   Total         47787420       4908803           10.27%             1 /  1 /  7
+
+   listed after 5 extra iterations: 185; after 10: 32; final: 7
+   the two M6 gcells left: y = 53.0 um (a stack row), x = 579 and 770 um, drain bits and their repeaters
+
+Seven are left, and the repair after global routing is skipped again. Read
+on its wires (``pass8/adularia_rpb_p8r6_grt_timing.txt``)::
+
+   slow  setup wns   -407.4 ps  tns   -84345.6 ps  hold wns      9.0 ps
+   fast  setup wns    -42.7 ps  tns      -42.7 ps  hold wns      1.8 ps
+
+   -407.4  u_ingress.lk_bytes[1]/QN  ->  u_slice_3/lk_bytes[1]
+   -299.5  u_slice_0/dr_data[128]    ->  u_drain_merge.g_channel[0].u_cell.q[166]/D
+   -273.8  u_slice_0/dr_valid        ->  u_release_fifo.write_enable[2]/D
+
+Each step toward no overflow (37, 16, 7 in p8 r4 to r6) was bought with
+longer routes, and setup on the global route's wires went from -284.9 to
+-356.9 and -407.4 ps, with one fast corner path now failing too. The
+remaining overflow is a few gcells in the stack rows, on the drain buses.
+The pass ends here, with no global route free of overflow, so detailed
+routing was not started. The next steps are in the README: take the last
+gcells out at their cause (the drain bits whose pins lie in a stack row, or
+the stacks' cut rows over the slices, each measured against the drop), so
+that the repair after global routing can run on the shorter routes of ten
+iterations, then route.

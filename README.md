@@ -53,10 +53,10 @@ register (813c388), was measured worse on timing and routing and reverted
   four tracks to three. Routed again without that derating, 37 are left
   after ten extra iterations (p8 r4, whose wires read -284.9 ps setup at SS
   on the command and lookup buses into the south slices, +90.2 ps at FF,
-  hold met) and 16 after twenty (p8 r5, -356.9 ps, 11 of them on M7, still
-  derated). The repair after global routing, which runs only without
-  overflow, has not run yet; the next global route takes M7's derating off
-  too (31252c5).
+  hold met), 16 after twenty (p8 r5, -356.9 ps, 11 of them on M7, still
+  derated) and 7 with M7 not derated either (p8 r6, -407.4 ps): each step
+  toward no overflow lengthened routes. The repair after global routing,
+  which runs only without overflow, has not run yet.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
@@ -117,7 +117,7 @@ findings; no top run has been made with it yet.
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the touch-up, top p4 r3 |
 | Scan chains | every chain shifts in order | slice netlist after the touch-up of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 after the touch-up; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.17 mW (p6 r2 after the touch-up); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice signed-off run p6 r2 after the touch-up; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
-| Top setup and hold | no negative slack | tree stage: setup -18.5 ps, hold +11.4 ps; global route's wires: setup -284.9 ps, hold +1.8 ps; last routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | tree p8 r3 (94a7187); global route p8 r4 (b006a9f); routed p4 r3, 49af028 |
+| Top setup and hold | no negative slack | tree stage: setup -18.5 ps, hold +11.4 ps; global route's wires: setup -284.9 ps, hold +1.8 ps; last routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | tree p8 r3 (94a7187); global route p8 r4 (b006a9f; p8 r6: -407.4 ps with 7 of overflow); routed p4 r3, 49af028 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
 | Top routing, DRC, LVS | clean | global routing 217 of overflow; detailed routing 0 violations after 11 iterations; sign-off routing and DRC pass (DRC on 960 of 4,800 windows); LVS 9 shorts | top p4 r3, sign-off at 6725546 |
 
@@ -179,11 +179,12 @@ Open:
 - The top has not been routed since p4 r3, and none of its layouts yet
   uses the signed-off slice. Pass 8's third run (p8 r3) meets the 50 ps
   at which detailed routing may start at its tree stage (-18.5 ps), but its
-  global route left overflow (2,276; 37 and 16 without M6's derating in
-  p8 r4 and r5), so detailed routing was not started. Next: a global route
-  with no overflow (M7 not derated either, 31252c5), the repair after it,
-  detailed routing (about 3 hours), the finishing stage and the whole
-  sign-off run (about 2 hours). `rel_ready` (DR-3) is not among the
+  global route left overflow (2,276; then 37, 16 and 7 in p8 r4 to r6
+  without the derating of M6 and M7), so detailed routing was not started.
+  Next: take the last few overflowed gcells (drain bits in the M8 stack
+  rows) out at their cause, so that a global route of ten iterations ends
+  with none and the repair after it runs; then detailed routing (about 3
+  hours), the finishing stage and the whole sign-off run (about 2 hours). `rel_ready` (DR-3) is not among the
   worst paths of p8 r3's tree stage, but has not been read on a routed
   top since p4 r3. The top's drop check takes each slice's current in at
   one node at its centre, which the pending row records as a fault of the
