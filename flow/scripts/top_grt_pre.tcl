@@ -24,15 +24,15 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_
 # Over the slices only M6 and M7 are free, so every bus that crosses a slice runs on M6 and turns
 # on M7. The slice's abstract obstructs M5 by its real shapes (flow/scripts/slice_abstract.tcl),
 # and M5 over each slice is taken out of the router's capacity so that the top's wires stay above
-# the slice's. The router still halves M6 in every gcell above an M5 obstruction that crosses both
-# a gcell column and a gcell row boundary (its rule for layers that take fat vias), and nearly
-# every gcell column over a slice has such a shape, so M6 there keeps about half its tracks: a
-# gcell of 0.57 um holds nine M6 tracks or, in three rows of every 32, eight, and those rows keep
-# 4. All 185 gcells listed after five iterations of p8 r6 and all 7 left at its end lie in such
-# rows (y = 34.77, 53.01, 107.73 um and so on, 18.24 um apart). M6 and M7 are not derated on top
-# of that: in p8 r3, with M6 derated 5%, 2,268 of the 2,276 of overflow left were on M6; without
-# it p8 r4 left 37, and p8 r6, with M7 not derated either, 7 after twenty iterations. Without M6's
-# derating p4 r3 left 217, and detailed routing then ended with no violation.
+# the slice's. The router still halves M6 in each gcell above an M5 obstruction that crosses both
+# a gcell column and a gcell row boundary (its rule for layers that take fat vias), which the
+# slice's M5 shapes do over part of each slice. Every gcell left with overflow has a capacity of 4
+# on M6, where a gcell of 0.57 um holds eight or nine M6 tracks: of the 185 listed after five
+# iterations of p8 r6, 184 (182 of them in rows 18.24 um apart: y = 34.77, 53.01, 107.73 um and so
+# on), and both left on M6 at its end. M6 and M7 are not derated on top of that: in p8 r3, with
+# M6 derated 5%, 2,268 of the 2,276 of overflow left were on M6; without it p8 r4 left 37, and
+# p8 r6, with M7 not derated either, 7 after twenty iterations. Without M6's derating p4 r3 left
+# 217, and detailed routing then ended with no violation.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "rpb_slice"} continue
@@ -47,42 +47,31 @@ set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0
 
 # OVERFLOW LEFT AFTER THE FIRST ROUTE
-# The repair after global routing runs whether or not the first route left overflow. An
-# incremental route stops on any overflow left in the design (GRT-0116, which ended p4 r1 after
-# 1 h 57 min of routing), even where the nets that it reroutes are clean, so once the first route
-# has left overflow the two incremental routes of the repair are allowed the congestion, with five
-# extra iterations for the nets that they reroute (the router's default is fifty). The pair
-# after the power recovery is skipped then: the top recovers no power, nothing changes between
-# the routes, and that empty incremental route left the router with no routes in p4 r2 (EST-0005
-# after it). Each incremental route must leave the router with routes, or the step stops. The
-# antenna repair is skipped after an overflowing route, since the kit has no antenna diode.
-# Detailed routing takes the overflow left on. The total is read from the router's final
-# congestion table; a table that cannot be read stops the step.
+# Where the first route leaves overflow, the repair after it is skipped, and the repair runs on
+# the routed database instead, timed with its extraction (flow/scripts/top_eco.tcl). Each net
+# that the repair changes is routed again at once, and with overflow left anywhere each of those
+# routes reran the router's maze rounds over the whole grid: in p9 r1 the repair of pin slew took
+# 70 minutes for 45,000 of the 57,203 nets and 545 buffers, and every one of five stack samples
+# taken during it was in that rerouting (FastRouteCore::run, reached from the parasitic estimate of
+# each new net). In p9 r2, with the extra iterations of those routes set to none, it went no
+# faster (15,000 nets in 10.5 minutes against about 13,000 in p9 r1). An incremental route also
+# stops on any overflow left in the design (GRT-0116, which ended p4 r1 after 1 h 57 min of
+# routing), and allowed the congestion, the empty one after the power recovery left the router
+# with no routes (EST-0005, p4 r2). So after an overflowing route the incremental routes are
+# skipped as well, since nothing changes between them (the top recovers no power), and so is the
+# antenna repair, which finds no diode in the kit. Detailed routing takes the overflow on. The
+# total is read from the router's final congestion table; a table that cannot be read stops the
+# step.
 set ::rpb_grt_overflow 0
-set ::rpb_grt_pairs 0
 if {[info commands ::rpb_grt_global_route] eq ""} {
   rename ::global_route ::rpb_grt_global_route
   proc ::global_route {args} {
     if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      if {"-start_incremental" in $args} {
-        incr ::rpb_grt_pairs
-      }
-      if {$::rpb_grt_overflow == 0} {
-        return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
-      }
-      set repair_pairs [expr {$::env(SKIP_INCREMENTAL_REPAIR) ? 0 : 2}]
-      if {$::rpb_grt_pairs > $repair_pairs} {
-        utl::info FLW 996 "Incremental route after the power recovery skipped: nothing changed."
+      if {$::rpb_grt_overflow > 0} {
+        utl::info FLW 996 "Incremental route skipped: global routing left overflow."
         return
       }
-      if {"-end_incremental" in $args} {
-        lappend args -allow_congestion -congestion_iterations 5
-      }
-      set result [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
-      if {"-end_incremental" in $args && ![grt::have_routes]} {
-        utl::error FLW 992 "The incremental route left the router with no routes."
-      }
-      return $result
+      return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
     }
     if {"-allow_congestion" ni $args} {
       return [uplevel 1 [list ::rpb_grt_global_route {*}$args]]
@@ -102,8 +91,9 @@ if {[info commands ::rpb_grt_global_route] eq ""} {
       if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) != 0} {
         utl::error FLW 997 "Global routing left overflow, and the power recovery after it needs an incremental route."
       }
+      set ::env(SKIP_INCREMENTAL_REPAIR) 1
       set ::env(SKIP_ANTENNA_REPAIR) 1
-      utl::warn FLW 994 "Global routing ended with $::rpb_grt_overflow of overflow: the repair after it routes with the congestion allowed."
+      utl::warn FLW 994 "Global routing ended with $::rpb_grt_overflow of overflow: the repair after it is skipped."
     } else {
       utl::info FLW 994 "Global routing ended without overflow."
     }
