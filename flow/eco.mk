@@ -38,3 +38,22 @@ $(SLICE_WORK)/eco.done: $(SLICE_WORK)/eco.hash $(SLICE_WORK)/eco_r1.done
 
 .PHONY: flow-slice-eco
 flow-slice-eco: $(SLICE_WORK)/eco.done
+
+# TIMING ECO OF THE TOP
+# One repair round on the routed top (flow/scripts/top_eco.tcl), timed with the flow's own
+# extraction of it, as the variant eco, which ORFS finishes into 6_final.odb, .spef and .gds
+# beside the base.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/adularia_rpb/eco
+
+$(TOP_WORK)/eco.hash: $(TOP_WORK)/final.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/top_eco.tcl)
+
+$(TOP_WORK)/eco.done: $(TOP_WORK)/eco.hash $(TOP_WORK)/final.done
+	MALLOC_ARENA_MAX=2 $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_eco.tcl \
+	  RUN_LOG_NAME_STEM=top_eco ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+	MALLOC_ARENA_MAX=2 $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: flow-top-eco
+flow-top-eco: $(TOP_WORK)/eco.done

@@ -9,7 +9,7 @@ them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
 ``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
-``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst`` and ``pass8_top.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
+``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst`` and ``pass9_top.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
 reports with estimated wires, except p4 r3, which is read at the final stage with the flow's
@@ -493,3 +493,35 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 7 (3 on M6, 4 on M7), M6 and M7 not derated, twenty extra iterations
      - n/a
      - as p8 r5 with M7 not derated (31252c5); repair after global routing skipped; fast corner setup -42.7 ps; record ``pass8_top.rst``
+   * - top p9 r1
+     - global route (stopped in the repair)
+     - n/a
+     - n/a
+     - n/a
+     - 29 (25 on M6, 4 on M7), ten extra iterations
+     - n/a
+     - p8 r3's tree database, repair after global routing allowed on an overflowing route (b8c362a); pin-slew repair past 45,000 of 57,203 nets after 70 min, every stack sample in the router's rerouting of changed nets; stopped; record ``pass9_top.rst``
+   * - top p9 r2
+     - global route (stopped in the repair)
+     - n/a
+     - n/a
+     - n/a
+     - 29
+     - n/a
+     - as p9 r1 with no extra iteration in the repair's routes; no faster; stopped; record ``pass9_top.rst``
+   * - top p9 r3
+     - global route
+     - -252.1 (global route's wires)
+     - -32,751.4
+     - +1.8
+     - 29 (25 on M6, 4 on M7), ten extra iterations, all in gcells of capacity 4
+     - n/a
+     - p8 r3's tree database, repair after global routing skipped on the overflow (d4baf01); fast corner setup +130.9 ps; detailed routing at 14 threads follows; record ``pass9_top.rst``
+   * - slice a1 r1
+     - A1 ECO, whole sign-off
+     - -576.8
+     - -53,980
+     - +2.4 (flow); hold passes at sign-off
+     - n/a
+     - 6 router markers (5 shorts, 1 spacing); sign-off routing and LVS fail on them, DRC passes
+     - first metal-only A1 ECO of the signed-off slice (eco/6_final.odb), 124 spare cells, 16.6 mm of new wire; SIGNOFF FAIL: equiv, rtl, frozen, routing, lvs, slack, electrical, record; record ``a1_slice.rst``

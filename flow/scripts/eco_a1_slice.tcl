@@ -343,9 +343,14 @@ for {set c 0} {$c < $contexts} {incr c} {
 }
 
 # The clock gate of a context opens on (drainable and count_zero) so that the return can write
-# returned, and synthesis may share that term with the pick. Under A1 the return also needs
-# outstanding_zero, and every other update of the context has a term of its own in the enable,
-# so the gate may take the changed term as well.
+# returned, and synthesis may share that term with the pick. The gate keeps its A0 enable: the
+# same gate clocks the context's head, tail and outstanding count, and in build a1 r1, where the
+# changed term was allowed to reach the enable, it held those registers of the eight contexts
+# whose changed net reached it whenever the count was not zero (rtl check: head, outstanding,
+# queue_nonempty and sof_next of contexts 0, 1, 3, 4, 9, 11, 12 and 15). A changed net may still
+# lead to the enable as well as to the pick, but only its loads that lead to the pick move to the
+# new net, and a load that leads to both stops the script. Each enable is checked to compute its
+# A0 value after the change.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] &&
       [regexp {^u_queue\.g_context\\?\[(\d+)\\?\]\.u_context\.u_clock_gate} [$inst getName] all c]} {
@@ -385,6 +390,57 @@ proc unguarded_pick_pin {c guarded} {
   }
   return ""
 }
+
+# Whether a load's cone reaches a pin, through gates only.
+proc reaches_pin {iterm target} {
+  set seen [dict create]
+  set stack [list $iterm]
+  while {[llength $stack] > 0} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$current eq $target} {
+      return 1
+    }
+    set inst [$current getInst]
+    if {[eco::is_source $inst]} continue
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      set net [$out getNet]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach load [eco::loads $net] {
+        lappend stack $load
+      }
+    }
+  }
+  return 0
+}
+
+# The loads of a net to move to its replacement: all but those that lead only to the context's
+# clock gate enable. A load that leads to both the enable and the pick cannot be split.
+proc pick_loads {net c} {
+  global gate_pin pick_pins
+  set moved {}
+  foreach load [eco::loads $net] {
+    if {![reaches_pin $load $gate_pin($c)]} {
+      lappend moved $load
+      continue
+    }
+    foreach pin $pick_pins {
+      if {[reaches_pin $load $pin]} {
+        utl::error FLW 1124 "[[$load getInst] getName]/[[$load getMTerm] getName] leads to both the pick and the clock gate of context $c."
+      }
+    }
+  }
+  return $moved
+}
+
+# The enables' A0 values, taken apart from the search below, which looks among evaluated nets.
+eco::reset_values
+for {set c 0} {$c < $contexts} {incr c} {
+  set gate_before($c) [eco::value [$gate_pin($c) getNet]]
+}
+eco::reset_values
 
 set changes {}
 for {set c 0} {$c < $contexts} {incr c} {
@@ -496,7 +552,7 @@ for {set c 0} {$c < $contexts} {incr c} {
   set part 0
   foreach place $places {
     lassign $place net sign
-    set loads [eco::loads $net]
+    set loads [pick_loads $net $c]
     set vector [eco::value $net]
     set prefix a1_ready_${c}_$part
     if {$sign eq "+"} {
@@ -531,9 +587,13 @@ for {set c 0} {$c < $contexts} {incr c} {
     [join [lmap place $places {string cat [[lindex $place 0] getName] ([lindex $place 1])}] {, }]."
 }
 
-# Each root, or the net that replaces it, must now compute return_ready with outstanding_zero.
+# Each root, or the net that replaces it, must now compute return_ready with outstanding_zero,
+# and each context's clock gate enable its A0 value.
 eco::reset_values
 for {set c 0} {$c < $contexts} {incr c} {
+  if {[eco::value [$gate_pin($c) getNet]] != $gate_before($c)} {
+    utl::error FLW 1125 "The clock gate enable of context $c no longer computes its A0 value."
+  }
   set want [expr {$ready($c) & $outstanding_zero($c)}]
   foreach root $final_roots($c) {
     lassign $root net sign

@@ -1,0 +1,124 @@
+Revision A1 of the slice, first build
+=====================================
+
+Run a1 r1 is the first metal-only A1 ECO of the signed-off slice: ``make
+flow-slice-a1`` (the scripts of 524d64d, unchanged since) on
+``eco/6_final.odb``, the delivered A0 slice after its timing ECO, then the
+whole sign-off of the A1 configuration (``signoff run
+signoff/rpb_slice_a1.toml -j 8``, 30 minutes). The A1 netlist for the
+equivalence check is the patched RTL synthesized by ``make a1-synth``.
+Files: ``a1/rpb_slice_a1r1_*``.
+
+The ECO
+-------
+
+The logic script connects 124 spare cells (``a1/rpb_slice_a1r1_spares.txt``,
+with each cell's place and the net that it drives): for each of the 16
+contexts the new return-to-``PASS`` term (queue empty, no frame open or in
+flight, outstanding count zero) at the root of its ``return_ready`` logic, and
+the multicast bit with its command decode. 272 nets were routed, 148 of them
+with their old wires taken off, and the wire added is
+(``a1/rpb_slice_a1r1_wires_by_layer.txt``)::
+
+   M2  3,084.65 um   M3  7,465.66 um   M4  2,790.01 um   M5  3,267.06 um   vias 12,643
+
+Detailed routing of the ECO took 1 h 39 min at four threads: 4,497
+violations after the first iteration, 43 after the fourth, and 6 left after
+the twentieth (``a1/rpb_slice_a1r1_route_drc.txt``): four shorts on M2 to
+M4 beside ``u_bank_2_lo`` at (42.0, 85.2) um, two on M2 between A1 nets and
+a neighbour (one a clock leaf), and one M4 spacing marker at that macro.
+
+The spare cells used are white in the picture (``a1/rpb_slice_a1r1_spares_used.png``;
+the other spares purple, macros grey). Many of them are clusters in the
+channels between the banks, 50 to 150 um from the queue and state table
+logic that they join.
+
+Timing of the changed paths
+---------------------------
+
+Each net that the ECO replaced, timed in A0, against the net that replaced
+it, timed in A1 (flow extraction, slow corner)::
+
+   a0 setup wns  -26.2 ps, tns   -458.0 ps (slow); hold wns 1.7 ps (fast)
+   a1 setup wns -576.8 ps, tns -53977.1 ps (slow); hold wns 2.4 ps (fast)
+
+   ready_14  a1_ready_14_0  -576.8  u_drain.drain_ctx[0]/QN -> u_state_table.u_macro/waddr_in[1]
+   ready_13  a1_ready_13_0  -498.1  u_verdict.close_ctx[1]/QN -> u_state_table.u_macro/wmask_in[48]
+   ready_4   a1_ready_4_0   -399.5  u_queue.g_context[4].u_context.outstanding[1]/QN -> u_state_table.u_macro/wmask_in[56]
+
+The new term takes five or six spare gates for each context on a path that
+read -26.2 ps at worst in A0 with the flow's extraction (sign-off read the
+A0 slice at +5.2 ps), and their wires are long. The requirement is that
+this path closes in one cycle on the A0 placement with the spare cells'
+wires; this build misses it by 576.8 ps.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL rpb_slice-a1 (not signed off): 22 passed; failed: equiv,
+rtl, frozen, routing, lvs, slack, electrical, record``
+(``a1/rpb_slice_a1r1_signoff.txt``). Passing: the bench of the A1 RTL,
+coverage, mutants, gate simulation of the A1 netlist (24 of 24), DRC, the
+drop, power, the constraints and the clocks.
+
+- slack: setup -576.8 ps at SS (247 of 12,997 endpoints), -233.8 ps at TT,
+  -29.4 ps at FF; hold passes.
+- electrical: 404 pins over the slew limit at SS, worst the inputs of
+  ``spare_7_14_NAND3x1`` (1.116 ns); 5 outputs over the capacitance limit,
+  worst ``u_queue.g_context[4].u_context.outstanding[1]`` (65.45 fF against
+  46.08), which now drives the added wires as well.
+- routing and lvs: the six router markers above, as three shorts in the
+  trace.
+- frozen: ``layer/M1`` lists 268 changes, each a new VIA12 on a spare
+  cell's or a tapped cell's M1 pin. Every connection to a cell pin of this
+  kit lands a V1 via on the M1 pin; the check counts a via's M1 enclosure as
+  an M1 change. The other eight items (base layers, placement, clock tree,
+  ports, pins, pin order, outline, V0) pass.
+- equiv: 465 of 5,730 registers and 140 of 1,548 macro inputs differ from
+  the A1 netlist: the queue registers of every context (head, tail,
+  outstanding, ``sof_next``, ``queue_nonempty``, ``in_order``), the drain
+  state, and the link macros' address and data. Among them are nine of the
+  sixteen read-side registers that synthesis names by counter (``_46464_``
+  to ``_46475_`` in the A0 netlist, ``_46422_`` to ``_46437_`` in the A1
+  one), which the check does not pair.
+- rtl: 144 of 5,754 registers differ from the A1 RTL: head, outstanding,
+  ``queue_nonempty`` and ``sof_next`` of contexts 0, 1, 3, 4, 9, 11, 12 and
+  15, none of which the change is meant to touch. The gate simulation of the
+  same netlist passes the bench, so the bench does not reach the difference.
+  These eight contexts are those whose changed net reaches the context's
+  clock gate enable (read on the A1 database: within three to seven gates;
+  the changed nets of the other eight reach no enable within six gates,
+  fourteen for contexts 2 and 5). The script let the changed term reach the
+  enable on the assumption that every other update of the context has a term
+  of its own there; it has not, so the gate that clocks head, tail and the
+  outstanding count closed whenever the count was not zero.
+- record: no row, since the run was not recorded.
+
+The ECO script after a1 r1
+--------------------------
+
+The script now records every context's clock gate enable before the change
+and stops unless each still computes its A0 value afterwards (FLW-1125), and
+it moves to the new net only the loads of a changed net that lead to the
+pick, stopping where one load leads both to the pick and to the enable
+(FLW-1124). Run on the same A0 database without rerouting, in a scratch
+folder: with the loads moved as in a1 r1 it stops at FLW-1125 on context 0,
+so the check catches the fault of a1 r1; with the new rule it stops at
+FLW-1124 on context 0 (``_29477_/D`` leads to both), so the shared gates
+below the change point need copies from the spares before A1 can be built
+again. With the enable left out of the places that may be changed, it
+stopped at FLW-1119 on context 4 (a path from the cell count into the write
+address that passes no changeable net). No A1 database has been built since.
+
+What is still open in A1
+------------------------
+
+The A1 slice is not signed off. Open, in order: the rtl difference on the
+queue registers of eight contexts (the clock gate enables above; the script
+needs the shared gates below the change point copied from spares, and the
+bench a case that reaches the difference); the setup miss of the new
+term, which needs spares placed and chosen by distance to the logic that
+they join, or the term built from fewer gates; the slew and capacitance of
+the long new wires; the six router markers; the read-side registers named
+by counter, which the equivalence check does not pair across the two
+netlists; and the frozen check's count of V1 vias on M1 pins.
