@@ -104,9 +104,12 @@ pick, stopping where one load leads both to the pick and to the enable
 (FLW-1124). Run on the same A0 database without rerouting, in a scratch
 folder: with the loads moved as in a1 r1 it stops at FLW-1125 on context 0,
 so the check catches the fault of a1 r1; with the new rule it stops at
-FLW-1124 on context 0 (``_29477_/D`` leads to both), so the shared gates
-below the change point need copies from the spares before A1 can be built
-again. With the enable left out of the places that may be changed, it
+FLW-1124 on context 0 (``_29477_/D`` leads to both). The gates shared below
+that change point (an AND4, a NAND2, an OR3 and their loads) are of types
+that the spares do not include (AND2, AOI22, BUF, INV, NAND2, NAND3, NOR2,
+OAI22, OR2, XOR2, the scan flop and a tie cell), so A1 needs another change
+point for such contexts, or each enable restored by a term built from
+spares, before it can be built again. With the enable left out of the places that may be changed, it
 stopped at FLW-1119 on context 4 (a path from the cell count into the write
 address that passes no changeable net). No A1 database has been built since.
 
@@ -115,7 +118,7 @@ What is still open in A1
 
 The A1 slice is not signed off. Open, in order: the rtl difference on the
 queue registers of eight contexts (the clock gate enables above; the script
-needs the shared gates below the change point copied from spares, and the
+needs another change point or a restored enable for those contexts, and the
 bench a case that reaches the difference); the setup miss of the new
 term, which needs spares placed and chosen by distance to the logic that
 they join, or the term built from fewer gates; the slew and capacitance of

@@ -69,3 +69,17 @@ Run p9 r3
 
 The global route of p9 r1 without the repair after it (d4baf01), then
 detailed routing at 14 threads and the finishing stage.
+
+Detailed routing took 1 h 06 min at 14 threads, 21.3 GB at its peak, and
+ended after seven iterations with no violation
+(``pass9/adularia_rpb_p9r3_route.txt``)::
+
+   iteration     0       1       2      3     4     5     6
+   violations    20,754  2,345   1,666  57    3     2     0
+   time          27 min  31 min  5 min  2 min 35 s  1 s   20 s
+
+   Total wire length = 2696843 um.   Total number of vias = 728426.
+   M2 425,598  M3 666,318  M4 254,051  M5 265,143  M6 753,894  M7 331,837 um
+
+The 29 of overflow that global routing left were taken on without a
+trace. p4 r3 had needed eleven iterations and 3 h 02 min at 12 threads.

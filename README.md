@@ -10,11 +10,11 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Signed-off slice: run p6 r2 after its ECO rounds](runs/pass6/rpb_slice_p6r2_eco_signed_off.png)
 
-![Routed top of the fourth pass, run p4 r3](runs/pass4/adularia_rpb_final.png)
+![Routed top of the ninth pass against the signed-off slice, run p9 r3](runs/pass9/adularia_rpb_p9r3_final.png)
 
 The slice is **signed off** (`SIGNOFF PASS rpb_slice`, recorded in
 `runs/signoff.csv`). The top, and so the design, is **not signed off**.
-Revision A0 is in its sixth pass at the slice and its eighth at the top.
+Revision A0 is in its sixth pass at the slice and its ninth at the top.
 The RTL froze at commit ce332c4 (`runs/rtl_freeze.rst`) and has had four
 changes since, all in the top, each with its report in the commit: the
 synthesis script keeps the ingress's and the pass bus's stage 3 valid
@@ -38,31 +38,34 @@ register (813c388), was measured worse on timing and routing and reverted
   says `SIGNOFF PASS rpb_slice: 28 passed`, with setup +5.2 ps, hold
   +11.8 ps, port skew 45.5 ps, clock slew 52.7 ps at TT, static drop 0.59%
   VDD and 0.62% VSS, and 82.17 mW.
-- Top: no top layout routed since p4 r3, and none yet against the
-  signed-off slice's GDS. Pass 8 (`runs/pass8_top.rst`) ran the top three
-  times from the floorplan against the signed-off slice's views, each run
-  changing the floorplan at the cause that the previous one showed: the
-  drain channel registers in bands at their slice pins' heights, the
-  channel bus stages in bit bands, the command unit and lookup launch in
-  the row channel, a wire model from the long nets of p4 r3's extraction,
-  and the channel spreading bounded to 20 um. Its third run, p8 r3, reads
-  -18.5 ps setup at the tree stage (10 endpoints, on the command and
-  lookup buses; p7 r4: -545.1 ps) with hold met at both corners. Its
-  global route left 2,276 of overflow (g1: 3,760), nearly all in gcells of
-  capacity 3 at the M8 to M5 stacks, where the 5% derating of M6 floors
-  four tracks to three. Routed again without that derating, 37 are left
-  after ten extra iterations (p8 r4, whose wires read -284.9 ps setup at SS
-  on the command and lookup buses into the south slices, +90.2 ps at FF,
-  hold met), 16 after twenty (p8 r5, -356.9 ps, 11 of them on M7, still
-  derated) and 7 with M7 not derated either (p8 r6, -407.4 ps): each step
-  toward no overflow lengthened routes. The repair after global routing,
-  which runs only without overflow, has not run yet.
+- Top: routed against the signed-off slice in run p9 r3 (`runs/pass9_top.rst`),
+  the first routed top since p4 r3. It takes pass 8's tree database (p8 r3:
+  drain channel registers in bands at their slice pins' heights, channel
+  bus stages in bit bands, command unit and lookup launch in the row
+  channel, -18.5 ps setup at the tree stage) to a global route with ten
+  extra iterations, which leaves 29 of overflow, all in gcells of capacity
+  4 on M6 over the slices, where the router halves M6 above the slice's M5
+  obstruction shapes; its wires read -252.1 ps setup at SS and +1.8 ps
+  hold. With overflow left, the repair after global routing reroutes every
+  changed net through the router's whole-grid maze rounds and did not end
+  in 70 minutes (p9 r1, p9 r2), so it is skipped and the repair runs on the
+  routed database instead (`flow-top-eco`, `flow/scripts/top_eco.tcl`).
+  Detailed routing took 1 h 06 min at 14 threads and ended with no
+  violation (2,697 mm of wire). The routed top reads setup -274.0 ps at SS
+  (on the command and lookup buses into the south slices) and hold
+  -26.5 ps with the flow's extraction, before the ECO stage.
 - Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
   both levels and shows zero overtaking), the A1 sign-off configurations with
   their `[frozen]` tables and the metal-only ECO scripts of both levels are
-  in; no routed A1 database exists yet. The A1 slice starts from the ECO'd
-  slice. The hand-off views build with `make handoff-a0` (A1:
-  `make handoff-a1`, once the A1 databases exist).
+  in. The slice's first A1 build (a1 r1, `runs/a1_slice.rst`) is routed
+  and was signed off whole: `SIGNOFF FAIL`, with the new return term at
+  -576.8 ps setup, 404 pins over the slew limit, six router markers, and
+  the rtl check showing the queue registers of eight contexts changed,
+  because the changed term reached those contexts' clock gate enables. The
+  ECO script now keeps every enable at its A0 value and stops where a gate
+  is shared (FLW-1124), so A1 is not rebuilt until the change point is
+  redesigned. No top A1 database exists. The hand-off views build with
+  `make handoff-a0` (A1: `make handoff-a1`, once the A1 databases exist).
 
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
@@ -117,9 +120,9 @@ findings; no top run has been made with it yet.
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the touch-up, top p4 r3 |
 | Scan chains | every chain shifts in order | slice netlist after the touch-up of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 after the touch-up; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.17 mW (p6 r2 after the touch-up); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice signed-off run p6 r2 after the touch-up; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
-| Top setup and hold | no negative slack | tree stage: setup -18.5 ps, hold +11.4 ps; global route's wires: setup -284.9 ps, hold +1.8 ps; last routed (flow's extraction): setup -731.1 ps, hold -228.9 ps | tree p8 r3 (94a7187); global route p8 r4 (b006a9f; p8 r6: -407.4 ps with 7 of overflow); routed p4 r3, 49af028 |
+| Top setup and hold | no negative slack | routed, flow extraction, before the ECO stage: setup -274.0 ps (SS), hold -26.5 ps; global route's wires: setup -252.1 ps, hold +1.8 ps; tree stage: setup -18.5 ps, hold +11.4 ps | routed and global route p9 r3 (d4baf01); tree p8 r3 (94a7187) |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
-| Top routing, DRC, LVS | clean | global routing 217 of overflow; detailed routing 0 violations after 11 iterations; sign-off routing and DRC pass (DRC on 960 of 4,800 windows); LVS 9 shorts | top p4 r3, sign-off at 6725546 |
+| Top routing, DRC, LVS | clean | global routing 29 of overflow (all in gcells of capacity 4 on M6 over the slices); detailed routing 0 violations after 7 iterations; sign-off of the routed layout not finished; last sign-off (p4 r3, 6725546): routing and DRC pass, LVS 9 shorts | p9 r3 (d4baf01); p4 r3 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -176,35 +179,34 @@ Closed:
 
 Open:
 
-- The top has not been routed since p4 r3, and none of its layouts yet
-  uses the signed-off slice. Pass 8's third run (p8 r3) meets the 50 ps
-  at which detailed routing may start at its tree stage (-18.5 ps), but its
-  global route left overflow (2,276; then 37, 16 and 7 in p8 r4 to r6
-  without the derating of M6 and M7), so detailed routing was not started.
-  Next: take the last few overflowed gcells (drain bits in the M8 stack
-  rows) out at their cause, so that a global route of ten iterations ends
-  with none and the repair after it runs; then detailed routing (about 3
-  hours), the finishing stage and the whole sign-off run (about 2 hours). `rel_ready` (DR-3) is not among the
-  worst paths of p8 r3's tree stage, but has not been read on a routed
-  top since p4 r3. The top's drop check takes each slice's current in at
-  one node at its centre, which the pending row records as a fault of the
-  check (signoff is still 1.6d; tried again on p4 r3's layout this pass,
-  where the committed feed points lie on none of that older grid's wires,
-  so it needs a layout with the committed grid).
-- LVS and the slice LEF check of the top wait for a top run with the final
-  slice LEF.
+- The top is routed (p9 r3) but not signed off. Its global route cannot
+  end without overflow while the router halves M6 over the slices' M5
+  shapes, so the repair after global routing is skipped and the timing is
+  repaired on the routed database by the ECO stage (`make flow-top-eco`),
+  which is written and being tried, not yet part of `make all`. The routed
+  top reads -274.0 ps setup and -26.5 ps hold with the flow's extraction
+  before it. A sign-off run of p9 r3 without the DRC deck (LVS and the
+  slice LEF check included, the first with the final slice LEF) was
+  started; its figures go to `runs/pass9_top.rst` once it ends. `rel_ready` (DR-3)
+  has not been read on the routed top yet. The top's drop check takes each
+  slice's current in at one node at its centre, which the pending row
+  records as a fault of the check (signoff 1.6d); p9 r3 is the first
+  layout with the committed grid to try it on again.
 - Flat timing: the views now measure setup and hold with the derates, which
   took the worst setup by views from -731.1 to -794.5 ps against -819.4 ps
   flat on p4 r3; port paths of the flat script count their budgets from a
   mean that includes the slices' registers, so they are not compared.
-- Revision A1 has no routed database. Equivalence of the slice's A1 netlist
-  fails on 16 registers that synthesis names by an internal counter: the
-  read-side registers that memory inference folds into the read ports of the
-  four recycle FIFOs and the drain's order FIFO and then gives back as
-  registers. Synthesizing both revisions with those registers kept out of
-  the read ports (`synth -nordff`) names them after the RTL, but changes the
-  A0 slice netlist, so it waits for the next slice pass. The top's A1 logic
-  passes equivalence.
+- Revision A1: the slice's first build (a1 r1) fails sign-off on equiv,
+  rtl, frozen, routing, lvs, slack, electrical and record
+  (`runs/a1_slice.rst`). Its rtl difference (queue registers of eight
+  contexts) comes from the change reaching those contexts' clock gate
+  enables; the script now stops there (FLW-1124) until the change point is
+  redesigned. The new term misses setup by 576.8 ps with spares 50 to
+  150 um from its logic. Equivalence also leaves unpaired the read-side
+  registers that synthesis names by counter (nine of sixteen), which
+  differ in name between the two netlists. The frozen check counts each
+  new V1 via on a cell's M1 pin as an M1 change. The top's A1 logic passes
+  equivalence; no top A1 database exists.
 - The stage stamps: during this pass the slice's placement hash changed
   content between two make runs with none of its inputs changed (scripts,
   tool versions, the stage before), so every later slice stage read as out
