@@ -83,3 +83,69 @@ ended after seven iterations with no violation
 
 The 29 of overflow that global routing left were taken on without a
 trace. p4 r3 had needed eleven iterations and 3 h 02 min at 12 threads.
+
+Routed timing
+-------------
+
+Read by the finishing stage with the flow's extraction, before the ECO
+stage (``pass9/adularia_rpb_p9r3_final_timing.txt``)::
+
+   slow  setup wns   -274.0 ps  tns   -18930.8 ps  hold wns    -26.5 ps  tns      -56.0 ps
+   fast  setup wns     97.2 ps  tns        0.0 ps  hold wns    -16.8 ps  tns      -54.6 ps
+
+   -274.0  u_cfg_core.cmd_arg[14]/QN    ->  u_slice_4/cmd_arg[14]
+   -244.4  u_ingress.lk_client[6]/QN    ->  u_slice_7/lk_client[6]
+   -229.6  u_slice_4/dr_data[13]        ->  u_drain_merge.g_channel[4].u_cell.q[51]/D
+   -16.8   u_ingress.u_i1_cell.q[62]/QN ->  u_ingress.u_i2_cell.q[62]/D  (hold, fast)
+
+p4 r3, the last routed top, read -731.1 ps and -228.9 ps the same way. The
+worst paths are still the command and lookup buses into the far and south
+slices and slice 4's drain bits, with the wire that global routing gave
+them. ``rel_ready`` (DR-3), read on the same database and extraction:
+setup +34.1 ps and hold +74.4 ps at the slow corner, setup +210.2 ps and
+hold +21.2 ps at the fast one.
+
+The finishing stage's own drop analysis, with the flow's default sources,
+read 2.20% on VDD and 2.08% on VSS. It is not sign-off's analysis (the
+feed points of ``signoff/adularia_rpb.feed.toml``, the slices' currents)
+and is not used as a figure.
+
+ECO stage, first try
+--------------------
+
+``flow/scripts/top_eco.tcl`` was run on this database in a scratch folder,
+at 8 threads, to try the stage before it goes into ``make``. Its repair,
+timed with the flow's extraction for the nets that it leaves and estimates
+for those that it builds, took setup from -274.0 to -24.0 ps (TNS -320.7 ps)
+and hold from -26.5 to +15.0 ps, with 1,272 cells added (hold cells at
+their endpoints, buffers on the long nets) and 422 resized or moved. It
+then reroutes 3,222 nets; its global routing of them was still in the
+router's maze rounds after 15 minutes.
+
+Sign-off, first checks
+----------------------
+
+A sign-off run of this layout without the DRC deck (``signoff run ...
+--only`` every check of the layout and logic groups but drc, bench,
+coverage, mutants, gatesim) found a fault of the tree stage: the clock pin
+of one clock gate copy is open.
+
+- structure: ``u_pass_bus.u_i3_cell.u_clock_gate.u_icg_9.CLK`` is undriven.
+- crossings: the 17 registers behind that gate have a clock pin that can
+  switch and takes no clock of the SDC.
+- equiv and rtl: the same 17 registers' clocks differ from the netlist and
+  the RTL.
+
+The tree script (``top_clock_tree.tcl``) gives each region's cluster of a
+gate's registers a copy of the gate, connected to the gate's clock, enable
+and test enable; copy 9 of the pass bus stage 3 gate (17 registers) has no
+clock net in the tree database of p8 r3 already (``4_cts.odb``), while its
+26 siblings hang on pad, split and tap nets of the tree. Which later step
+of the tree stage disconnects it was not found yet. The tree database of
+p8 r3 and every run of pass 9 carry it, and those 17 registers were untimed
+in them; the tree databases of p8 r1 and r2 were not kept to check.
+
+The same run also lists 96 crossings from the ``scan_in`` ports to the
+slices' ``scan_in`` pins as unlisted: the functional SDC of pass 8 drops
+the setup check on them, and the check then takes the ports as
+asynchronous.

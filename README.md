@@ -187,11 +187,19 @@ Open:
   top reads -274.0 ps setup and -26.5 ps hold with the flow's extraction
   before it. A sign-off run of p9 r3 without the DRC deck (LVS and the
   slice LEF check included, the first with the final slice LEF) was
-  started; its figures go to `runs/pass9_top.rst` once it ends. `rel_ready` (DR-3)
-  has not been read on the routed top yet. The top's drop check takes each
+  started. Its first checks found a fault of the tree stage: the clock pin
+  of one copy of the pass bus stage 3 clock gate (`u_icg_9`, 17 registers)
+  is open, already in p8 r3's tree database, so structure, crossings,
+  equiv and rtl fail on it, and those registers were untimed. Which step
+  of the tree stage disconnects it is not found yet; the top's tree stage
+  must be run again once it is. The same run lists the `scan_in` ports to
+  the slices' `scan_in` pins as unlisted crossings, since the functional
+  SDC drops their setup check. The top's drop check takes each
   slice's current in at one node at its centre, which the pending row
   records as a fault of the check (signoff 1.6d); p9 r3 is the first
-  layout with the committed grid to try it on again.
+  layout with the committed grid to try it on again. `rel_ready` (DR-3)
+  reads setup +34.1 ps and hold +74.4 ps at SS, +210.2 ps and +21.2 ps at
+  FF on p9 r3 with the flow's extraction.
 - Flat timing: the views now measure setup and hold with the derates, which
   took the worst setup by views from -731.1 to -794.5 ps against -819.4 ps
   flat on p4 r3; port paths of the flat script count their budgets from a
