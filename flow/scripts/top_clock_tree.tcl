@@ -666,15 +666,79 @@ proc ::rpb_tree_balance {} {
   }
 }
 
+# Clock pins of registers and clock gates, by instance name, with the net on each.
+proc ::rpb_tree_clock_pins {} {
+  set pins [dict create]
+  foreach inst [$::rpb_tree_block getInsts] {
+    if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    dict set pins [$inst getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+
+# OPEN CLOCK PINS AFTER THE TREE BUILDER
+# The tree builder can leave a sink of a tap net with no net at all: in p8 r3 the clock pin of
+# copy 9 of the pass bus stage 3 gate (17 registers) was on its tap net before the builder and on
+# none after it, so those registers were unclocked through routing and sign-off (p9 r3: structure,
+# crossings, equiv and rtl). Each such pin is put on the net of the nearest sink that shared its
+# tap net and is still clocked, which the balancing then pads like any other; a pin with no such
+# neighbour stops the step. After the balancing every register and gate clock pin must be on a
+# net.
+proc ::rpb_tree_reconnect {before} {
+  set after [::rpb_tree_clock_pins]
+  set block $::rpb_tree_block
+  dict for {name net} $before {
+    if {$net eq "" || ![dict exists $after $name] || [dict get $after $name] ne ""} continue
+    set inst [$block findInst $name]
+    lassign [::rpb_tree_centre $inst] x y
+    set best ""
+    set best_distance 0
+    dict for {other other_net} $before {
+      if {$other_net ne $net || $other eq $name || ![dict exists $after $other]} continue
+      if {[dict get $after $other] eq ""} continue
+      lassign [::rpb_tree_centre [$block findInst $other]] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 1024 "The tree builder left the clock pin of $name open, with no clocked neighbour from $net."
+    }
+    set leaf [$block findNet [dict get $after $best]]
+    [$inst findITerm CLK] connect $leaf
+    utl::warn FLW 1025 "The tree builder left the clock pin of $name open; it now hangs on [$leaf getName] beside $best."
+  }
+}
+
+proc ::rpb_tree_check_clock_pins {} {
+  set open {}
+  dict for {name net} [::rpb_tree_clock_pins] {
+    if {$net eq ""} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 1026 "[llength $open] clock pins of registers and gates are on no net: [lrange $open 0 4]."
+  }
+}
+
 # The flow's own clock_tree_synthesis call, with CTS_ARGS, is followed by the balancing.
 if {[info commands ::rpb_tree_clock_tree_synthesis] eq ""} {
   rename ::clock_tree_synthesis ::rpb_tree_clock_tree_synthesis
   proc ::clock_tree_synthesis {args} {
+    set before [::rpb_tree_clock_pins]
     uplevel 1 [list ::rpb_tree_clock_tree_synthesis {*}$args]
+    ::rpb_tree_reconnect $before
     if {[info exists ::leaf_wire_rc]} {
       set_wire_rc -signal -resistance [lindex $::leaf_wire_rc 0] -capacitance [lindex $::leaf_wire_rc 1]
     }
     ::rpb_tree_balance
+    ::rpb_tree_check_clock_pins
     if {[info exists ::signal_wire_rc]} {
       set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
     }
