@@ -140,10 +140,33 @@ The tree script (``top_clock_tree.tcl``) gives each region's cluster of a
 gate's registers a copy of the gate, connected to the gate's clock, enable
 and test enable; copy 9 of the pass bus stage 3 gate (17 registers) has no
 clock net in the tree database of p8 r3 already (``4_cts.odb``), while its
-26 siblings hang on pad, split and tap nets of the tree. Which later step
-of the tree stage disconnects it was not found yet. The tree database of
-p8 r3 and every run of pass 9 carry it, and those 17 registers were untimed
-in them; the tree databases of p8 r1 and r2 were not kept to check.
+26 siblings hang on pad, split and tap nets of the tree. The tree stage of
+p8 r3 was run again from its placement in a scratch folder with the pin's
+net printed after each step::
+
+   DBG after_gates: u_icg_9 CLK on clk
+   DBG after_branches: u_icg_9 CLK on clknet_clock_tap_channel0_gates_0
+   DBG after_stock_cts: u_icg_9 CLK on NONE
+
+So the tree builder (``clock_tree_synthesis`` on the tap nets, with sink
+clustering and clock net repair) takes the pin off its tap net and puts it
+on none. The tree database of p8 r3 and every run of pass 9 carry it, and
+those 17 registers were untimed in them; the tree databases of p8 r1 and r2
+were not kept to check. The tree script now puts any clock pin that the
+builder leaves open on the leaf net of its nearest clocked neighbour from
+the same tap, with a warning (FLW-1025), and stops the step if any register
+or gate clock pin is on no net after the balancing (FLW-1026); that check,
+run on p8 r3's tree database, fails on ``u_icg_9`` (471f092). The
+functional mode's ``scan_in`` crossings are listed in the top's sign-off
+configuration with the reason of the SDC exception (scheme ``other``).
+
+Run p9 r4
+---------
+
+The tree stage again from p8 r3's placement with that repair (471f092),
+then global routing, detailed routing at 14 threads and finishing, with the
+flow of p9 r3 otherwise.
+
 
 The same run also lists 96 crossings from the ``scan_in`` ports to the
 slices' ``scan_in`` pins as unlisted: the functional SDC of pass 8 drops
