@@ -190,11 +190,16 @@ Open:
   started. Its first checks found a fault of the tree stage: the clock pin
   of one copy of the pass bus stage 3 clock gate (`u_icg_9`, 17 registers)
   is open, already in p8 r3's tree database, so structure, crossings,
-  equiv and rtl fail on it, and those registers were untimed. Which step
-  of the tree stage disconnects it is not found yet; the top's tree stage
-  must be run again once it is. The same run lists the `scan_in` ports to
-  the slices' `scan_in` pins as unlisted crossings, since the functional
-  SDC drops their setup check. The top's drop check takes each
+  equiv and rtl fail on it, those registers were untimed, and the
+  gate-level workload of the power and drop checks corrupts a passed cell.
+  The tree builder itself takes that pin off its tap net (shown by a rerun
+  of the tree stage with the pin printed after each step). The tree script
+  now puts such a pin on its nearest clocked neighbour's leaf net and stops
+  if any clock pin is left open (FLW-1026, seen to fail on p8 r3's tree
+  database), and run p9 r4 takes the top from the tree stage to GDS again
+  with it; it was still running when this was written. The `scan_in`
+  ports to the slices' `scan_in` pins, which the functional SDC's setup
+  exception made asynchronous, are now a listed crossing. The top's drop check takes each
   slice's current in at one node at its centre, which the pending row
   records as a fault of the check (signoff 1.6d); p9 r3 is the first
   layout with the committed grid to try it on again. `rel_ready` (DR-3)
