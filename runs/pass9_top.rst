@@ -172,3 +172,27 @@ The same run also lists 96 crossings from the ``scan_in`` ports to the
 slices' ``scan_in`` pins as unlisted: the functional SDC of pass 8 drops
 the setup check on them, and the check then takes the ports as
 asynchronous.
+
+Sign-off of p9 r3, without the DRC deck
+---------------------------------------
+
+``signoff run signoff/adularia_rpb.toml -j 7 --only`` every check but drc,
+bench, coverage, mutants and gatesim, on p9 r3 (commit d4baf01 for the
+layout; the configuration of 17edd6f), in ``build/signoff/adularia_rpb_p9r3``
+(``pass9/adularia_rpb_p9r3_signoff.txt``):
+
+- pass: lock, size, design, grid, placement, parasitics, corners, sdc,
+  exceptions, and macros and clocks on every measured item (each of those
+  two fails only on its pending row, which nothing fails under now: the
+  slice LEF check passes with the final LEF, and port skew and clock slew
+  meet their limits). The rows are removed.
+- slack: setup -274.0 ps at SS (321 of 12,330 endpoints, TNS -19.0 ns;
+  the flow read the same -274.0 ps), -40.3 ps at TT; hold -26.5 ps at SS,
+  -13.5 ps at TT, -18.5 ps at FF, on 5 to 11 endpoints each.
+- electrical: 1,201 pins over the slew limit at SS (worst 706 ps), 425 at
+  TT, 352 at FF: the repair after global routing did not run.
+- structure, crossings, equiv, rtl, constrained: the 17 registers behind
+  the open gate copy.
+- power and ir: not run, since the gate-level workload that gives them
+  their activity fails on this netlist (a passed cell corrupted at edge
+  241), from the same 17 registers.
