@@ -182,10 +182,11 @@ layout; the configuration of 17edd6f), in ``build/signoff/adularia_rpb_p9r3``
 (``pass9/adularia_rpb_p9r3_signoff.txt``):
 
 - pass: lock, size, design, grid, placement, parasitics, corners, sdc,
-  exceptions, and macros and clocks on every measured item (each of those
-  two fails only on its pending row, which nothing fails under now: the
-  slice LEF check passes with the final LEF, and port skew and clock slew
-  meet their limits). The rows are removed.
+  exceptions, and macros, clocks and lvs on every measured item (each of
+  those three fails only on its pending row, which nothing fails under
+  now: the slice LEF check passes with the final LEF, port skew and clock
+  slew meet their limits, and the GDS trace finds no short or open, where
+  p4 r3 had 9 shorts at the slices' edge bands). The rows are removed.
 - slack: setup -274.0 ps at SS (321 of 12,330 endpoints, TNS -19.0 ns;
   the flow read the same -274.0 ps), -40.3 ps at TT; hold -26.5 ps at SS,
   -13.5 ps at TT, -18.5 ps at FF, on 5 to 11 endpoints each.
