@@ -525,3 +525,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - 6 router markers (5 shorts, 1 spacing); sign-off routing and LVS fail on them, DRC passes
      - first metal-only A1 ECO of the signed-off slice (eco/6_final.odb), 124 spare cells, 16.6 mm of new wire; SIGNOFF FAIL: equiv, rtl, frozen, routing, lvs, slack, electrical, record; record ``a1_slice.rst``
+   * - top p9 r4
+     - global route (detailed routing running)
+     - -303.1 (global route's wires)
+     - -38,713.1
+     - +1.8
+     - 25, ten extra iterations
+     - n/a
+     - tree stage again from p8 r3's placement with the open clock pin repaired (471f092), tree stage -18.5 ps as p8 r3; repair after global routing skipped on the overflow; record ``pass9_top.rst``

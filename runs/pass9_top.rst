@@ -197,3 +197,12 @@ layout; the configuration of 17edd6f), in ``build/signoff/adularia_rpb_p9r3``
 - power and ir: not run, since the gate-level workload that gives them
   their activity fails on this netlist (a passed cell corrupted at edge
   241), from the same 17 registers.
+
+Its tree stage took the open pin onto a leaf net of its tap (FLW-1025:
+``u_icg_9`` now hangs on ``clknet_3_5_0_clknet_clock_tap_channel0_gates_0``
+beside a sibling copy) and read as p8 r3 did: setup -18.5 ps and hold
++15.9 ps at SS, +11.4 ps hold at FF. Its global route, ten extra
+iterations, left 25 of overflow and reads setup -303.1 ps and hold
++10.9 ps at SS on its wires (+149.5 ps and +1.8 ps at FF;
+``pass9/adularia_rpb_p9r4_grt_timing.txt``). Detailed routing started at
+04:52 at 14 threads.

@@ -197,7 +197,9 @@ Open:
   now puts such a pin on its nearest clocked neighbour's leaf net and stops
   if any clock pin is left open (FLW-1026, seen to fail on p8 r3's tree
   database), and run p9 r4 takes the top from the tree stage to GDS again
-  with it; it was still running when this was written. Otherwise the
+  with it: its tree stage repaired the pin and read -18.5 ps as before,
+  its global route left 25 of overflow and reads -303.1 ps on its wires,
+  and its detailed routing was running when this was written. Otherwise the
   sign-off of p9 r3 reads setup -274.0 ps at SS (321 endpoints) and hold
   -26.5 ps, 1,201 pins over the slew limit (no repair after global
   routing), and passes the slice LEF check (macros), port skew and clock
