@@ -119,8 +119,11 @@ timed with the flow's extraction for the nets that it leaves and estimates
 for those that it builds, took setup from -274.0 to -24.0 ps (TNS -320.7 ps)
 and hold from -26.5 to +15.0 ps, with 1,272 cells added (hold cells at
 their endpoints, buffers on the long nets) and 422 resized or moved. It
-then reroutes 3,222 nets; its global routing of them was still in the
-router's maze rounds after 15 minutes.
+then rerouted 3,222 nets: its global routing of them took about 20 minutes
+and left 2 of overflow on M6, and its detailed routing had 6,018
+violations at 20% of its first iteration when the kernel stopped it for
+memory (22.7 GB, with p9 r4's detailed routing and the sign-off beside it).
+The stage has not yet run to its end.
 
 Sign-off, first checks
 ----------------------

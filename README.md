@@ -183,7 +183,9 @@ Open:
   end without overflow while the router halves M6 over the slices' M5
   shapes, so the repair after global routing is skipped and the timing is
   repaired on the routed database by the ECO stage (`make flow-top-eco`),
-  which is written and being tried, not yet part of `make all`. The routed
+  which is written but not yet part of `make all`: its first try on p9 r3
+  estimated -24.0 ps setup and +15.0 ps hold after its repair and was
+  stopped for memory in its detailed routing. The routed
   top reads -274.0 ps setup and -26.5 ps hold with the flow's extraction
   before it. A sign-off run of p9 r3 without the DRC deck (LVS and the
   slice LEF check included, the first with the final slice LEF) was
