@@ -200,6 +200,22 @@ layout; the configuration of 17edd6f), in ``build/signoff/adularia_rpb_p9r3``
 - power and ir: not run, since the gate-level workload that gives them
   their activity fails on this netlist (a passed cell corrupted at edge
   241), from the same 17 registers.
+- routing: pass (no router marker, open or short; 2,697 mm, as the router
+  reported).
+- levels: open: the slice's sign-off report says PASS but is older than
+  three files of the top RTL that its bench reads (the slice is tested
+  through the top), so the slice's whole run is due again on the current
+  files.
+- goals: the bench figures were not measured, since the run left the bench
+  out.
+
+Verdict of this partial run (1 h 28 min at 7 jobs): ``SIGNOFF FAIL
+adularia_rpb (not signed off): 10 passed; failed: equiv, rtl, structure,
+crossings, macros, power, lvs, clocks, constrained, goals; open: ir, slack,
+electrical, levels`` (macros, lvs and clocks fail only on their pending
+rows, now removed). Figures: port skew 58.7 ps and clock slew 56.6 ps as
+the clocks check measured them (it passes them), setup -274.0 ps (SS),
+hold -26.5 ps (SS), die 468,807 um2.
 
 Its tree stage took the open pin onto a leaf net of its tap (FLW-1025:
 ``u_icg_9`` now hangs on ``clknet_3_5_0_clknet_clock_tap_channel0_gates_0``
