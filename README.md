@@ -122,7 +122,7 @@ findings; no top run has been made with it yet.
 | Static IR drop | 0.7% slice, 2.3% top | slice VDD 0.59%, VSS 0.62% at 82.17 mW (p6 r2 after the touch-up); top VDD 10.73%, VSS 11.10% (miss) at 700.9 mW, 8.72% / 8.73% in grid trial t3 with the top's own cells at most 1.79% | slice signed-off run p6 r2 after the touch-up; top sign-off p4 r3, trial t3 (`runs/pass5_top_trials.rst`) |
 | Top setup and hold | no negative slack | routed, sign-off extraction, before the ECO stage: setup -274.0 ps (SS), -40.3 ps (TT), hold -26.5 ps (SS), -18.5 ps (FF); global route's wires: setup -252.1 ps, hold +1.8 ps; tree stage: setup -18.5 ps, hold +11.4 ps | sign-off of p9 r3 without DRC (layout d4baf01); tree p8 r3 (94a7187) |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
-| Top routing, DRC, LVS | clean | global routing 29 of overflow (all in gcells of capacity 4 on M6 over the slices); detailed routing 0 violations after 7 iterations; sign-off of p9 r3: LVS passes (no short or open); routing and DRC not finished; last whole sign-off (p4 r3, 6725546): routing and DRC pass, LVS 9 shorts | p9 r3 (d4baf01); p4 r3 |
+| Top routing, DRC, LVS | clean | global routing 29 of overflow (all in gcells of capacity 4 on M6 over the slices); detailed routing 0 violations after 7 iterations; sign-off of p9 r3: routing and LVS pass (no short or open); DRC not run; last whole sign-off (p4 r3, 6725546): routing and DRC pass, LVS 9 shorts | p9 r3 (d4baf01); p4 r3 |
 
 The figures come from the runs named in the last column. `runs/index.rst`
 holds the table of layout runs and a record of each run that decided
@@ -206,8 +206,10 @@ Open:
   -26.5 ps, 1,201 pins over the slew limit (no repair after global
   routing), and passes the slice LEF check (macros), port skew and clock
   slew (clocks), LVS (no short or open in the GDS trace; p4 r3 had 9),
-  grid, placement and parasitics; routing and levels were still running
-  (`runs/pass9_top.rst`). The `scan_in`
+  routing, grid, placement and parasitics (`runs/pass9_top.rst`). Its
+  levels check finds the slice's passing report older than three top RTL
+  files that the slice's bench reads, so the slice's whole run is due
+  again on the current files. The `scan_in`
   ports to the slices' `scan_in` pins, which the functional SDC's setup
   exception made asynchronous, are now a listed crossing. The top's drop check takes each
   slice's current in at one node at its centre, which the pending row
