@@ -225,3 +225,15 @@ iterations, left 25 of overflow and reads setup -303.1 ps and hold
 +10.9 ps at SS on its wires (+149.5 ps and +1.8 ps at FF;
 ``pass9/adularia_rpb_p9r4_grt_timing.txt``). Detailed routing started at
 04:52 at 14 threads.
+
+Its detailed routing ended after seven iterations with no violation
+(20,289 after the first, 83 after the fourth, 9, 9, 0), 1 h 20 min at 14
+threads on a machine shared with two sign-off runs, 25.2 GB at its peak,
+2,692 mm of wire and 707,109 vias. Its finishing stage started at 06:20 and
+had not ended when this record was last written; the routed timing of p9 r4
+and its sign-off are still to come.
+
+The slice's whole sign-off was run again on the current files for the top's
+levels check (``signoff run signoff/rpb_slice.toml -j 4 --record``):
+``SIGNOFF PASS rpb_slice: 28 passed``, with the same figures in
+``runs/signoff.csv`` as its signed-off run.

@@ -201,15 +201,17 @@ Open:
   database), and run p9 r4 takes the top from the tree stage to GDS again
   with it: its tree stage repaired the pin and read -18.5 ps as before,
   its global route left 25 of overflow and reads -303.1 ps on its wires,
-  and its detailed routing was running when this was written. Otherwise the
+  and its detailed routing ended with no violation. Otherwise the
   sign-off of p9 r3 reads setup -274.0 ps at SS (321 endpoints) and hold
   -26.5 ps, 1,201 pins over the slew limit (no repair after global
   routing), and passes the slice LEF check (macros), port skew and clock
   slew (clocks), LVS (no short or open in the GDS trace; p4 r3 had 9),
   routing, grid, placement and parasitics (`runs/pass9_top.rst`). Its
-  levels check finds the slice's passing report older than three top RTL
-  files that the slice's bench reads, so the slice's whole run is due
-  again on the current files. The `scan_in`
+  levels check found the slice's passing report older than three top RTL
+  files that the slice's bench reads; the slice's whole run was made again
+  on the current files and says `SIGNOFF PASS rpb_slice: 28 passed` with
+  the same figures. p9 r4's detailed routing ended with no violation; its
+  finishing stage was running when this was written. The `scan_in`
   ports to the slices' `scan_in` pins, which the functional SDC's setup
   exception made asynchronous, are now a listed crossing. The top's drop check takes each
   slice's current in at one node at its centre, which the pending row
