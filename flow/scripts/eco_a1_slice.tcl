@@ -349,8 +349,9 @@ for {set c 0} {$c < $contexts} {incr c} {
 # whose changed net reached it whenever the count was not zero (rtl check: head, outstanding,
 # queue_nonempty and sof_next of contexts 0, 1, 3, 4, 9, 11, 12 and 15). A changed net may still
 # lead to the enable as well as to the pick, but only its loads that lead to the pick move to the
-# new net, and a load that leads to both stops the script. Each enable is checked to compute its
-# A0 value after the change.
+# new net; a gate that leads to both is copied from spares for the pick (FLW-1127), and where no
+# recipe copies it the net is no place for the change. Each enable is checked to compute its A0
+# value after the change.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] &&
       [regexp {^u_queue\.g_context\\?\[(\d+)\\?\]\.u_context\.u_clock_gate} [$inst getName] all c]} {
@@ -391,15 +392,22 @@ proc unguarded_pick_pin {c guarded} {
   return ""
 }
 
-# Whether a load's cone reaches a pin, through gates only.
-proc reaches_pin {iterm target} {
+# The pins of the pick and the clock gate enables that a load's cone reaches, through gates only.
+proc reached_ends {iterm} {
+  global pick_pins gate_pin
+  set ends [dict create]
   set seen [dict create]
   set stack [list $iterm]
   while {[llength $stack] > 0} {
     set current [lindex $stack end]
     set stack [lrange $stack 0 end-1]
-    if {$current eq $target} {
-      return 1
+    if {$current in $pick_pins} {
+      dict set ends pick 1
+    }
+    foreach c [array names gate_pin] {
+      if {$current eq $gate_pin($c)} {
+        dict set ends gate_$c 1
+      }
     }
     set inst [$current getInst]
     if {[eco::is_source $inst]} continue
@@ -413,26 +421,198 @@ proc reaches_pin {iterm target} {
       }
     }
   }
-  return 0
+  return $ends
 }
 
-# The loads of a net to move to its replacement: all but those that lead only to the context's
-# clock gate enable. A load that leads to both the enable and the pick cannot be split.
-proc pick_loads {net c} {
-  global gate_pin pick_pins
+# A gate that leads to both the pick and a context's clock gate enable is copied from spare cells,
+# so that the copy reads the changed net and the gate itself keeps its A0 inputs for the enable.
+# Each type is built from the cells of one spare cluster: {cell output inputs} in order, the
+# inputs being the gate's pins or outputs built before; the last output is the copy's.
+array set clone_recipes {
+  BUF   {{BUFx4 y A}}
+  INV   {{INVx2 y A}}
+  AND2  {{AND2x2 y A B}}
+  OR2   {{OR2x2 y A B}}
+  NAND2 {{NAND2x1 y A B}}
+  NOR2  {{NOR2x1 y A B}}
+  NAND3 {{NAND3x1 y A B C}}
+  XOR2  {{XOR2x1 y A B}}
+  AOI22 {{AOI22x1 y A1 A2 B1 B2}}
+  OAI22 {{OAI22x1 y A1 A2 B1 B2}}
+  AND3  {{NAND2x1 ab A B} {INVx2 cn C} {NOR2x1 y ab cn}}
+  AND4  {{NAND2x1 ab A B} {NAND2x1 cd C D} {NOR2x1 y ab cd}}
+  AND5  {{NAND2x1 ab A B} {NAND2x1 cd C D} {NOR2x1 abcd ab cd} {AND2x2 y abcd E}}
+  OR3   {{NOR2x1 ab A B} {INVx2 cn C} {NAND2x1 y ab cn}}
+  OR4   {{NOR2x1 ab A B} {NOR2x1 cd C D} {NAND2x1 y ab cd}}
+  NOR3  {{OR2x2 ab A B} {NOR2x1 y ab C}}
+}
+
+proc clone_type {inst} {
+  global clone_recipes
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+[0-9]*)x} $master all type] || ![info exists clone_recipes($type)]} {
+    return ""
+  }
+  return $type
+}
+
+# How a changed net's loads divide: those that lead only to the pick move to the new net, those
+# that lead only to the context's enable stay, and each that leads to both is a gate to copy,
+# whose output net divides in turn. Returns {ok moved copies}, copies being {load plan} pairs;
+# ok is 0 when some such gate has no recipe.
+proc split_plan {net c} {
   set moved {}
+  set copies {}
   foreach load [eco::loads $net] {
-    if {![reaches_pin $load $gate_pin($c)]} {
+    set ends [reached_ends $load]
+    if {![dict exists $ends gate_$c]} {
       lappend moved $load
-      continue
-    }
-    foreach pin $pick_pins {
-      if {[reaches_pin $load $pin]} {
-        utl::error FLW 1124 "[[$load getInst] getName]/[[$load getMTerm] getName] leads to both the pick and the clock gate of context $c."
+    } elseif {[dict exists $ends pick]} {
+      set inst [$load getInst]
+      if {[clone_type $inst] eq ""} {
+        return [list 0 {} {}]
       }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output [$iterm getNet]
+        }
+      }
+      set inner [split_plan $output $c]
+      if {![lindex $inner 0]} {
+        return [list 0 {} {}]
+      }
+      lappend copies [list $load $inner]
     }
   }
-  return $moved
+  return [list 1 $moved $copies]
+}
+
+proc plan_copies {plan} {
+  set count 0
+  foreach copy [lindex $plan 2] {
+    incr count [expr {1 + [plan_copies [lindex $copy 1]]}]
+  }
+  return $count
+}
+
+# Carries out a plan once the new net exists.
+proc apply_plan {plan new_net prefix} {
+  global clone_recipes
+  lassign $plan ok moved copies
+  eco::move $moved $new_net
+  set k 0
+  foreach copy $copies {
+    lassign $copy load inner
+    set inst [$load getInst]
+    set recipe $clone_recipes([clone_type $inst])
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    dict set pins [[$load getMTerm] getName] $new_net
+    set cells [lmap step $recipe {lindex $step 0}]
+    set spares [eco::take_spares $cells [eco::location $inst]]
+    set name ${prefix}_copy$k
+    foreach step $recipe {
+      set cell [lindex $step 0]
+      set spare [lindex [dict get $spares $cell] 0]
+      dict set spares $cell [lrange [dict get $spares $cell] 1 end]
+      set inputs [lmap pin [lrange $step 2 end] {dict get $pins $pin}]
+      set out [eco::gate $spare ${name}_[lindex $step 1] $inputs]
+      dict set pins [lindex $step 1] $out
+    }
+    utl::info FLW 1127 "[$inst getName] ([[$inst getMaster] getName]) copied from [llength $recipe] spare cells for the pick."
+    apply_plan $inner [dict get $pins y] $name
+    incr k
+  }
+}
+
+# Literals whose AND is context c's outstanding count at zero: the widest disjoint parts of it
+# that the A0 netlist decodes in the clock gate enable's cone, then the QN of each bit that they
+# leave out.
+proc zero_literals {c} {
+  global gate_pin mask
+  set bits [bits_of [context_register $c outstanding]]
+  set qnames [lmap name $bits {[eco::qn $name] getName}]
+  eco::reset_values
+  set enable [$gate_pin($c) getNet]
+  eco::value $enable
+  set parts {}
+  foreach net [eco::fanin [list $enable]] {
+    set leaves {}
+    set inside 1
+    set stack [list $net]
+    set seen [dict create]
+    while {[llength $stack] > 0} {
+      set current [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      set inputs [eco::driver_inputs $current]
+      if {$inputs eq {}} {
+        set k [lsearch -exact $qnames [$current getName]]
+        if {$k < 0} {
+          set inside 0
+          break
+        }
+        lappend leaves $k
+        continue
+      }
+      lappend stack {*}$inputs
+    }
+    set leaves [lsort -unique -integer $leaves]
+    if {!$inside || [llength $leaves] < 2} continue
+    if {[eco::value $net] != [all_zero [lmap k $leaves {lindex $bits $k}]]} continue
+    lappend parts [list $net $leaves]
+  }
+  eco::reset_values
+  set parts [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $parts]
+  set covered {}
+  set literals {}
+  foreach part $parts {
+    lassign $part net leaves
+    if {[llength [lmap k $leaves {expr {$k in $covered ? $k : [continue]}}]] > 0} continue
+    lappend literals $net
+    lappend covered {*}$leaves
+  }
+  for {set k 0} {$k < [llength $bits]} {incr k} {
+    if {$k ni $covered} {
+      lappend literals [eco::qn [lindex $bits $k]]
+    }
+  }
+  utl::info FLW 1126 "Context $c: the count at zero is the AND of\
+    [join [lmap net $literals {$net getName}] {, }]."
+  return $literals
+}
+
+# Spare cells, all from one cluster, that put the count at zero on a changed net: an AND with it
+# (+) or an OR with its inverse (-), from n literals (l0 ...). The changed net passes one gate.
+proc zero_recipe {n sign} {
+  set plus {
+    1 {{AND2x2 y net l0}}
+    2 {{NAND2x1 zn l0 l1} {INVx2 z zn} {AND2x2 y net z}}
+    3 {{NAND3x1 zn l0 l1 l2} {INVx2 z zn} {AND2x2 y net z}}
+    4 {{NAND2x1 a l0 l1} {NAND2x1 b l2 l3} {NOR2x1 z a b} {AND2x2 y net z}}
+    5 {{NAND2x1 a l0 l1} {NAND3x1 b l2 l3 l4} {NOR2x1 z a b} {AND2x2 y net z}}
+    6 {{NAND3x1 a l0 l1 l2} {NAND2x1 b l3 l4} {INVx2 c l5} {OR2x2 bc b c} {NOR2x1 z a bc} {AND2x2 y net z}}
+  }
+  set minus {
+    1 {{INVx2 b l0} {OR2x2 y net b}}
+    2 {{NAND2x1 b l0 l1} {OR2x2 y net b}}
+    3 {{NAND3x1 b l0 l1 l2} {OR2x2 y net b}}
+    4 {{NAND2x1 a l0 l1} {NAND2x1 c l2 l3} {NOR2x1 z a c} {INVx2 b z} {OR2x2 y net b}}
+    5 {{NAND2x1 a l0 l1} {NAND3x1 c l2 l3 l4} {NOR2x1 z a c} {INVx2 b z} {OR2x2 y net b}}
+    6 {{NAND3x1 a l0 l1 l2} {NAND2x1 c l3 l4} {NOR2x1 z a c} {NAND2x1 b z l5} {OR2x2 y net b}}
+  }
+  set table [expr {$sign eq "+" ? $plus : $minus}]
+  if {![dict exists $table $n]} {
+    utl::error FLW 1128 "No recipe for the count at zero from $n literals."
+  }
+  return [dict get $table $n]
 }
 
 # The enables' A0 values, taken apart from the search below, which looks among evaluated nets.
@@ -502,7 +682,9 @@ for {set c 0} {$c < $contexts} {incr c} {
         }
       }
       if {$covered eq {} || ![eco::private $net $root_names [concat $pick_pins [list $gate_pin($c)]]]} continue
-      lappend candidates [list $net $sign $covered [pin_slack [eco::driver $net]]]
+      set plan [split_plan $net $c]
+      if {![lindex $plan 0]} continue
+      lappend candidates [list $net $sign $covered [pin_slack [eco::driver $net]] [plan_copies $plan]]
     }
   }
   set places {}
@@ -512,7 +694,9 @@ for {set c 0} {$c < $contexts} {incr c} {
     foreach candidate $candidates {
       set gain [llength [lmap name [lindex $candidate 2] {expr {$name in $left ? $name : [continue]}}]]
       if {$gain == 0} continue
-      if {$best eq "" || $gain > [lindex $best 4] || ($gain == [lindex $best 4] && [lindex $candidate 3] > [lindex $best 3])} {
+      if {$best eq "" || $gain > [lindex $best 5] || ($gain == [lindex $best 5] &&
+          ([lindex $candidate 4] < [lindex $best 4] || ([lindex $candidate 4] == [lindex $best 4] &&
+          [lindex $candidate 3] > [lindex $best 3])))} {
         set best [concat $candidate $gain]
       }
     }
@@ -548,33 +732,46 @@ for {set c 0} {$c < $contexts} {incr c} {
   if {[llength $q] != 6} {
     utl::error FLW 1114 "Context $c has [llength $q] outstanding bits, 6 expected."
   }
+
+  # The A0 netlist decodes parts of the count at zero for the free request and the clock gate
+  # enable (outstanding_zero[c]). The change reads the widest of those parts, and the register
+  # outputs (QN) of the bits that they leave, as literals whose AND is the count at zero, so
+  # that it takes three to five spare cells instead of seven and its changed net passes one.
+  set literals [zero_literals $c]
+
   set final_roots($c) $roots
   set part 0
   foreach place $places {
     lassign $place net sign
-    set loads [pick_loads $net $c]
+    set plan [split_plan $net $c]
+    if {![lindex $plan 0]} {
+      utl::error FLW 1124 "[$net getName] leads to both the pick and the clock gate of context $c through a gate that no spare cells copy."
+    }
     set vector [eco::value $net]
     set prefix a1_ready_${c}_$part
+    set recipe [zero_recipe [llength $literals] $sign]
+    set cells [lmap step $recipe {lindex $step 0}]
+    set spares [eco::take_spares $cells [eco::location $net]]
+    set pins [dict create net $net]
+    set k 0
+    foreach literal $literals {
+      dict set pins l$k $literal
+      incr k
+    }
+    foreach step $recipe {
+      set cell [lindex $step 0]
+      set spare [lindex [dict get $spares $cell] 0]
+      dict set spares $cell [lrange [dict get $spares $cell] 1 end]
+      set out [eco::gate $spare ${prefix}_[lindex $step 1] [lmap pin [lrange $step 2 end] {dict get $pins $pin}]]
+      dict set pins [lindex $step 1] $out
+    }
+    set patched [dict get $pins y]
     if {$sign eq "+"} {
-      set spares [eco::take_spares {NAND3x1 NAND2x1 OR2x2 INVx2 NOR2x1 AND2x2} [eco::location $net]]
-      set low [eco::gate [dict get $spares NAND3x1] ${prefix}_low [lrange $q 0 2]]
-      set high [eco::gate [dict get $spares NAND2x1] ${prefix}_high [lrange $q 3 4]]
-      set busy [eco::gate [dict get $spares OR2x2] ${prefix}_busy [list $low $high]]
-      set last [eco::gate [dict get $spares INVx2] ${prefix}_last [lrange $q 5 5]]
-      set zero [eco::gate [dict get $spares NOR2x1] ${prefix}_zero [list $busy $last]]
-      set patched [eco::gate [dict get $spares AND2x2] ${prefix} [list $net $zero]]
       set want [expr {$vector & $outstanding_zero($c)}]
     } else {
-      set spares [eco::take_spares {NAND3x1 NAND2x1 NOR2x1 NAND2x1 OR2x2} [eco::location $net]]
-      lassign [dict get $spares NAND2x1] first_nand second_nand
-      set low [eco::gate [dict get $spares NAND3x1] ${prefix}_low [lrange $q 0 2]]
-      set high [eco::gate $first_nand ${prefix}_high [lrange $q 3 4]]
-      set idle [eco::gate [dict get $spares NOR2x1] ${prefix}_idle [list $low $high]]
-      set busy [eco::gate $second_nand ${prefix}_busy [list $idle [lindex $q 5]]]
-      set patched [eco::gate [dict get $spares OR2x2] ${prefix} [list $net $busy]]
       set want [expr {$vector | (~$outstanding_zero($c) & $mask)}]
     }
-    eco::move $loads $patched
+    apply_plan $plan $patched $prefix
     eco::expect $patched $want "its A0 net with the outstanding count at zero"
     set index [lsearch -exact $root_nets $net]
     if {$index >= 0} {
