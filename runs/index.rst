@@ -526,10 +526,10 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 6 router markers (5 shorts, 1 spacing); sign-off routing and LVS fail on them, DRC passes
      - first metal-only A1 ECO of the signed-off slice (eco/6_final.odb), 124 spare cells, 16.6 mm of new wire; SIGNOFF FAIL: equiv, rtl, frozen, routing, lvs, slack, electrical, record; record ``a1_slice.rst``
    * - top p9 r4
-     - global route (detailed routing running)
-     - -303.1 (global route's wires)
-     - -38,713.1
-     - +1.8
-     - 25, ten extra iterations
-     - n/a
-     - tree stage again from p8 r3's placement with the open clock pin repaired (471f092), tree stage -18.5 ps as p8 r3; repair after global routing skipped on the overflow; record ``pass9_top.rst``
+     - routed, finished (GDS)
+     - -265.0 (routed, flow extraction; -303.1 on the global route's wires)
+     - -19,206.6
+     - -15.5 (SS), -11.1 (FF)
+     - 25 at global route, ten extra iterations
+     - 0 after 7 iterations
+     - tree stage again from p8 r3's placement with the open clock pin repaired (471f092), tree stage -18.5 ps as p8 r3; repair after global routing skipped on the overflow; 2,692 mm of wire; record ``pass9_top.rst``

@@ -229,9 +229,26 @@ iterations, left 25 of overflow and reads setup -303.1 ps and hold
 Its detailed routing ended after seven iterations with no violation
 (20,289 after the first, 83 after the fourth, 9, 9, 0), 1 h 20 min at 14
 threads on a machine shared with two sign-off runs, 25.2 GB at its peak,
-2,692 mm of wire and 707,109 vias. Its finishing stage started at 06:20 and
-had not ended when this record was last written; the routed timing of p9 r4
-and its sign-off are still to come.
+2,692 mm of wire and 707,109 vias. Its finishing stage, stopped at the end
+of one working session, was run again from the routed database (``make
+FLOW_CORES=14 flow-top-final``, 32 min, most of it in the flow's own drop
+analysis, which reads 2.23% on its own model). Routed timing with the flow's
+extraction (``pass9/adularia_rpb_p9r4_final_timing.txt``, picture
+``pass9/adularia_rpb_p9r4_final.png``)::
+
+   slow  setup wns -265.0 ps  tns -19,206.6 ps  hold wns -15.5 ps  tns -30.3 ps
+   fast  setup wns  121.3 ps  tns       0.0 ps  hold wns -11.1 ps  tns -35.0 ps
+
+   -265.0  u_cfg_core.cmd_client[5]   ->  u_slice_4/cmd_client[5]
+   -254.6  u_ingress.lk_bytes[5]      ->  u_slice_7/lk_bytes[5]
+   -245.6  u_ingress.lk_client[3]     ->  u_slice_7/lk_client[3]
+   -185.1  u_slice_4/dr_data[10]      ->  u_drain_merge.g_channel[4].u_cell.q[48]
+
+The worst paths are those of p9 r3 (the command bus into slice 4, the
+lookup bus into slice 7, slice 4's drain bits); hold misses are scan hops
+from spare flops and one ingress stage (at most 11.1 ps at FF, 15.5 ps at
+SS). The top ECO stage (``make flow-top-eco``) repairs them on this
+database.
 
 The slice's whole sign-off was run again on the current files for the top's
 levels check (``signoff run signoff/rpb_slice.toml -j 4 --record``):
