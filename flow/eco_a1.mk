@@ -30,14 +30,16 @@ $(TOP_WORK)/a1.done: $(TOP_WORK)/a1.hash $(TOP_WORK)/final.done $(SLICE_WORK)/a1
 	touch $@
 
 # TIMING OF THE CHANGED PATHS
-# Each net that the ECO replaced, timed in A0, against the net that replaced it, timed in A1.
+# Each net that the ECO replaced, timed in A0 (the database that the ECO starts from, the flow
+# variant named by the third argument), against the net that replaced it, timed in A1. The recipe is hashed too, since it
+# names those databases.
 define a1_timing
 $(FLOW_BUILD)/$(1)/a1_timing.hash: $(FLOW_BUILD)/$(1)/a1.hash flow-force
-	$$(call stage_hash,$(FLOW_DIR)/scripts/eco_a1_timing.tcl)
+	$$(call stage_hash,$(FLOW_DIR)/scripts/eco_a1_timing.tcl $(FLOW_DIR)/eco_a1.mk)
 
 $(FLOW_BUILD)/$(1)/a1_timing.done: $(FLOW_BUILD)/$(1)/a1_timing.hash $(FLOW_BUILD)/$(1)/a1.done
 	for side in a0 a1; do \
-	  results=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$$$([ $$$$side = a0 ] && echo base || echo a1); \
+	  results=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/$$$$([ $$$$side = a0 ] && echo $(3) || echo a1); \
 	  $(2) FLOW_VARIANT=a1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_a1_timing.tcl RUN_LOG_NAME_STEM=a1_timing_$$$$side \
 	    TIMING_SIDE=$$$$side TIMING_ODB=$$$$results/6_final.odb TIMING_SPEF=$$$$results/6_final.spef \
 	    TIMING_SDC=$(FLOW_DIR)/sdc/$(1).func.sdc \
@@ -47,8 +49,8 @@ $(FLOW_BUILD)/$(1)/a1_timing.done: $(FLOW_BUILD)/$(1)/a1_timing.hash $(FLOW_BUIL
 	touch $$@
 endef
 
-$(eval $(call a1_timing,rpb_slice,$$(SLICE_ORFS)))
-$(eval $(call a1_timing,adularia_rpb,$$(TOP_ORFS)))
+$(eval $(call a1_timing,rpb_slice,$$(SLICE_ORFS),eco))
+$(eval $(call a1_timing,adularia_rpb,$$(TOP_ORFS),base))
 
 .PHONY: flow-slice-a1 flow-top-a1
 flow-slice-a1: $(SLICE_WORK)/a1.done $(SLICE_WORK)/a1_timing.done

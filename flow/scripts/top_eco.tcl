@@ -310,11 +310,19 @@ proc destroy_wire {net} {
   return 1
 }
 
+# Every signal wire is taken off, and the detailed router routes the whole top again from the
+# global guides: the guides of the nets that changed come from the incremental global route
+# below, and every other net keeps those of the flow's own global route, which the database
+# holds. With the untouched wires kept (p9 r4's first ECO run), the router stopped 18 minutes
+# into its first iteration on a pin beside a new cell that had lost its access point (DRT-1231),
+# and its second try, after that net's wire was taken off, met 15,711 violations in its first
+# tenth against 343; routing from the guides alone reads pin access afresh for every cell.
 set destroyed 0
-foreach name [dict keys $touched] {
-  incr destroyed [destroy_wire [$block findNet $name]]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  incr destroyed [destroy_wire $net]
 }
-utl::info FLW 1210 "Rerouting [dict size $touched] nets, $destroyed of them with their old wires taken off."
+utl::info FLW 1210 "Rerouting [dict size $touched] changed nets globally; $destroyed wires taken off for detailed routing from the guides."
 
 # ROUTE
 # The router halves M6 over the slices (top_grt_pre.tcl), so the routed top reads as overflow
