@@ -125,3 +125,40 @@ they join, or the term built from fewer gates; the slew and capacitance of
 the long new wires; the six router markers; the read-side registers named
 by counter, which the equivalence check does not pair across the two
 netlists; and the frozen check's count of V1 vias on M1 pins.
+
+The ECO script after the probe of the change points
+----------------------------------------------------
+
+The logic part of the script was run on the A0 database, stopping before
+the reroute, with the loads of each candidate net read for the pick and the
+context's clock gate enable. With the old rule, sixteen nets in eight
+contexts were set aside because one of their loads leads to both (AND3,
+AND4, AND5, OR3 and OR4 gates, a NOR2 and four repeaters), and contexts 4
+and 11 were left with no change point (FLW-1119). The script now
+(f9440d1):
+
+- takes as a change point only a net whose loads divide cleanly, or whose
+  shared gates a recipe copies from the cells of one spare cluster; the
+  copy reads the changed net and drives the pick's side, and the gate keeps
+  its A0 inputs for the enable (FLW-1127). Contexts 4 and 11 each copy one
+  repeater (``place6182``, ``place6187``), and every context finds its
+  change point with each enable at its A0 value (FLW-1125) and every root
+  computing the A1 return (FLW-1116);
+- reads the count at zero from the parts of it that A0 already decodes in
+  the enable's cone (outstanding_zero feeds the free request and the
+  enable), with the QN of each bit that they leave, so each change point
+  takes two to five spare cells and the changed net passes one gate
+  (FLW-1126; e.g. context 7: the decode of bits 0 to 4 and bit 5's QN);
+- in all, 86 spare cells and 188 nets, against 124 and 272 in a1 r1.
+
+A build with this script (a1 r2) was started and stopped in its detailed
+routing (18.9 GB at its peak at four threads), to leave the memory to the
+top's ECO stage; it is not built yet.
+
+Reading the A1 GDS of a1 r1 against A0's on the M1 drawing layer shows
+where the frozen check's M1 changes lie: 253 small M1 shapes added and
+167 removed, each about 18 by 11 nm at the end of a cell pin, the bottom
+enclosures of V1 vias that reach past the pin, new ones on the connected
+pins and old ones of the nets whose wires were taken off. V0 is unchanged.
+So the M1 mask does change, and the reroute would have to reuse the A0
+access points or keep the vias of the pins that stay connected.

@@ -533,3 +533,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 25 at global route, ten extra iterations
      - 0 after 7 iterations
      - tree stage again from p8 r3's placement with the open clock pin repaired (471f092), tree stage -18.5 ps as p8 r3; repair after global routing skipped on the overflow; 2,692 mm of wire; record ``pass9_top.rst``
+   * - top p9 r4 ECO, first run
+     - ECO stage, detailed routing (stopped)
+     - -19.0 (estimate after the repair, flow extraction)
+     - -1,374.8 (estimate)
+     - met in the estimate
+     - 0 on the incremental global route
+     - stopped on DRT-1231, then 15,711 violations at 10% of the retry's first iteration
+     - 1,216 cells added, 430 resized or moved, 3,160 nets routed again, untouched wires kept; the stage now routes from the guides (4846486); record ``pass9_top.rst``

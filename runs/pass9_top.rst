@@ -254,3 +254,40 @@ The slice's whole sign-off was run again on the current files for the top's
 levels check (``signoff run signoff/rpb_slice.toml -j 4 --record``):
 ``SIGNOFF PASS rpb_slice: 28 passed``, with the same figures in
 ``runs/signoff.csv`` as its signed-off run.
+
+First run of the top ECO stage on p9 r4
+---------------------------------------
+
+``make FLOW_CORES=14 flow-top-eco`` on p9 r4's finished database (commit
+e74358b for the stage script), timed with the flow's own extraction of
+that database (``eco`` variant):
+
+- Slew: 290 nets got a buffer for their loads over the limit
+  (FLW-1204), most of them long drain and lookup wires at the slices'
+  edge bands (x about 396, 553 and 728 um).
+- Setup repair: from -163.1 ps (the slow corner after the slew buffers) to
+  -19.0 ps on 16 endpoints, worst ``u_slice_7/cmd_arg[3]`` (31 buffers,
+  413 cells resized, 336 of them to a faster Vt, 6 cloned).
+- Hold: 188 endpoints under the margin in the first round, 6 in the
+  second, none in the third (delay cells before scan inputs and one
+  ingress stage).
+- In all 1,216 cells added and 430 resized or moved; 3,160 nets routed
+  again globally (no overflow on the incremental route), 1,944 of them
+  with their old wires taken off.
+
+Detailed routing kept every untouched wire. It stopped 18 minutes into its
+first iteration, at 40% with 12,696 violations, on a pin that a new cell
+beside it had left without an access point (DRT-1231 on
+``u_release_fifo.g_entry[5].u_entry.q[14]/SE``). The script took that net's
+wire off and started again, and the second try read 15,711 violations
+after its first tenth, against 343 in the first try. The run was stopped
+there (1 h 57 min in; 23.4 GB at its peak).
+
+The stage now takes every signal wire off and routes the top again from the
+global guides (4846486): those of the changed nets from the incremental
+global route, those of every other net from the flow's own global route,
+which the database keeps (55,209 of 55,234 nets have both guides and wires
+in p9 r4's finished database). That is the cost of one detailed route of the
+top (1 h 06 min at 14 threads for p9 r3), and pin access is read afresh
+for every cell. It was started again at 8 threads beside the sign-off of
+p9 r4.
