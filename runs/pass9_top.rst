@@ -291,3 +291,31 @@ in p9 r4's finished database). That is the cost of one detailed route of the
 top (1 h 06 min at 14 threads for p9 r3), and pin access is read afresh
 for every cell. It was started again at 8 threads beside the sign-off of
 p9 r4.
+
+Sign-off of p9 r4 without DRC
+-----------------------------
+
+``signoff run signoff/adularia_rpb.toml -j 7 --only`` every check but drc,
+bench, coverage, mutants and gatesim, on p9 r4's finished database (commit
+4846486), in ``build/signoff/adularia_rpb_p9r4``
+(``pass9/adularia_rpb_p9r4_signoff.txt``), 1 h 52 min:
+
+- structure, crossings, equiv, rtl, power and constrained now fail only
+  because nothing fails under their pending rows: the open clock pin of
+  p9 r3 is repaired. Those six rows are removed.
+- pass: lock, size, design, grid, macros, parasitics, corners, placement,
+  clocks, exceptions, sdc, lvs, routing.
+- slack: setup -265.0 ps at SS (337 of 12,365 endpoints, 19.21 ns in all),
+  -40.9 ps at TT; hold -15.5 ps at SS, -7.3 ps at TT, -12.1 ps at FF (3 to
+  7 endpoints, scan hops from spare flops).
+- electrical: 1,212 pins over the slew limit at SS, 428 at TT, 372 at FF.
+- ir (first layout with the committed grid): 4.40% VDD and 4.08% VSS at the
+  slices' nodes; the top's own cells 2.79% VDD (clock buffers of the
+  channel at 319.8, 165.0 um) and 1.96% VSS, read from the check's
+  ``ir/*.voltage.csv``.
+- levels and goals: the top is not signed off, and the bench was left out.
+
+The ECO stage, routed from the guides (4846486, 8 threads beside this
+sign-off), ended with no router violation after eight iterations (27,679
+after the first, then 2,463, 1,571, 40, 7, 2, 2, 0) and finished into
+``eco/6_final``; its timing and sign-off are not yet read.
