@@ -67,6 +67,8 @@ register (813c388), was measured worse on timing and routing and reverted
   redesigned. No top A1 database exists. The hand-off views build with
   `make handoff-a0` (A1: `make handoff-a1`, once the A1 databases exist).
 
+Latest top state (commit e6cab66, `runs/pass9_top.rst`): p9 r4, with the tree stage's open clock pin repaired, is routed and finished; its sign-off without DRC passes structure, crossings, equiv, rtl, power, constrained, lvs, routing, clocks and macros, and reads setup -265.0 ps (SS), hold -15.5 ps, 1,212 slew pins and IR 4.40% VDD / 4.08% VSS (the top's own cells 2.79% VDD). The top ECO stage, routed from the global guides, ended with no router violation; its timing and sign-off are not yet read, and `make all` and the top configuration still name the base database. The A1 slice ECO script now keeps every clock gate enable at A0 (86 spares); it has not been built again.
+
 `signoff/pending` lists every check that a whole run is known to fail, with
 its figure.
 
