@@ -102,6 +102,7 @@ module rpb_verdict #(
   logic [4:0]   entry_ctx;
   logic         continues;
   logic         first;
+  logic         drop_seen;
   logic         held;
   logic         quota_ok;
   logic         admit_first;
@@ -185,14 +186,21 @@ module rpb_verdict #(
     end
   end
 
+  // DROP OF THE OPEN FRAME'S CLIENT
+  // The DROP's table write is seen here one cycle later, whether or not a cell
+  // of the frame is in I4. The frame ends at its last stored cell, as at a
+  // close, and stays open as a discard until it ends on ing_.
+  assign drop_seen = forward_valid && forward_entry[1:0] == MODE_FLUSH && forward_client == open_client
+                     && open_valid && open_kind == KIND_STORE;
+
   // VERDICT
-  assign admit_valid = first ? admit_first : (continues && open_kind == KIND_STORE);
+  assign admit_valid = first ? admit_first : (continues && open_kind == KIND_STORE && !drop_seen);
   assign admit_ctx   = first ? entry_ctx : open_ctx;
   assign frame_cells = first ? 7'd1 : open_count + 7'd1;
   assign frame_limit = admit_valid && frame_cells == FRAME_CELLS;
 
   // Any cell that opens a frame, or a cell of another slice, ends the open one
-  assign close_valid = open_valid && open_kind == KIND_STORE && (first || b_other);
+  assign close_valid = open_valid && open_kind == KIND_STORE && (first || b_other || drop_seen);
   assign close_ctx   = open_ctx;
 
   assign quota_drop  = first && held && !quota_ok;
@@ -233,12 +241,16 @@ module rpb_verdict #(
       open_kind   <= first_kind;
       open_ctx    <= entry_ctx;
       open_count  <= {6'd0, admit_first};
-    end else if (continues) begin
-      open_valid <= !b_eof;
+    end else begin
+      if (continues) begin
+        open_valid <= !b_eof;
+      end
       if (admit_valid) begin
         open_count <= frame_cells;
       end
-      if (frame_limit) begin
+      if (drop_seen) begin
+        open_kind <= KIND_DISCARD;
+      end else if (frame_limit) begin
         open_kind <= KIND_CUT;
       end
     end
