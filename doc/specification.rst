@@ -264,14 +264,22 @@ Structure
   the others apart, because synthesis would otherwise merge equal registers.
 - ``reg_rst_n`` enters an ``rpb_reset_sync`` in the ``reg_clk`` domain, which
   resets the register side of the register port.
-- The register side sees the core's distributed reset through an ``rpb_sync``,
-  and the core half of the register port sees the register side's reset
-  through another.
+- Each half of the register port sees the other domain's reset pin in two
+  views of its own clock. An ``rpb_reset_sync`` gives ``core_out_of_reset``
+  (``reg_clk``) and ``reg_out_of_reset`` (``core_clk``), which fall as the pin
+  falls and so at any time relative to the clock. They only hold off a step,
+  the rise of ``cfg_ack`` on the register side and the start of a command in
+  the core half, so a fall close to an edge can only delay that step. An
+  ``rpb_sync`` gives ``core_ready`` and ``reg_ready``, which change at a clock
+  edge. Every register that keeps handshake state reads them, so all of them
+  see a reset at the same edge. These are the request phase, busy and reissue
+  flags, the request data enable and ``cfg_ack`` on the register side, and the
+  sequence, handshake phases, pending mask and RESULT in the core half.
 - Core and register flops use synchronous reset. The synchronizers are the
   only flops with an asynchronous reset, and they stay off the scan chains.
 - With ``scan_mode`` at 1 the reset synchronizers pass their ports straight
   through, which gives the tester direct control of both resets.
-- Placement. The four synchronizers are held in the north strip under the
+- Placement. The six reset synchronizers are held in the north strip under the
   reset pins. The placer sets each distribution register among its loads,
   and each drives a buffer tree of its own region. The hop from the
   synchronizer to each distribution register, up to about 770 um to the
@@ -330,7 +338,7 @@ let a shorter pulse work in the core, but we do not count on it.
      - 6 in all
      -
    * - ``rst_n`` seen by the register side: sampling (1), two synchronizer
-       stages (2), ``cfg_ack`` and phase registers (1)
+       stages (2), handshake registers and ``cfg_ack`` (1)
      -
      - 4
    * - ``reg_rst_n`` in the register side: sampling (1), two synchronizer
@@ -338,7 +346,7 @@ let a shorter pulse work in the core, but we do not count on it.
      -
      - 4
    * - ``reg_rst_n`` seen by the core half: sampling (1), two synchronizer
-       stages (2), command state register (1)
+       stages (2), sequence, phase, pending and RESULT registers (1)
      - 4
      -
 

@@ -95,7 +95,7 @@ reason = "scan data: in the functional mode scan_en holds every scan flop's SE a
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers. Each half sees the other's reset pin through such a synchronizer, whose output only holds off cfg_ack or the start of a command, and through a second two-stage synchronizer behind it, which every register of the handshake state reads"
 
 [[timing.port]]
 name = "scan_*"

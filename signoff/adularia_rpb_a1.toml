@@ -92,11 +92,22 @@ to = ["u_drain_merge.g_channel[*].u_cell.q"]
 modes = ["func"]
 reason = "dr_ctx[4] is tied to 0 inside the slice (16 contexts), so the slice's timing view has no arc for it"
 
+# SCAN INPUTS IN THE FUNCTIONAL MODE
+# The functional SDC drops the setup check from the scan_in ports to the slices' scan_in pins,
+# which makes them asynchronous here. With scan_en at 0 nothing but a scan flop's SI reads them
+# (scripts/scan_shift.py), and the shift mode times them.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan data: in the functional mode scan_en holds every scan flop's SE at 0, so no functional register reads the slices' scan_in pins; the shift mode times them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers. Each half sees the other's reset pin through such a synchronizer, whose output only holds off cfg_ack or the start of a command, and through a second two-stage synchronizer behind it, which every register of the handshake state reads"
 
 [[timing.port]]
 name = "scan_*"

@@ -99,17 +99,17 @@
  
    // ADMISSION
    input  logic [CONTEXTS-1:0] below_quota,
-@@ -102,6 +103,9 @@
-   logic [4:0]   entry_ctx;
+@@ -103,6 +104,9 @@
    logic         continues;
    logic         first;
+   logic         drop_seen;
 +  logic         held_mode;
 +  logic         mcast_through;
 +  logic         pass_first;
    logic         held;
    logic         quota_ok;
    logic         admit_first;
-@@ -170,11 +174,15 @@
+@@ -171,11 +175,15 @@
      end
    end
  
@@ -128,7 +128,7 @@
        first_kind = KIND_PASS;
      end else if (mode == MODE_FLUSH) begin
        first_kind = KIND_DISCARD;
-@@ -212,7 +220,7 @@
+@@ -220,7 +228,7 @@
        store_valid <= 1'b0;
      end else begin
        vd_valid    <= b_valid;
@@ -139,7 +139,7 @@
      store_ctx   <= admit_ctx;
 --- a/rtl/top/rpb_cfg_core.sv
 +++ b/rtl/top/rpb_cfg_core.sv
-@@ -28,6 +28,7 @@
+@@ -29,6 +29,7 @@
    localparam logic [3:0]  OP_HOLD      = 4'd1;
    localparam logic [3:0]  OP_RELEASE   = 4'd2;
    localparam logic [3:0]  OP_DROP      = 4'd3;
@@ -147,7 +147,7 @@
    localparam logic [3:0]  OP_QUERY     = 4'd5;
    localparam logic [3:0]  OP_COUNTER   = 4'd6;
  
-@@ -55,6 +56,7 @@
+@@ -56,6 +57,7 @@
    logic [11:0]      command_client;
    logic             is_command;
    logic             op_to_owner;
@@ -155,7 +155,7 @@
    logic [7:0]       target;
    logic             issue;
    logic [31:0]      read_value;
-@@ -167,19 +169,22 @@
+@@ -168,19 +170,22 @@
    end
  
    // OP DECODE
@@ -182,7 +182,7 @@
  
    // COMMAND LAUNCH AND CHANNEL
  
-@@ -187,7 +192,7 @@
+@@ -188,7 +193,7 @@
      if (!rst_n)
        launch_valid <= '0;
      else

@@ -50,7 +50,9 @@ module adularia_rpb (
   logic             east_reset_n;
   logic             reg_reset_n;
   logic             core_out_of_reset;
+  logic             core_ready;
   logic             reg_out_of_reset;
+  logic             reg_ready;
 
   logic [7:0]       lk_valid;
   logic [7:0]       lk_other;
@@ -118,7 +120,9 @@ module adularia_rpb (
     .east_reset_n      (east_reset_n),
     .reg_reset_n       (reg_reset_n),
     .core_out_of_reset (core_out_of_reset),
-    .reg_out_of_reset  (reg_out_of_reset)
+    .core_ready        (core_ready),
+    .reg_out_of_reset  (reg_out_of_reset),
+    .reg_ready         (reg_ready)
   );
 
   // INGRESS
@@ -235,6 +239,7 @@ module adularia_rpb (
     .reg_clk           (reg_clk),
     .reg_reset_n       (reg_reset_n),
     .core_out_of_reset (core_out_of_reset),
+    .core_ready        (core_ready),
     .cfg_req           (cfg_req),
     .cfg_ack           (cfg_ack),
     .cfg_write         (cfg_write),
@@ -253,6 +258,7 @@ module adularia_rpb (
     .clk               (clk),
     .rst_n             (core_reset_n),
     .reg_out_of_reset  (reg_out_of_reset),
+    .reg_ready         (reg_ready),
     .request_phase     (request_phase),
     .request_write     (request_write),
     .request_addr      (request_addr),

@@ -3,6 +3,7 @@ module rpb_cfg_core (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             reg_out_of_reset,
+  input  logic             reg_ready,
 
   input  logic             request_phase,
   input  logic             request_write,
@@ -100,16 +101,16 @@ module rpb_cfg_core (
   // HANDSHAKE PHASES
   // While either side is in reset the phases copy the request phase, so no
   // request looks pending. The register side sends a request caught by a core
-  // reset again with a new phase, and a command in progress during a
-  // register-side reset is never acknowledged.
+  // reset again with a new phase. A register-port reset returns the sequence
+  // to idle, and the answer of a command already sent to a slice is dropped.
 
   always_ff @(posedge clk) begin
-    if (!reg_out_of_reset || !rst_n || request_new)
+    if (!reg_ready || !rst_n || request_new)
       taken_phase <= request_seen;
   end
 
   always_ff @(posedge clk) begin
-    if (!reg_out_of_reset || !rst_n)
+    if (!reg_ready || !rst_n)
       acknowledge_phase <= request_seen;
     else if (finish)
       acknowledge_phase <= taken_phase;
@@ -118,7 +119,7 @@ module rpb_cfg_core (
   // SEQUENCE
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reg_ready) begin
       state <= IDLE;
     end else begin
       case (state)
@@ -226,7 +227,7 @@ module rpb_cfg_core (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !reg_ready)
       pending <= '0;
     else if (issue)
       pending <= target;
@@ -250,7 +251,7 @@ module rpb_cfg_core (
   // RESULT REGISTER
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reg_ready) begin
       result_data   <= '0;
       result_status <= '0;
     end else if (issue && (target == '0)) begin

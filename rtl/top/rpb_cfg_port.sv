@@ -3,6 +3,7 @@ module rpb_cfg_port (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
   input  logic        core_out_of_reset,
+  input  logic        core_ready,
 
   input  logic        cfg_req,
   output logic        cfg_ack,
@@ -47,7 +48,7 @@ module rpb_cfg_port (
       request_phase <= 1'b0;
       busy          <= 1'b0;
       reissue       <= 1'b0;
-    end else if (!core_out_of_reset) begin
+    end else if (!core_ready) begin
       if (busy && !cfg_ack)
         reissue <= 1'b1;
       if (cfg_ack && !cfg_req)
@@ -64,7 +65,7 @@ module rpb_cfg_port (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (!busy && cfg_req && core_out_of_reset) begin
+    if (!busy && cfg_req && core_ready) begin
       request_write <= cfg_write;
       request_addr  <= cfg_addr;
       request_wdata <= cfg_wdata;
@@ -72,14 +73,15 @@ module rpb_cfg_port (
   end
 
   // ACKNOWLEDGE
-  // core_out_of_reset falls whenever rst_n falls, unrelated to reg_clk. Only
-  // cfg_ack depends on it, so a fall close to an edge can delay the
-  // acknowledge but cannot leave the handshake state half changed.
+  // core_out_of_reset falls as rst_n falls, before the core can move its
+  // acknowledge phase for the reset, so it holds cfg_ack off from then on. A
+  // fall close to an edge can only delay the acknowledge, and the request is
+  // then sent again once core_ready has fallen.
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n)
       cfg_ack <= 1'b0;
-    else if (answered && core_out_of_reset)
+    else if (answered && core_ready && core_out_of_reset)
       cfg_ack <= 1'b1;
     else if (!cfg_req)
       cfg_ack <= 1'b0;

@@ -10,8 +10,10 @@ module rpb_reset_ctrl (
   output logic [7:0] slice_reset_n,  // clk, one copy beside each slice's rst_n pin
   output logic east_reset_n,       // clk, to the release path and pass outputs on the east edge
   output logic reg_reset_n,        // reg_clk
-  output logic core_out_of_reset,  // reg_clk view of rst_n
-  output logic reg_out_of_reset    // clk view of reg_rst_n
+  output logic core_out_of_reset,  // reg_clk view of rst_n, falls with the pin
+  output logic core_ready,         // reg_clk view of rst_n, falls at a reg_clk edge
+  output logic reg_out_of_reset,   // clk view of reg_rst_n, falls with the pin
+  output logic reg_ready           // clk view of reg_rst_n, falls at a clk edge
 );
 
   logic core_reset_sync_n;
@@ -71,8 +73,12 @@ module rpb_reset_ctrl (
   );
 
   // VIEWS OF THE OTHER DOMAIN
-  // Both assert as soon as the other reset pin falls, so neither half acts on a
-  // handshake from a domain that has already started its reset.
+  // The out_of_reset views fall as soon as the other reset pin falls, so that
+  // neither half starts on a handshake from a domain that has already started
+  // its reset. They fall at any time relative to the clock, so each half only
+  // holds off a step with them. Every register that keeps handshake state reads
+  // the ready views instead, which sample the pin at a clock edge and so change
+  // at one edge for all of their loads.
 
   rpb_reset_sync u_core_seen_by_reg (
     .clk         (reg_clk),
@@ -86,6 +92,20 @@ module rpb_reset_ctrl (
     .rst_async_n (reg_rst_n),
     .scan_mode   (scan_mode),
     .rst_sync_n  (reg_out_of_reset)
+  );
+
+  rpb_sync u_core_ready_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_reset_n),
+    .async_in (rst_n),
+    .sync_out (core_ready)
+  );
+
+  rpb_sync u_reg_ready_sync (
+    .clk      (clk),
+    .rst_n    (core_reset_sync_n),
+    .async_in (reg_rst_n),
+    .sync_out (reg_ready)
   );
 
 endmodule
