@@ -89,6 +89,7 @@ set op_to_owner [expr {[op_is $op 1] | [op_is $op 2] | [op_is $op 3] | [op_is $o
 set op_mcast [op_is $op 4]
 set command [expr {[eco::register_value u_cfg_core.command_write] & [equal_to $address 4]}]
 set core_out_of_reset [eco::register_value $reset_register]
+set reg_ready [eco::register_value u_reset.u_reg_ready_sync.stage2]
 
 # op_to_owner: one net must carry it for the whole decode.
 set roots {}
@@ -198,7 +199,7 @@ foreach flop $pending s {0 1 2 3 4 5 6 7} done [lrange $answer_done 0 7] {
   set d [[[eco::register $flop] findITerm D] getNet]
   set owner_target [expr {($op_to_owner | $op_mcast) & [equal_to $client $s]}]
   set held [expr {[eco::register_value $flop] & ~[eco::register_value $done]}]
-  set want [expr {$core_out_of_reset & (($issue_vector & $owner_target) | (~$issue_vector & $held)) & $mask}]
+  set want [expr {$core_out_of_reset & $reg_ready & (($issue_vector & $owner_target) | (~$issue_vector & $held)) & $mask}]
   eco::expect $d $want "the A1 pending bit of slice $s"
 }
 
