@@ -10,7 +10,7 @@ include flow/handoff.mk
 include flow/a1.mk
 include flow/eco_a1.mk
 
-.PHONY: all test bench bench-top bench-slice early reset-x reset-random reset-random-bad model docs signoff feed-points scan scan-self-test scan-slice scan-top
+.PHONY: all test bench bench-top bench-slice early reset-x reset-skew reset-random reset-random-bad model docs signoff feed-points scan scan-self-test scan-slice scan-top
 
 # BOTH LEVELS TO GDS
 # The slice is routed first, and its views of the routed layout time the top.
@@ -35,11 +35,11 @@ feed-points: flow-slice-floorplan flow-top-floorplan
 	  openroad -exit -no_init scripts/feed_points.tcl
 
 # CI SET
-# The bench with coverage and mutants, the four-state and random-start reset checks, the slice's flow through placement
+# The bench with coverage and mutants, the four-state, arrival-spread and random-start reset checks, the slice's flow through placement
 # with its floorplan, constraint and Vt checks, the top's netlist, and the early sign-off runs of both levels.
 # The two levels' bench runs are separate targets, so that make -j runs them side by side.
-test: bench-top bench-slice reset-x reset-random scan-self-test early
-	@echo "make test: bench, reset X check, random-start reset check, scan self-test, flow and early checks passed"
+test: bench-top bench-slice reset-x reset-skew reset-random scan-self-test early
+	@echo "make test: bench, reset X check, reset arrival-spread check, random-start reset check, scan self-test, flow and early checks passed"
 
 bench: bench-top bench-slice
 
@@ -58,6 +58,13 @@ early: flow-ci
 reset-x:
 	bash scripts/reset_x_sim.sh
 	for case in tests/cases/reset_x_*.sv; do bash scripts/reset_x_sim.sh --case $$case --expect-unknown || exit 1; done
+
+# RESET ARRIVAL-SPREAD CHECK
+# The register port as a gate netlist whose flops see D with delays of their own, rst_n swept across
+# the handshake's reg_clk edges, then the bad input, which must be caught.
+reset-skew:
+	bash scripts/reset_skew_sim.sh
+	bash scripts/reset_skew_sim.sh --case tests/cases/reset_skew_async_view --expect-fail
 
 # RANDOM-START RESET CHECK
 # The bench's resets run in Verilator from random register contents. Its bad input, which must be

@@ -147,7 +147,7 @@
    localparam logic [3:0]  OP_QUERY     = 4'd5;
    localparam logic [3:0]  OP_COUNTER   = 4'd6;
  
-@@ -56,6 +57,7 @@
+@@ -59,6 +60,7 @@
    logic [11:0]      command_client;
    logic             is_command;
    logic             op_to_owner;
@@ -155,7 +155,7 @@
    logic [7:0]       target;
    logic             issue;
    logic [31:0]      read_value;
-@@ -168,19 +170,22 @@
+@@ -171,19 +173,22 @@
    end
  
    // OP DECODE
@@ -182,7 +182,7 @@
  
    // COMMAND LAUNCH AND CHANNEL
  
-@@ -188,7 +193,7 @@
+@@ -191,7 +196,7 @@
      if (!rst_n)
        launch_valid <= '0;
      else

@@ -34,8 +34,11 @@ module rpb_cfg_core (
 
   localparam logic [1:0]  STATUS_UNKNOWN = 2'd3;
 
-  // IDLE and DECODE differ in one bit, because the step between them depends
-  // on reg_out_of_reset, which falls asynchronously.
+  // The step from IDLE to DECODE also waits for reg_out_of_reset, which falls
+  // at any time relative to clk. Synthesis codes the states one-hot, so a fall
+  // close to an edge can leave the state half changed for up to three cycles,
+  // until reg_ready returns it to IDLE. Only the request taken at that edge can
+  // be launched meanwhile, and its answer is dropped.
   typedef enum logic [1:0] {
     IDLE       = 2'b00,
     DECODE     = 2'b01,

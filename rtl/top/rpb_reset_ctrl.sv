@@ -78,7 +78,8 @@ module rpb_reset_ctrl (
   // its reset. They fall at any time relative to the clock, so each half only
   // holds off a step with them. Every register that keeps handshake state reads
   // the ready views instead, which sample the pin at a clock edge and so change
-  // at one edge for all of their loads.
+  // at one edge for all of their loads. Each ready view is cleared by its own
+  // domain's reset, which resets the handshake state that reads it as well.
 
   rpb_reset_sync u_core_seen_by_reg (
     .clk         (reg_clk),

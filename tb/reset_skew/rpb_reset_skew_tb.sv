@@ -1,0 +1,527 @@
+// Register-port handshake against core resets that fall at any instant near a reg_clk edge, on the gate netlist.
+module rpb_reset_skew_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CORE_PERIOD  = 1.0;
+  localparam real REG_PERIOD   = 10.0;
+  localparam real RESET_NS     = 60.0;
+  localparam int  SPREAD_PS    = 300;  // largest delay on a flop's D
+  localparam int  SETTLE_NS    = 300;  // after power-up, past the slices' sweep
+  localparam int  ACK_TIMEOUT  = 150;  // reg_clk cycles
+  localparam int  QUIET_CYCLES = 40;   // reg_clk cycles without a request after the reset
+  localparam int  REPORT_LIMIT = 4;    // misses printed for each scenario
+
+  localparam logic [7:0]  ADDR_ID      = 8'h00;
+  localparam logic [7:0]  ADDR_COMMAND = 8'h04;
+  localparam logic [7:0]  ADDR_NONE    = 8'h0c;
+  localparam logic [31:0] ID_VALUE     = 32'h5250_4201;
+  localparam logic [3:0]  OP_HOLD      = 4'd1;
+  localparam logic [3:0]  OP_QUERY     = 4'd5;
+  localparam logic [1:0]  STATUS_UNKNOWN = 2'd3;
+
+  // SETTINGS
+  int    seed;
+  real   phase;
+  int    offset_first;
+  int    offset_last;
+  int    offset_step;
+  string skew_table;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  // REGISTER PORT
+  logic        cfg_req = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+
+  adularia_rpb dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (120'b0),
+    .ing_valid  (1'b0),
+    .ing_data   (256'b0),
+    .ing_client (12'b0),
+    .ing_sof    (1'b0),
+    .ing_eof    (1'b0),
+    .ing_mcast  (1'b0),
+    .ing_bytes  (6'b0),
+    .rel_ready  (1'b0),
+    .cfg_req    (cfg_req),
+    .cfg_ack    (cfg_ack),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata)
+  );
+
+  // FLOP DELAYS
+  // Each flop model asks for its delay at time 0. The delay is a hash of the
+  // instance name and the seed, so a run can be repeated flop for flop.
+
+  string flop_names[$];
+  int    flop_delays[$];
+
+  function automatic int flop_skew(string path);
+    int unsigned hash;
+    int          run_seed;
+    string       name;
+    string       prefix;
+
+    if (!$value$plusargs("seed=%d", run_seed))
+      run_seed = 1;
+    prefix = "rpb_reset_skew_tb.dut.";
+    name = path;
+    if (path.len() > prefix.len() && path.substr(0, prefix.len() - 1) == prefix)
+      name = path.substr(prefix.len(), path.len() - 1);
+
+    hash = 32'h811c_9dc5 ^ (run_seed * 32'h9e37_79b9);
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash ^ name[i]) * 32'h0100_0193;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2c1b_3c6d;
+    hash = hash ^ (hash >> 12);
+
+    flop_names.push_back(name);
+    flop_delays.push_back(hash % (SPREAD_PS + 1));
+    return hash % (SPREAD_PS + 1);
+  endfunction
+
+  function automatic bit starts_with(string name, string prefix);
+    return name.len() >= prefix.len() && name.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  // Every flop goes to the table file, and the register side's and the reset
+  // controller's to the log as well.
+  function automatic void report_skews();
+    int file;
+
+    file = 0;
+    if (skew_table != "") begin
+      file = $fopen(skew_table, "w");
+      if (file == 0)
+        $display("cannot write %s", skew_table);
+    end
+    for (int i = 0; i < flop_names.size(); i++) begin
+      if (file != 0)
+        $fdisplay(file, "%0d %s", flop_delays[i], flop_names[i]);
+      if (starts_with(flop_names[i], "u_cfg_port.") || starts_with(flop_names[i], "u_reset."))
+        $display("SKEW FLOP %4d ps  %s", flop_delays[i], flop_names[i]);
+    end
+    if (file != 0)
+      $fclose(file);
+  endfunction
+
+  // SCENARIO RECORD
+  string scenario;
+  bit    armed;
+  int    misses;
+  int    next_tag = 16'h0100;
+
+  function automatic void miss(string text);
+    misses++;
+    if (misses <= REPORT_LIMIT)
+      $display("SKEW MISS %s at %0.3f ns: %s", scenario, $realtime, text);
+  endfunction
+
+  // Core reset times of the scenario, 0 when none
+  real reset_fall;
+  real reset_rise;
+
+  always @(negedge rst_n) reset_fall = $realtime;
+  always @(posedge rst_n) reset_rise = $realtime;
+
+  // REQUEST IN PROGRESS
+  // A request is open from the rise of cfg_req to the rise of cfg_ack. Each
+  // command that a slice takes in that time must be the one it asks for.
+
+  string       request_name;
+  bit          request_open;
+  real         request_time;
+  real         ack_time;
+  logic        request_write;
+  logic [7:0]  request_addr;
+  logic [31:0] request_wdata;
+
+  int          run_count;
+  real         run_time [8];
+  int          run_tag [8];
+  bit          run_answered [8];
+  logic [1:0]  run_status [8];
+
+  function automatic bit sends_command(logic write, logic [7:0] addr, logic [31:0] wdata);
+    logic [3:0] op;
+
+    op = wdata[31:28];
+    return write && addr == ADDR_COMMAND && (op == 4'd1 || op == 4'd2 || op == 4'd3 || op == 4'd5 || op == 4'd6);
+  endfunction
+
+  function automatic int slice_command(int slice, logic [2:0] op, logic [8:0] client, logic [15:0] arg, logic in_progress);
+    int  tag;
+    bit  asked;
+    real previous;
+
+    tag = next_tag;
+    next_tag = next_tag == 16'hffff ? 16'h0100 : next_tag + 1;
+    if (!armed)
+      return tag;
+
+    if (in_progress)
+      miss($sformatf("slice %0d took a command before answering its previous one", slice));
+    asked = request_open && sends_command(request_write, request_addr, request_wdata)
+            && slice == request_wdata[27:25] && op == request_wdata[30:28]
+            && client == request_wdata[24:16] && arg == request_wdata[15:0];
+    if (!asked) begin
+      if (request_open)
+        miss($sformatf("slice %0d took op %0d client %0d arg 0x%04h (tag 0x%04h) while %s was open",
+                       slice, op, client, arg, tag[15:0], request_name));
+      else
+        miss($sformatf("slice %0d took op %0d client %0d arg 0x%04h (tag 0x%04h) with no request open, after %s",
+                       slice, op, client, arg, tag[15:0], request_name));
+      return tag;
+    end
+
+    if (run_count > 0) begin
+      previous = run_time[run_count - 1];
+      if (!(reset_rise > previous))
+        miss($sformatf("%s reached the slices again at %0.3f ns with no core reset since %0.3f ns",
+                       request_name, $realtime, previous));
+    end
+    if (run_count < 8) begin
+      run_time[run_count]     = $realtime;
+      run_tag[run_count]      = tag;
+      run_answered[run_count] = 1'b0;
+      run_count++;
+    end
+    return tag;
+  endfunction
+
+  function automatic void slice_answer(int slice, logic [15:0] tag, logic [1:0] status);
+    for (int i = 0; i < run_count; i++) begin
+      if (run_tag[i] == tag) begin
+        run_answered[i] = 1'b1;
+        run_status[i]   = status;
+      end
+    end
+  endfunction
+
+  // ACKNOWLEDGE MONITOR
+
+  always @(posedge cfg_ack) begin
+    if (armed) begin
+      if (!request_open)
+        miss($sformatf("cfg_ack rose with no request open (last %s)", request_name));
+      else if (cfg_req !== 1'b1)
+        miss("cfg_ack rose while cfg_req was low");
+      request_open = 1'b0;
+      ack_time = $realtime;
+    end
+  end
+
+  always @(negedge cfg_ack) begin
+    if (armed && cfg_req === 1'b1)
+      miss($sformatf("cfg_ack fell while cfg_req of %s was high", request_name));
+  end
+
+  always @(cfg_rdata) begin
+    if (armed && cfg_ack === 1'b1 && $realtime > ack_time)
+      miss("cfg_rdata changed while cfg_ack was high");
+  end
+
+  always @(negedge reg_clk) begin
+    if (armed && cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
+      miss($sformatf("cfg_ack is %b", cfg_ack));
+  end
+
+  // ACKNOWLEDGE CONTENTS
+  // An acknowledge that rises within the flop delay spread after rst_n falls
+  // counts as given before the reset. Any later one must carry the answer of a
+  // command taken after the reset.
+
+  task automatic check_answer();
+    logic [31:0] expected;
+    bit          known;
+    int          last;
+    bit          in_reset;
+
+    known = 1'b1;
+    if (sends_command(request_write, request_addr, request_wdata)) begin
+      last = -1;
+      for (int i = 0; i < run_count; i++)
+        if (run_answered[i])
+          last = i;
+      if (last < 0) begin
+        miss($sformatf("%s acknowledged with cfg_rdata 0x%08h, but no slice answered it", request_name, cfg_rdata));
+        known = 1'b0;
+      end else begin
+        expected = {run_tag[last][15:0], 14'b0, run_status[last]};
+        if (reset_rise > request_time && reset_rise < ack_time && run_time[last] < reset_rise)
+          miss($sformatf("%s met a core reset and was acknowledged with the answer it had before it", request_name));
+      end
+    end else if (request_write && request_addr == ADDR_COMMAND) begin
+      expected = {30'b0, STATUS_UNKNOWN};
+    end else if (request_write) begin
+      expected = 32'h0;
+    end else if (request_addr == ADDR_ID) begin
+      expected = ID_VALUE;
+    end else begin
+      expected = 32'h0;
+    end
+
+    in_reset = reset_fall > 0.0 && ack_time > reset_fall && (reset_rise < reset_fall || reset_rise > ack_time);
+    if (in_reset && ack_time > reset_fall + SPREAD_PS / 1000.0)
+      miss($sformatf("cfg_ack of %s rose %0.3f ns after rst_n fell, during the core reset", request_name, ack_time - reset_fall));
+    if (known && cfg_rdata !== expected)
+      miss($sformatf("%s acknowledged with cfg_rdata 0x%08h, expected 0x%08h", request_name, cfg_rdata, expected));
+  endtask
+
+  // INITIATOR
+  // Requests rise at a falling edge of reg_clk, so the next rising edge samples
+  // them. The acknowledge is also looked at on falling edges.
+
+  task automatic request(string name, logic write, logic [7:0] addr, logic [31:0] wdata);
+    int cycles;
+
+    request_name  = name;
+    request_write = write;
+    request_addr  = addr;
+    request_wdata = wdata;
+    request_time  = $realtime;
+    request_open  = 1'b1;
+    run_count     = 0;
+    ack_time      = 0.0;
+    cfg_write     = write;
+    cfg_addr      = addr;
+    cfg_wdata     = wdata;
+    cfg_req       = 1'b1;
+
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
+    if (cfg_ack !== 1'b1) begin
+      miss($sformatf("%s not acknowledged within %0d reg_clk cycles", name, ACK_TIMEOUT));
+      request_open = 1'b0;
+      cfg_req = 1'b0;
+      return;
+    end
+
+    check_answer();
+    cfg_req   = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b0 && cycles < ACK_TIMEOUT);
+    if (cfg_ack !== 1'b0)
+      miss($sformatf("cfg_ack of %s still high %0d reg_clk cycles after cfg_req fell", name, ACK_TIMEOUT));
+  endtask
+
+  function automatic logic [31:0] command_word(logic [3:0] op, logic [11:0] client, logic [15:0] arg);
+    return {op, client, arg};
+  endfunction
+
+  // RESETS
+
+  task automatic power_up();
+    armed     = 1'b0;
+    cfg_req   = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr  = '0;
+    cfg_wdata = '0;
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    #(SETTLE_NS);
+    reset_fall = 0.0;
+    reset_rise = 0.0;
+    request_name = "none";
+    request_open = 1'b0;
+    run_count = 0;
+    misses = 0;
+    @(negedge reg_clk);
+    armed = 1'b1;
+  endtask
+
+  task automatic core_reset_at(real at);
+    #(at - $realtime);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // SCENARIOS
+
+  // A core reset near the edge that samples a new request: the read of an
+  // empty address after a HOLD.
+  task automatic request_edge(int offset);
+    real sample_edge;
+
+    request("HOLD client 7", 1'b1, ADDR_COMMAND, command_word(OP_HOLD, 12'd7, 16'd64));
+    @(negedge reg_clk);
+    sample_edge = $realtime + REG_PERIOD / 2;
+    fork
+      core_reset_at(sample_edge + offset / 1000.0);
+    join_none
+    request("read of 0x0c", 1'b0, ADDR_NONE, 32'h0);
+  endtask
+
+  // A core reset near the edge at which the acknowledge of a HOLD is due. Two
+  // HOLDs without reset first find that edge. Across the sweep the HOLD must be
+  // acknowledged before the reset in some scenarios and carried out again in
+  // others, or the sweep has missed that edge.
+  int acknowledged_before;  // scenarios of each outcome
+  int carried_again;
+
+  task automatic acknowledge_edge(int offset);
+    real sample_edge;
+    int  latency [2];
+
+    for (int i = 0; i < 2; i++) begin
+      @(negedge reg_clk);
+      sample_edge = $realtime + REG_PERIOD / 2;
+      request($sformatf("HOLD client %0d", 5 + i), 1'b1, ADDR_COMMAND, command_word(OP_HOLD, 12'(5 + i), 16'd64));
+      latency[i] = $rtoi((ack_time - sample_edge) / REG_PERIOD + 0.5);
+    end
+    if (latency[0] != latency[1] || latency[0] < 1)
+      miss($sformatf("acknowledge came %0d and %0d reg_clk cycles after the request, not the same", latency[0], latency[1]));
+
+    @(negedge reg_clk);
+    sample_edge = $realtime + REG_PERIOD / 2;
+    fork
+      core_reset_at(sample_edge + latency[0] * REG_PERIOD + offset / 1000.0);
+    join_none
+    request("HOLD client 9", 1'b1, ADDR_COMMAND, command_word(OP_HOLD, 12'd9, 16'd64));
+
+    if (ack_time > 0.0 && ack_time <= reset_fall + SPREAD_PS / 1000.0)
+      acknowledged_before++;
+    else if (ack_time > 0.0)
+      carried_again++;
+  endtask
+
+  // After the reset the port is left quiet for a while, so that a command sent
+  // again for an acknowledged request shows, and then serves a QUERY and a
+  // read of ID.
+  task automatic follow_up();
+    wait (rst_n === 1'b1);
+    repeat (QUIET_CYCLES) @(negedge reg_clk);
+    request("QUERY client 0x423", 1'b1, ADDR_COMMAND, command_word(OP_QUERY, 12'h423, 16'd0));
+    @(negedge reg_clk);
+    request("read of ID", 1'b0, ADDR_ID, 32'h0);
+    repeat (QUIET_CYCLES) @(negedge reg_clk);
+  endtask
+
+  // CLOCKS
+  // clk rises at 0.5 ns and every 1 ns after, reg_clk phase ns after a rise of clk.
+
+  initial begin
+    forever begin
+      #(CORE_PERIOD / 2) clk = 1'b1;
+      #(CORE_PERIOD / 2) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("phase_ps=%f", phase))
+      phase = 0.0;
+    #(CORE_PERIOD / 2 + phase / 1000.0);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD / 2) reg_clk = 1'b0;
+      #(REG_PERIOD / 2);
+    end
+  end
+
+  // SWEEP
+
+  initial begin
+    int    scenarios;
+    int    failed;
+    int    failed_request;
+    int    failed_acknowledge;
+    bit    skews_shown;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("offset_first=%d", offset_first))
+      offset_first = -400;
+    if (!$value$plusargs("offset_last=%d", offset_last))
+      offset_last = 100;
+    if (!$value$plusargs("offset_step=%d", offset_step))
+      offset_step = 20;
+    if (!$value$plusargs("skew_table=%s", skew_table))
+      skew_table = "";
+    if (offset_step <= 0) begin
+      $display("RESET SKEW FAIL: offset_step must be positive");
+      $finish;
+    end
+
+    scenarios = 0;
+    failed = 0;
+    failed_request = 0;
+    failed_acknowledge = 0;
+    skews_shown = 1'b0;
+
+    for (int edge_kind = 0; edge_kind < 2; edge_kind++) begin
+      for (int offset = offset_first; offset <= offset_last; offset += offset_step) begin
+        power_up();
+        if (edge_kind == 0)
+          scenario = $sformatf("[request edge, rst_n %0d ps from it, seed %0d, phase %0.0f ps]", offset, seed, phase);
+        else
+          scenario = $sformatf("[acknowledge edge, rst_n %0d ps from it, seed %0d, phase %0.0f ps]", offset, seed, phase);
+        if (edge_kind == 0)
+          request_edge(offset);
+        else
+          acknowledge_edge(offset);
+        follow_up();
+
+        scenarios++;
+        if (misses > 0) begin
+          failed++;
+          if (edge_kind == 0)
+            failed_request++;
+          else
+            failed_acknowledge++;
+          if (!skews_shown) begin
+            report_skews();
+            skews_shown = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (failed == 0 && (acknowledged_before == 0 || carried_again == 0))
+      $display("RESET SKEW FAIL: the acknowledge edge sweep gave one outcome only (%0d acknowledged before the reset, %0d carried out again), seed %0d, phase %0.0f ps",
+               acknowledged_before, carried_again, seed, phase);
+    else if (failed == 0)
+      $display("RESET SKEW PASS: %0d scenarios (HOLD acknowledged before the reset in %0d, carried out again in %0d), seed %0d, phase %0.0f ps",
+               scenarios, acknowledged_before, carried_again, seed, phase);
+    else if (skew_table == "")
+      $display("RESET SKEW FAIL: %0d of %0d scenarios missed (request edge %0d, acknowledge edge %0d), seed %0d, phase %0.0f ps",
+               failed, scenarios, failed_request, failed_acknowledge, seed, phase);
+    else
+      $display("RESET SKEW FAIL: %0d of %0d scenarios missed (request edge %0d, acknowledge edge %0d), seed %0d, phase %0.0f ps, flop delays in %s",
+               failed, scenarios, failed_request, failed_acknowledge, seed, phase, skew_table);
+    $finish;
+  end
+
+endmodule
