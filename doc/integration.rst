@@ -15,11 +15,10 @@ Pins
 
 Pins are placed by edge in the floorplan (``flow/scripts/top_pins.tcl``):
 horizontal pins on M4 on the west and east edges, vertical pins on M5 on the
-north and south edges. The positions below are those of the A0 hand-off LEF
-of the routed top of run p4 r3, counted from the lower left corner of the
-die.
-The placer chooses the position within the edge, so they can move between
-layout runs, and the LEF of the delivered revision is the reference.
+north and south edges. The positions below were read from the routed top of
+run p4 r3, counted from the lower left corner of the die. The placer chooses
+the position within the edge, so they can move between layout runs, and the
+LEF of the delivered revision is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +119,8 @@ synchronized inside the block, in each clock domain.
 - After power-up both resets must be asserted together.
 - They may be released in either order. The ingress port discards the cells
   of the first three ``clk`` edges at which ``rst_n`` is high and takes the
-  cell of the fourth.
+  cell of the fourth, to within one edge, because the reset paths are bound
+  only to 1 ns (Resets in the Interface document).
 - Each slice then runs a 128-cycle initialisation sweep. Clients pass during
   it, and commands are answered BUSY.
 - A core reset loses every stored cell. A register-port reset leaves the cell
@@ -259,9 +259,9 @@ because their drops add:
      - slice sign-off, p6 r2 after its ECO
    * - top, feed points to the slice pins and the top's rows
      - 2.3% (16.1 mV)
-     - 10.73% and 11.10% (8.72% and 8.73% with the present grid, at the
-       slices' centre nodes; the top's own cells at most 1.79%)
-     - top sign-off, p4 r3; grid trial t3
+     - 4.40% and 4.08%, worst at the slices' own nodes; the top's own cells
+       2.79% and 1.96%
+     - top sign-off, p9 r4
 
 The block draws 700.9 mW at the workload's activity (top sign-off of p4 r3,
 each slice counted with the 81.91 mW of its own run). The SRAMs' share, about
@@ -287,12 +287,12 @@ A0 in metal and vias above M1 only.
    * - passed cell ahead of the client's last released cell
      - at most 96 cycles while ``rel_ready`` is high (56 measured, bench run
        ``ready`` at ce332c4), no bound while it is low
-     - never
+     - never, except in frames that the multicast control passes
    * - command op 4
      - answered UNKNOWN
      - MCAST, multicast pass control for held clients
    * - layout
-     - base database
+     - the slice's ``eco`` and the top's ``base`` variant
      - metal-only change of A0, base layers identical
 
 With A0 the tunnel encapsulator must queue a returning client's passed cells
@@ -300,10 +300,9 @@ until that client's last released cell has arrived on ``rel_``. Since
 ``pass_`` carries at most one cell per cycle for all clients together, the
 queue needs room for 96 cells (3,072 bytes of payload, with each cell's
 client, flags and byte count) while ``rel_ready`` is held high, and for one
-cell more for every cycle in
-which the encapsulator holds ``rel_ready`` low inside that window. With A1 the
-window is closed and the queue is not needed. Note that the A1 testbench run
-that shows no overtaking is still open.
+cell more for every cycle in which the encapsulator holds ``rel_ready`` low
+inside that window. With A1 the window is closed and the queue is not needed.
+The A1 testbench passes at both levels and shows no overtaking.
 
 Hand-off views
 --------------
@@ -359,7 +358,9 @@ at its inputs (record of the fourth top pass). The chip's clock edge at
 How to rebuild the views:
 
 #. ``make all`` builds both levels of A0 through GDS from a clean checkout.
-#. ``make handoff-a0`` writes the A0 views from those databases.
+#. ``make handoff-a0`` writes the A0 views from those databases: the slice's
+   ``eco`` variant, which ``make flow-slice-eco`` makes, and the top's
+   ``base`` variant, which ``make flow-top-final`` makes.
 #. ``make handoff-a1`` writes the A1 views from the A1 databases
    (``results/asap7/LEVEL/a1/6_final.odb`` of each level), which the A1 ECO
    stage makes. It stops with a message while either is missing.
@@ -373,86 +374,84 @@ Known misses
 ------------
 
 Every check that a whole sign-off run is known to fail stands in
-``signoff/pending`` with its figure. At hand-off the A0 databases are those
-of slice run p2 r6 and top run p4 r3.
+``signoff/pending`` with its figure, and the table below gives those rows. The
+slice's ``eco`` variant, which ``make handoff-a0`` takes, has none, and no top
+A1 database exists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 44 20
+   :widths: 12 14 54 20
 
    * - Level
      - Check
      - Figure
      - Run
-   * - slice
-     - setup and hold
-     - setup -44.7 ps at SS on write data inputs; hold -16.2 ps at FF on
-       three scan inputs
-     - sign-off, p2 r6
-   * - slice
-     - clocks
-     - port skew 66.6 ps against 50; clock slew 83.7 ps at TT against 60 on
-       four spare flops
-     - sign-off, p2 r6
-   * - slice
-     - electrical
-     - 4 pins over the 320 ps slew limit at SS, worst 329.5 ps
-     - sign-off, p2 r6
-   * - slice
-     - static drop
-     - 1.87% on VDD, 1.77% on VSS, against 0.7%
-     - sign-off, p2 r6
-   * - top
-     - setup and hold
-     - setup -731.1 ps at SS in ``func`` and -1,063 ps in ``shift``; hold
-       -233.5 ps at FF; recovery -282.8 ps at SS from ``rst_n``
-     - sign-off, p4 r3
-   * - top
-     - clocks
-     - port skew 227.2 ps against 50; clock slew 151.9 ps at TT against 60
-     - sign-off, p4 r3
    * - top
      - electrical
-     - 1,708 pins over the 320 ps slew limit at SS, worst ``scan_mode``
-       (4.05 ns); 9 output buffers over their capacitance limit
-     - sign-off, p4 r3
+     - 1,201 pins over the 320 ps slew limit at SS (worst 706 ps), 425 at
+       TT and 352 at FF, with the repair after global routing skipped on
+       the global route's overflow
+     - sign-off, p9 r3
    * - top
-     - static drop
-     - 10.73% on VDD, 11.10% on VSS, against 2.3%
-     - sign-off, p4 r3
+     - slack
+     - setup -274.0 ps at SS (321 of 12,330 endpoints) and -40.3 ps at TT;
+       hold -26.5 ps at SS, -13.5 ps at TT and -18.5 ps at FF, before the
+       ECO stage
+     - sign-off, p9 r3
    * - top
-     - LVS
-     - 9 shorts, where top wires run in a slice edge band that the clock tree
-       stage LEF of the slice left free
-     - sign-off, p4 r3
+     - ir
+     - 4.40% on VDD and 4.08% on VSS against 2.3%, worst at the slices' own
+       nodes, which the check feeds with each slice's whole current at one
+       node; the top's own cells 2.79% on VDD and 1.96% on VSS
+     - sign-off, p9 r4
    * - top
-     - macros
-     - the slice master in the database is the clock tree stage LEF, 11
-       obstruction layers off the final LEF
-     - sign-off, p4 r3
+     - levels
+     - the slice's whole run passes again on the current files, and no top
+       run has been made since
+     -
+   * - top
+     - record
+     - no signed-off figures recorded
+     -
    * - both
      - flat timing
      - setup -819.4 ps at SS in ``func`` (by slice views -731.1 ps) and
        -1,002.3 ps in ``shift``; hold -238.4 ps (by views -226.4 ps)
-     - ``scripts/flat_timing.py``, p2 r6 and p4 r3
-   * - both
-     - slice views
-     - the p2 r6 views were optimistic at slice inputs by up to 119.4 ps in
-       setup and 93.2 ps in hold within the pin slew limit. The views now
-       carry on-chip variation and the pin slew limit and are never
-       optimistic in setup there, but still up to 47.9 ps in hold at a slow
-       slice clock edge. No top run has used them yet
-     - flat against views on the outputs of p2 r6 and p4 r3, slow corner
-   * - top
-     - random-start reset
-     - with both resets held low from time zero, start seeds 12, 21 and 33 of
-       40 show ``rel_valid`` high at edge 2 in Verilator, inside the power-up
-       reset; with the reset falling after time zero all 40 pass
-     - ``make reset-random``, Verilator 5.046
-   * - both
-     - revision A1
-     - ECO scripts, A1 databases, A1 testbench run and sign-off not built
-     -
-
-The flow now floorplans the top with the slice's final LEF, which removes the
-cause of the LVS and macro findings, but no top run has been made with it.
+     - ``scripts/flat_timing.py``, p4 r3
+   * - slice A1
+     - equiv
+     - 465 of 5,730 registers and 140 of 1,548 macro inputs differ from the
+       A1 netlist, with nine of the sixteen read-side registers that
+       synthesis names by counter unpaired
+     - a1 r1
+   * - slice A1
+     - rtl
+     - 144 of 5,754 registers differ from the A1 RTL (queue registers of
+       contexts 0, 1, 3, 4, 9, 11, 12 and 15), where the changed return term
+       reached their clock gate enables
+     - a1 r1
+   * - slice A1
+     - frozen
+     - 268 new VIA12 vias on cell pins counted as M1 changes
+     - a1 r1
+   * - slice A1
+     - routing
+     - 6 router markers left after 20 iterations
+     - a1 r1
+   * - slice A1
+     - lvs
+     - 3 shorts in the trace, at the router markers
+     - a1 r1
+   * - slice A1
+     - slack
+     - setup -576.8 ps at SS on the new return term (247 endpoints)
+     - a1 r1
+   * - slice A1
+     - electrical
+     - 404 pins over the slew limit at SS (worst 1.116 ns) and 5 over the
+       capacitance limit (worst 65.45 fF)
+     - a1 r1
+   * - slice A1
+     - record
+     - no passing A1 run to record
+     - a1 r1

@@ -3,9 +3,11 @@ Interface
 
 Adularia-RPB has two clocks. ``clk`` carries ``core_clk`` (1.0 ns in the
 ``func`` mode, 10 ns in ``shift``) and ``reg_clk`` carries the register clock
-(10 ns), which is asynchronous to ``core_clk``. Every port except the clocks
-and resets is sampled or driven at the rising edge of its own clock. Cycle
-numbers below count rising edges of that clock.
+(10 ns), which is asynchronous to ``core_clk``. Only the nominal periods are
+specified, with any phase between the two clocks and the drift of independent
+oscillators. Every port except the clocks and resets is sampled or driven at
+the rising edge of its own clock. Cycle numbers below count rising edges of
+that clock.
 
 Top-level ports
 ---------------
@@ -100,6 +102,11 @@ sees ``cfg_ack`` high. It then lowers ``cfg_req``, and the block lowers
 it has seen ``cfg_ack`` low. ``cfg_ack`` is a register output and
 ``cfg_rdata`` is stable while it is high.
 
+``cfg_ack`` rises within 8 ``reg_clk`` cycles after ``cfg_req``, or within 30
+``reg_clk`` cycles after ``rst_n`` rises for a request that waited through a
+core reset, and falls at the first rising edge of ``reg_clk`` that samples
+``cfg_req`` low.
+
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -126,7 +133,8 @@ Registers
 Address     Name     Acc  Contents
 =========== ======== ==== ====================================================
 ``0x00``    ID       RO   ``0x5250_4201``
-``0x04``    COMMAND  WO   [31:28] op, [27:16] client, [15:0] argument
+``0x04``    COMMAND  WO   [31:28] op, [27:16] client, [15:0] argument;
+                          reads return 0
 ``0x08``    RESULT   RO   [31:16] data, [1:0] status of the last command
 other       none     RO   reads return 0; writes are acknowledged and ignored
 =========== ======== ==== ====================================================
@@ -158,7 +166,8 @@ eight slices, each stores argument bit 0 as its multicast pass control and
 answers OK with data 0, and the answer of the slice named by client [11:9] is
 returned. While the control is set, frames with ``ing_mcast`` set of
 ``HOLD`` and ``DRAIN`` clients pass, and ``FLUSH`` clients still discard
-them. Revision A0 answers op 4 with UNKNOWN.
+them. The order between such a passed frame and the client's stored frames is
+free. Revision A0 answers op 4 with UNKNOWN.
 
 ========== ========= ========================================================
 Status     Name      Meaning
@@ -209,13 +218,27 @@ that frame follows the decision of its first cell. A frame whose first cell
 passed therefore passes whole even if a hold arrives during it.
 
 A ``DRAIN`` or ``FLUSH`` client returns to ``PASS`` when its queue is empty
-and no frame of it, passed or stored, is open or in flight inside its slice. The cells already
-read from the cell banks at that point are still delivered on ``rel_``, also
-after a DROP. In revision A0 the return happens when the last cell is read
-from its cell bank, and the context is freed, and the release counted as
-complete, when ``rel_`` has accepted every cell read from it. A RELEASE or a
-DROP that finds the queue empty with no frame open returns the client at
-once.
+and no frame of it that is stored, tail-dropped or discarded is open or in
+flight inside its slice. A passed frame does not hold the return, but the
+return waits for a cycle in which no cell of the client is being looked up in
+its slice, so a passed frame whose cells arrive in consecutive cycles delays
+it until its last cell. The cells already read from the cell banks at that
+point are still delivered on ``rel_``, also after a DROP. In revision A0 the
+return happens when the last cell is read from its cell bank, and the context
+is freed, and the release counted as complete, when ``rel_`` has accepted
+every cell read from it. A RELEASE or a DROP that finds the queue empty with
+no frame open returns the client at once.
+
+A returning client is in ``PASS`` for every frame whose first cell is sampled
+12 or more ``core_clk`` cycles after the last of these: the acknowledge of its
+RELEASE or DROP, the close of its last open frame, the freeing of its last
+stored cell after a DROP, and the accept on ``rel_`` of its last cell read from
+the cell banks. In revision A0 it can return earlier, while up to 16 of its
+read cells have not yet left ``rel_``. After a DROP the slice frees the stored
+cells without output, at most one a cycle, once its drain engine reaches the
+client's context. The engine serves the slice's released and dropped contexts
+one at a time and can stay with a draining context for as long as cells keep
+arriving for it, so no time bound is given for the freeing.
 
 A command takes effect at one point in the ingress order. Every frame whose
 first cell is sampled on ``ing_`` after the rising edge of ``reg_clk`` that
@@ -231,24 +254,29 @@ Ordering
 Within one client, the stored cells leave ``rel_`` in arrival order, and
 every frame stored after a hold leaves ``rel_`` after the frames stored before
 it. In revision A0 a passed cell can leave on ``pass_`` before the last
-released cell of its client has left on ``rel_``. While ``rel_ready`` stays
-high, the passed cell leads by at most 96 cycles. While ``rel_ready`` is low
-the lead has no bound, and the encapsulator must buffer for it. Revision A1
-closes this window: a client then returns to ``PASS`` only when ``rel_`` has
-accepted its last cell, and no passed cell leaves before a held cell of its
-client.
+released cell of its client has left on ``rel_``. While ``rel_ready`` is high
+in every cycle from 120 cycles before the passed cell until the client's last
+released cell leaves, the passed cell leads by at most 96 cycles. While
+``rel_ready`` is low the lead has no bound, and the encapsulator must buffer
+for it. Revision A1 closes this window: a client then returns to ``PASS`` only
+when ``rel_`` has accepted its last cell, and no passed cell leaves before a
+held cell of its client.
 
 Tail drop and long frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tail drop is decided for each frame at its first cell. A frame of a ``HOLD``
 or ``DRAIN`` client is stored if its context holds fewer cells than its quota
-and its slice has at least 80 free cells, counting cells that are allocated
-but not yet written. Otherwise the whole frame is dropped and counted, by
-quota first. A stored frame is stored whole, so a context can exceed its quota
-by at most one frame. When a frame reaches its 80th stored cell, that cell is
-marked as its last, and any further cells of the frame are dropped and counted
-as cut.
+(its cells not yet read from the cell banks) and its slice has at least 80
+free cells, counting cells that are allocated but not yet written. Otherwise
+the whole frame is dropped and counted, by quota first. A stored frame is
+stored whole, so a context can exceed its quota by at most one frame. When a
+frame reaches its 80th stored cell, that cell is marked as its last, and any
+further cells of the frame are dropped and counted as cut.
+
+A DROP ends a frame that is being stored at its last stored cell, and the rest
+of the frame is discarded and counted in no counter. The frame stays open, and
+its client in ``FLUSH``, until it closes on ``ing_``.
 
 Malformed frames
 ~~~~~~~~~~~~~~~~
@@ -268,20 +296,29 @@ Resets
 ~~~~~~
 
 Each reset is asserted asynchronously and released synchronously to its own
-clock, and both clocks must run while either reset is asserted. The edge
-counts below assume that the reset rises outside the synchronizer's recovery
-window; otherwise they can be one edge later. Its minimum length is 8 cycles of ``core_clk`` and 4 cycles of
-``reg_clk``, whichever is longer (40 ns at the nominal clocks), so that each
-domain also sees the other's reset.
+clock, and both clocks must run while either reset is asserted. The reset
+paths are bound only to 1 ns from the clock pin, with no hold check, and the
+synchronizers are clocked up to about 1 ns after the clock pin. At the pins
+the synchronizer's recovery window therefore runs from 1,000 ps before to
+1,000 ps after each rising edge of the reset's own clock. The edge counts
+below assume that the reset rises or falls outside that window, and otherwise
+they can be one edge earlier or later. At the 1 ns core period every change of
+``rst_n`` lies in such a window, so the core edge counts hold to within one
+edge. The minimum length of each reset is 8 cycles of ``core_clk`` and 4
+cycles of ``reg_clk``, whichever is longer (40 ns at the nominal clocks), so
+that each domain also sees the other's reset.
 
 - Core reset alone (``rst_n``): every client returns to ``PASS``, every
   stored cell and cell in flight is lost, and the counters are cleared.
   ``pass_valid`` and ``rel_valid`` are low from the second rising edge of
-  ``clk`` after ``rst_n`` falls. Cells sampled at the first three rising edges
-  at which ``rst_n`` is high are discarded; the cell sampled at the fourth is
-  handled normally. Each slice then sweeps its state table and links its
-  free lists for 128 cycles. During the sweep every client is treated as
-  ``PASS`` and commands are answered BUSY.
+  ``clk`` after ``rst_n`` falls. Between the fall of ``rst_n`` and that edge
+  ``pass_`` and ``rel_`` are undefined, and the receiver must ignore them.
+  Cells sampled at the first three rising edges at which ``rst_n`` is high
+  are discarded; the cell sampled at the fourth is handled normally. Each
+  slice then sweeps its state table and links its free lists for 128
+  cycles. During the sweep every client is treated as ``PASS`` and commands
+  are answered BUSY. A request raised 128 or more ``core_clk`` cycles after
+  ``rst_n`` rises is not answered BUSY.
 - While the core is in reset, ``cfg_ack`` does not rise and a request
   waits. An acknowledge that is already high stays high until ``cfg_req``
   falls. A request whose acknowledge has not been given when the core

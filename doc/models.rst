@@ -218,8 +218,8 @@ Run                                 Switches                       Expected     
 Findings
 --------
 
-The first group lists the cases that the specification already fixes, each
-reproduced by switching its rule off.
+These are the cases that the specification fixes, each but the A0 window
+start reproduced by switching its rule off.
 
 - DR-1 (``messages_a0_overtake``, ``pipeline_a0_overtake``). Under A0 a client
   returns when its last cell leaves the bank, and its next frame passes while
@@ -254,6 +254,18 @@ reproduced by switching its rule off.
 - DR-7, cycle after (``pipeline_no_bypass_held``). The drain sends the tail in
   the cycle the store links behind it, using the entry read in the cycle
   before, and loses the head of the queue.
+- DR-7, stalled drain (``pipeline_no_bypass_stalled``). The drain stalls with
+  a returned link entry on a full release path or a store that takes its
+  bank, for any number of cycles, and a store that links behind that cell
+  during the stall leaves the held entry stale. The model keeps the entry over
+  the stall and takes a link written meanwhile from the store path. The design
+  reads the entry again after the stall instead, as the Drain engine section
+  states, which gives the same pointer.
+- A0 window start. The first passed cell is on ``pass_`` at *r* + 5 at the
+  earliest, because the return is made from the registered count in the cycle
+  after the read and waits while a cell of the client is at I4 or I5. The A0
+  window section counts the bound from *r* + 3 and states this start, so the
+  bound of 96 cycles keeps 2 more cycles of margin.
 - Forwarding (``pipeline_no_forward``). A return writes ``PASS`` in the cycle
   a first cell of the client reads the state table, and without the forward
   the cell follows the freed context.
@@ -269,25 +281,10 @@ reproduced by switching its rule off.
   the DROP and lets their frame end without ``rel_eof``. A drain that goes
   on to finish the frame reads a cell that was still stored at the DROP.
 
-The models also found these, which the specification does not cover yet.
-
-- The DR-7 bypass must last as long as the drain holds the entry
-  (``pipeline_no_bypass_stalled``). The drain stalls with a returned link
-  entry whenever the output FIFO has no room or a store takes its bank, for
-  any number of cycles. A store that links behind that cell during the stall
-  leaves the held entry stale. The Drain engine section bypasses only the
-  cycle of the write and the cycle after.
-- The A0 window starts later than the Ordering section assumes. There the
-  first passed cell is on ``pass_`` at *r* + 3. In the model it is at *r* + 5
-  at the earliest, because the return is made from the registered count in
-  the cycle after the read and waits while a cell of the client is at I4 or
-  I5. The specified bound is therefore on the safe side by 2 cycles.
-
 Decisions for the specification
 -------------------------------
 
-The models needed these choices, which the specification does not state. The
-models pass with them.
+The models needed these choices, and they pass with them.
 
 - A return waits a cycle behind a command, because both write the state
   table through its one write port. Under A0 the return therefore comes in
@@ -305,8 +302,10 @@ models pass with them.
   stored, dropped by tail drop or discarded under ``FLUSH``. Passed frames do
   not count. The flag is set and cleared at I5, together with the store.
 - A DROP ends a frame being stored at its last stored cell, as a new first
-  cell would, and the rest of that frame is discarded rather than stored into
-  the ``FLUSH`` context.
+  cell would. The rest of that frame is discarded rather than stored into the
+  ``FLUSH`` context, and the frame stays open, with its client in ``FLUSH``,
+  until it closes on ``ing_``. The message model cuts the frame in the step of
+  the DROP, and the design one cycle after the command.
 - After a DROP the drain reads no more cells of the client. Cells read before
   the DROP still leave ``rel_``, and under A1 the client returns only after
   their accepts. The frame that those cells belong to can end on ``rel_``

@@ -65,7 +65,7 @@ show at least 1,000 cells per 1,000 cycles on both (figures
      - ``shift`` holds ``scan_en`` and ``scan_mode`` at 1
    * - parameter
      - ``CONTEXTS``
-     - contexts per slice, 16 planned, 8 to 24 accepted
+     - contexts per slice, 16 in both revisions
 
 Client modes
 ------------
@@ -117,17 +117,20 @@ answered UNKNOWN by the top and does not reach a slice.
 
 Completion is a condition, not an event. The slice evaluates it each cycle for
 each ``DRAIN`` and ``FLUSH`` context from that context's registers. It holds
-when the queue is empty and no frame of the client is open or in flight in the
-slice pipeline. A frame of the client is in flight while one of its cells is at
-I4 or I5. A cell at I3 needs no wait, because the I4 compare covers a state
-write made in its read cycle. When completion holds, the slice writes ``PASS``
-for the client. This is the return point of revision A0. Because it is a level,
+when the queue is empty and no stored, tail-dropped or discarded frame of the
+client is open or in flight in the slice pipeline. A frame of the client is in
+flight while one of its cells is at I4 or I5. A passed frame is never open in
+the context, but each of its cells at I4 holds the return for that cycle. A
+cell at I3 needs no wait, because the I4 compare covers a state write made in
+its read cycle. When completion holds, the slice writes ``PASS`` for the
+client. This is the return point of revision A0. Because it is a level,
 a RELEASE or DROP that finds the queue empty returns the client without waiting
 for a last cell (DR-10), and a queue that empties while a tail-dropped frame of
 the client is still arriving returns when that frame ends (SR-3).
 
 A return and a command both write the state table through its one write
-port, and the return waits one cycle behind a command. The A0 return is
+port, and the return waits one cycle behind a command. Returns that are due
+together are written one a cycle, lowest context first. The A0 return is
 therefore written in the cycle after the last bank read, and a RELEASE of an
 empty queue returns the client in the cycle after the command.
 
@@ -235,7 +238,13 @@ frames in the Interface document. Inside the slice they are kept as follows.
   the others on ``lk_other``. Any cell that opens a new frame then closes
   the open frame in whichever slice holds it (SR-4).
 - A DROP ends a frame that is being stored at its last stored cell, as a new
-  first cell would, and the rest of that frame is discarded.
+  first cell would. The verdict stage sees the DROP's state-table write
+  through its forward registers one cycle after the command, whether or not a
+  cell of the frame is at I4, so a cell admitted in the command's cycle is
+  still stored and becomes the last. The rest of the frame is discarded and
+  counted in no counter. The frame stays open, and its client in ``FLUSH``,
+  until it closes on ``ing_``. A frame already cut at 80 cells is not
+  affected, and its later cells are still counted as cut.
 - The end-of-frame bit and byte count of a context's tail cell stay in its
   context registers until the next cell is linked behind it. A frame closed by
   another frame's cell can still mark its last stored cell as the end of
@@ -547,13 +556,12 @@ into the next link read address. This loop is the slice's critical path.
 - A ``DRAIN`` context that receives cells after its chain was read goes back
   into the drain order.
 
-One item is still open. The store bypass must cover every cycle in which the
-drain holds a returned link entry, not only the write cycle and the one after,
-because the drain can stall for any number of cycles on a full output FIFO or
-on a store that takes its bank. The pipeline model shows the stalled case
-(``pipeline_no_bypass_stalled``). The ``chains`` bench run stores behind a
-tail while the drain waits on a full output FIFO, and into the bank that the
-drain reads.
+A walk that stalls keeps its pointer but not its link entry. A full output
+FIFO holds it before its next link read, and any other stall (a store taking
+its bank, its bank's recycle FIFO above 6 of 8 entries, or the drain hold)
+drops the entry and reads it again later, so a link written during the stall
+comes from the macro or from the bypass above (``pipeline_no_bypass_stalled``,
+bench run ``chains``).
 
 The loop has 1,000 - 30 - 218 - 50 = 702 ps for the selects, the bypass and
 the wire between the link macros, taking the clock-to-output time (218 ps)
@@ -855,9 +863,9 @@ Clocks
 
 The clocks are asynchronous. The only crossings are the request and
 acknowledge phase bits, each through an ``rpb_sync``, the data that those bits
-announce, and the two reset views. The announced data is set before its phase
-bit changes and held until the answer, so it is stable whenever the receiving
-side samples it after the two synchronizer stages. The uncertainty is 30 ps
+announce, and the views of each reset in the other domain. The announced data
+is set before its phase bit changes and held until the answer, so it is stable
+whenever the receiving side samples it after the two synchronizer stages. The uncertainty is 30 ps
 for setup and 8 ps for hold at the slow and fast corners.
 
 - Clock gates are the kit's ICG behind ``rpb_clock_gate``. They sit on each
@@ -1112,10 +1120,7 @@ Size
      -
 
 These are estimates. ``CONTEXTS`` moves the slice size most, at about 80
-flops and their update logic per context. It is planned at 16 and may be set
-from 8 to 24 after the first synthesis to come nearest the slice's planned
-size. The counts measured at the first synthesis, and the value of
-``CONTEXTS`` chosen from them, are given in the runs table.
+flops and their update logic per context.
 
 Revision A1
 -----------
