@@ -29,17 +29,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=modes +seed=2",
-      "+test=limits +seed=3",
-      "+test=ready +seed=4",
-      "+test=chains +seed=5 +pool_starve",
+      "+test=modes +seed=2 +next=limits +next_seed=3",
+      "+test=ready +seed=4 +next=chains +next_seed=5 +pool_starve",
       "+test=resets +seed=6",
       "+test=sweep +seed=7",
       "+test=mcast +seed=8 +reg_phase_ns=6.8 +reg_period_ns=10.013",
       "+test=random +seed=9",
       "+test=random +seed=10 +reg_phase_ns=4.1",
       "+test=contexts +seed=11",
-      "+test=contexts +seed=12 +reg_phase_ns=7.3"
+      "+test=contexts +seed=12 +reg_phase_ns=7.3",
+      "+test=register_reset +seed=13",
+      "+test=drop_in_frame +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

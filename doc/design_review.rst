@@ -8,7 +8,8 @@ review and the SR rows from a second review of the revised architecture. The
 fixes are part of the Specification and the Interface document.
 
 Each row names the bench run (by its ``+test`` and ``+seed`` in
-``design.json``), the Murphi model or the layout run that shows the case, and
+``design.json``, or ``+next`` and ``+next_seed`` for the second test of a
+line), the Murphi model or the layout run that shows the case, and
 an entry marked open has no such run yet.
 
 .. list-table::

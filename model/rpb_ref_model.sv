@@ -172,6 +172,7 @@ package rpb_ref_model;
     int          stored;
     int          cut_open;      // cut cells counted as possible only
     bit          cut;
+    bit          ended;         // stored part ended by a DROP, the rest discarded
     int unsigned first_serial;
     int unsigned last_serial;
 
@@ -187,6 +188,7 @@ package rpb_ref_model;
       stored = 0;
       cut_open = 0;
       cut = 0;
+      ended = 0;
       first_serial = 0;
       last_serial = 0;
     endfunction
@@ -688,7 +690,7 @@ package rpb_ref_model;
       if (frame.verdict != V_PASS && c.passed)
         fail($sformatf("cell %0d of client %03h (edge %0d) left pass_ but its frame was %s",
                        c.serial, client, c.cycle, frame.verdict.name()));
-      if (frame.verdict == V_STORE || frame.verdict == V_OPTIONAL)
+      if ((frame.verdict == V_STORE || frame.verdict == V_OPTIONAL) && !frame.ended)
         store_cell(frame, c);
       if (c.eof)
         close_frame(c.cycle);
@@ -787,7 +789,7 @@ package rpb_ref_model;
       entry.frame = frame.id;
       entry.ctx = frame.ctx;
       entry.flush = ctxs[frame.ctx].dropped;
-      entry.maybe = frame.verdict == V_OPTIONAL || frame.uncertain;
+      entry.maybe = frame.verdict == V_OPTIONAL || frame.uncertain || dropping(frame.client, c.cycle);
       ctxs[frame.ctx].pending++;
       if (!entry.maybe && !entry.flush)
         ctxs[frame.ctx].pending_mandatory++;
@@ -808,6 +810,12 @@ package rpb_ref_model;
         last_of[c.serial] = 1;
         frame.cut = 1;
       end
+    endfunction
+
+    // An OK DROP of the client whose window holds t may have ended its frame already
+    function bit dropping(int client, longint t);
+      return cmd_active && !cmd_applied && !cmd.lost && cmd.op == OP_DROP && cmd.status == ST_OK &&
+             cmd.client == client && t >= cmd.req_cycle;
     endfunction
 
     function void close_frame(longint t);
@@ -1173,6 +1181,14 @@ package rpb_ref_model;
               queue_of[client].delete(i);
               ctxs[c].pending--;
               flush_unsent(c, entry.maybe);
+            end
+          end
+          if (cur_frame >= 0) begin
+            frame_rec frame = frames[cur_frame];
+            if (frame.client == client && !frame.cut && (frame.verdict == V_STORE || frame.verdict == V_OPTIONAL)) begin
+              frame.ended = 1;
+              if (frame.stored > 0)
+                last_of[frame.last_serial] = 1;
             end
           end
           if (empty && !frame_open(client) && !passing(client))

@@ -45,7 +45,9 @@ module rpb_tb;
 
   // SETTINGS
   string test_name;
+  string next_test;
   int unsigned seed;
+  int unsigned next_seed;
   string inject;
   bit trace;
   bit reset_edge_start;
@@ -136,6 +138,7 @@ module rpb_tb;
   // BENCH STATE
   rpb_model model;
   int errors;
+  int model_errors;
   longint unsigned rng;
   longint cycle;
   longint judge_from;
@@ -167,6 +170,13 @@ module rpb_tb;
   int latency_max;
   int passed_cells;
   bit pass_injected;
+
+  realtime test_start;
+  longint cycle_base;
+  int cell_base;
+  int passed_base;
+  longint transfer_base;
+  int command_base;
 
   logic [31:0] last_result;
   bit result_known;
@@ -256,8 +266,12 @@ module rpb_tb;
       reg_phase = 2.35;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("next=%s", next_test))
+      next_test = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("next_seed=%d", next_seed))
+      next_seed = seed + 1;
     if (!$value$plusargs("inject=%s", inject))
       inject = "";
     if (!$value$plusargs("length=%d", random_length))
@@ -876,15 +890,21 @@ module rpb_tb;
     end
   endtask
 
-  function automatic void report();
+  function automatic void summary();
     if (events.size() > 0)
-      bench_fail($sformatf("%0d events left unjudged at the end of the run", events.size()));
+      bench_fail($sformatf("%0d events left unjudged at the end of test %s", events.size(), test_name));
     $display("RUN test=%s seed=%0d cycles=%0d cells=%0d passed=%0d stored=%0d released=%0d commands=%0d",
-             test_name, seed, cycle, cells.size() - 1, passed_cells, model.cells_stored, transfers, cmds.size());
-    if (errors + model.errors == 0) begin
+             test_name, seed, cycle - cycle_base, cells.size() - 1 - cell_base, passed_cells - passed_base,
+             model.cells_stored, transfers - transfer_base, cmds.size() - command_base);
+  endfunction
+
+  function automatic void report();
+    summary();
+    model_errors += model.errors;
+    if (errors + model_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("errors: bench %0d, model %0d", errors, model.errors);
+      $display("errors: bench %0d, model %0d", errors, model_errors);
       $display("BENCH FAIL");
     end
   endfunction
@@ -2287,24 +2307,342 @@ module rpb_tb;
     finish_run(8'hff);
   endtask
 
+  // REGISTER-PORT RESET ALONE
+  // RESULT is 0 after either reset. The reset falls at the given offset after
+  // a rising edge of reg_clk and stays low for exactly the given time.
+  task automatic register_reset_pulse(input real offset, input real length);
+    @(posedge reg_clk);
+    #(offset);
+    reg_rst_n = 1'b0;
+    last_result = 32'h0;
+    result_known = 1;
+    #(length);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_result(input string what);
+    logic [31:0] value;
+    cfg_read(ADDR_RESULT, value);
+    if (value !== last_result)
+      bench_fail($sformatf("RESULT reads %08h %s, expected %08h", value, what, last_result));
+  endtask
+
+  task automatic test_register_reset();
+    logic [1:0] status;
+    logic [15:0] data;
+    logic [11:0] passing = client_id(0, 21);
+    logic [11:0] held = client_id(0, 22);
+    real lengths [4] = '{42.0, 49.0, 52.0, 200.0};
+    real offsets [3] = '{1.1, 4.6, 8.3};
+    logic [31:0] held_result;
+    logic [31:0] counter_result;
+    realtime start;
+    int span;
+    startup();
+    issue(OP_HOLD, held, 16'd2047, ST_OK);
+    query(held, data);
+    held_result = {data, 16'h0};
+    if (data[1:0] !== HOLD)
+      bench_fail($sformatf("QUERY of held client %03h answers %04h", held, data));
+
+    // idle port, after a refused RELEASE and after a QUERY of a held client
+    foreach (lengths[i]) begin
+      foreach (offsets[j]) begin
+        issue(OP_RELEASE, passing, 16'h1357, ST_REFUSED);
+        if (last_result !== 32'h0000_0001)
+          bench_fail($sformatf("refused RELEASE acknowledged with %08h", last_result));
+        register_reset_pulse(offsets[j], lengths[i]);
+        expect_result($sformatf("after a register-port reset of %0.0f ns that followed a refused RELEASE", lengths[i]));
+        query(held, data);
+        if (last_result !== held_result)
+          bench_fail($sformatf("QUERY of client %03h acknowledged with %08h, expected %08h", held, last_result, held_result));
+        register_reset_pulse(offsets[j], lengths[i]);
+        expect_result($sformatf("after a register-port reset of %0.0f ns that followed a QUERY", lengths[i]));
+      end
+    end
+
+    // reset across a command waiting for its slice
+    @(negedge reg_clk);
+    start = $realtime;
+    command(OP_QUERY, held, 16'h0, status, data, 1'b1);
+    span = int'(($realtime - start) / core_period) + 20;
+    counter_result = {16'(contexts - 1), 16'h0};
+    for (int delay = 0; delay < span; delay++) begin
+      bit by_query = delay % 2 == 0;
+      logic [31:0] cut_result = by_query ? held_result : counter_result;
+      logic [31:0] value;
+      issue(OP_RELEASE, passing, 16'h1357, ST_REFUSED);
+      @(negedge reg_clk);
+      fork
+        if (by_query)
+          command(OP_QUERY, held, 16'h0, status, data, 1'b1);
+        else
+          command(OP_COUNTER, held, 16'd6, status, data, 1'b1);
+        begin
+          #(delay * core_period + 0.3);
+          reg_rst_n = 1'b0;
+          #(lengths[delay % 3]);
+          reg_rst_n = 1'b1;
+        end
+      join
+      last_result = 32'h0;
+      result_known = 1;
+      cfg_read(ADDR_RESULT, value);
+      if (value === cut_result)
+        bench_fail($sformatf("RESULT reads %08h, the answer of the command cut by a register-port reset %0d ns after its request",
+                             value, delay));
+      else if (value !== 32'h0)
+        bench_fail($sformatf("RESULT reads %08h after a register-port reset %0d ns into a command, expected 00000000",
+                             value, delay));
+
+      // the next command answers for itself
+      if (by_query)
+        command(OP_COUNTER, held, 16'd6, status, data);
+      else
+        query(held, data);
+      if (last_result !== (by_query ? counter_result : held_result))
+        bench_fail($sformatf("%s after a register-port reset cut a %s is acknowledged with %08h, expected %08h",
+                             by_query ? "COUNTER 6" : "QUERY", by_query ? "QUERY" : "COUNTER 6", last_result,
+                             by_query ? counter_result : held_result));
+      expect_result("after the next command");
+    end
+
+    issue(OP_RELEASE, held, 16'h2468, ST_OK);
+    finish_run(8'b0000_0001);
+  endtask
+
+  // DROP DURING AN ARRIVING STORED FRAME
+  // A DROP ends the frame at its last stored cell and the rest of the frame is
+  // discarded. The DROP takes effect between the rise of cfg_req and the edge
+  // that raises cfg_ack, so the stored part is bounded by the cells sampled
+  // before each of them.
+  task automatic drop_frame_case(input logic [11:0] client, input int length, input int gap, input bit late_eof,
+                                 input int drop_at, input bit release_first);
+    int slice = client[11:9];
+    int first;
+    int last;
+    int released;
+    int stored_min;
+    int stored_max;
+    int command_index;
+    longint request;
+    longint ack;
+    bit emptied;
+    int reads;
+    logic [1:0] status;
+    logic [15:0] data;
+    logic [15:0] flushed_before;
+    logic [15:0] cut_before;
+    logic [15:0] free_before;
+    logic [15:0] contexts_before;
+    logic [15:0] flushed_after;
+    logic [15:0] cut_after;
+    logic [15:0] value;
+    set_ready(READY_HIGH);
+    read_counter(slice, 7, flushed_before);
+    read_counter(slice, 2, cut_before);
+    read_counter(slice, 5, free_before);
+    read_counter(slice, 6, contexts_before);
+    issue(OP_HOLD, client, 16'd2047, ST_OK);
+    first = cells.size();
+    for (int i = 0; i < length; i++) begin
+      add_cell(client, i == 0, !late_eof && i == length - 1, 0, i == length - 1 ? 9 : 32);
+      idle(gap);
+    end
+    if (late_eof)
+      add_cell(client, 0, 1, 0, 5);
+    last = first + length + late_eof - 1;
+
+    // released while the frame is stored
+    if (release_first) begin
+      while (cells.size() - first < 4)
+        @(posedge clk);
+      issue(OP_RELEASE, client, 16'(16'h7a00 + drop_at), ST_OK);
+    end
+
+    // DROP once drop_at cells are sampled
+    while (cells.size() - first < drop_at)
+      @(posedge clk);
+    @(posedge clk);
+    #(core_period * 0.2);
+    command(OP_DROP, client, 16'h0, status, data, 1'b1);
+    command_index = cmds.size() - 1;
+    request = cmds[command_index].req_cycle;
+    ack = cmds[command_index].ack_cycle;
+    if (status !== ST_OK)
+      bench_fail($sformatf("DROP of client %03h in a stored frame answered %0d", client, status));
+    stored_min = 0;
+    stored_max = 0;
+    for (int i = first; i < first + length && i < cells.size(); i++) begin
+      if (cells[i].cycle < request)
+        stored_min++;
+      if (cells[i].cycle < ack)
+        stored_max++;
+    end
+
+    // no cell left allocated while the discarded part arrives
+    // The freeing has no stated bound, but no other context of the slice is
+    // released or dropped, so the drain engine turns to this one at once and
+    // frees a cell a cycle.
+    emptied = 0;
+    reads = 0;
+    while (!emptied && cells.size() <= last) begin
+      read_counter(slice, 5, value);
+      emptied = value == free_before;
+      reads++;
+    end
+    if (reads == 0)
+      bench_fail($sformatf("the frame of client %03h ended before counter 5 could be read after its DROP", client));
+    else if (!emptied)
+      bench_fail($sformatf("slice %0d kept cells allocated until the dropped frame of client %03h ended (%0d free, %0d before)",
+                           slice, client, value, free_before));
+
+    // still in FLUSH while the frame is open
+    if (late_eof) begin
+      expect_mode(client, FLUSH);
+      if (cells.size() > last)
+        bench_fail($sformatf("the frame of client %03h ended before its mode was read after the DROP", client));
+    end
+
+    // after the frame has ended on ing_
+    wait_plan();
+    wait_quiet(32);
+    wait_pass(client);
+    released = 0;
+    foreach (rels[i]) begin
+      int unsigned serial = rels[i].data[31:0];
+      if (serial >= first && serial <= last) begin
+        released++;
+        if (cells[serial].cycle >= ack)
+          bench_fail($sformatf("cell %0d of client %03h, sampled at edge %0d after the DROP, left rel_", serial, client,
+                               cells[serial].cycle));
+      end
+    end
+    read_counter(slice, 7, flushed_after);
+    read_counter(slice, 2, cut_after);
+    $display("NOTE DROP of client %03h at cell %0d: %0d to %0d cells stored before it, %0d released, counter 7 grew by %0d",
+             client, drop_at, stored_min, stored_max, released, 16'(flushed_after - flushed_before));
+    if (int'(16'(flushed_after - flushed_before)) + released < stored_min ||
+        int'(16'(flushed_after - flushed_before)) + released > stored_max)
+      bench_fail($sformatf("counter 7 of slice %0d grew by %0d and %0d cells left rel_ for client %03h, while %0d to %0d were stored before its DROP",
+                           slice, 16'(flushed_after - flushed_before), released, client, stored_min, stored_max));
+    if (cut_after !== cut_before)
+      bench_fail($sformatf("counter 2 of slice %0d grew by %0d over a frame of client %03h cut short by a DROP",
+                           slice, 16'(cut_after - cut_before), client));
+    expect_counter(slice, 5, free_before);
+    expect_counter(slice, 6, contexts_before);
+
+    // the next frame passes
+    first = cells.size();
+    frame(client, 2);
+    wait_plan();
+    wait_cycles(PASS_LATENCY + 4);
+    for (int i = first; i < cells.size(); i++) begin
+      if (!cells[i].passed)
+        bench_fail($sformatf("cell %0d of client %03h did not pass after its dropped frame ended", i, client));
+    end
+  endtask
+
+  task automatic test_drop_in_frame();
+    startup();
+    for (int at = 17; at <= 21; at++) begin
+      drop_frame_case(client_id(0, 30 + at), 40, 9, 0, at, 0);
+      drop_frame_case(client_id(at % 2 == 0 ? 0 : 6, 60 + at), 40, 9, 0, at, 1);
+    end
+    for (int at = 13; at <= 26; at++)
+      drop_frame_case(client_id(at % 3 == 0 ? 4 : 0, 90 + at), 300, 2, 1, at, 0);
+    finish_run(8'b0101_0001);
+  endtask
+
   // WATCHDOG
+  // The limit holds for each test of the run, counted from its start. It is
+  // checked every microsecond, because a gate-level run starts the bench's
+  // variables at random values, test_start included.
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
       limit_us = 100.0;
-    #(limit_us * 1000.0);
-    bench_fail($sformatf("watchdog: run %s not finished after %0.0f us", test_name, limit_us));
+    do
+      #1000.0;
+    while ($realtime < test_start + limit_us * 1000.0);
+    bench_fail($sformatf("watchdog: test %s not finished after %0.0f us", test_name, limit_us));
     report();
     $finish;
   end
+
+  function automatic void make_model();
+    model = new(inject);
+    model.trace = trace;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "modes": test_modes();
+      "limits": test_limits();
+      "ready": test_ready();
+      "chains": test_chains();
+      "resets": test_resets();
+      "sweep": test_sweep();
+      "random": test_random(random_length);
+      "contexts": test_contexts();
+      "register_reset": test_register_reset();
+      "drop_in_frame": test_drop_in_frame();
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // SECOND TEST OF A RUN
+  // It starts from both resets, as at power-up, at a multiple of the register
+  // clock period, so that both clocks keep the phases that they have at time
+  // zero. The random numbers restart from its own seed a quarter cycle later,
+  // because at time zero the core-side block draws none. The stimulus is then
+  // that of the test in a run of its own.
+  task automatic next_test_start();
+    realtime start = ($floor($realtime / reg_period) + 1.0) * reg_period;
+    summary();
+    model_errors += model.errors;
+    #(start - $realtime);
+    test_name = next_test;
+    test_start = start;
+    cycle_base = longint'($rtoi(start / core_period));
+    cell_base = cells.size() - 1;
+    passed_base = passed_cells;
+    transfer_base = transfers;
+    command_base = cmds.size();
+    make_model();
+    reg_rst_n = 1'b0;
+    core_reset_on();
+    #(core_period / 4.0);
+    seed = next_seed;
+    rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+    fork
+      begin
+        #(reset_length() - core_period / 4.0);
+        @(negedge clk);
+        core_reset_off();
+      end
+      begin
+        #(reset_length() - core_period / 4.0);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
 
   // MAIN
   initial begin
     load_settings();
     rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
-    model = new(inject);
-    model.trace = trace;
+    make_model();
     errors = 0;
+    model_errors = 0;
+    test_start = 0;
+    cycle_base = 0;
+    cell_base = 0;
+    passed_base = 0;
+    transfer_base = 0;
+    command_base = 0;
     cycle = 0;
     judge_from = 2;
     burst_until = 0;
@@ -2387,18 +2725,11 @@ module rpb_tb;
       end
     join
 
-    case (test_name)
-      "workload": test_workload();
-      "modes": test_modes();
-      "limits": test_limits();
-      "ready": test_ready();
-      "chains": test_chains();
-      "resets": test_resets();
-      "sweep": test_sweep();
-      "random": test_random(random_length);
-      "contexts": test_contexts();
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if (next_test != "") begin
+      next_test_start();
+      run_test(next_test);
+    end
     report();
     $finish;
   end

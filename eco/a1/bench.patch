@@ -8,7 +8,7 @@
    localparam logic [3:0] OP_QUERY = 4'd5;
    localparam logic [3:0] OP_COUNTER = 4'd6;
  
-@@ -199,6 +200,7 @@
+@@ -201,6 +202,7 @@
      bit    trace;
      string inject;
      bit    injected;
@@ -16,7 +16,7 @@
  
      // CLIENT STATE
      mode_e  mode [CLIENTS];
-@@ -228,6 +230,10 @@
+@@ -230,6 +232,10 @@
      longint reset_e1 [$];
      longint reset_r1 [$];
  
@@ -27,7 +27,7 @@
      // COMMAND IN PROGRESS
      bit       cmd_active;
      bit       cmd_applied;
-@@ -244,6 +250,7 @@
+@@ -246,6 +252,7 @@
      int overtake_max;
      int overtake_checked;
      int overtake_seen;
@@ -35,7 +35,7 @@
      int cells_stored;
  
      function new(string inject);
-@@ -255,7 +262,9 @@
+@@ -257,7 +264,9 @@
        overtake_max = 0;
        overtake_checked = 0;
        overtake_seen = 0;
@@ -45,7 +45,7 @@
        cmd_active = 0;
        cmd_applied = 0;
        cmd_after_reset = 0;
-@@ -280,6 +289,8 @@
+@@ -282,6 +291,8 @@
        ctxs.delete();
        frames.delete();
        cur_frame = -1;
@@ -54,7 +54,7 @@
        for (int s = 0; s < SLICES; s++) begin
          for (int k = 0; k < 4; k++) begin
            count_lo[s][k] = 0;
-@@ -378,6 +389,40 @@
+@@ -380,6 +391,40 @@
        return 0;
      endfunction
  
@@ -95,7 +95,7 @@
      function bit must_return(int client, longint t);
        int c = ctx_of[client];
        if (mode[client] != DRAIN || c < 0)
-@@ -574,7 +619,7 @@
+@@ -576,7 +621,7 @@
        end
      endfunction
  
@@ -104,7 +104,7 @@
        choice_t choice;
        int c = ctx_of[client];
        int lo;
-@@ -592,12 +637,14 @@
+@@ -594,12 +639,14 @@
              fail($sformatf("cell of client %03h whose hold is not known to have been made", client));
            ctx_count(c, lo, hi);
            tail(slice_of(client), ctxs[c].quota, lo, hi, t, choice);
@@ -119,7 +119,7 @@
          end
          FLUSH: begin
            choice.may_pass = !frame_open(client);
-@@ -609,7 +656,7 @@
+@@ -611,7 +658,7 @@
      endfunction
  
      // first-cell decision once the command is made
@@ -128,7 +128,7 @@
        choice_t choice;
        int c = ctx_of[client];
        choice.may_pass = 0;
-@@ -620,6 +667,7 @@
+@@ -622,6 +669,7 @@
          OP_HOLD: begin
            choice.may_hold = 1;
            tail(slice_of(client), int'(cmd.arg[10:0]), 0, 0, t, choice);
@@ -136,7 +136,7 @@
          end
          OP_RELEASE: begin
            if (c >= 0) begin
-@@ -633,6 +681,7 @@
+@@ -635,6 +683,7 @@
                ctx_count(c, lo, hi);
                tail(slice_of(client), ctxs[c].quota, 0, hi, t, choice);
              end
@@ -144,7 +144,7 @@
            end
          end
          OP_DROP: begin
-@@ -705,11 +754,11 @@
+@@ -707,11 +756,11 @@
        frame.first_serial = c.serial;
        frames.push_back(frame);
        cur_frame = frame.id;
@@ -158,7 +158,7 @@
        if (c.passed) begin
          // Apply an OK release or drop first, because it found the client still held.
          if (have_new && new_way.may_pass && cmd.op != OP_HOLD) begin
-@@ -725,7 +774,9 @@
+@@ -727,7 +776,9 @@
                           client, c.serial, c.cycle, mode[client].name()));
            frame.verdict = V_PASS;
          end
@@ -169,7 +169,7 @@
            do_return(client, c.cycle, 1, c.ready_lows);
          if (trace && c.client >= 0)
            $display("TRACE frame client %03h from cell %0d edge %0d passed", client, c.serial, c.cycle);
-@@ -738,7 +789,7 @@
+@@ -740,7 +791,7 @@
            old_way = either(old_way, new_way);
        end else if (have_new && new_way.may_hold) begin
          apply_command(c.cycle);
@@ -178,7 +178,7 @@
        end else begin
          fail($sformatf("frame of client %03h from cell %0d (edge %0d) did not leave pass_ although the client is in %s",
                         client, c.serial, c.cycle, mode[client].name()));
-@@ -976,7 +1027,12 @@
+@@ -984,7 +1035,12 @@
        if (overtake_serial[client] == serial) begin
          longint lead = r.cycle - overtake_edge[client];
          overtake_serial[client] = 0;
@@ -192,7 +192,7 @@
            overtake_checked++;
            if (lead > overtake_max)
              overtake_max = int'(lead);
-@@ -990,7 +1046,7 @@
+@@ -998,7 +1054,7 @@
      // COMMANDS
      function bit could_pass(int client, longint t);
        settle(client, t);
@@ -201,7 +201,7 @@
      endfunction
  
      function int status_allowed(longint t);
-@@ -1009,7 +1065,7 @@
+@@ -1017,7 +1073,7 @@
        busy_possible = sweep >= 0 && from < sweep + SWEEP_CYCLES + SWEEP_SLACK;
        normal_possible = sweep < 0 || cmd.ack_cycle > sweep + SWEEP_CYCLES;
        known = cmd.op == OP_HOLD || cmd.op == OP_RELEASE || cmd.op == OP_DROP ||
@@ -210,7 +210,7 @@
        if (busy_possible)
          mask |= 1 << ST_BUSY;
        if (!known && (busy_possible || normal_possible))
-@@ -1034,7 +1090,7 @@
+@@ -1042,7 +1098,7 @@
          OP_DROP: begin
            if (mode[client] == HOLD || mode[client] == DRAIN)
              mask |= 1 << ST_OK;
@@ -219,7 +219,7 @@
              mask |= 1 << ST_REFUSED;
          end
          default: mask |= 1 << ST_OK;
-@@ -1049,11 +1105,12 @@
+@@ -1057,11 +1113,12 @@
        if (cmd.op == OP_QUERY) begin
          settle(client, t);
          query_modes |= 1 << mode[client];
@@ -234,7 +234,7 @@
            query_open |= 3;
          else if (frame_open(client))
            query_open |= 2;
-@@ -1118,7 +1175,7 @@
+@@ -1126,7 +1183,7 @@
        if (!(cmd.status == ST_OK && cmd.op == OP_DROP))
          settle(client, t);
        c = ctx_of[client];
@@ -243,7 +243,7 @@
          if (ctxs[c].maybe) begin
            if (cmd.status == ST_REFUSED && cmd.op != OP_HOLD) begin
              cancel_context(client);
-@@ -1178,6 +1235,10 @@
+@@ -1194,6 +1251,10 @@
            if (empty && !frame_open(client) && !passing(client))
              do_return(client, t, 0, 0);
          end
@@ -254,7 +254,7 @@
          default: ;
        endcase
      endfunction
-@@ -1218,6 +1279,8 @@
+@@ -1234,6 +1295,8 @@
  
      function void finish_lost(longint t);
        int client = cmd.client;
@@ -270,18 +270,18 @@
    // SETTINGS
    string test_name;
 +  bit rev_a0;
+   string next_test;
    int unsigned seed;
-   string inject;
-   bit trace;
-@@ -166,6 +167,7 @@
+   int unsigned next_seed;
+@@ -169,6 +170,7 @@
    int latency_min;
    int latency_max;
    int passed_cells;
 +  int overtaking_cells;
    bit pass_injected;
  
-   logic [31:0] last_result;
-@@ -264,6 +266,7 @@
+   realtime test_start;
+@@ -278,6 +280,7 @@
        random_length = 12000;
      trace = $test$plusargs("trace");
      reset_edge_start = $test$plusargs("reset_edge_start");
@@ -289,7 +289,7 @@
    endfunction
  
    // CLOCKS
-@@ -673,6 +676,11 @@
+@@ -687,6 +690,11 @@
      expect_command(op, client, arg, expected, data);
    endtask
  
@@ -301,7 +301,7 @@
    task automatic query(input logic [11:0] client, output logic [15:0] data);
      expect_command(OP_QUERY, client, 16'h0, ST_OK, data);
    endtask
-@@ -817,6 +825,50 @@
+@@ -831,6 +839,50 @@
      end
    endfunction
  
@@ -352,7 +352,7 @@
    // RETURN AGAINST A STREAM OF FIRST CELLS
    // One-cell frames of the client keep arriving every few cycles while a
    // RELEASE or DROP empties its context, so the return meets a first cell at
-@@ -1059,7 +1111,7 @@
+@@ -1079,7 +1131,7 @@
      // every command in PASS
      for (int op = 0; op < 16; op++) begin
        if (op != OP_HOLD && op != OP_RELEASE && op != OP_DROP && op != OP_QUERY && op != OP_COUNTER)
@@ -361,7 +361,7 @@
      end
      expect_mode(probe, PASS);
      issue(OP_COUNTER, probe, 16'hfff8 | 16'd6, ST_OK);
-@@ -1069,7 +1121,7 @@
+@@ -1089,7 +1141,7 @@
  
      // every command in HOLD
      foreach (odd_ops[i])
@@ -370,7 +370,7 @@
      expect_mode(probe, HOLD);
      issue(OP_HOLD, probe, 16'd10, ST_REFUSED);
      frame(probe, 2);
-@@ -1080,7 +1132,7 @@
+@@ -1100,7 +1152,7 @@
      // DRAIN kept by an open frame
      issue(OP_RELEASE, probe, 16'ha0a0, ST_OK);
      for (int i = 0; i < 3; i++)
@@ -379,7 +379,7 @@
      expect_mode(probe, DRAIN);
      issue(OP_HOLD, probe, 16'd10, ST_REFUSED);
      issue(OP_RELEASE, probe, 16'h0b0b, ST_REFUSED);
-@@ -1091,7 +1143,7 @@
+@@ -1111,7 +1163,7 @@
  
      // FLUSH kept by the same frame
      for (int i = 0; i < 2; i++)
@@ -388,7 +388,7 @@
      expect_mode(probe, FLUSH);
      issue(OP_HOLD, probe, 16'd10, ST_REFUSED);
      issue(OP_RELEASE, probe, 16'h0c0c, ST_REFUSED);
-@@ -1359,6 +1411,9 @@
+@@ -1379,6 +1431,9 @@
      logic [11:0] parked = client_id(1, 150);
      logic [11:0] reheld = client_id(3, 151);
      logic [11:0] draining [4];
@@ -398,7 +398,7 @@
      startup();
  
      // overtaking window
-@@ -1379,11 +1434,21 @@
+@@ -1399,11 +1454,21 @@
      for (int s = 0; s < SLICES; s++)
        issue(OP_RELEASE, client_id(s, 41 + s), 16'(16'h4100 + s), ST_OK);
      set_ready(READY_HIGH);
@@ -420,7 +420,7 @@
      for (int i = 0; i < 4; i++) begin
        draining[i] = client_id(2 * i, 222);
        issue(OP_HOLD, draining[i], 16'd2047, ST_OK);
-@@ -1411,8 +1476,13 @@
+@@ -1431,8 +1496,13 @@
      wait_cycles(400);
      set_ready(READY_HIGH);
      wait_quiet();
@@ -434,7 +434,7 @@
      issue(OP_HOLD, parked, 16'd2047, ST_OK);
      frame(parked, 1);
      frame(parked, 1);
-@@ -1428,6 +1498,9 @@
+@@ -1448,6 +1518,9 @@
      frame(parked, 2);
      wait_plan();
      wait_quiet();
@@ -444,7 +444,7 @@
  
      // late accept after a new hold
      issue(OP_HOLD, reheld, 16'd2047, ST_OK);
-@@ -1456,6 +1529,8 @@
+@@ -1476,6 +1549,8 @@
        issue(OP_RELEASE, reheld, 16'h0b0b, ST_OK);
      end else begin
        $display("NOTE client %03h still in mode %0d after its cells were read; late-accept case not reached", reheld, data[1:0]);
@@ -453,7 +453,7 @@
        set_ready(READY_HIGH);
      end
  
-@@ -1466,8 +1541,65 @@
+@@ -1486,8 +1561,65 @@
        drop_after_read(client_id(5, 62), delay);
  
      finish_run(8'b0010_1010);
@@ -521,7 +521,7 @@
    endtask
  
    // DROP DURING A DRAIN
-@@ -2102,6 +2234,8 @@
+@@ -2122,6 +2254,8 @@
          command(OP_QUERY, who, 16'h0, status, data);
        else if (pick < 20)
          command(OP_COUNTER, who, 16'(below(8)), status, data);
@@ -530,7 +530,7 @@
        else if (seen == PASS && pick < 55)
          command(OP_HOLD, who, chance(70) ? 16'd2047 : 16'(below(300)), status, data);
        else if (seen == HOLD && pick < 80)
-@@ -2287,6 +2421,145 @@
+@@ -2307,6 +2441,145 @@
      finish_run(8'hff);
    endtask
  
@@ -673,18 +673,26 @@
 +    finish_run(8'b0111_1100);
 +  endtask
 +
-   // WATCHDOG
-   initial begin
-     real limit_us;
-@@ -2304,6 +2577,7 @@
-     rng = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+   // REGISTER-PORT RESET ALONE
+   // RESULT is 0 after either reset. The reset falls at the given offset after
+   // a rising edge of reg_clk and stays low for exactly the given time.
+@@ -2573,6 +2846,7 @@
+   function automatic void make_model();
      model = new(inject);
      model.trace = trace;
 +    model.a1 = !rev_a0;
-     errors = 0;
-     cycle = 0;
-     judge_from = 2;
-@@ -2318,6 +2592,7 @@
+   endfunction
+ 
+   task automatic run_test(input string name);
+@@ -2586,6 +2860,7 @@
+       "sweep": test_sweep();
+       "random": test_random(random_length);
+       "contexts": test_contexts();
++      "mcast": test_mcast();
+       "register_reset": test_register_reset();
+       "drop_in_frame": test_drop_in_frame();
+       default: bench_fail($sformatf("unknown test %s", name));
+@@ -2656,6 +2931,7 @@
      latency_min = 1000;
      latency_max = 0;
      passed_cells = 0;
@@ -692,11 +700,3 @@
      pass_injected = 0;
      last_result = 32'h0;
      result_known = 1;
-@@ -2397,6 +2672,7 @@
-       "sweep": test_sweep();
-       "random": test_random(random_length);
-       "contexts": test_contexts();
-+      "mcast": test_mcast();
-       default: bench_fail($sformatf("unknown test %s", test_name));
-     endcase
-     report();
