@@ -9,7 +9,7 @@ them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
 ``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
-``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst`` and ``pass9_top.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
+``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst``, ``pass9_top.rst`` and ``pass7_slice.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
 reports with estimated wires, except p4 r3, which is read at the final stage with the flow's
@@ -541,3 +541,19 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 0 on the incremental global route
      - stopped on DRT-1231, then 15,711 violations at 10% of the retry's first iteration
      - 1,216 cells added, 430 resized or moved, 3,160 nets routed again, untouched wires kept; the stage now routes from the guides (4846486); record ``pass9_top.rst``
+   * - top p9 r4 ECO, second run
+     - ECO stage, routed (GDS)
+     - not read
+     - not read
+     - not read
+     - 0 on the incremental global route
+     - 0 after 8 iterations
+     - every signal wire taken off and routed from the guides (4846486); its timing was not read; record ``pass9_top.rst``
+   * - slice p7 r1
+     - GDS, two ECO rounds
+     - -27.8 (sign-off; -112.3 routed before the rounds, flow extraction)
+     - -365.3
+     - -47.9 (FF), -19.2 (SS)
+     - 0
+     - 7 router markers (4 shorts)
+     - first layout of the mended verdict (1fde6da), p6 r2's flow unchanged; port skew 71.7 ps, 1 slew pin; SIGNOFF FAIL on routing, lvs, slack, clocks, electrical, 18 checks pass; record ``pass7_slice.rst``

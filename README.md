@@ -8,69 +8,60 @@ straight through in 7 cycles. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as one top level (`adularia_rpb`) and eight copies of one
 hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
-![Signed-off slice: run p6 r2 after its ECO rounds](runs/pass6/rpb_slice_p6r2_eco_signed_off.png)
+![Slice run p7 r1 after its two ECO rounds, the first layout of the current slice RTL](runs/pass7/rpb_slice_p7r1_eco.png)
 
-![Routed top of the ninth pass against the signed-off slice, run p9 r3](runs/pass9/adularia_rpb_p9r3_final.png)
+![Signed-off slice of the RTL before the verdict mend: run p6 r2 after its ECO rounds](runs/pass6/rpb_slice_p6r2_eco_signed_off.png)
 
-The slice is **signed off** (`SIGNOFF PASS rpb_slice`, recorded in
-`runs/signoff.csv`). The top, and so the design, is **not signed off**.
-Revision A0 is in its sixth pass at the slice and its ninth at the top.
-The RTL froze at commit ce332c4 (`runs/rtl_freeze.rst`) and has had four
-changes since, all in the top, each with its report in the commit: the
-synthesis script keeps the ingress's and the pass bus's stage 3 valid
-registers apart (a3c3daa), the core reset is loaded into one distribution
-register for each region in the same cycle (f861e38), the I4 write data
-register has one copy for each slice column (f61ba3e), and so has the
-accept context register (7c821f4). A fifth, a drain merge ahead of one
-register (813c388), was measured worse on timing and routing and reverted
-(2605542). Slice outline 147.2 x 225.2 um, top outline
-956.1 x 490.3 um, both within the outline goals of the locked limits
-(33,710 and 476,770 um2).
+The design is **not signed off**. Three RTL mends were made after the last
+layouts, so every database has to be built again:
 
-- Slice: run p6 r2 with its two-round timing ECO is the delivered and
-  signed-off slice (`runs/pass6_slice.rst`). The tree is built and balanced
-  with wire values measured against sign-off's extraction, with 20 um leaf
-  clusters. The ECO's first round repairs on sign-off's extraction of the
-  routed slice; its touch-up round (d5414de) reads the first round's own
-  extraction, gives a slow clock leaf a copy of its driver instead of a
-  buffer in series, gives the two earliest port registers a clock buffer and
-  mends hold beside the endpoints. The whole `signoff run` of that layout
-  says `SIGNOFF PASS rpb_slice: 28 passed`, with setup +5.2 ps, hold
-  +11.8 ps, port skew 45.5 ps, clock slew 52.7 ps at TT, static drop 0.59%
-  VDD and 0.62% VSS, and 82.17 mW.
-- Top: routed against the signed-off slice in run p9 r3 (`runs/pass9_top.rst`),
-  the first routed top since p4 r3. It takes pass 8's tree database (p8 r3:
-  drain channel registers in bands at their slice pins' heights, channel
-  bus stages in bit bands, command unit and lookup launch in the row
-  channel, -18.5 ps setup at the tree stage) to a global route with ten
-  extra iterations, which leaves 29 of overflow, all in gcells of capacity
-  4 on M6 over the slices, where the router halves M6 above the slice's M5
-  obstruction shapes; its wires read -252.1 ps setup at SS and +1.8 ps
-  hold. With overflow left, the repair after global routing reroutes every
-  changed net through the router's whole-grid maze rounds and did not end
-  in 70 minutes (p9 r1, p9 r2), so it is skipped and the repair runs on the
-  routed database instead (`flow-top-eco`, `flow/scripts/top_eco.tcl`).
-  Detailed routing took 1 h 06 min at 14 threads and ended with no
-  violation (2,697 mm of wire). The routed top reads setup -274.0 ps at SS
-  (on the command and lookup buses into the south slices) and hold
-  -26.5 ps with the flow's extraction, before the ECO stage.
-- Revision A1: the RTL and bench patches (`eco/a1/`), the A1 bench (passes on
-  both levels and shows zero overtaking), the A1 sign-off configurations with
-  their `[frozen]` tables and the metal-only ECO scripts of both levels are
-  in. The slice's first A1 build (a1 r1, `runs/a1_slice.rst`) is routed
-  and was signed off whole: `SIGNOFF FAIL`, with the new return term at
-  -576.8 ps setup, 404 pins over the slew limit, six router markers, and
-  the rtl check showing the queue registers of eight contexts changed,
-  because the changed term reached those contexts' clock gate enables. The
-  ECO script now keeps every enable at its A0 value and stops where a gate
-  is shared (FLW-1124), so A1 is not rebuilt until the change point is
-  redesigned. No top A1 database exists. The hand-off views build with
-  `make handoff-a0` (A1: `make handoff-a1`, once the A1 databases exist).
+- Slice verdict (1fde6da): a DROP of a client whose frame is being stored
+  ends the frame at its last stored cell, and the rest of the frame is
+  discarded and counted in no counter. Before, the rest was stored into the
+  `FLUSH` context and counted in counter 7, and in counter 2 past 80 cells.
+- Register port (2eb75db): each half sees the other domain's reset through
+  one clock-synchronized view (`core_ready`, `reg_ready`) for every register
+  of the handshake state, and the asynchronous views only hold off
+  `cfg_ack` or the start of a command. A register-port reset alone returns
+  the core half to idle, drops the answer of a command already sent and
+  leaves RESULT at 0.
+- The A1 top configuration lists the functional-mode `scan_in` crossing as
+  the A0 one does.
 
-Latest top state (commit e6cab66, `runs/pass9_top.rst`): p9 r4, with the tree stage's open clock pin repaired, is routed and finished; its sign-off without DRC passes structure, crossings, equiv, rtl, power, constrained, lvs, routing, clocks and macros, and reads setup -265.0 ps (SS), hold -15.5 ps, 1,212 slew pins and IR 4.40% VDD / 4.08% VSS (the top's own cells 2.79% VDD). The top ECO stage, routed from the global guides, ended with no router violation; its timing and sign-off are not yet read, and `make all` and the top configuration still name the base database. The A1 slice ECO script now keeps every clock gate enable at A0 (86 spares); it has not been built again.
+Each mend has a test that fails before it and passes after it, in both
+revisions: the bench runs `drop_in_frame` and `register_reset` (4de9fc2),
+and the reset arrival-spread check `make reset-skew` (6d055d8), which
+simulates the register port as a gate netlist whose flops see their inputs
+with delays of their own, since a zero-delay simulation cannot show the
+reset race. The A1 patches are rebased on the mends.
 
-`signoff/pending` lists every check that a whole run is known to fail, with
-its figure.
+State of the layout (commit of this README, records `runs/pass7_slice.rst`
+and `runs/index.rst`):
+
+- Slice p7 r1, the mended RTL through the unchanged flow and both ECO
+  rounds: `SIGNOFF FAIL rpb_slice`. Setup -27.8 ps at SS (51 endpoints),
+  hold -47.9 ps at FF (70), port skew 71.7 ps against 50, one slew pin and
+  7 router markers (4 shorts, so LVS fails too). Equiv, rtl, structure,
+  crossings, DRC, grid, static drop, power, placement and the constraint
+  checks pass, and so do the bench, coverage, mutants and gate simulation
+  (in a second run on the same files). p6 r2 met timing after the same two
+  rounds; the touch-up round has no step for late port registers, and the
+  markers need a repair pass that keeps the clean wires.
+- The top has no database of the current RTL. Its last layout, p9 r4 of
+  the RTL before the mends, read setup -265.0 ps, hold -15.5 ps, 1,212 slew
+  pins and IR 4.40% / 4.08% in its sign-off without DRC
+  (`runs/pass9_top.rst`); its ECO stage routed with no violation, and its
+  timing was not read.
+- Revision A1 has not been built on the new A0 at either level. The ECO
+  scripts of both levels, and the top's timing ECO stage (`make
+  flow-top-eco`), are kept as they ran on p6 r2 and p9 r4 (commit e84e915);
+  the A1 top script now expects the pending mask to be cleared by
+  `reg_ready` as well (dc6d1c5).
+
+The slice figures in the tables below are those of p6 r2, the last
+signed-off slice, whose RTL differs from the current one in the verdict
+only. `signoff/pending` lists every check that a whole run is known to
+fail, with its figure.
 
 ## Sign-off of the top, run p4 r3
 
@@ -167,7 +158,7 @@ Closed:
   `eco_r1` and `eco` variants, a repair round and a touch-up round): the
   slice's views, sign-off, the top's merged GDS, the A1 start and the
   hand-off views all read the ECO'd slice.
-- The slice: `SIGNOFF PASS rpb_slice`, recorded in `runs/signoff.csv`.
+- The slice of the RTL before the verdict mend (p6 r2): `SIGNOFF PASS rpb_slice`, recorded in `runs/signoff.csv`.
 - The top's clock tree as a script and its grid placed against the slice
   array (trials in `runs/pass5_top_trials.rst`).
 - The four-state reset check (`make reset-x`), the random-start reset check
@@ -181,6 +172,10 @@ Closed:
 
 Open:
 
+- Layout of the mended RTL: slice p7 r1 fails sign-off on slack, clocks,
+  electrical, routing and LVS (`runs/pass7_slice.rst`); the top and both A1
+  builds have not been made on it. The older items below describe the
+  layouts of the RTL before the mends.
 - The top is routed (p9 r3) but not signed off. Its global route cannot
   end without overflow while the router halves M6 over the slices' M5
   shapes, so the repair after global routing is skipped and the timing is
@@ -275,10 +270,11 @@ also needs the Debian package `rumur` and a C compiler.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the four-state and random-start reset checks, the scan self-test, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
+| `make test` | the CI set: bench with coverage and mutants at the top, bench at the slice, the four-state, arrival-spread and random-start reset checks, the scan self-test, the slice flow through placement with its checks, the top netlist, and the early sign-off of both levels |
 | `make all` | both levels through GDS, the slice first with its timing ECO, and the slice's timing views for the top |
 | `make flow-slice-final`, `make flow-top-final` | one level through GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
+| `make reset-skew` | the register port as a gate netlist with a delay of its own on each flop's input, `rst_n` swept across the handshake's `reg_clk` edges, then its bad input |
 | `make reset-random` | the bench's `resets` run in Verilator from random register contents, 40 start seeds |
 | `make flow-slice-eco` | the slice's timing ECO on its routed database, as the `eco` variant, which is the delivered slice |
 | `make a1-rtl`, `make a1-synth`, `make bench-a1` | the A1 sources (A0 plus `eco/a1/` patches) in `build/a1/src`, their netlists, and the A1 bench at both levels and on the A0 RTL |
@@ -290,9 +286,10 @@ also needs the Debian package `rumur` and a C compiler.
 
 The test command of this project is `make test`, and `.ci/run` calls it
 with `make -j4`, so that the two levels' bench runs go side by side. From a
-clean clone of 96a073d with an empty build folder and an empty home folder,
-`.ci/run` passed in 12 min 50 s. Flow runs are pinned at
-`FLOW_CORES` threads. The delivered slice (p6 r2) was built at 9 threads
+clean clone of 4de9fc2 with an empty build folder and an empty home folder,
+`.ci/run` passed. Flow runs are pinned at
+`FLOW_CORES` threads. Slice p7 r1 was built at 8 threads from synthesis through both ECO rounds
+(`make FLOW_CORES=8 flow-slice-views`). The last signed-off slice (p6 r2) was built at 9 threads
 from the tree stage through detailed routing, on the placement of p5 r6,
 and its ECO at 8 threads.
 The top's fourth pass ran at 8 threads up to global routing and 12 for its
