@@ -47,7 +47,10 @@ and `runs/index.rst`):
   (in a second run on the same files). p6 r2 met timing after the same two
   rounds; the touch-up round has no step for late port registers, and the
   markers need a repair pass that keeps the clean wires.
-- The top has no database of the current RTL. Its last layout, p9 r4 of
+- The top has no routed database of the current RTL. A run on p7 r1's
+  views (`make FLOW_CORES=8 flow-top-final`) read setup -20.9 ps and hold
+  -13.1 ps at its tree stage (the flow's estimate) and was in global
+  routing when this was written. Its last routed layout, p9 r4 of
   the RTL before the mends, read setup -265.0 ps, hold -15.5 ps, 1,212 slew
   pins and IR 4.40% / 4.08% in its sign-off without DRC
   (`runs/pass9_top.rst`); its ECO stage routed with no violation, and its
