@@ -61,10 +61,12 @@ reset-x:
 
 # RESET ARRIVAL-SPREAD CHECK
 # The register port as a gate netlist whose flops see D with delays of their own, rst_n swept across
-# the handshake's reg_clk edges, then the bad input, which must be caught.
+# the handshake's reg_clk edges and reg_rst_n across the edges of a command in flight. The bad inputs
+# run first, each on the sweep that must catch it.
 reset-skew:
+	bash scripts/reset_skew_sim.sh --sweep core --case tests/cases/reset_skew_async_view --expect-fail
+	bash scripts/reset_skew_sim.sh --sweep register --case tests/cases/reset_skew_register_result --expect-fail
 	bash scripts/reset_skew_sim.sh
-	bash scripts/reset_skew_sim.sh --case tests/cases/reset_skew_async_view --expect-fail
 
 # RANDOM-START RESET CHECK
 # The bench's resets run in Verilator from random register contents. Its bad input, which must be

@@ -352,7 +352,9 @@ a command and a core reset               acknowledged before the reset, or
                                          carried out again after it
 a DROP and the return of a draining      the client ends in ``PASS``; the DROP
 client                                   is answered OK or REFUSED; free order
-a command and a register-port reset      made or not; never acknowledged
+a command and a register-port reset      made or not; an acknowledge due at
+                                         the edge of the fall may still rise,
+                                         with its whole answer, and none later
 two requests on ``cfg_``                 impossible: one request at a time
 ======================================== =====================================
 

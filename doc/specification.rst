@@ -284,8 +284,17 @@ Structure
   see a reset at the same edge. These are the request phase, busy and reissue
   flags, the request data enable and ``cfg_ack`` on the register side, and the
   sequence, handshake phases, pending mask and RESULT in the core half.
-- Core and register flops use synchronous reset. The synchronizers are the
-  only flops with an asynchronous reset, and they stay off the scan chains.
+- The register side's own reset falls as ``reg_rst_n`` falls, so its flops
+  can take that fall one edge apart. The read data therefore takes no reset
+  and loads only when an answer is seen, and the acknowledge phase
+  synchronizer takes no reset either, so that this load changes only at a
+  ``reg_clk`` edge. An acknowledge given at the first edge after the fall
+  then carries its whole answer. After the reset, busy holds the load off
+  until the core's acknowledge phase, reset with the core half, is seen
+  again, a few edges of each clock, well within the minimum reset length.
+- Core and register flops use synchronous reset. The reset synchronizers
+  are the only flops with an asynchronous reset, and they stay off the scan
+  chains. The two phase synchronizers of the handshake take no reset.
 - With ``scan_mode`` at 1 the reset synchronizers pass their ports straight
   through, which gives the tester direct control of both resets.
 - Placement. The six reset synchronizers are held in the north strip under the

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/reset_skew_sim.sh [--case DIR --expect-fail]" >&2
+  echo "usage: scripts/reset_skew_sim.sh [--sweep core|register] [--case DIR --expect-fail]" >&2
   exit 2
 }
 
@@ -14,8 +14,15 @@ fail() {
 
 case_dir=""
 expect_fail=0
+sweeps="core register"
 while (($#)); do
   case "$1" in
+    --sweep)
+      (($# >= 2)) || usage
+      [[ "$2" == core || "$2" == register ]] || usage
+      sweeps="$2"
+      shift 2
+      ;;
     --case)
       (($# >= 2)) || usage
       case_dir="${2%/}"
@@ -143,56 +150,89 @@ fi
 
 # SIMULATE
 # Each run has its own flop delays (seed) and its own phase of reg_clk against
-# clk (ps), and sweeps the fall of rst_n across both handshake edges.
+# clk (ps). The core sweep moves the fall of rst_n across both handshake edges,
+# the register sweep moves reg_rst_n across the edges of a HOLD in flight.
+# The longer register runs are started first.
 runs="1:0 2:130 3:370 4:500 5:620 6:810 7:250 8:940"
+jobs=""
+for sweep in $(tr ' ' '\n' <<< "$sweeps" | sort -r); do
+  for run in $runs; do
+    jobs="$jobs $run:$sweep"
+  done
+done
 export work
-echo $runs | tr ' ' '\n' | xargs -P 4 -I {} bash -c '
-  seed=${1%:*}
-  phase=${1#*:}
-  timeout 600 vvp -n "$work/sim.vvp" +seed=$seed +phase_ps=$phase +skew_table="$work/skew_seed$seed.txt" \
-    > "$work/run_seed$seed.log" 2>&1
-  echo $? > "$work/run_seed$seed.status"
+echo $jobs | tr ' ' '\n' | xargs -P 4 -I {} bash -c '
+  IFS=: read -r seed phase sweep <<< "$1"
+  timeout 600 vvp -n "$work/sim.vvp" +seed=$seed +phase_ps=$phase +sweep=$sweep \
+    +skew_table="$work/${sweep}_skew_seed$seed.txt" > "$work/${sweep}_seed$seed.log" 2>&1
+  echo $? > "$work/${sweep}_seed$seed.status"
 ' run {}
 
 # RESULTS
+declare -A kind_misses=()
 failed_runs=0
-request_misses=0
-acknowledge_misses=0
-for run in $runs; do
-  seed=${run%:*}
-  log="$work/run_seed$seed.log"
-  status=$(cat "$work/run_seed$seed.status" 2>/dev/null || echo missing)
-  result=$(grep '^RESET SKEW \(PASS\|FAIL\)' "$log" | tail -n 1 || true)
+for job in $jobs; do
+  IFS=: read -r seed phase sweep <<< "$job"
+  log="$work/${sweep}_seed$seed.log"
+  status=$(cat "$work/${sweep}_seed$seed.status" 2>/dev/null || echo missing)
+  if [[ "$sweep" == core ]]; then
+    prefix="RESET SKEW"
+    kinds="request acknowledge"
+    pattern='missed \(request edge ([0-9]+), acknowledge edge ([0-9]+)\)'
+  else
+    prefix="REGISTER RESET SKEW"
+    kinds="request command answer acknowledge"
+    pattern='missed \(request edge ([0-9]+), command edges ([0-9]+), answer edges ([0-9]+), acknowledge edges ([0-9]+)\)'
+  fi
+  result=$(grep "^$prefix \(PASS\|FAIL\)" "$log" | tail -n 1 || true)
   if [[ "$status" == 124 ]]; then
-    fail "run of seed $seed timed out after 600 s, see $log"
+    fail "$sweep run of seed $seed timed out after 600 s, see $log"
   fi
   if [[ -z "$result" || "$status" != 0 ]]; then
     tail -n 5 "$log"
-    fail "run of seed $seed ended without a result (exit $status), see $log"
+    fail "$sweep run of seed $seed ended without a result (exit $status), see $log"
   fi
   echo "reset_skew_sim: $result"
-  if [[ "$result" == "RESET SKEW FAIL"* ]]; then
+  if [[ "$result" == "$prefix FAIL"* ]]; then
     failed_runs=$((failed_runs + 1))
-    grep '^SKEW MISS' "$log" | head -n 3
-    if [[ "$result" =~ missed\ \(request\ edge\ ([0-9]+),\ acknowledge\ edge\ ([0-9]+)\) ]]; then
-      request_misses=$((request_misses + BASH_REMATCH[1]))
-      acknowledge_misses=$((acknowledge_misses + BASH_REMATCH[2]))
-    else
-      fail "run of seed $seed: ${result#RESET SKEW FAIL: }"
-    fi
+    grep -m 3 '^SKEW MISS' "$log" || true
+    grep -m 1 '^SKEW REPEAT' "$log" | sed "s|^SKEW REPEAT|  repeat with: vvp -n $work/sim.vvp|" || true
+    [[ "$result" =~ $pattern ]] || fail "$sweep run of seed $seed: ${result#$prefix FAIL: }"
+    index=1
+    for kind in $kinds; do
+      kind_misses[$sweep $kind]=$(( ${kind_misses[$sweep $kind]:-0} + BASH_REMATCH[index] ))
+      index=$((index + 1))
+    done
   fi
 done
 seconds=$((SECONDS - start))
 
+summary=""
+uncaught=""
+for sweep in $sweeps; do
+  if [[ "$sweep" == core ]]; then
+    kinds="request acknowledge"
+  else
+    kinds="request command answer acknowledge"
+  fi
+  for kind in $kinds; do
+    count=${kind_misses[$sweep $kind]:-0}
+    summary="$summary, $sweep $kind edge $count"
+    ((count > 0)) || uncaught="$uncaught $sweep/$kind"
+  done
+done
+summary=${summary#, }
+
+# A bad input must be caught at every edge of every sweep that ran.
 if ((expect_fail)); then
-  if ((request_misses > 0 && acknowledge_misses > 0)); then
-    echo "reset_skew_sim: PASS, $case_dir is caught at the request edge in $request_misses and at the acknowledge edge in $acknowledge_misses scenarios (${seconds} s)"
+  if [[ -z "$uncaught" ]]; then
+    echo "reset_skew_sim: PASS, $case_dir is caught at every edge, scenarios missed at $summary (${seconds} s)"
     exit 0
   fi
-  fail "$case_dir is not caught at both edges: request edge $request_misses, acknowledge edge $acknowledge_misses scenarios missed (${seconds} s)"
+  fail "$case_dir is not caught at every edge, scenarios missed at $summary (${seconds} s)"
 fi
 
 if ((failed_runs > 0)); then
-  fail "$failed_runs of 8 runs missed: request edge $request_misses, acknowledge edge $acknowledge_misses scenarios, see $work (${seconds} s)"
+  fail "$failed_runs runs failed, scenarios missed at $summary, see $work (${seconds} s)"
 fi
-echo "reset_skew_sim: PASS, 8 runs of 52 scenarios (${seconds} s)"
+echo "reset_skew_sim: PASS, $(wc -w <<< "$jobs") runs, sweeps: $sweeps (${seconds} s)"

@@ -26,10 +26,14 @@ module rpb_cfg_port (
   logic answered;
 
   // ACKNOWLEDGE SYNCHRONIZER
+  // The synchronizer takes no reset. Cleared by the register-port reset, it
+  // would drop answered partway through a reg_clk cycle, and the cfg_rdata bits
+  // could then split between two answers at the edge where cfg_ack rises. busy
+  // holds answered low after the reset until the core's phase is seen again.
 
   rpb_sync u_acknowledge_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_reset_n),
+    .rst_n    (1'b1),
     .async_in (acknowledge_phase),
     .sync_out (acknowledge_seen)
   );
@@ -87,10 +91,12 @@ module rpb_cfg_port (
       cfg_ack <= 1'b0;
   end
 
+  // cfg_rdata has no reset, for the same reason: at the first edge after the
+  // register-port reset falls, cfg_ack could rise with some bits already
+  // cleared. The data is read only while cfg_ack is high.
+
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n)
-      cfg_rdata <= '0;
-    else if (answered)
+    if (answered)
       cfg_rdata <= response;
   end
 

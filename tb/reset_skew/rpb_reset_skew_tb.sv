@@ -1,4 +1,4 @@
-// Register-port handshake against core resets that fall at any instant near a reg_clk edge, on the gate netlist.
+// Register-port handshake against either reset falling at any instant near a clock edge, on the gate netlist.
 module rpb_reset_skew_tb;
 
   timeunit 1ns;
@@ -12,9 +12,14 @@ module rpb_reset_skew_tb;
   localparam int  ACK_TIMEOUT  = 150;  // reg_clk cycles
   localparam int  QUIET_CYCLES = 40;   // reg_clk cycles without a request after the reset
   localparam int  REPORT_LIMIT = 4;    // misses printed for each scenario
+  localparam int  ACK_CYCLES   = 8;    // reg_clk cycles from cfg_req to cfg_ack
+
+  localparam real REGISTER_RESET_NS     = 40.0;  // minimum length of a reset
+  localparam int  REGISTER_QUIET_CYCLES = 10;    // reg_clk cycles after the last request
 
   localparam logic [7:0]  ADDR_ID      = 8'h00;
   localparam logic [7:0]  ADDR_COMMAND = 8'h04;
+  localparam logic [7:0]  ADDR_RESULT  = 8'h08;
   localparam logic [7:0]  ADDR_NONE    = 8'h0c;
   localparam logic [31:0] ID_VALUE     = 32'h5250_4201;
   localparam logic [3:0]  OP_HOLD      = 4'd1;
@@ -28,6 +33,8 @@ module rpb_reset_skew_tb;
   int    offset_last;
   int    offset_step;
   string skew_table;
+  string sweep;
+  string vcd_file;  // waveform of a repeated scenario
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -149,6 +156,7 @@ module rpb_reset_skew_tb;
 
   string       request_name;
   bit          request_open;
+  bit          request_cut;    // given up at a register-port reset, its command may still be made
   real         request_time;
   real         ack_time;
   logic        request_write;
@@ -159,7 +167,21 @@ module rpb_reset_skew_tb;
   real         run_time [8];
   int          run_tag [8];
   bit          run_answered [8];
+  real         run_answer_time [8];
   logic [1:0]  run_status [8];
+  logic [31:0] result_value;   // RESULT as the initiator knows it
+
+  // Register-port reset times of the scenario, 0 when none
+  real register_fall;
+  real register_rise;
+
+  always @(negedge reg_rst_n) register_fall = $realtime;
+  always @(posedge reg_rst_n) begin
+    register_rise = $realtime;
+    request_cut = 1'b0;
+  end
+
+  always @(posedge rst_n or posedge reg_rst_n) result_value = '0;
 
   function automatic bit sends_command(logic write, logic [7:0] addr, logic [31:0] wdata);
     logic [3:0] op;
@@ -180,7 +202,7 @@ module rpb_reset_skew_tb;
 
     if (in_progress)
       miss($sformatf("slice %0d took a command before answering its previous one", slice));
-    asked = request_open && sends_command(request_write, request_addr, request_wdata)
+    asked = (request_open || request_cut) && sends_command(request_write, request_addr, request_wdata)
             && slice == request_wdata[27:25] && op == request_wdata[30:28]
             && client == request_wdata[24:16] && arg == request_wdata[15:0];
     if (!asked) begin
@@ -211,8 +233,9 @@ module rpb_reset_skew_tb;
   function automatic void slice_answer(int slice, logic [15:0] tag, logic [1:0] status);
     for (int i = 0; i < run_count; i++) begin
       if (run_tag[i] == tag) begin
-        run_answered[i] = 1'b1;
-        run_status[i]   = status;
+        run_answered[i]    = 1'b1;
+        run_answer_time[i] = $realtime;
+        run_status[i]      = status;
       end
     end
   endfunction
@@ -245,6 +268,19 @@ module rpb_reset_skew_tb;
       miss($sformatf("cfg_ack is %b", cfg_ack));
   end
 
+  // cfg_ack must be low after the first reg_clk edge that comes later than the
+  // flop delay spread after reg_rst_n falls, until the reset ends. It can only
+  // rise again for a request made after the reset.
+  real reg_edge;
+
+  always @(posedge reg_clk) reg_edge = $realtime;
+
+  always @(negedge reg_clk) begin
+    if (armed && reg_rst_n === 1'b0 && register_fall > 0.0 && reg_edge > register_fall + SPREAD_PS / 1000.0
+        && cfg_ack !== 1'b0)
+      miss($sformatf("cfg_ack is %b after the reg_clk edge %0.3f ns after reg_rst_n fell", cfg_ack, reg_edge - register_fall));
+  end
+
   // ACKNOWLEDGE CONTENTS
   // An acknowledge that rises within the flop delay spread after rst_n falls
   // counts as given before the reset. Any later one must carry the answer of a
@@ -255,6 +291,7 @@ module rpb_reset_skew_tb;
     bit          known;
     int          last;
     bit          in_reset;
+    bit          in_register_reset;
 
     known = 1'b1;
     if (sends_command(request_write, request_addr, request_wdata)) begin
@@ -276,6 +313,8 @@ module rpb_reset_skew_tb;
       expected = 32'h0;
     end else if (request_addr == ADDR_ID) begin
       expected = ID_VALUE;
+    end else if (request_addr == ADDR_RESULT) begin
+      expected = result_value;
     end else begin
       expected = 32'h0;
     end
@@ -285,6 +324,16 @@ module rpb_reset_skew_tb;
       miss($sformatf("cfg_ack of %s rose %0.3f ns after rst_n fell, during the core reset", request_name, ack_time - reset_fall));
     if (known && cfg_rdata !== expected)
       miss($sformatf("%s acknowledged with cfg_rdata 0x%08h, expected 0x%08h", request_name, cfg_rdata, expected));
+    if (known && request_write && request_addr == ADDR_COMMAND)
+      result_value = expected;
+
+    // An acknowledge within the spread after reg_rst_n falls counts as given
+    // before the reset, as for rst_n.
+    in_register_reset = register_fall > 0.0 && ack_time > register_fall
+                        && (register_rise < register_fall || register_rise > ack_time);
+    if (in_register_reset && ack_time > register_fall + SPREAD_PS / 1000.0)
+      miss($sformatf("cfg_ack of %s rose %0.3f ns after reg_rst_n fell, during the register-port reset",
+                     request_name, ack_time - register_fall));
   endtask
 
   // INITIATOR
@@ -300,6 +349,7 @@ module rpb_reset_skew_tb;
     request_wdata = wdata;
     request_time  = $realtime;
     request_open  = 1'b1;
+    request_cut   = 1'b0;
     run_count     = 0;
     ack_time      = 0.0;
     cfg_write     = write;
@@ -311,7 +361,18 @@ module rpb_reset_skew_tb;
     do begin
       @(negedge reg_clk);
       cycles++;
-    end while (cfg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
+    end while (cfg_ack !== 1'b1 && reg_rst_n !== 1'b0 && cycles < ACK_TIMEOUT);
+
+    // The initiator shares the register-port reset and gives its request up.
+    if (cfg_ack !== 1'b1 && reg_rst_n === 1'b0) begin
+      request_open = 1'b0;
+      request_cut  = 1'b1;
+      cfg_req      = 1'b0;
+      cfg_write    = 1'b0;
+      cfg_addr     = '0;
+      cfg_wdata    = '0;
+      return;
+    end
     if (cfg_ack !== 1'b1) begin
       miss($sformatf("%s not acknowledged within %0d reg_clk cycles", name, ACK_TIMEOUT));
       request_open = 1'b0;
@@ -354,8 +415,11 @@ module rpb_reset_skew_tb;
     #(SETTLE_NS);
     reset_fall = 0.0;
     reset_rise = 0.0;
+    register_fall = 0.0;
+    register_rise = 0.0;
     request_name = "none";
     request_open = 1'b0;
+    request_cut = 1'b0;
     run_count = 0;
     misses = 0;
     @(negedge reg_clk);
@@ -430,6 +494,194 @@ module rpb_reset_skew_tb;
     repeat (QUIET_CYCLES) @(negedge reg_clk);
   endtask
 
+  // REGISTER-PORT RESET SCENARIOS
+  // rst_n stays high. reg_rst_n falls near one edge of a HOLD in flight: the
+  // edge that samples the request, a clk edge before the command reaches its
+  // slice, a clk edge after the slice answers, or a reg_clk edge of the
+  // acknowledge. The reset lasts its minimum length, a whole number of both
+  // clock periods, so it also rises at that offset from an edge of each clock.
+
+  localparam int REGISTER_KINDS = 4;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      0:       return "request edge";
+      1:       return "command edge";
+      2:       return "answer edge";
+      default: return "acknowledge edge";
+    endcase
+  endfunction
+
+  function automatic int kind_edges(int kind);
+    case (kind)
+      0:       return 1;
+      1:       return 5;
+      default: return 3;
+    endcase
+  endfunction
+
+  // Time of an edge in ps from the request edge, counted from the measured
+  // times of the command, the answer and the acknowledge
+  function automatic int edge_from_request(int kind, int index, int command_ps, int answer_ps, int acknowledge_ps);
+    case (kind)
+      0:       return 0;
+      1:       return command_ps - (index + 1) * $rtoi(CORE_PERIOD * 1000.0);
+      2:       return answer_ps + (index + 1) * $rtoi(CORE_PERIOD * 1000.0);
+      default: return acknowledge_ps - index * $rtoi(REG_PERIOD * 1000.0);
+    endcase
+  endfunction
+
+  task automatic register_reset_at(real at);
+    #(at - $realtime);
+    reg_rst_n = 1'b0;
+    #(REGISTER_RESET_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic check_latency();
+    if (ack_time > 0.0 && ack_time - request_time > ACK_CYCLES * REG_PERIOD)
+      miss($sformatf("cfg_ack of %s rose %0.3f ns after cfg_req", request_name, ack_time - request_time));
+  endtask
+
+  // A HOLD without reset, with its times in ps from the edge that samples it
+  task automatic timed_hold(string name, logic [11:0] client, output int command_ps, output int answer_ps,
+                            output int acknowledge_ps);
+    real sample_edge;
+
+    @(negedge reg_clk);
+    sample_edge = $realtime + REG_PERIOD / 2;
+    request(name, 1'b1, ADDR_COMMAND, command_word(OP_HOLD, client, 16'd64));
+    check_latency();
+    command_ps     = run_count == 1 ? $rtoi((run_time[0] - sample_edge) * 1000.0 + 0.5) : -1;
+    answer_ps      = run_count == 1 && run_answered[0] ? $rtoi((run_answer_time[0] - sample_edge) * 1000.0 + 0.5) : -1;
+    acknowledge_ps = ack_time > 0.0 ? $rtoi((ack_time - sample_edge) * 1000.0 + 0.5) : -1;
+  endtask
+
+  int acknowledged_early;  // scenarios of each outcome for the HOLD met by the reset
+  int made_and_cut;
+  int never_made;
+
+  task automatic register_edge(int kind, int index, int offset);
+    int  command_ps [2];
+    int  answer_ps [2];
+    int  acknowledge_ps [2];
+    real sample_edge;
+    int  reset_ps;
+
+    timed_hold("HOLD client 5", 12'd5, command_ps[0], answer_ps[0], acknowledge_ps[0]);
+    timed_hold("HOLD client 6", 12'd6, command_ps[1], answer_ps[1], acknowledge_ps[1]);
+    if (command_ps[0] < 0 || answer_ps[0] < 0 || acknowledge_ps[0] < 0 || command_ps[0] != command_ps[1]
+        || answer_ps[0] != answer_ps[1] || acknowledge_ps[0] != acknowledge_ps[1]) begin
+      miss($sformatf("two HOLDs without reset differ: command %0d and %0d ps, answer %0d and %0d ps, acknowledge %0d and %0d ps from the request edge",
+                     command_ps[0], command_ps[1], answer_ps[0], answer_ps[1], acknowledge_ps[0], acknowledge_ps[1]));
+      return;
+    end
+
+    @(negedge reg_clk);
+    sample_edge = $realtime + REG_PERIOD / 2;
+    reset_ps = edge_from_request(kind, index, command_ps[0], answer_ps[0], acknowledge_ps[0]);
+    scenario = $sformatf("[%s %0d at %0d ps from the request edge, reg_rst_n %0d ps from it, seed %0d, phase %0.0f ps]",
+                         kind_name(kind), index, reset_ps, offset, seed, phase);
+    reset_ps += offset;
+    fork
+      register_reset_at(sample_edge + reset_ps / 1000.0);
+    join_none
+    request("HOLD client 9", 1'b1, ADDR_COMMAND, command_word(OP_HOLD, 12'd9, 16'd64));
+    wait (register_fall > 0.0 && register_rise > register_fall);
+
+    if (ack_time > 0.0 && ack_time <= register_fall + SPREAD_PS / 1000.0)
+      acknowledged_early++;
+    else if (run_count > 0)
+      made_and_cut++;
+    else
+      never_made++;
+
+    // The first request comes in the first reg_clk cycle after the reset, and
+    // RESULT must read 0 whatever became of the HOLD.
+    @(negedge reg_clk);
+    request("read of RESULT after the reset", 1'b0, ADDR_RESULT, 32'h0);
+    check_latency();
+    @(negedge reg_clk);
+    request("QUERY client 0x423", 1'b1, ADDR_COMMAND, command_word(OP_QUERY, 12'h423, 16'd0));
+    check_latency();
+    @(negedge reg_clk);
+    request("read of RESULT", 1'b0, ADDR_RESULT, 32'h0);
+    @(negedge reg_clk);
+    request("read of ID", 1'b0, ADDR_ID, 32'h0);
+    repeat (REGISTER_QUIET_CYCLES) @(negedge reg_clk);
+  endtask
+
+  task automatic register_sweep();
+    int  kind_first;
+    int  kind_last;
+    int  index_first;
+    int  index_last;
+    int  scenarios;
+    int  failed;
+    int  failed_kind [REGISTER_KINDS];
+    bit  skews_shown;
+    int  step;
+
+    // Twelve edges are swept, so the step is a little coarser than for rst_n.
+    if (!$value$plusargs("offset_step=%d", step))
+      step = 25;
+
+    // One kind or one edge index can be chosen to repeat a scenario.
+    kind_first = 0;
+    kind_last = REGISTER_KINDS - 1;
+    if ($value$plusargs("register_kind=%d", kind_first))
+      kind_last = kind_first;
+    scenarios = 0;
+    failed = 0;
+    skews_shown = 1'b0;
+    acknowledged_early = 0;
+    made_and_cut = 0;
+    never_made = 0;
+    for (int kind = 0; kind < REGISTER_KINDS; kind++)
+      failed_kind[kind] = 0;
+
+    for (int kind = kind_first; kind <= kind_last; kind++) begin
+      index_first = 0;
+      index_last = kind_edges(kind) - 1;
+      if ($value$plusargs("register_edge=%d", index_first))
+        index_last = index_first;
+      for (int index = index_first; index <= index_last; index++) begin
+        for (int offset = offset_first; offset <= offset_last; offset += step) begin
+          power_up();
+          scenario = $sformatf("[%s %0d, reg_rst_n %0d ps from it, seed %0d, phase %0.0f ps]",
+                               kind_name(kind), index, offset, seed, phase);
+          register_edge(kind, index, offset);
+
+          scenarios++;
+          if (misses > 0) begin
+            failed++;
+            failed_kind[kind]++;
+            if (failed <= REPORT_LIMIT)
+              $display("SKEW REPEAT +sweep=register +seed=%0d +phase_ps=%0.0f +register_kind=%0d +register_edge=%0d +offset_first=%0d +offset_last=%0d",
+                       seed, phase, kind, index, offset, offset);
+            if (!skews_shown) begin
+              report_skews();
+              skews_shown = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    if (failed == 0 && kind_first != kind_last && (acknowledged_early == 0 || made_and_cut == 0 || never_made == 0))
+      $display("REGISTER RESET SKEW FAIL: the sweep missed an outcome (HOLD acknowledged before the reset in %0d, made and cut in %0d, never made in %0d), seed %0d, phase %0.0f ps",
+               acknowledged_early, made_and_cut, never_made, seed, phase);
+    else if (failed == 0)
+      $display("REGISTER RESET SKEW PASS: %0d scenarios (HOLD acknowledged before the reset in %0d, made and cut in %0d, never made in %0d), seed %0d, phase %0.0f ps",
+               scenarios, acknowledged_early, made_and_cut, never_made, seed, phase);
+    else if (skew_table == "")
+      $display("REGISTER RESET SKEW FAIL: %0d of %0d scenarios missed (request edge %0d, command edges %0d, answer edges %0d, acknowledge edges %0d), seed %0d, phase %0.0f ps",
+               failed, scenarios, failed_kind[0], failed_kind[1], failed_kind[2], failed_kind[3], seed, phase);
+    else
+      $display("REGISTER RESET SKEW FAIL: %0d of %0d scenarios missed (request edge %0d, command edges %0d, answer edges %0d, acknowledge edges %0d), seed %0d, phase %0.0f ps, flop delays in %s",
+               failed, scenarios, failed_kind[0], failed_kind[1], failed_kind[2], failed_kind[3], seed, phase, skew_table);
+  endtask
+
   // CLOCKS
   // clk rises at 0.5 ns and every 1 ns after, reg_clk phase ns after a rise of clk.
 
@@ -470,11 +722,28 @@ module rpb_reset_skew_tb;
       offset_step = 20;
     if (!$value$plusargs("skew_table=%s", skew_table))
       skew_table = "";
+    if (!$value$plusargs("sweep=%s", sweep))
+      sweep = "core";
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      $dumpfile(vcd_file);
+      $dumpvars(1, rpb_reset_skew_tb);
+      $dumpvars(1, rpb_reset_skew_tb.dut);
+    end
     if (offset_step <= 0) begin
       $display("RESET SKEW FAIL: offset_step must be positive");
       $finish;
     end
 
+    // SWEEP OF reg_rst_n
+    if (sweep == "register") begin
+      register_sweep();
+      $finish;
+    end else if (sweep != "core") begin
+      $display("RESET SKEW FAIL: unknown sweep %s", sweep);
+      $finish;
+    end
+
+    // SWEEP OF rst_n
     scenarios = 0;
     failed = 0;
     failed_request = 0;

@@ -277,7 +277,7 @@ also needs the Debian package `rumur` and a C compiler.
 | `make all` | both levels through GDS, the slice first with its timing ECO, and the slice's timing views for the top |
 | `make flow-slice-final`, `make flow-top-final` | one level through GDS; `-place`, `-cts`, `-grt` and `-route` stop earlier |
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
-| `make reset-skew` | the register port as a gate netlist with a delay of its own on each flop's input, `rst_n` swept across the handshake's `reg_clk` edges, then its bad input |
+| `make reset-skew` | the register port as a gate netlist with a delay of its own on each flop's input, `rst_n` swept across the handshake's `reg_clk` edges and `reg_rst_n` across the edges of a command in flight, after its two bad inputs |
 | `make reset-random` | the bench's `resets` run in Verilator from random register contents, 40 start seeds |
 | `make flow-slice-eco` | the slice's timing ECO on its routed database, as the `eco` variant, which is the delivered slice |
 | `make a1-rtl`, `make a1-synth`, `make bench-a1` | the A1 sources (A0 plus `eco/a1/` patches) in `build/a1/src`, their netlists, and the A1 bench at both levels and on the A0 RTL |
