@@ -102,10 +102,10 @@ sees ``cfg_ack`` high. It then lowers ``cfg_req``, and the block lowers
 it has seen ``cfg_ack`` low. ``cfg_ack`` is a register output and
 ``cfg_rdata`` is stable while it is high.
 
-``cfg_ack`` rises within 8 ``reg_clk`` cycles after ``cfg_req``, or within 30
-``reg_clk`` cycles after ``rst_n`` rises for a request that waited through a
-core reset, and falls at the first rising edge of ``reg_clk`` that samples
-``cfg_req`` low.
+``cfg_ack`` rises by the 9th rising edge of ``reg_clk`` after ``cfg_req``
+rises, or within 30 ``reg_clk`` cycles after ``rst_n`` rises for a request
+that waited through a core reset, and falls at the first rising edge of
+``reg_clk`` that samples ``cfg_req`` low.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,13 +328,14 @@ that each domain also sees the other's reset.
 - After power-up both resets must be asserted together, because the
   handshake registers of the core half are cleared by the register-port
   reset.
-- Register-port reset alone (``reg_rst_n``): ``cfg_ack`` falls at the first
-  rising edge of ``reg_clk`` after ``reg_rst_n`` falls and stays low until
-  the reset ends. A command in progress in the core is either carried out or
-  not, and the order is free there, but its acknowledge is never given. The
-  first request after the reset ends is carried out normally, even in the
-  first ``reg_clk`` cycle. Traffic on ``ing_``, ``pass_`` and ``rel_`` is not
-  affected.
+- Register-port reset alone (``reg_rst_n``): an acknowledge due at the first
+  rising edge of ``reg_clk`` after ``reg_rst_n`` falls may still rise there,
+  with its whole answer. From the next edge ``cfg_ack`` is low until the
+  reset ends, and no other acknowledge of a command in progress is given. A
+  command in progress in the core is either carried out or not, and the order
+  is free there. The first request after the reset ends is carried out
+  normally, even in the first ``reg_clk`` cycle. Traffic on ``ing_``,
+  ``pass_`` and ``rel_`` is not affected.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

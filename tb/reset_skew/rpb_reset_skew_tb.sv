@@ -12,7 +12,7 @@ module rpb_reset_skew_tb;
   localparam int  ACK_TIMEOUT  = 150;  // reg_clk cycles
   localparam int  QUIET_CYCLES = 40;   // reg_clk cycles without a request after the reset
   localparam int  REPORT_LIMIT = 4;    // misses printed for each scenario
-  localparam int  ACK_CYCLES   = 8;    // reg_clk cycles from cfg_req to cfg_ack
+  localparam int  ACK_EDGES    = 9;    // rising reg_clk edges from cfg_req to cfg_ack
 
   localparam real REGISTER_RESET_NS     = 40.0;  // minimum length of a reset
   localparam int  REGISTER_QUIET_CYCLES = 10;    // reg_clk cycles after the last request
@@ -159,6 +159,9 @@ module rpb_reset_skew_tb;
   bit          request_cut;    // given up at a register-port reset, its command may still be made
   real         request_time;
   real         ack_time;
+  int          reg_edges;       // rising reg_clk edges since time 0
+  int          request_edges;   // reg_edges when cfg_req rose
+  int          ack_edges;       // rising reg_clk edges after cfg_req up to the one that raised cfg_ack
   logic        request_write;
   logic [7:0]  request_addr;
   logic [31:0] request_wdata;
@@ -241,6 +244,10 @@ module rpb_reset_skew_tb;
   endfunction
 
   // ACKNOWLEDGE MONITOR
+  // cfg_ack changes in the nonblocking update of its flop, after the count
+  // below has taken the edge that raised it.
+
+  always @(posedge reg_clk) reg_edges++;
 
   always @(posedge cfg_ack) begin
     if (armed) begin
@@ -250,6 +257,7 @@ module rpb_reset_skew_tb;
         miss("cfg_ack rose while cfg_req was low");
       request_open = 1'b0;
       ack_time = $realtime;
+      ack_edges = reg_edges - request_edges;
     end
   end
 
@@ -348,10 +356,12 @@ module rpb_reset_skew_tb;
     request_addr  = addr;
     request_wdata = wdata;
     request_time  = $realtime;
+    request_edges = reg_edges;
     request_open  = 1'b1;
     request_cut   = 1'b0;
     run_count     = 0;
     ack_time      = 0.0;
+    ack_edges     = 0;
     cfg_write     = write;
     cfg_addr      = addr;
     cfg_wdata     = wdata;
@@ -539,8 +549,9 @@ module rpb_reset_skew_tb;
   endtask
 
   task automatic check_latency();
-    if (ack_time > 0.0 && ack_time - request_time > ACK_CYCLES * REG_PERIOD)
-      miss($sformatf("cfg_ack of %s rose %0.3f ns after cfg_req", request_name, ack_time - request_time));
+    if (ack_time > 0.0 && ack_edges > ACK_EDGES)
+      miss($sformatf("cfg_ack of %s rose at rising reg_clk edge %0d after cfg_req, later than edge %0d",
+                     request_name, ack_edges, ACK_EDGES));
   endtask
 
   // A HOLD without reset, with its times in ps from the edge that samples it
@@ -608,6 +619,17 @@ module rpb_reset_skew_tb;
     request("read of RESULT", 1'b0, ADDR_RESULT, 32'h0);
     @(negedge reg_clk);
     request("read of ID", 1'b0, ADDR_ID, 32'h0);
+    repeat (REGISTER_QUIET_CYCLES) @(negedge reg_clk);
+
+    // The slowest first request after a reset is a slice command raised just
+    // after reg_rst_n rises, because the register side then waits for its own
+    // view of the core reset as well. A second reset rises 100 ps before a
+    // falling edge, and a QUERY rises at that edge.
+    @(negedge reg_clk);
+    register_reset_at($realtime + REG_PERIOD - 0.1);
+    #0.1;
+    request("QUERY client 0x423 first after the reset", 1'b1, ADDR_COMMAND, command_word(OP_QUERY, 12'h423, 16'd0));
+    check_latency();
     repeat (REGISTER_QUIET_CYCLES) @(negedge reg_clk);
   endtask
 
