@@ -1,5 +1,5 @@
 # TIMING ECO OF THE SLICE
-# Two repair rounds on the routed slice, timed with sign-off's own extraction of it. Each round is a
+# Three repair rounds on the routed slice, timed with sign-off's own extraction of it. Each round is a
 # flow variant of its own, which ORFS finishes into 6_final.odb, .spef and .gds beside the base.
 SLICE_ECO_R1_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/eco_r1
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/eco
@@ -25,13 +25,29 @@ $(SLICE_WORK)/eco_r1.done: $(SLICE_WORK)/eco_r1.hash $(SLICE_WORK)/final.done $(
 
 # A second round mends the few endpoints, clock pins and port registers that the first leaves,
 # timed with the extraction of the first round's layout.
-$(SLICE_WORK)/eco.hash: $(SLICE_WORK)/eco_r1.hash flow-force
+SLICE_ECO_R2_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/eco_r2
+
+$(SLICE_WORK)/eco_r2.hash: $(SLICE_WORK)/eco_r1.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/eco_touchup.tcl $(FLOW_DIR)/scripts/port_latency.tcl)
 
-$(SLICE_WORK)/eco.done: $(SLICE_WORK)/eco.hash $(SLICE_WORK)/eco_r1.done
-	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_touchup.tcl \
+$(SLICE_WORK)/eco_r2.done: $(SLICE_WORK)/eco_r2.hash $(SLICE_WORK)/eco_r1.done
+	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco_r2 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_touchup.tcl \
 	  RUN_LOG_NAME_STEM=eco_touchup ECO_ODB=$(SLICE_ECO_R1_RESULTS)/6_final.odb \
 	  ECO_SPEF=$(SLICE_ECO_R1_RESULTS)/6_final.spef
+	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco_r2 do-6_report do-gds
+	cp $(SLICE_ECO_R2_RESULTS)/6_1_fill.sdc $(SLICE_ECO_R2_RESULTS)/6_final.sdc
+	touch $@
+
+# A third round closes what the second leaves (weak clock drivers, long clock wires above late
+# port registers, slew, setup and hold), timed with the extraction of the second round's layout,
+# and routes the whole slice again from the guides.
+$(SLICE_WORK)/eco.hash: $(SLICE_WORK)/eco_r2.hash flow-force
+	$(call stage_hash,$(FLOW_DIR)/scripts/eco_closure.tcl $(FLOW_DIR)/scripts/port_latency.tcl)
+
+$(SLICE_WORK)/eco.done: $(SLICE_WORK)/eco.hash $(SLICE_WORK)/eco_r2.done
+	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_closure.tcl \
+	  RUN_LOG_NAME_STEM=eco_closure ECO_ODB=$(SLICE_ECO_R2_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(SLICE_ECO_R2_RESULTS)/6_final.spef
 	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	touch $@

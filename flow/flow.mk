@@ -163,14 +163,15 @@ $(TOP_WORK)/netlist.done: $(TOP_WORK)/netlist.hash
 	touch $@
 
 # The top reads the slice through its views only, so it is their content (LEF and Liberty), not
-# the slice's own stage chain, that decides whether the top is laid out again.
+# the slice's own stage chain, that decides whether the top is laid out again. The views' stamp
+# is only an order for the floorplan, so views made again with the same content leave the top.
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/rpb_slice,.lef _slow.lib _typical.lib _fast.lib)
 
 $(TOP_WORK)/floorplan.hash: $(TOP_WORK)/netlist.hash $(SLICE_WORK)/views.done flow-force
 	$(call stage_hash,$(FLOW_DIR)/adularia_rpb/layout.mk $(addprefix $(FLOW_DIR)/scripts/,scan_swap.tcl \
 	  top_pins.tcl top_macros.tcl taps.tcl top_pdn.tcl wire_rc.tcl top_wire_rc.tcl) $(SLICE_VIEW_FILES))
 
-$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done $(SLICE_WORK)/views.done
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/netlist.done | $(SLICE_WORK)/views.done
 	$(TOP_ORFS) do-1_synth do-floorplan
 	touch $@
 

@@ -557,3 +557,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 0
      - 7 router markers (4 shorts)
      - first layout of the mended verdict (1fde6da), p6 r2's flow unchanged; port skew 71.7 ps, 1 slew pin; SIGNOFF FAIL on routing, lvs, slack, clocks, electrical, 18 checks pass; record ``pass7_slice.rst``
+   * - slice p7 r2
+     - GDS, three ECO rounds
+     - -10.4 at one output (sign-off; internal setup met)
+     - -17.7
+     - -28.0 (FF), -18.3 (TT)
+     - 0
+     - 3 router markers (no short between nets)
+     - p7 r1 with a third round (``eco_closure.tcl``) that sizes weak clock drivers, splits long clock wires above late port registers, repairs and routes the whole slice again from the guides; port skew 88.2 ps from one misplaced clock repeater, 9 slew pins at FF; SIGNOFF FAIL on lvs (pending row to remove) and record, open on routing, slack, clocks, electrical, 23 checks pass; record ``pass7_slice.rst``

@@ -75,11 +75,101 @@ goals check errs because the die area is measured only by the first run, so
 goals is judged by neither. The first run measured 33,147 um2 against the
 outline goal of 33,710.
 
+Run p7 r2: a third ECO round
+----------------------------
+
+p7 r2 keeps p7 r1's layout and both of its rounds and adds a third,
+``flow/scripts/eco_closure.tcl``, timed with the flow's extraction of the
+touch-up's layout (``make FLOW_CORES=8 flow-slice-eco``, 2 h 11 min). The
+causes it goes after were read from p7 r1's paths and clock tree:
+
+- The worst setup path was launched 50 ps late by a clock copy of the
+  touch-up, a BUFx4 (``clkbuf_split_0``) driving 25 registers at 84 ps slew.
+  Clock drivers weaker than BUFx12 whose sinks see over 45 ps are sized up
+  (one).
+- The late port registers hung below long clock wires, one of them a
+  write data branch net routed over 4.7 kOhm and 80 um to its leaf. A port
+  register over the mean by more than 35 ps has the slowest clock input
+  above it split by a BUFx12 repeater at the middle of an L path (five),
+  and early port registers get a buffer of their own as before.
+- Slew, setup (30 ps margin) and hold (15 ps, and 50 ps on paths from input
+  ports, since the flow's fast corner reads the input delay 32 ps later
+  than sign-off) are repaired at pins, 131 hold cells in three rounds.
+- Every signal wire is then taken off and the slice is routed again from
+  the guides. Keeping the untouched wires had left 90 markers after 28
+  iterations at 13 minutes each, and that run was stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Point
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - p7 r1 touch-up, sign-off
+     - -27.8
+     - -47.9
+     - port skew 71.7 ps, 7 markers
+   * - third round, estimate after repair
+     - +22.2
+     - +15.0
+     - port registers 317.5 to 390.1 ps, mean 348.7
+   * - p7 r2, sign-off
+     - -10.4 (output)
+     - -28.0
+     - port skew 88.2 ps, 3 markers
+
+Detailed routing went from 3,366 markers to 3 in 40 iterations. The
+whole sign-off run (``pass7/rpb_slice_p7r2_signoff.txt``, 47 min at four
+jobs) says ``SIGNOFF FAIL rpb_slice``, with 23 checks passing, bench,
+coverage, mutants, gate simulation and goals among them, and LVS clean
+now that no router marker is a short between two nets. Internal setup is
+met at every corner. What fails:
+
+- clocks and slack: ``u_verdict.store_data[348]`` is clocked 88.2 ps after
+  the port register mean, and its hold from ``wr_data[92]`` misses by
+  28.0 ps at FF (7 endpoints). Its clock buffer lies at (9.0, 44.3 um),
+  west of bank 2's low macro, and its driver at (50.9, 85.1 um), east of
+  it. Both L paths between them cross the macro, and the script placed the
+  repeater at the corner of the second without checking that path, at
+  (50.9, 44.6 um). The router then took the repeater's wire round the
+  macro's top, 159 ps of slew and 52 ps of wire delay, which the
+  placement estimate (straight through the macro) did not show.
+- slack: ``cmd_data[7]`` misses its output budget by 10.4 ps at SS (3 of
+  328 outputs).
+- electrical: 9 pins at up to 322.7 ps against 320 at FF.
+- routing: 3 markers at two spots beside ``u_bank_2_lo``, the via of
+  ``u_bank_2_lo.rdata[23]`` on the first M3 track past the macro's top
+  right corner (a short and a spacing to the macro's own shapes) and an
+  M3 spacing to VSS two microns to the right. The same corner held 4 of
+  p7 r1's 7 markers.
+- record: hold slack and wire length differ from p6 r2's recorded figures.
+
+Excerpt of the sign-off output::
+
+  OPEN  slack        31 of 36 items passed
+    fail output_setup/func/SS: -0.010389 ns, u_command.cmd_data[7] to cmd_data[7]; 3 of 328 endpoints
+    fail hold/func/FF: -0.028019 ns, wr_data[92] to u_verdict.store_data[348]/D; 7 of 12996 endpoints
+  OPEN  clocks       7 of 10 items passed
+    fail port_skew/func/SS/core_clk: 0.088234 ns (at most 0.05), u_verdict.store_data[348]/CLK at 0.4314, mean 0.3432
+  OPEN  routing      5 of 7 items passed
+    fail rules/Short/M2: 1: inst:u_bank_2_lo.u_macro and u_bank_2_lo.rdata[23] at 41.721 85.050 um
+
+A reroute of the 62 signal nets whose guides cross the markers' routing
+cells, the rest of the slice kept and the macro markers covered by a
+routing obstruction, met 842 markers at its first iteration and 23 GB, and
+was stopped after an hour. Its script is not kept in the flow.
+
+The layout is pictured in ``pass7/rpb_slice_p7r2_eco.png``. The top is
+laid out against p7 r2's views in run p10 r1 (``pass10_top.rst``).
+
 What is open
 ------------
 
-The slice is not signed off, so the top has not been laid out against it,
-and the A1 ECO of the slice has not been run on it. The late port registers
-need a step that the touch-up lacks (a move to an earlier leaf, as the tree
-stage's port balance does), and the markers need a routing pass that keeps
-the clean wires and repairs only the marked areas. Neither has been written.
+The slice is not signed off. The repeater of a clock wire must be placed on
+a path that clears the macros, round the nearer macro edge where neither L
+path does, and the markers at bank 2's top right corner need a cause found
+in the router's view of that corner (the same spot fails in every run of
+this floorplan since p7 r1). A change of either moves the slice's views, so
+the top is laid out again after it.

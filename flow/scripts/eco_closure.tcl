@@ -1,0 +1,487 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ROUTED SLICE AFTER THE SECOND ROUND
+# The third round closes what the touch-up leaves, timed with the flow's extraction of the
+# touch-up's layout, which reads the same figures as sign-off's. In run p7 r1 those were: a clock
+# copy of the touch-up (a BUFx4 driving 25 registers, 84 ps) that launched the worst setup path
+# 50 ps late; a write data branch net routed over 4.7 kOhm and 80 um to its leaf, which clocked
+# 17 port registers up to 76 ps after the mean and took scan_in[10] hold to -47.9 ps at FF; one SI
+# pin at 506 ps slew; and 7 router markers beside bank 2's low macro and the state table.
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+remove_fillers
+source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# SNAPSHOT
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.20
+global_route -start_incremental
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+# WEAK CLOCK DRIVERS
+# The clock buffers that the earlier rounds added are BUFx4, sized for a few sinks, and a copy of
+# one drives all the sinks that the copy took. A clock net driven by a buffer under BUFx12 whose
+# slowest sink reads over 45 ps of slew gets a BUFx12 in its driver's place.
+set weak_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set sized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[lsearch -exact $weak_clock_cells [[$inst getMaster] getName]] < 0} continue
+  set worst 0.0
+  foreach iterm [clock_sinks $net] {
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst > 45} {
+    utl::info FLW 1030 [format "Clock net %s: %d sinks, slowest %.1f ps; %s (%s) becomes a BUFx12." \
+      [$net getName] [llength [clock_sinks $net]] $worst [$inst getName] [[$inst getMaster] getName]]
+    replace_cell [$inst getName] BUFx12_ASAP7_75t_L
+    incr sized
+  }
+}
+utl::info FLW 1031 "Sized up $sized clock drivers."
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+# LONG CLOCK WIRES ABOVE LATE PORT REGISTERS
+# Sign-off holds every port register within 50 ps of the mean clock arrival at the slow corner.
+# A port register more than 35 ps after the mean is followed up its clock path to the buffer or
+# gate input with the slowest slew; over 100 ps that input is at the far end of a long wire,
+# which gets a BUFx12 repeater at the middle of an L path clear of the macros, driving only that
+# input. Splitting the wire takes about half its RC delay off every register below.
+source $::env(FLOW_SCRIPTS_DIR)/port_latency.tcl
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+
+proc leg_blocked {x0 y0 x1 y1} {
+  # A horizontal or vertical leg that runs through a macro's inside.
+  foreach box $::macro_boxes {
+    if {$y0 == $y1} {
+      if {$y0 > [$box yMin] && $y0 < [$box yMax] && max($x0, $x1) > [$box xMin]
+          && min($x0, $x1) < [$box xMax]} { return 1 }
+    } elseif {$x0 > [$box xMin] && $x0 < [$box xMax] && max($y0, $y1) > [$box yMin]
+              && min($y0, $y1) < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+proc port_arrivals {} {
+  set arrivals {}
+  foreach pin [port_register_clocks slow] {
+    set corners [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] core_clk]
+    lappend arrivals [list $pin [expr {[dict get $corners slow] * 1e12}]]
+  }
+  return $arrivals
+}
+
+proc mean_of {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+}
+
+proc clock_path_inputs {iterm} {
+  # The clock inputs of the buffers and gates above a register's clock pin, nearest first.
+  set inputs {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    lappend inputs $input
+    set net [$input getNet]
+  }
+  return $inputs
+}
+
+proc l_path_middle {x0 y0 x1 y1} {
+  # The middle of the L path from (x0, y0) to (x1, y1) that clears the macros, horizontal leg
+  # first if both do.
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+  set horizontal_first [expr {![leg_blocked $x0 $y0 $x1 $y0] && ![leg_blocked $x1 $y0 $x1 $y1]}]
+  if {$horizontal_first} {
+    set first [expr {abs($x1 - $x0)}]
+    if {$half <= $first} {
+      return [list [expr {$x0 + ($x1 > $x0 ? $half : -$half)}] $y0]
+    }
+    set rest [expr {$half - $first}]
+    return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+  }
+  set first [expr {abs($y1 - $y0)}]
+  if {$half <= $first} {
+    return [list $x0 [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]]
+  }
+  set rest [expr {$half - $first}]
+  return [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+}
+
+set arrivals [port_arrivals]
+set mean [mean_of $arrivals]
+utl::info FLW 1032 [format "Port registers: %d, mean clock arrival %.1f ps." [llength $arrivals] $mean]
+set long_inputs [dict create]
+foreach entry $arrivals {
+  lassign $entry pin arrival
+  if {$arrival <= $mean + 35} continue
+  set slowest ""
+  set slowest_slew 0.0
+  foreach input [clock_path_inputs [sta::sta_to_db_pin [get_pins $pin]]] {
+    set slew [get_property [sta_pin $input] slew_max]
+    if {$slew > $slowest_slew} {
+      set slowest $input
+      set slowest_slew $slew
+    }
+  }
+  if {$slowest ne "" && $slowest_slew > 100} {
+    dict set long_inputs "[[$slowest getInst] getName]/[[$slowest getMTerm] getName]" \
+      [list $slowest $slowest_slew]
+    utl::info FLW 1033 [format "Late port register %s: %.1f ps; slowest clock input above it %s/%s at %.1f ps." \
+      $pin $arrival [[$slowest getInst] getName] [[$slowest getMTerm] getName] $slowest_slew]
+  } else {
+    utl::warn FLW 1034 [format "Late port register %s: %.1f ps, and no clock input above it over 100 ps." \
+      $pin $arrival]
+  }
+}
+dict for {name entry} $long_inputs {
+  lassign $entry input slew
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 1048 "Clock input $name hangs on the clock port's net and gets no repeater."
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$input getAvgXY] found sx sy
+  lassign [l_path_middle $dx $dy $sx $sy] mx my
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta_pin $input] \
+    -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
+    -buffer_name clkbuf_repeat -net_name clknet_repeat
+  utl::info FLW 1035 [format "Clock input %s (%.1f ps, %.1f um from its driver) gets a repeater at (%.1f, %.1f)." \
+    $name $slew [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}] \
+    [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]]
+}
+foreach net [$block getNets] {
+  if {[string match clknet_repeat* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
+# The resizer does not follow nets made in the database, so the parasitics are estimated and read
+# again; the changed nets keep the estimate.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+# EARLY PORT REGISTERS
+# As in the touch-up: a port register more than 40 ps before the mean gets a clock buffer of its
+# own in series. A late one is reported.
+set arrivals [port_arrivals]
+set mean [mean_of $arrivals]
+utl::info FLW 1036 [format "Port registers after the repeaters: mean clock arrival %.1f ps." $mean]
+foreach entry $arrivals {
+  lassign $entry pin arrival
+  if {$arrival < $mean - 40} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found px py
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name clkbuf_port -net_name clknet_port
+    utl::info FLW 1037 [format "Port register %s: %.1f ps, early by %.1f ps, gets a clock buffer." \
+      $pin $arrival [expr {$mean - $arrival}]]
+  } elseif {$arrival > $mean + 40} {
+    utl::warn FLW 1038 [format "Port register %s: %.1f ps, late by %.1f ps." $pin $arrival [expr {$arrival - $mean}]]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clknet_port* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
+# SLEW
+# The kit's limit is 320 ps. repair_design sizes by estimate, so loads still over the limit by
+# their extracted wire get a buffer halfway between their driver and their centre, as in the
+# first round.
+repair_design -slew_margin 5 -verbose
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set long_loads [dict create]
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+  set pin_object [sta::find_pin $pin]
+  if {$pin_object eq "" || [get_property $pin_object direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin_object]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  dict lappend long_loads [[$iterm getNet] getName] $iterm
+}
+dict for {net_name iterms} $long_loads {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  set sx 0
+  set sy 0
+  set loads {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+    lappend loads [sta_pin $iterm]
+  }
+  set mx [expr {($dx + $sx / [llength $iterms]) / 2.0 / $dbu}]
+  set my [expr {($dy + $sy / [llength $iterms]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $mx $my] \
+    -buffer_name slew_close -net_name slew_close_net
+  utl::info FLW 1039 [format "Net %s: %d loads over the slew limit get a buffer at (%.1f, %.1f)." \
+    $net_name [llength $iterms] $mx $my]
+}
+
+# SETUP
+# The changed nets are timed by estimate, which read 25 to 30 ps better than the routed result in
+# the first round of p7 r1 (-4.4 against -34.0 ps), so the margin is 30 ps.
+set setup_margin 30
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+
+# HOLD AT THE ENDPOINTS
+# As in the earlier rounds: delay cells beside the endpoint's own pin, each sized up until hold
+# is met or setup would drop under its margin. With both corners loaded, the input delays count
+# from one mean clock arrival, which at the fast corner lies later than sign-off's own (232.2
+# against 199.7 ps on the touch-up of p7 r1). Paths from an input port therefore read that much
+# more hold slack here, and their endpoints get a 50 ps margin.
+set setup_margin 10
+set hold_margin 15
+set port_hold_margin 50
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+
+proc pin_slack {pin side} {
+  return [get_property [sta::find_pin $pin] slack_$side]
+}
+
+proc delay_at_pin {pin margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [sta::find_pin $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_close -net_name hold_close_net
+  foreach net_iterm [[$iterm getNet] getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set delay [[$net_iterm getInst] getName]
+    }
+  }
+  set kept [lindex $::delay_cells 0]
+  foreach cell [lrange $::delay_cells 1 end] {
+    if {[pin_slack $pin min] >= $margin} break
+    replace_cell $delay $cell
+    if {[pin_slack $pin max] < $::setup_margin} {
+      replace_cell $delay $kept
+      break
+    }
+    set kept $cell
+  }
+  return "$delay ($kept)"
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  # A slack query renews the search and frees the path ends, so the pins are listed first.
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $port_hold_margin] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    set margin $hold_margin
+    if {[[get_property $path_end startpoint] is_top_level_port]} {
+      set margin $port_hold_margin
+    }
+    lappend candidates [list [get_full_name $pin] $margin]
+  }
+  set short_pins {}
+  foreach entry $candidates {
+    lassign $entry pin margin
+    if {[pin_slack $pin min] < $margin} {
+      lappend short_pins $entry
+    }
+  }
+  utl::info FLW 1040 "Round $round: [llength $short_pins] endpoints under the hold margin."
+  if {$short_pins eq ""} break
+  foreach entry $short_pins {
+    lassign $entry pin margin
+    set cells {}
+    while {[llength $cells] < 3 && [pin_slack $pin min] < $margin
+           && [pin_slack $pin max] >= $setup_margin} {
+      lappend cells [delay_at_pin $pin $margin]
+    }
+    set hold [pin_slack $pin min]
+    set setup [pin_slack $pin max]
+    if {$hold < $margin} {
+      utl::warn FLW 1041 "$pin keeps hold $hold ps against $margin at setup $setup ps, with [llength $cells] delay cells."
+    } else {
+      utl::info FLW 1042 "$pin: hold $hold ps, setup $setup ps, with [join $cells {, }]."
+    }
+  }
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+set arrivals [port_arrivals]
+set mean [mean_of $arrivals]
+set sorted [lsort -real -index 1 $arrivals]
+utl::info FLW 1043 [format "Port registers before routing: mean %.1f ps, earliest %.1f ps, latest %.1f ps." \
+  $mean [lindex $sorted 0 1] [lindex $sorted end 1]]
+
+# LEGALIZE
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  incr held
+}
+utl::info FLW 1044 "Held $held unchanged cells in place."
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
+  }
+}
+
+# CHANGED NETS
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# ROUTE
+global_route -end_incremental -verbose
+
+# Every signal wire is then taken off, and the router routes the whole slice again from the
+# guides, as the base route does. The changed nets have new guides from the incremental route
+# above and every other net keeps its own. The wires go only after that route, which otherwise
+# takes every net as changed and stops on congestion (GRT-0232). With the untouched wires kept,
+# the touch-up of p7 r1 ended with 7 markers after 20 iterations, and the first run of this
+# round still had 90 after 28, the later ones 13 minutes each; the base route from the same
+# guides ended with 1.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  incr destroyed [destroy_wire $net]
+}
+utl::info FLW 1046 "Added $added cells; [dict size $touched] nets changed; $destroyed wires taken off for routing from the guides."
+
+# The later iterations, with few markers left, take seconds each, so this round allows 40.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_closure_drc.rpt -droute_end_iter 40 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 3 || $pins eq ""} {
+    error "Detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Detailed routing failed on $pin, which is no cell pin: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    destroy_wire $net
+    utl::warn FLW 1047 "No access point on $pin, so [$net getName] is routed again."
+  }
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
