@@ -10,7 +10,7 @@ include flow/handoff.mk
 include flow/a1.mk
 include flow/eco_a1.mk
 
-.PHONY: all test bench bench-top bench-slice early reset-x reset-skew reset-random reset-random-bad model docs signoff feed-points scan scan-self-test scan-slice scan-top
+.PHONY: known-misses all test bench bench-top bench-slice early reset-x reset-skew reset-random reset-random-bad model docs signoff feed-points scan scan-self-test scan-slice scan-top
 
 # BOTH LEVELS TO GDS
 # The slice is routed first, and its views of the routed layout time the top.
@@ -38,8 +38,8 @@ feed-points: flow-slice-floorplan flow-top-floorplan
 # The bench with coverage and mutants, the four-state, arrival-spread and random-start reset checks, the slice's flow through placement
 # with its floorplan, constraint and Vt checks, the top's netlist, and the early sign-off runs of both levels.
 # The two levels' bench runs are separate targets, so that make -j runs them side by side.
-test: bench-top bench-slice reset-x reset-skew reset-random scan-self-test early
-	@echo "make test: bench, reset X check, reset arrival-spread check, random-start reset check, scan self-test, flow and early checks passed"
+test: bench-top bench-slice reset-x reset-skew reset-random scan-self-test early known-misses
+	@echo "make test: bench, reset X check, reset arrival-spread check, random-start reset check, scan self-test, flow and early checks and the known misses table passed"
 
 bench: bench-top bench-slice
 
@@ -96,6 +96,14 @@ model:
 	bash model/murphi/run.sh
 
 # DOCUMENTS
-docs:
+# The known misses table of the integration notes is made from signoff/pending; a pending list
+# of one row must be found to differ from it before the real one is compared.
+known-misses:
 	@mkdir -p build/doc
+	if python3 scripts/known_misses.py --pending tests/cases/known_misses_stale.pending > build/doc/known_misses_bad.log 2>&1; \
+	  then echo "known misses: a stale pending list was not caught"; exit 1; fi
+	grep -q "the known misses table is not tests/cases/known_misses_stale.pending" build/doc/known_misses_bad.log
+	python3 scripts/known_misses.py
+
+docs: known-misses
 	for page in doc/*.rst; do python3 -m docutils --halt=warning $$page build/doc/$$(basename $$page .rst).html || exit 1; done

@@ -124,7 +124,8 @@ synchronized inside the block, in each clock domain.
 - Each slice then runs a 128-cycle initialisation sweep. Clients pass during
   it, and commands are answered BUSY.
 - A core reset loses every stored cell. A register-port reset leaves the cell
-  traffic running and drops the acknowledge of a command in progress.
+  traffic running. An acknowledge due at the first ``reg_clk`` edge of the
+  reset may still rise with its whole answer, and no later one is given.
 
 The reset pins are timed for their spread only (1 ns, no hold check), since
 the synchronizers take any arrival.
@@ -374,84 +375,78 @@ Known misses
 ------------
 
 Every check that a whole sign-off run is known to fail stands in
-``signoff/pending`` with its figure, and the table below gives those rows. The
-slice's ``eco`` variant, which ``make handoff-a0`` takes, has none, and no top
-A1 database exists.
+``signoff/pending`` with its figure and the run that gave it, and the table
+below is made from that file by ``scripts/known_misses.py``, which ``make
+docs`` runs to check that the two agree. ``make handoff-a0`` takes the
+slice's ``eco`` variant and the top's ``base`` variant, the databases of the
+slice and top rows, and ``make handoff-a1`` takes each level's ``a1``
+variant, those of the A1 rows.
+
+.. known-misses-begin (made by scripts/known_misses.py from signoff/pending)
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 54 20
+   :widths: 12 12 76
 
    * - Level
      - Check
-     - Figure
-     - Run
+     - Figure and run
    * - top
      - electrical
-     - 1,201 pins over the 320 ps slew limit at SS (worst 706 ps), 425 at
-       TT and 352 at FF, with the repair after global routing skipped on
-       the global route's overflow
-     - sign-off, p9 r3
+     - p4 r3: 1,708 pins over the 320 ps slew limit at SS, worst the unbuffered scan\_mode net (4.05 ns at \_40619\_/A1; the flow holds scan\_mode constant, so its repair leaves the net alone), the rest repeaters of long routed wires up to 0.95 ns, since the repair after global routing was skipped; 9 output buffers over the capacitance limit (output1133/Y 133.2 fF against 92.16); scan\_mode and scan\_en now get repeaters in the placement resizer, and the slice abstract no longer halves M6 (5f33948); not run yet; p9 r3: the repair after global routing is skipped on its 29 of overflow (with overflow left it takes hours, runs/pass9\_top.rst), sign-off reads 1,201 pins over the slew limit at SS (worst \_39497\_/C 706 ps), 425 at TT, 352 at FF; the ECO stage repairs slew on the routed database, not run through make yet
    * - top
      - slack
-     - setup -274.0 ps at SS (321 of 12,330 endpoints) and -40.3 ps at TT;
-       hold -26.5 ps at SS, -13.5 ps at TT and -18.5 ps at FF, before the
-       ECO stage
-     - sign-off, p9 r3
+     - p4 r3: setup -731.1 ps at SS (1,930 of 19,569 endpoints; clock gate enables of the ingress stages and paths into the slices, with register latency 1,599 ps against 729 ps at the slices' clock pins); hold -233.5 ps at FF (636 endpoints, scan hops from the gated ingress registers); recovery -282.8 ps at SS from rst\_n to the register side's reset synchronizers; shift mode setup -1,063 ps from rst\_n to u\_reset.east\_reset; the reset pins now count their bound from the clock port (051987b) and the tree is scripted (231ebe4: tree-stage trial r5 -452.6 ps setup, +15.3 ps hold, on the I4 write data gates' enable from u\_pass\_bus.stage\_valid[3]); no top run yet; pass 6 trials: the stage 3 valid registers are kept apart (a3c3daa) and the core reset has a distribution register for each region (f861e38), which took the worst setup at placement from -552.9 to -345.7 ps (p6 r2 placement, runs/pass6\_top\_trials.rst); no top run routed since p4 r3; pass 7 at the tree stage (p7 r4, runs/pass7\_top.rst): setup -545.1 ps at SS on the drain merge of 813c388 (reverted in 2605542), hold +14.3 ps at FF; pass 8 (runs/pass8\_top.rst): p8 r3 reads -18.5 ps setup at its tree stage (10 endpoints, command and lookup buses into the slices) with hold met at both corners, and -524.9 ps with its global route's wires, where the 2,276 of overflow left sends drain wires round on M2; without the derating of M6 and M7, p8 r4 to r6 leave 37, 16 and 7 and read -284.9, -356.9 and -407.4 ps, with the repair after global routing skipped on any overflow; pass 9 (runs/pass9\_top.rst): p9 r3 routed against the signed-off slice, sign-off reads setup -274.0 ps at SS (321 of 12,330 endpoints, TNS -19.0 ns), -40.3 ps at TT, and hold -26.5 ps at SS, -13.5 ps at TT, -18.5 ps at FF (5 to 11 endpoints each); the flow read setup -274.0 ps (command and lookup buses into slices 4, 6 and 7, slice 4's drain bits) and hold -26.5 ps with the flow's extraction, before the ECO stage (flow-top-eco, tried in a scratch folder: -24.0 ps and +15.0 ps estimated after its repair, reroute not finished)
    * - top
      - ir
-     - 4.40% on VDD and 4.08% on VSS against 2.3%, worst at the slices' own
-       nodes, which the check feeds with each slice's whole current at one
-       node; the top's own cells 2.79% on VDD and 1.96% on VSS
-     - sign-off, p9 r4
+     - p9 r4, the first layout with the committed grid (ir/\*.voltage.csv of its sign-off): 4.40% VDD and 4.08% VSS against 2.3%, worst at the slices' own nodes (u\_slice\_7, u\_slice\_0), which the check feeds with each slice's whole current at one node tied to the middle of its M5 pin straps (p4 r3 read 10.73% and 11.10% there); the top's own cells read 2.79% VDD (over the limit, at the clock buffers of the channel at 319.8, 165.0 um) and 1.96% VSS, so the miss is the design's as well as the model's; the grid over the channel clock buffers is not yet designed to it
    * - top
      - levels
-     - the slice's whole run passes again on the current files, and no top
-       run has been made since
-     -
+     - the slice of the current RTL (p7 r1, runs/pass7\_slice.rst) is not signed off, and no top run of the current RTL (2eb75db and later) has been routed; the last top sign-off (p9 r4) was of the RTL before the register port and verdict mends
    * - top
      - record
-     - no signed-off figures recorded
-     -
-   * - both
+     - no signed-off figures recorded yet
+   * - slice
+     - slack
+     - p7 r2 after its three ECO rounds (runs/pass7\_slice.rst): hold -28.0 ps at FF and -18.3 ps at TT from wr\_data[92] to u\_verdict.store\_data[348] (7 endpoints), whose clock arrives 88 ps late (see clocks); output setup -10.4 ps at SS at cmd\_data[7] (3 of 328 outputs); internal setup met
+   * - slice
+     - clocks
+     - p7 r2: port skew 88.2 ps at SS against 50 (4 of 895 port registers, latest u\_verdict.store\_data[348] 88.2 ps after the mean): the third round put the repeater of that register's clock wire east of bank 2's low macro with its load west of it (both L paths cross the macro and the script took one without checking it), and the router took the wire round the macro's top (159 ps slew, 52 ps of wire)
+   * - slice
+     - electrical
+     - p7 r2: 9 pins over the 320 ps slew limit at FF in both modes, worst \_31362\_/A at 322.7 ps; none at SS or TT
+   * - slice
+     - routing
+     - p7 r2: 3 router markers after the third round's 40 iterations, at two spots beside u\_bank\_2\_lo: a short and a spacing between the macro and the via of u\_bank\_2\_lo.rdata[23] on the first M3 track past its top right corner (41.72, 85.05 um), and an M3 spacing between net10006 and VSS at 44.17, 85.86 um; a reroute of the 62 nets around them with the rest of the slice kept met 842 markers at its first iteration and was stopped
+   * - slice
+     - record
+     - p7 r2 differs from the figures recorded for p6 r2, the last signed-off slice, on hold slack (-28.0 ps against +11.8) and wire length (415,010 um against 406,170); no passing run of the current RTL to record
+   * - both levels
      - flat timing
-     - setup -819.4 ps at SS in ``func`` (by slice views -731.1 ps) and
-       -1,002.3 ps in ``shift``; hold -238.4 ps (by views -226.4 ps)
-     - ``scripts/flat_timing.py``, p4 r3
+     - p4 r3: flat setup -819.4 ps at the slow corner in func (views -731.1, worst lk\_client into slice 7's verdict register) and -1,002.3 ps in shift; flat hold -238.4 ps (views -226.4)
    * - slice A1
      - equiv
-     - 465 of 5,730 registers and 140 of 1,548 macro inputs differ from the
-       A1 netlist, with nine of the sixteen read-side registers that
-       synthesis names by counter unpaired
-     - a1 r1
+     - a1 r1 (runs/a1\_slice.rst): 465 of 5,730 registers and 140 of 1,548 macro inputs differ from the A1 netlist, the queue registers of every context, the drain state and the link macros' inputs, with nine of the sixteen read-side registers that synthesis names by counter (\_46464\_ to \_46475\_ in A0, \_46422\_ to \_46437\_ in A1) unpaired; the ECO also changed the clock gate enables of eight contexts (see rtl)
    * - slice A1
      - rtl
-     - 144 of 5,754 registers differ from the A1 RTL (queue registers of
-       contexts 0, 1, 3, 4, 9, 11, 12 and 15), where the changed return term
-       reached their clock gate enables
-     - a1 r1
+     - a1 r1: 144 of 5,754 registers differ from the A1 RTL (head, outstanding, queue\_nonempty, sof\_next of contexts 0, 1, 3, 4, 9, 11, 12, 15): the changed return term reached those contexts' clock gate enables; the ECO script now moves only the loads that lead to the pick and checks every enable (FLW-1125), and stops where a load leads to both (FLW-1124, context 0); not rebuilt yet
    * - slice A1
      - frozen
-     - 268 new VIA12 vias on cell pins counted as M1 changes
-     - a1 r1
+     - a1 r1: layer/M1 counts 268 new VIA12 on cell pins as M1 changes; every connection to a cell pin of the kit lands a V1 via on its M1 pin; the other eight items pass
    * - slice A1
      - routing
-     - 6 router markers left after 20 iterations
-     - a1 r1
+     - a1 r1: 6 router markers left after 20 iterations (4 shorts on M2 to M4 beside u\_bank\_2\_lo, 2 on M2 beside A1 nets, 1 M4 spacing)
    * - slice A1
      - lvs
-     - 3 shorts in the trace, at the router markers
-     - a1 r1
+     - a1 r1: 3 shorts in the trace, the router markers above
    * - slice A1
      - slack
-     - setup -576.8 ps at SS on the new return term (247 endpoints)
-     - a1 r1
+     - a1 r1: setup -576.8 ps at SS on the new return term (u\_drain.drain\_ctx[0] to u\_state\_table waddr\_in[1]), 247 endpoints; five or six spare gates a context with long wires on a path at -26.2 ps in A0 (flow extraction)
    * - slice A1
      - electrical
-     - 404 pins over the slew limit at SS (worst 1.116 ns) and 5 over the
-       capacitance limit (worst 65.45 fF)
-     - a1 r1
+     - a1 r1: 404 pins over the slew limit at SS (worst spare\_7\_14\_NAND3x1/B 1.116 ns), 5 over the capacitance limit (outstanding[1] of context 4, 65.45 fF)
    * - slice A1
      - record
      - no passing A1 run to record
-     - a1 r1
+
+.. known-misses-end
