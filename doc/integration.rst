@@ -393,19 +393,25 @@ variant, those of the A1 rows.
      - Figure and run
    * - top
      - electrical
-     - p4 r3: 1,708 pins over the 320 ps slew limit at SS, worst the unbuffered scan\_mode net (4.05 ns at \_40619\_/A1; the flow holds scan\_mode constant, so its repair leaves the net alone), the rest repeaters of long routed wires up to 0.95 ns, since the repair after global routing was skipped; 9 output buffers over the capacitance limit (output1133/Y 133.2 fF against 92.16); scan\_mode and scan\_en now get repeaters in the placement resizer, and the slice abstract no longer halves M6 (5f33948); not run yet; p9 r3: the repair after global routing is skipped on its 29 of overflow (with overflow left it takes hours, runs/pass9\_top.rst), sign-off reads 1,201 pins over the slew limit at SS (worst \_39497\_/C 706 ps), 425 at TT, 352 at FF; the ECO stage repairs slew on the routed database, not run through make yet
+     - p10 r1 (runs/pass10\_top.rst): 1,214 pins over the 320 ps slew limit at SS (worst \_39486\_/C 813 ps), 482 at TT, 410 at FF; the flow skips the repair after global routing on the global route's 48 of overflow (M6 over the slices), and the top's ECO stage (make flow-top-eco), which repairs on the routed database, is not what sign-off reads (the base variant)
    * - top
      - slack
-     - p4 r3: setup -731.1 ps at SS (1,930 of 19,569 endpoints; clock gate enables of the ingress stages and paths into the slices, with register latency 1,599 ps against 729 ps at the slices' clock pins); hold -233.5 ps at FF (636 endpoints, scan hops from the gated ingress registers); recovery -282.8 ps at SS from rst\_n to the register side's reset synchronizers; shift mode setup -1,063 ps from rst\_n to u\_reset.east\_reset; the reset pins now count their bound from the clock port (051987b) and the tree is scripted (231ebe4: tree-stage trial r5 -452.6 ps setup, +15.3 ps hold, on the I4 write data gates' enable from u\_pass\_bus.stage\_valid[3]); no top run yet; pass 6 trials: the stage 3 valid registers are kept apart (a3c3daa) and the core reset has a distribution register for each region (f861e38), which took the worst setup at placement from -552.9 to -345.7 ps (p6 r2 placement, runs/pass6\_top\_trials.rst); no top run routed since p4 r3; pass 7 at the tree stage (p7 r4, runs/pass7\_top.rst): setup -545.1 ps at SS on the drain merge of 813c388 (reverted in 2605542), hold +14.3 ps at FF; pass 8 (runs/pass8\_top.rst): p8 r3 reads -18.5 ps setup at its tree stage (10 endpoints, command and lookup buses into the slices) with hold met at both corners, and -524.9 ps with its global route's wires, where the 2,276 of overflow left sends drain wires round on M2; without the derating of M6 and M7, p8 r4 to r6 leave 37, 16 and 7 and read -284.9, -356.9 and -407.4 ps, with the repair after global routing skipped on any overflow; pass 9 (runs/pass9\_top.rst): p9 r3 routed against the signed-off slice, sign-off reads setup -274.0 ps at SS (321 of 12,330 endpoints, TNS -19.0 ns), -40.3 ps at TT, and hold -26.5 ps at SS, -13.5 ps at TT, -18.5 ps at FF (5 to 11 endpoints each); the flow read setup -274.0 ps (command and lookup buses into slices 4, 6 and 7, slice 4's drain bits) and hold -26.5 ps with the flow's extraction, before the ECO stage (flow-top-eco, tried in a scratch folder: -24.0 ps and +15.0 ps estimated after its repair, reroute not finished)
+     - p10 r1: setup -294.3 ps at SS (406 of 12,368 endpoints, 22.53 ns in all; worst u\_ingress.lk\_sof to u\_slice\_7/lk\_sof), -64.6 ps at TT; hold -13.0 ps at SS, -11.9 ps at TT, -14.8 ps at FF (scan\_in[105] to an ingress cell register's SI, 3 to 12 endpoints); shift mode setup -78.4 ps from rst\_n to u\_reset.g\_slice[4].copy\_n; the wires are the unrepaired global route's, as for electrical
+   * - top
+     - clocks
+     - p10 r1: port skew 54.1 ps at SS against 50 (1 of 883 port registers, u\_ingress.i0\_valid); p9 r4 met it
    * - top
      - ir
-     - p9 r4, the first layout with the committed grid (ir/\*.voltage.csv of its sign-off): 4.40% VDD and 4.08% VSS against 2.3%, worst at the slices' own nodes (u\_slice\_7, u\_slice\_0), which the check feeds with each slice's whole current at one node tied to the middle of its M5 pin straps (p4 r3 read 10.73% and 11.10% there); the top's own cells read 2.79% VDD (over the limit, at the clock buffers of the channel at 319.8, 165.0 um) and 1.96% VSS, so the miss is the design's as well as the model's; the grid over the channel clock buffers is not yet designed to it
+     - p10 r1: 4.40% VDD and 4.08% VSS against 2.3%, as in p9 r4, worst at the slices' own nodes (u\_slice\_7, u\_slice\_0), which the check feeds with each slice's whole current at one node tied to the middle of its M5 pin straps; in p9 r4 the top's own cells read 2.79% VDD (at the clock buffers of the channel at 319.8, 165.0 um) and 1.96% VSS, so the miss is the design's as well as the model's
    * - top
      - levels
-     - the slice of the current RTL (p7 r1, runs/pass7\_slice.rst) is not signed off, and no top run of the current RTL (2eb75db and later) has been routed; the last top sign-off (p9 r4) was of the RTL before the register port and verdict mends
+     - p10 r1: the slice of the current RTL (p7 r2, runs/pass7\_slice.rst) says FAIL in its whole run
+   * - top
+     - goals
+     - p10 r1 and slice p7 r2: the bench's workload run reads 998 released cells in its 1000-cycle release window against at least 1000 (1000 at ce332c4); cause under investigation
    * - top
      - record
-     - no signed-off figures recorded yet
+     - no signed-off top figures recorded in runs/signoff.csv
    * - slice
      - slack
      - p7 r2 after its three ECO rounds (runs/pass7\_slice.rst): hold -28.0 ps at FF and -18.3 ps at TT from wr\_data[92] to u\_verdict.store\_data[348] (7 endpoints), whose clock arrives 88 ps late (see clocks); output setup -10.4 ps at SS at cmd\_data[7] (3 of 328 outputs); internal setup met

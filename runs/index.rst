@@ -565,3 +565,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 0
      - 3 router markers (no short between nets)
      - p7 r1 with a third round (``eco_closure.tcl``) that sizes weak clock drivers, splits long clock wires above late port registers, repairs and routes the whole slice again from the guides; port skew 88.2 ps from one misplaced clock repeater, 9 slew pins at FF; SIGNOFF FAIL on lvs (pending row to remove) and record, open on routing, slack, clocks, electrical, 23 checks pass; record ``pass7_slice.rst``
+   * - top p10 r1
+     - GDS (base)
+     - -294.3 (sign-off, SS)
+     - -22,530
+     - -14.8 (FF)
+     - 48
+     - 0 after 8 iterations
+     - first top layout of the current RTL (2eb75db, 5a668b2) against slice p7 r2's views, p9 r4's flow unchanged, 1 h 45 min at 12 threads; tree -29.1 / -12.4 ps; repair after global routing skipped on overflow; SIGNOFF FAIL on clocks (port skew 54.1 ps) and goals (release 998), open on ir, slack, electrical, levels, record; routing, drc and lvs pass; record ``pass10_top.rst``
