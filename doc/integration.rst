@@ -453,6 +453,6 @@ variant, those of the A1 rows.
      - a1 r1: 404 pins over the slew limit at SS (worst spare\_7\_14\_NAND3x1/B 1.116 ns), 5 over the capacitance limit (outstanding[1] of context 4, 65.45 fF)
    * - slice A1
      - record
-     - no passing A1 run to record
+     - no passing A1 run to record; the A1 ECO of slice p7 r2 (a1 r3) lost the wires of its untouched nets when routing stopped on DRT-1231, and the mended stage (a1 r4) is not finished (runs/a1\_slice.rst)
 
 .. known-misses-end

@@ -6,12 +6,27 @@ A1_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/,eco_a1_logic.tcl eco_a1_record.tc
 SLICE_A1_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/a1
 TOP_A1_RESULTS := $(TOP_WORK)/results/asap7/adularia_rpb/a1
 
+# The ECO is run again from its start, at most three times, when its detailed routing stops on a
+# pin without access point: the script names the nets of those pins in eco_reroute_nets.txt, and
+# the next attempt routes them with the changed nets.
+# $(1): ORFS command, $(2): A1 results, $(3): script, $(4): A0 results.
+define a1_attempts
+	@mkdir -p $(2)
+	rm -f $(2)/eco_reroute_nets.txt
+	for attempt in 1 2 3; do \
+	  rm -f $(2)/eco_reroute_retry; \
+	  MALLOC_ARENA_MAX=2 $(1) FLOW_VARIANT=a1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(3) \
+	    RUN_LOG_NAME_STEM=eco_a1_$$attempt ECO_ODB=$(4)/6_final.odb ECO_SPEF=$(4)/6_final.spef \
+	    ECO_REROUTE_NETS=$(2)/eco_reroute_nets.txt ECO_REROUTE_RETRY=$(2)/eco_reroute_retry && break; \
+	  [ -f $(2)/eco_reroute_retry ] && [ $$attempt -lt 3 ] || exit 1; \
+	done
+endef
+
 $(SLICE_WORK)/a1.hash: $(SLICE_WORK)/eco.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/eco_a1_slice.tcl $(A1_SCRIPTS))
 
 $(SLICE_WORK)/a1.done: $(SLICE_WORK)/a1.hash $(SLICE_WORK)/eco.done
-	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_a1_slice.tcl \
-	  RUN_LOG_NAME_STEM=eco_a1 ECO_ODB=$(SLICE_ECO_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef
+	$(call a1_attempts,$(SLICE_ORFS),$(SLICE_A1_RESULTS),eco_a1_slice.tcl,$(SLICE_ECO_RESULTS))
 	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=a1 do-6_report do-gds
 	cp $(SLICE_A1_RESULTS)/6_1_fill.sdc $(SLICE_A1_RESULTS)/6_final.sdc
 	touch $@
@@ -22,8 +37,7 @@ $(TOP_WORK)/a1.hash: $(TOP_WORK)/final.hash $(SLICE_WORK)/a1.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/eco_a1_top.tcl $(A1_SCRIPTS))
 
 $(TOP_WORK)/a1.done: $(TOP_WORK)/a1.hash $(TOP_WORK)/final.done $(SLICE_WORK)/a1.done
-	MALLOC_ARENA_MAX=2 $(TOP_ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_a1_top.tcl \
-	  RUN_LOG_NAME_STEM=eco_a1 ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+	$(call a1_attempts,$(TOP_ORFS),$(TOP_A1_RESULTS),eco_a1_top.tcl,$(TOP_RESULTS))
 	MALLOC_ARENA_MAX=2 $(TOP_ORFS) FLOW_VARIANT=a1 ADDITIONAL_GDS=$(SLICE_A1_RESULTS)/6_final.gds \
 	  do-6_report do-gds
 	cp $(TOP_A1_RESULTS)/6_1_fill.sdc $(TOP_A1_RESULTS)/6_final.sdc

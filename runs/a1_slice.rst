@@ -162,3 +162,38 @@ enclosures of V1 vias that reach past the pin, new ones on the connected
 pins and old ones of the nets whose wires were taken off. V0 is unchanged.
 So the M1 mask does change, and the reroute would have to reuse the A0
 access points or keep the vias of the pins that stay connected.
+
+The A1 ECO on slice p7 r2
+-------------------------
+
+The slice of the mended verdict (p7 r2, ``pass7_slice.rst``) is the A0 that
+A1 now starts from. On it the change-point search stopped on context 13
+(FLW-1119, ``u_verdict.forward_valid`` reached from the cell count past
+every candidate). Synthesis builds context 13's return term twice, once for
+its own pick and once inside the OR of all requests that drives the state
+table's write enable, ``forward_valid`` and the client select, where the
+last step is folded into an AO21 (``_24267_`` into ``_45511_/A2``). That
+path passes no root, and the candidates came only from the roots' fan-in.
+The script now also takes nets on such a path (FLW-1129). A net is taken
+only when the change of it and of the places already chosen, simulated on
+vectors in which the other contexts are mostly returned, gives the A1 pick
+at every pick pin (FLW-1120 stops when a context never shows there, and
+FLW-1121 checks each pin after each context and again at the end), since
+the sign test alone would also admit the OR of several contexts. On p7 r2
+the search finds all 16 contexts (context 13 at ``_11961_`` and
+``_24267_``) with 64 spare cells; each new check was seen to fail on a
+broken copy of the script (a removed step, removed checks, a context
+without focus vectors, the simulation test removed).
+
+Run a1 r3 on p7 r2 then failed in its routing in a way the stage did not
+catch. Detailed routing stopped in its first iteration on a pin of an
+untouched scan net (DRT-1231 at
+``u_queue.g_context[7].u_context.client[4]/SI``), which left the database
+without the wires of the nets that the router had read, and the retry
+routed only that net, so the stage finished with 150 of 37,271 signal nets
+wired and 2,699 markers. The stage now records which untouched nets have
+wires before routing and stops if any loses it (FLW-1143). On DRT-1231 the
+script names the pin's net in ``eco_reroute_nets.txt`` and stops, and the
+stage (``flow/eco_a1.mk``) runs the ECO again from its start, at most three
+times, with those nets routed among the changed ones.
+Run a1 r4 is the mended stage on p7 r2 (``make FLOW_CORES=6 flow-slice-a1``).

@@ -479,56 +479,88 @@ proc eco::expect {net vector what} {
 # database holds the guides of every net from the flow's own route, and the detailed router takes
 # up each net that has guides, so the guides of all other nets are cleared: they keep their wires,
 # which the router reads as routed. The router can stop on a pin of an untouched net that has
-# lost its access point beside a new wire (DRT-1231). That net is then taken off and put back on
-# its driver, which marks it for the global router, and the step is run again.
+# lost its access point beside a new wire (DRT-1231), and a router that stops leaves the database
+# without the wires of every net that it had read (a1 of p7 r2: 150 of 37,271 signal nets kept
+# a wire). Such a net is then written to ECO_REROUTE_NETS with the marker file ECO_REROUTE_RETRY,
+# and the stage runs the ECO again from its start, where the net is taken off, put back on its
+# driver, which marks it for the global router, and routed with the changed nets.
 proc eco::reroute {drc_report} {
   variable touched
   set block [ord::get_db_block]
-  set pending $touched
-  for {set attempt 1} {1} {incr attempt} {
-    set destroyed 0
-    foreach name $pending {
-      set net [eco::net $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  set extra {}
+  if {[file exists $::env(ECO_REROUTE_NETS)]} {
+    set file [open $::env(ECO_REROUTE_NETS)]
+    set extra [split [string trim [read $file]] "\n"]
+    close $file
+  }
+  foreach name $extra {
+    set net [eco::net $name]
+    set driver [eco::driver $net]
+    if {$driver eq ""} {
+      set driver [lindex [$net getITerms] 0]
     }
-    utl::info FLW 1140 "[llength $pending] nets to route, $destroyed with their old wires taken off."
-    global_route -end_incremental -verbose
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getName] in $touched || [llength [$net getGuides]] == 0} continue
-      $net clearGuides
-      incr cleared
-    }
-    utl::info FLW 1141 "Guides of $cleared untouched nets cleared."
+    $driver disconnect
+    $driver connect $net
+    eco::touch $net
+  }
 
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $touched} {
+      lappend wired $net
     }
+  }
+  set destroyed 0
+  foreach name $touched {
+    set net [eco::net $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1140 "[llength $touched] nets to route ([llength $extra] named by an earlier attempt),\
+    $destroyed with their old wires taken off."
+  global_route -end_incremental -verbose
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched || [llength [$net getGuides]] == 0} continue
+    $net clearGuides
+    incr cleared
+  }
+  utl::info FLW 1141 "Guides of $cleared untouched nets cleared."
+
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || $pins eq ""} {
+    if {$pins eq ""} {
       error "Detailed routing failed: $message"
     }
-    global_route -start_incremental
-    set pending {}
+    set names $extra
     foreach {line pin} $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      set driver [eco::driver $net]
-      if {$driver eq ""} {
-        set driver [lindex [$net getITerms] 0]
+      if {$inst eq "NULL"} {
+        error "Detailed routing failed on $pin, which is no cell pin: $message"
       }
-      $driver disconnect
-      $driver connect $net
-      eco::touch $net
-      lappend pending [$net getName]
-      utl::warn FLW 1142 "No access point on $pin, so [$net getName] is routed again."
+      set name [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+      if {$name in $names} {
+        error "Detailed routing failed again on $pin of $name: $message"
+      }
+      lappend names $name
+      utl::warn FLW 1142 "No access point on $pin, so $name is routed with the changed nets in the next attempt."
     }
+    set file [open $::env(ECO_REROUTE_NETS) w]
+    puts $file [join $names "\n"]
+    close $file
+    close [open $::env(ECO_REROUTE_RETRY) w]
+    error "Detailed routing stopped on [expr {[llength $pins] / 2}] pins without access point."
+  }
+
+  # Every untouched net must keep the wire that it had.
+  set lost [lmap net $wired {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+  if {[llength $lost] > 0} {
+    utl::error FLW 1143 "[llength $lost] untouched nets lost their wires in routing, first [lindex $lost 0]."
   }
 }

@@ -424,6 +424,105 @@ proc reached_ends {iterm} {
   return $ends
 }
 
+# Nets that context c's cell count reaches past every guarded net and that lead on to a pin of
+# the pick, each driven by a gate.
+proc bypass_nets {c guarded} {
+  global pick_pins
+  set reached [dict create]
+  set stack [lmap name [bits_of [context_register $c count]] {eco::qn $name}]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set name [$net getName]
+    if {$name in $guarded || [dict exists $reached $name]} continue
+    dict set reached $name $net
+    foreach iterm [eco::loads $net] {
+      set inst [$iterm getInst]
+      if {[eco::is_source $inst]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend stack [$out getNet]
+        }
+      }
+    }
+  }
+  set found [dict create]
+  set stack {}
+  foreach iterm $pick_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend stack [$iterm getNet]
+    }
+  }
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set name [$net getName]
+    if {![dict exists $reached $name] || [dict exists $found $name]} continue
+    set inputs [eco::driver_inputs $net]
+    if {$inputs eq {}} continue
+    dict set found $name $net
+    lappend stack {*}$inputs
+  }
+  return [dict values $found]
+}
+
+# Values of the pick's pins on the focus vectors of context c. Each place {net sign} is given the
+# value that the change makes of it, and each context in forced has its cell count above zero
+# wherever its outstanding count is not zero, which makes A0 pick as A1 does for that context.
+# The evaluation is left as it was found.
+proc pick_values {c places forced} {
+  global focus pick_pins outstanding_zero mask
+  set saved [array get ::eco::value]
+  eco::reset_values
+  set overrides $focus($c)
+  foreach k $forced {
+    set name [lindex [bits_of [context_register $k count]] 0]
+    lappend overrides $name [expr {[eco::register_value $name] | (~$outstanding_zero($k) & $mask)}]
+  }
+  set kept {}
+  foreach {name vector} $overrides {
+    set qn [eco::qn $name]
+    lappend kept $qn [eco::value $qn]
+    eco::set_register $name $vector
+  }
+  eco::reset_values
+  foreach place $places {
+    lassign $place net sign
+    set vector [eco::value $net]
+    if {$sign eq "+"} {
+      set ::eco::value([$net getName]) [expr {$vector & $outstanding_zero($c)}]
+    } else {
+      set ::eco::value([$net getName]) [expr {$vector | (~$outstanding_zero($c) & $mask)}]
+    }
+  }
+  set values {}
+  foreach iterm $pick_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend values [eco::value [$iterm getNet]]
+    }
+  }
+  foreach {qn vector} $kept {
+    eco::fix [$qn getName] $vector
+  }
+  array unset ::eco::value
+  array set ::eco::value $saved
+  return $values
+}
+
+# The first pin of the pick at which two lists of its values differ, or "".
+proc pick_difference {values reference} {
+  global pick_pins
+  set k 0
+  foreach iterm $pick_pins {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[lindex $values $k] != [lindex $reference $k]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    incr k
+  }
+  return ""
+}
+
 # A gate that leads to both the pick and a context's clock gate enable is copied from spare cells,
 # so that the copy reads the changed net and the gate itself keeps its A0 inputs for the enable.
 # Each type is built from the cells of one spare cluster: {cell output inputs} in order, the
@@ -622,13 +721,40 @@ for {set c 0} {$c < $contexts} {incr c} {
 }
 eco::reset_values
 
+# FOCUS VECTORS
+# The pick serves the lowest context that requests, so on the vectors above a high context seldom
+# shows at its pins. Each context gets vectors of its own in which the other contexts are mostly
+# returned, and on them the A1 pick is A0's with every context's cell count forced above zero
+# wherever its outstanding count is not. The change of each context must show there.
+for {set c 0} {$c < $contexts} {incr c} {
+  set outstanding_zero($c) [all_zero [bits_of [context_register $c outstanding]]]
+}
+set all_contexts {}
+for {set c 0} {$c < $contexts} {incr c} {
+  lappend all_contexts $c
+}
+for {set c 0} {$c < $contexts} {incr c} {
+  set focus($c) {}
+  foreach k $all_contexts {
+    if {$k != $c} {
+      lappend focus($c) [context_register $k returned] [eco::random_vector 0.9]
+    }
+  }
+}
+for {set c 0} {$c < $contexts} {incr c} {
+  set pick_a1($c) [pick_values $c {} $all_contexts]
+  set others [lmap k $all_contexts {expr {$k == $c ? [continue] : $k}}]
+  if {[pick_difference [pick_values $c {} $others] $pick_a1($c)] eq ""} {
+    utl::error FLW 1120 "The focus vectors of context $c never show its return at the pick."
+  }
+}
+
 set changes {}
 for {set c 0} {$c < $contexts} {incr c} {
   set used [eco::register_value [context_register $c used]]
   set returned [eco::register_value [context_register $c returned]]
   set draining [eco::register_value [context_register $c mode\[1\]]]
   set count_zero [all_zero [bits_of [context_register $c count]]]
-  set outstanding_zero($c) [all_zero [bits_of [context_register $c outstanding]]]
   set frame_open [expr {$frame_open_base & [equal_to $open_ctx $c]}]
   set lookup_here $lookup_valid_value
   foreach name [bits_of [context_register $c client]] other $lookup_client {
@@ -723,6 +849,42 @@ for {set c 0} {$c < $contexts} {incr c} {
       lappend guarded $name
     }
   }
+
+  # Synthesis can form return_ready a second time for the OR of the requests, and that copy then
+  # reaches the pick by a path that passes no root (in the A0 slice of p7 r2, context 13 repeats
+  # the AND5 of its count and folds the rest into an AO21 of the OR). A net on such a path is
+  # taken as a place when the change of it and of every place so far, simulated on the focus
+  # vectors, gives the A1 pick. The sign test alone would also admit the OR of several contexts'
+  # requests.
+  set later [lrange $all_contexts [expr {$c + 1}] end]
+  if {[unguarded_pick_pin $c $guarded] ne ""} {
+    set bypass {}
+    foreach net [bypass_nets $c $guarded] {
+      set vector [eco::value $net]
+      foreach sign {+ -} {
+        if {$sign eq "+" && ($ready($c) & ~$vector & $mask) != 0} continue
+        if {$sign eq "-" && ($ready($c) & $vector) != 0} continue
+        if {![eco::private $net $root_names [concat $pick_pins [list $gate_pin($c)]]]} continue
+        set plan [split_plan $net $c]
+        if {![lindex $plan 0]} continue
+        lappend bypass [list $net $sign [plan_copies $plan] [pin_slack [eco::driver $net]]]
+      }
+    }
+    set bypass [lsort -real -decreasing -index 3 $bypass]
+    set bypass [lsort -integer -increasing -index 2 $bypass]
+    foreach candidate $bypass {
+      set before [unguarded_pick_pin $c $guarded]
+      if {$before eq ""} break
+      set name [[lindex $candidate 0] getName]
+      if {$name in $guarded} continue
+      if {[unguarded_pick_pin $c [concat $guarded [list $name]]] eq $before} continue
+      set trial [concat $places [list [lrange $candidate 0 1]]]
+      if {[pick_difference [pick_values $c $trial $later] $pick_a1($c)] ne ""} continue
+      lappend places [lrange $candidate 0 1]
+      lappend guarded $name
+      utl::info FLW 1129 "Context $c: $name carries return_ready into the pick past every root."
+    }
+  }
   set pin [unguarded_pick_pin $c $guarded]
   if {$pin ne ""} {
     utl::error FLW 1119 "Context $c reaches $pin from its cell count past every net that can be changed."
@@ -780,12 +942,17 @@ for {set c 0} {$c < $contexts} {incr c} {
     lappend changes [list ready_$c [$net getName] [$patched getName]]
     incr part
   }
+  set pin [pick_difference [pick_values $c {} $later] $pick_a1($c)]
+  if {$pin ne ""} {
+    utl::error FLW 1121 "$pin does not take the A1 return of context $c."
+  }
   utl::info FLW 1115 "Context $c: return_ready has [llength $roots] roots; changed at\
     [join [lmap place $places {string cat [[lindex $place 0] getName] ([lindex $place 1])}] {, }]."
 }
 
 # Each root, or the net that replaces it, must now compute return_ready with outstanding_zero,
-# and each context's clock gate enable its A0 value.
+# each context's clock gate enable its A0 value, and every pin of the pick its A1 value on the
+# focus vectors of each context.
 eco::reset_values
 for {set c 0} {$c < $contexts} {incr c} {
   if {[eco::value [$gate_pin($c) getNet]] != $gate_before($c)} {
@@ -798,6 +965,12 @@ for {set c 0} {$c < $contexts} {incr c} {
     if {[eco::value $net] != $expected} {
       utl::error FLW 1116 "[$net getName] does not compute the A1 return of context $c."
     }
+  }
+}
+for {set c 0} {$c < $contexts} {incr c} {
+  set pin [pick_difference [pick_values $c {} {}] $pick_a1($c)]
+  if {$pin ne ""} {
+    utl::error FLW 1121 "$pin does not take the A1 return of context $c."
   }
 }
 
