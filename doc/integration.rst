@@ -408,7 +408,7 @@ variant, those of the A1 rows.
      - p10 r1: the slice of the current RTL (p7 r2, runs/pass7\_slice.rst) says FAIL in its whole run
    * - top
      - goals
-     - p10 r1 and slice p7 r2: the bench's workload run reads 998 released cells in its 1000-cycle release window against at least 1000 (1000 at ce332c4); cause under investigation
+     - p10 r1 and slice p7 r2: the bench's workload run reads 998 released cells in its 1000-cycle window against at least 1000 (1000 at 1fde6da); from 2eb75db the register port takes its first request 20 cycles later, which moves the window and the bench's random traffic so that the window holds slice 3's switch from one released context to the next, 2 cycles without a cell (the drain's cycle with drain\_active low and its first link read), which the output FIFO does not cover since the drain never runs ahead of rel\_; over 4000 cycles from the same start the count is 3998; whether a context switch in a lone draining slice meets the release rate is open
    * - top
      - record
      - no signed-off top figures recorded in runs/signoff.csv

@@ -77,8 +77,12 @@ goals; open: ir, slack, electrical, levels, record`` (about 1 h 35 min).
 - ir: 4.40% on VDD and 4.08% on VSS at the slices' nodes, as in p9 r4.
 - goals: the bench's release window reads 998 cells per 1000 cycles
   against 1000. The slice's whole run of p7 r2 reads the same figure. The
-  last run that read 1000 was of ce332c4, so the figure moved with an RTL
-  or bench change since then, which is not yet found.
+  first commit that reads 998 is 2eb75db, whose register port takes the
+  first request 20 cycles later. That moves the window and the random
+  traffic so that the window holds slice 3's switch from one released
+  context to the next, 2 cycles without a cell at ``rel_`` (cycles 3645
+  and 3646), which the output FIFO does not cover because the drain never
+  runs ahead. Over 4000 cycles from the same start the count is 3998.
 - levels: the slice's whole run says FAIL. record: no top row in
   ``runs/signoff.csv``.
 
@@ -96,7 +100,7 @@ What is open
 The top's timing and slew need the repair that the flow skips on overflow.
 The ECO stage does it on the routed database and routed p9 r4 with no
 violation, so the next step is to make its result the database that
-sign-off, the hand-off and the A1 top read. The release figure needs its
-cause found before any layout change.
+sign-off, the hand-off and the A1 top read. Whether a context switch of a lone draining slice meets the release rate
+is to be settled before any layout change.
 
 The layout is pictured in ``pass10/adularia_rpb_p10r1_final.png``.

@@ -48,7 +48,7 @@ a row of `signoff/pending`):
   global route that leaves overflow (48, on M6 over the slices), hold
   -14.8 ps, port skew 54.1 ps at one register, IR 4.40% / 4.08% at the
   slices' nodes, and the bench's release window at 998 cells against 1000
-  (found by this run's goals check; the cause is not yet known).
+  (found by this run's goals check: a 2-cycle context switch of slice 3's drain now falls inside the window).
 - Revision A1: the slice ECO now finds a change point for every context on
   p7 r2 (the change of context 13 reaches the pick through a second copy
   of its return term, FLW-1129). Its first run on p7 r2 lost the wires of
@@ -160,8 +160,16 @@ Open:
   the database that sign-off reads. Either change of the slice moves its
   views, so the top is laid out again after it.
 - The release rate: the bench's release window reads 998 cells per 1000
-  cycles on the current RTL and bench, against at least 1000; the change
-  since ce332c4 that moved it is not yet found.
+  cycles against at least 1000. From 2eb75db the register port takes its
+  first request 20 cycles later, which moves the window and the bench's
+  random traffic so that the window now holds slice 3's switch from one
+  released context to the next: 2 cycles without a cell, which the output
+  FIFO does not cover because the drain never runs ahead of `rel_` (3998
+  over 4000 cycles from the same start). Every context switch of a lone
+  draining slice costs those 2 cycles, so one-cell chains in one slice
+  with `rel_ready` high would release about one cell in three cycles;
+  design review DR-2's `chains` figure is taken with `rel_ready` low and
+  does not see it. Whether the design meets the rate is open.
 - Revision A1 on the new A0: the slice's stage (run a1 r4) had not finished when this was written; the A1 top needs it and top p10 r1, and both A1 sign-offs follow. The frozen check's M1 finding (new V1 enclosures on cell pins) stands.
 - Surviving mutants of the sign-off runs, which need better tests: slice
   p7 r2, `u_queue.g_context[7].take_here` stuck at 0 in the drain select
