@@ -1,12 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# ROUTED SLICE AFTER THE SECOND ROUND
-# The third round closes what the touch-up leaves, timed with the flow's extraction of the
-# touch-up's layout, which reads the same figures as sign-off's. In run p7 r1 those were: a clock
-# copy of the touch-up (a BUFx4 driving 25 registers, 84 ps) that launched the worst setup path
-# 50 ps late; a write data branch net routed over 4.7 kOhm and 80 um to its leaf, which clocked
-# 17 port registers up to 76 ps after the mean and took scan_in[10] hold to -47.9 ps at FF; one SI
-# pin at 506 ps slew; and 7 router markers beside bank 2's low macro and the state table.
+# ROUTED SLICE
+# The timing ECO of the slice, one round on the base layout, timed with the flow's extraction of
+# it, which reads the same figures as sign-off's. Its steps answer what routed slices have shown:
+# clock buffers too weak for their leaves (a BUFx4 driving 25 registers at 84 ps launched the
+# worst setup path of run p7 r1 50 ps late); long clock wires above late port registers (a write
+# data branch net routed over 4.7 kOhm and 80 um clocked 17 port registers up to 76 ps after the
+# mean); loads over the slew limit by their routed wire; and setup and hold at the endpoints.
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -65,8 +65,8 @@ proc clock_sinks {net} {
 }
 
 # WEAK CLOCK DRIVERS
-# The clock buffers that the earlier rounds added are BUFx4, sized for a few sinks, and a copy of
-# one drives all the sinks that the copy took. A clock net driven by a buffer under BUFx12 whose
+# A clock buffer sized for a few sinks can come to drive many (in run p7 r1 a BUFx4 copy drove 25
+# registers at 84 ps). A clock net driven by a buffer under BUFx12 whose
 # slowest sink reads over 45 ps of slew gets a BUFx12 in its driver's place.
 set weak_clock_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
@@ -98,8 +98,8 @@ read_spef -corner fast $::env(ECO_SPEF)
 # Sign-off holds every port register within 50 ps of the mean clock arrival at the slow corner.
 # A port register more than 35 ps after the mean is followed up its clock path to the buffer or
 # gate input with the slowest slew; over 100 ps that input is at the far end of a long wire,
-# which gets a BUFx12 repeater at the middle of an L path clear of the macros, driving only that
-# input. Splitting the wire takes about half its RC delay off every register below.
+# which gets a BUFx12 repeater at the middle of the shortest path clear of the macros, driving
+# only that input. Splitting the wire takes about half its RC delay off every register below.
 source $::env(FLOW_SCRIPTS_DIR)/port_latency.tcl
 
 set macro_boxes {}
@@ -149,25 +149,64 @@ proc clock_path_inputs {iterm} {
   return $inputs
 }
 
-proc l_path_middle {x0 y0 x1 y1} {
-  # The middle of the L path from (x0, y0) to (x1, y1) that clears the macros, horizontal leg
-  # first if both do.
-  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
-  set horizontal_first [expr {![leg_blocked $x0 $y0 $x1 $y0] && ![leg_blocked $x1 $y0 $x1 $y1]}]
-  if {$horizontal_first} {
-    set first [expr {abs($x1 - $x0)}]
-    if {$half <= $first} {
-      return [list [expr {$x0 + ($x1 > $x0 ? $half : -$half)}] $y0]
+proc path_length {points} {
+  set length 0
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc path_clear {points} {
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    if {[leg_blocked {*}[lrange $points $i [expr {$i + 3}]]]} { return 0 }
+  }
+  return 1
+}
+
+proc path_middle {points} {
+  set half [expr {[path_length $points] / 2.0}]
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$half <= $leg} {
+      if {$y0 == $y1} { return [list [expr {$x0 + ($x1 > $x0 ? $half : -$half)}] $y0] }
+      return [list $x0 [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]]
     }
-    set rest [expr {$half - $first}]
-    return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+    set half [expr {$half - $leg}]
   }
-  set first [expr {abs($y1 - $y0)}]
-  if {$half <= $first} {
-    return [list $x0 [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]]
+  return [lrange $points end-1 end]
+}
+
+proc repeater_point {x0 y0 x1 y1} {
+  # The middle of the shortest path from (x0, y0) to (x1, y1) whose legs all clear the macros:
+  # either L path (horizontal leg first on a tie), or a path that goes round a macro with one leg
+  # 2 um outside one of its edges. In run p7 r2 both L paths of one clock wire crossed bank 2's
+  # low macro; the repeater went to the corner of one of them, and the router took its wire round
+  # the macro's top at 159 ps of slew. An empty list if no such path clears the macros.
+  set margin [expr {2 * $::dbu}]
+  set die [$::block getDieArea]
+  set candidates [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
+  foreach box $::macro_boxes {
+    foreach x [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]] {
+      if {$x > [$die xMin] && $x < [$die xMax]} {
+        lappend candidates [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+      }
+    }
+    foreach y [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]] {
+      if {$y > [$die yMin] && $y < [$die yMax]} {
+        lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
+      }
+    }
   }
-  set rest [expr {$half - $first}]
-  return [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+  set best {}
+  foreach points $candidates {
+    if {![path_clear $points]} continue
+    if {$best eq "" || [path_length $points] < [path_length $best]} { set best $points }
+  }
+  if {$best eq ""} { return {} }
+  return [path_middle $best]
 }
 
 set arrivals [port_arrivals]
@@ -205,7 +244,12 @@ dict for {name entry} $long_inputs {
   }
   lassign [$driver getAvgXY] found dx dy
   lassign [$input getAvgXY] found sx sy
-  lassign [l_path_middle $dx $dy $sx $sy] mx my
+  set point [repeater_point $dx $dy $sx $sy]
+  if {$point eq ""} {
+    utl::warn FLW 1049 "Clock input $name: no path to its driver clears the macros, so it gets no repeater."
+    continue
+  }
+  lassign $point mx my
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta_pin $input] \
     -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
     -buffer_name clkbuf_repeat -net_name clknet_repeat
@@ -226,7 +270,7 @@ read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
 # EARLY PORT REGISTERS
-# As in the touch-up: a port register more than 40 ps before the mean gets a clock buffer of its
+# A port register more than 40 ps before the mean gets a clock buffer of its
 # own in series. A late one is reported.
 set arrivals [port_arrivals]
 set mean [mean_of $arrivals]
@@ -253,8 +297,7 @@ foreach net [$block getNets] {
 
 # SLEW
 # The kit's limit is 320 ps. repair_design sizes by estimate, so loads still over the limit by
-# their extracted wire get a buffer halfway between their driver and their centre, as in the
-# first round.
+# their extracted wire get a buffer halfway between their driver and their centre.
 repair_design -slew_margin 5 -verbose
 utl::teeStringBegin
 report_check_types -max_slew -violators
@@ -295,7 +338,7 @@ set setup_margin 30
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 
 # HOLD AT THE ENDPOINTS
-# As in the earlier rounds: delay cells beside the endpoint's own pin, each sized up until hold
+# Delay cells go beside the endpoint's own pin, each sized up until hold
 # is met or setup would drop under its margin. With both corners loaded, the input delays count
 # from one mean clock arrival, which at the fast corner lies later than sign-off's own (232.2
 # against 199.7 ps on the touch-up of p7 r1). Paths from an input port therefore read that much
@@ -446,8 +489,8 @@ global_route -end_incremental -verbose
 # guides, as the base route does. The changed nets have new guides from the incremental route
 # above and every other net keeps its own. The wires go only after that route, which otherwise
 # takes every net as changed and stops on congestion (GRT-0232). With the untouched wires kept,
-# the touch-up of p7 r1 ended with 7 markers after 20 iterations, and the first run of this
-# round still had 90 after 28, the later ones 13 minutes each; the base route from the same
+# the second round of p7 r1 ended with 7 markers after 20 iterations, and the first run of its
+# third round still had 90 after 28, the later ones 13 minutes each; the base route from the same
 # guides ended with 1.
 set destroyed 0
 foreach net [$block getNets] {
