@@ -405,28 +405,25 @@ variant, those of the A1 rows.
      - p10 r1: 4.40% VDD and 4.08% VSS against 2.3%, as in p9 r4, worst at the slices' own nodes (u\_slice\_7, u\_slice\_0), which the check feeds with each slice's whole current at one node tied to the middle of its M5 pin straps; in p9 r4 the top's own cells read 2.79% VDD (at the clock buffers of the channel at 319.8, 165.0 um) and 1.96% VSS, so the miss is the design's as well as the model's
    * - top
      - levels
-     - p10 r1: the slice of the current RTL (p7 r2, runs/pass7\_slice.rst) says FAIL in its whole run
+     - p10 r1: the slice of the current RTL (p8 r1, runs/pass8\_slice.rst) is not signed off (open on slack, clocks, electrical, record)
    * - top
      - goals
-     - p10 r1 and slice p7 r2: the bench's workload run reads 998 released cells in its 1000-cycle window against at least 1000 (1000 at 1fde6da); from 2eb75db the register port takes its first request 20 cycles later, which moves the window and the bench's random traffic so that the window holds slice 3's switch from one released context to the next, 2 cycles without a cell (the drain's cycle with drain\_active low and its first link read), which the output FIFO does not cover since the drain never runs ahead of rel\_; over 4000 cycles from the same start the count is 3998; whether a context switch in a lone draining slice meets the release rate is open
+     - p10 r1 and the whole runs of slices p7 r2 and p8 r1: the bench's workload run reads 998 released cells in its 1000-cycle window against at least 1000 (1000 at 1fde6da); from 2eb75db the register port takes its first request 20 cycles later, which moves the window and the bench's random traffic so that the window holds slice 3's switch from one released context to the next, 2 cycles without a cell (the drain's cycle with drain\_active low and its first link read), which the output FIFO does not cover since the drain never runs ahead of rel\_; over 4000 cycles from the same start the count is 3998; whether a context switch in a lone draining slice meets the release rate is open
    * - top
      - record
      - no signed-off top figures recorded in runs/signoff.csv
    * - slice
      - slack
-     - p7 r2 after its three ECO rounds (runs/pass7\_slice.rst): hold -28.0 ps at FF and -18.3 ps at TT from wr\_data[92] to u\_verdict.store\_data[348] (7 endpoints), whose clock arrives 88 ps late (see clocks); output setup -10.4 ps at SS at cmd\_data[7] (3 of 328 outputs); internal setup met
+     - p8 r1 (runs/pass8\_slice.rst): hold -27.1 ps at FF, -21.4 ps at TT, -18.4 ps at SS from wr\_data[90] to u\_verdict.store\_data[346] (7 endpoints at FF), whose leaf buffer sits behind a clock repeater that adds 61.8 ps; setup -6.6 ps at SS on 12 endpoints (u\_verdict.store\_ctx[1] to u\_link\_0 read address, client registers of context 12)
    * - slice
      - clocks
-     - p7 r2: port skew 88.2 ps at SS against 50 (4 of 895 port registers, latest u\_verdict.store\_data[348] 88.2 ps after the mean): the third round put the repeater of that register's clock wire east of bank 2's low macro with its load west of it (both L paths cross the macro and the script took one without checking it), and the router took the wire round the macro's top (159 ps slew, 52 ps of wire)
+     - p8 r1: port skew 54.7 ps at SS against 50 (6 of 895 port registers, latest u\_free\_pool.g\_bank[1].u\_recycle.entries[2][3]), 53.7 ps at TT, 53.4 ps at FF; clock pin slew 127.2 ps at TT against 60 at u\_verdict.a\_client[8] (28 of 5,784 pins), since the one-round ECO has no clock pin slew repair
    * - slice
      - electrical
-     - p7 r2: 9 pins over the 320 ps slew limit at FF in both modes, worst \_31362\_/A at 322.7 ps; none at SS or TT
-   * - slice
-     - routing
-     - p7 r2: 3 router markers after the third round's 40 iterations, at two spots beside u\_bank\_2\_lo: a short and a spacing between the macro and the via of u\_bank\_2\_lo.rdata[23] on the first M3 track past its top right corner (41.72, 85.05 um), and an M3 spacing between net10006 and VSS at 44.17, 85.86 um; a reroute of the 62 nets around them with the rest of the slice kept met 842 markers at its first iteration and was stopped
+     - p8 r1: 41 pins over the 320 ps slew limit at SS, 36 at TT, 67 at FF in both modes, worst u\_queue.g\_context[6].u\_context.tunnel[11] SI at 489.8 ps (SS)
    * - slice
      - record
-     - p7 r2 differs from the figures recorded for p6 r2, the last signed-off slice, on hold slack (-28.0 ps against +11.8) and wire length (415,010 um against 406,170); no passing run of the current RTL to record
+     - p8 r1 differs from the figures recorded for p6 r2, the last signed-off slice, on hold slack (-27.1 ps against +11.8) and wire length (415,452 um against 406,170); no passing run of the current RTL to record
    * - both levels
      - flat timing
      - p4 r3: flat setup -819.4 ps at the slow corner in func (views -731.1, worst lk\_client into slice 7's verdict register) and -1,002.3 ps in shift; flat hold -238.4 ps (views -226.4)

@@ -9,7 +9,7 @@ them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
 ``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
-``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst``, ``pass9_top.rst`` and ``pass7_slice.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
+``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst``, ``pass9_top.rst``, ``pass7_slice.rst`` and ``pass8_slice.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
 reports with estimated wires, except p4 r3, which is read at the final stage with the flow's
@@ -573,3 +573,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 48
      - 0 after 8 iterations
      - first top layout of the current RTL (2eb75db, 5a668b2) against slice p7 r2's views, p9 r4's flow unchanged, 1 h 45 min at 12 threads; tree -29.1 / -12.4 ps; repair after global routing skipped on overflow; SIGNOFF FAIL on clocks (port skew 54.1 ps) and goals (release 998), open on ir, slack, electrical, levels, record; routing, drc and lvs pass; record ``pass10_top.rst``
+   * - slice p8 r1
+     - GDS, one ECO round
+     - -6.6 (sign-off)
+     - -51.1
+     - -27.1 (FF)
+     - 0
+     - 0 after 20 iterations of the ECO's route
+     - the current RTL from a clean build folder (b962982), base at 8 threads (1 marker, -103.6 / -27.9 ps, flow extraction), then ``eco_closure.tcl`` alone on the base at 14 threads, its clock repeaters on paths clear of the macros; port skew 54.7 ps, clock pin slew 127.2 ps at TT (no clock pin slew step), 41 slew pins at SS; SIGNOFF FAIL only on the routing row of the pending list (removed), open on slack, clocks, electrical, record; routing, drc, lvs pass; record ``pass8_slice.rst``

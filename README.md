@@ -10,7 +10,7 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Top run p10 r1, the first top layout of the current RTL](runs/pass10/adularia_rpb_p10r1_final.png)
 
-![Slice run p7 r2 after its three ECO rounds](runs/pass7/rpb_slice_p7r2_eco.png)
+![Slice run p8 r1 after its ECO round](runs/pass8/rpb_slice_p8r1_eco.png)
 
 The design is **not signed off**. The RTL of both levels carries three
 mends, each with a test that fails before it and passes after it in both
@@ -34,14 +34,22 @@ State of the layout (records `runs/pass7_slice.rst`, `runs/pass10_top.rst`,
 `runs/a1_slice.rst` and `runs/index.rst`; every check a whole run fails is
 a row of `signoff/pending`):
 
-- Slice p7 r2 (layout at 97eb9f8, `make flow-slice-eco` with three ECO
-  rounds): `SIGNOFF FAIL rpb_slice`, 23 checks pass, LVS clean, internal
-  setup met. Open: hold -28.0 ps at FF and port skew 88.2 ps at one port
-  register whose clock repeater the third round placed across bank 2's low
-  macro from its load, one output 10.4 ps over its budget, 9 pins 2.7 ps
-  over the slew limit at FF, and 3 router markers at bank 2's top right
-  corner (none a short between nets).
-- Top p10 r1 (layout at 97eb9f8, `make flow-top-final`, on p7 r2's views):
+- Slice p8 r1 (layout at b962982 from a clean build folder, `make
+  FLOW_CORES=8 flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`
+  with the ECO as one round on the base layout): `SIGNOFF FAIL rpb_slice`,
+  24 checks pass, and the one failure is the routing row of
+  `signoff/pending`, now removed since routing, DRC and LVS pass. Open:
+  hold -27.1 ps at FF on write data port registers whose leaf buffer sits
+  behind a clock repeater, setup -6.6 ps at SS on 12 internal endpoints,
+  port skew 54.7 ps, clock pin slew 127.2 ps at TT on 28 pins (the round
+  has no clock pin slew step, which p7's first round had), and 41 pins over
+  the slew limit at SS. p7 r2 (three rounds, `runs/pass7_slice.rst`) had 3
+  router markers, port skew 88.2 ps and clock slew within its limit. The
+  bench checks of this run read an uncommitted working copy of the bench
+  (`runs/pass8_slice.rst`).
+- Top p10 r1 (layout at 97eb9f8, `make flow-top-final`, on p7 r2's views,
+  so not yet on p8 r1's; a top layout on p8 r1's views was running when
+  this was written):
   `SIGNOFF FAIL adularia_rpb`, 23 checks pass, among them routing, DRC,
   LVS, the slice LEF check, equivalence and gate simulation. Open: setup
   -294.3 ps and 1,214 slew pins, since the flow skips the repair after a
@@ -56,10 +64,12 @@ a row of `signoff/pending`):
   point (DRT-1231) and the retry kept routing, so the stage now checks
   that every untouched net keeps its wire (FLW-1143) and runs the ECO
   again from its start with the failing net routed among the changed ones.
-  Run a1 r4, the mended stage on p7 r2 (`make FLOW_CORES=6 flow-slice-a1`),
-  was in its detailed routing when this was written, so no A1 database of
-  the current A0 exists at either level, and the A1 rows of
-  `signoff/pending` still give a1 r1's figures.
+  Run a1 r4, the mended stage on p7 r2, did not finish, and its build
+  folder was lost. Run a1 r5 (`make FLOW_CORES=6 flow-slice-a1` on p8 r1)
+  found a change point for all 16 contexts and was in its detailed routing
+  when this was written, so no A1 database of the current A0 exists at
+  either level, and the A1 rows of `signoff/pending` still give a1 r1's
+  figures.
 - The top's timing ECO stage (`make flow-top-eco`) repairs slew, setup and
   hold on the routed database and routed p9 r4 with no violation, but
   sign-off, the hand-off and the A1 top read the `base` variant, and it was
@@ -70,16 +80,16 @@ a row of `signoff/pending`):
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, ce332c4 |
-| Release rate | at least 1000 cells per 1000 cycles | 998 (miss; 1000 at ce332c4) | bench `workload` in the sign-off runs of slice p7 r2 and top p10 r1 |
+| Release rate | at least 1000 cells per 1000 cycles | 998 (miss; 1000 at ce332c4) | bench `workload` in the sign-off runs of slices p7 r2 and p8 r1 and top p10 r1 |
 | Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
 | Line and branch coverage | at least 90% | top 99.8% and 99.2%, slice 100% and 99.2% | sign-off runs of top p10 r1 and slice p7 r2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivors listed under Open) | sign-off runs of top p10 r1 and slice p7 r2 |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | internal setup met; output setup -10.4 ps at SS (`cmd_data[7]`); hold -28.0 ps at FF (miss) | sign-off of slice p7 r2 |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 88.2 ps at SS (miss, one register's clock repeater); clock slew within | sign-off of slice p7 r2 |
-| Slice routing, DRC, LVS | clean | 3 router markers (miss); DRC and LVS pass | sign-off of slice p7 r2 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup -6.6 ps at SS on 12 internal endpoints; hold -27.1 ps at FF (miss) | sign-off of slice p8 r1 |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 54.7 ps at SS; clock pin slew 127.2 ps at TT on 28 pins (miss) | sign-off of slice p8 r1 |
+| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | sign-off of slice p8 r1 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
@@ -131,8 +141,10 @@ Closed:
   following the content of the slice's views rather than the slice's own
   stage chain.
 - The slice's timing ECO as its last stage (`make flow-slice-eco`, the
-  `eco_r1`, `eco_r2` and `eco` variants: a repair round, a touch-up round
-  and a closing round that routes the slice again from the guides): the
+  `eco` variant, one round on the base layout that repairs and routes the
+  slice again from the guides; the two earlier rounds of p7,
+  `eco_timing.tcl` and `eco_touchup.tcl`, stay in `flow/scripts` outside
+  the build and last ran at 97eb9f8): the
   slice's views, sign-off, the top's merged GDS, the A1 start and the
   hand-off views all read the `eco` variant.
 - The slice of the RTL before the verdict mend (p6 r2): `SIGNOFF PASS rpb_slice`, recorded in `runs/signoff.csv`.
@@ -149,16 +161,14 @@ Closed:
 
 Open:
 
-- Sign-off of both levels of A0 and A1 from the current RTL. Slice p7 r2
-  and top p10 r1 fail on the rows of `signoff/pending` (state above). The
-  slice's third ECO round must place a clock repeater on a path that
-  clears the macros (where both L paths cross one it now takes one of them
-  unchecked), and the markers at bank 2's top right corner need their
-  cause found; a reroute of the 62 nets around them with the rest kept met
-  842 markers at its first iteration and was stopped. The top needs the
-  repair that its flow skips on overflow, which the ECO stage gives, made
-  the database that sign-off reads. Either change of the slice moves its
-  views, so the top is laid out again after it.
+- Sign-off of both levels of A0 and A1 from the current RTL. Slice p8 r1
+  and top p10 r1 fail only on the rows of `signoff/pending` (state above).
+  The slice's ECO round needs the clock pin slew repair of p7's first
+  round, and the write data port registers behind a clock repeater need
+  their hold repaired with the repeater's routed wire in view. The top
+  needs the repair that its flow skips on overflow, which the ECO stage
+  gives, made the database that sign-off reads, and it must be laid out
+  again on p8 r1's views.
 - The release rate: the bench's release window reads 998 cells per 1000
   cycles against at least 1000. From 2eb75db the register port takes its
   first request 20 cycles later, which moves the window and the bench's
@@ -242,8 +252,9 @@ The test command of this project is `make test`, and `.ci/run` calls it
 with `make -j4`, so that the two levels' bench runs go side by side. From a
 clean clone of 6c886a7 with an empty build folder and an empty home folder,
 `.ci/run` passed (20 min, beside layout runs). Flow runs are pinned at
-`FLOW_CORES` threads. Slice p7 r2 was built at 8 threads from synthesis through its three ECO
-rounds (`make FLOW_CORES=8 flow-slice-eco flow-slice-views`), and top p10 r1 at 12 threads from
+`FLOW_CORES` threads. Slice p8 r1 was built at 8 threads from synthesis to its base GDS
+(`make FLOW_CORES=8 flow-slice-final`) and its ECO at 14 (`make FLOW_CORES=14
+flow-slice-eco`), and top p10 r1 at 12 threads from
 the floorplan to GDS (`make FLOW_CORES=12 flow-top-final`). The last signed-off slice (p6 r2, RTL
 before the verdict mend) was built at 9 threads from the tree stage through detailed routing, on
 the placement of p5 r6, and its ECO at 8 threads.
