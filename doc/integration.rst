@@ -428,28 +428,22 @@ variant, those of the A1 rows.
      - flat timing
      - p4 r3: flat setup -819.4 ps at the slow corner in func (views -731.1, worst lk\_client into slice 7's verdict register) and -1,002.3 ps in shift; flat hold -238.4 ps (views -226.4)
    * - slice A1
-     - equiv
-     - a1 r1 (runs/a1\_slice.rst): 465 of 5,730 registers and 140 of 1,548 macro inputs differ from the A1 netlist, the queue registers of every context, the drain state and the link macros' inputs, with nine of the sixteen read-side registers that synthesis names by counter (\_46464\_ to \_46475\_ in A0, \_46422\_ to \_46437\_ in A1) unpaired; the ECO also changed the clock gate enables of eight contexts (see rtl)
-   * - slice A1
-     - rtl
-     - a1 r1: 144 of 5,754 registers differ from the A1 RTL (head, outstanding, queue\_nonempty, sof\_next of contexts 0, 1, 3, 4, 9, 11, 12, 15): the changed return term reached those contexts' clock gate enables; the ECO script now moves only the loads that lead to the pick and checks every enable (FLW-1125), and stops where a load leads to both (FLW-1124, context 0); not rebuilt yet
-   * - slice A1
      - frozen
-     - a1 r1: layer/M1 counts 268 new VIA12 on cell pins as M1 changes; every connection to a cell pin of the kit lands a V1 via on its M1 pin; the other eight items pass
+     - a1 r5 (runs/a1\_slice.rst): layer/M1 counts 145 new VIA12 on cell pins as M1 changes; every connection to a cell pin of the kit lands a V1 via on its M1 pin, and the reroute does not reuse the A0 access points; the other eight items pass
    * - slice A1
      - routing
-     - a1 r1: 6 router markers left after 20 iterations (4 shorts on M2 to M4 beside u\_bank\_2\_lo, 2 on M2 beside A1 nets, 1 M4 spacing)
-   * - slice A1
-     - lvs
-     - a1 r1: 3 shorts in the trace, the router markers above
+     - a1 r5: 1 router marker left after 20 iterations, an M3 spacing between \_18742\_ and VSS at 14.42, 62.91 um
    * - slice A1
      - slack
-     - a1 r1: setup -576.8 ps at SS on the new return term (u\_drain.drain\_ctx[0] to u\_state\_table waddr\_in[1]), 247 endpoints; five or six spare gates a context with long wires on a path at -26.2 ps in A0 (flow extraction)
+     - a1 r5: setup -495.7 ps at SS (359 of 12,997 endpoints), -173.0 ps at TT, on the new return term (u\_verdict.lookup\_client[1] to the state table's write mask), whose spare gates stand far from the logic that they join; hold -27.4 ps at FF from wr\_data[90] to u\_verdict.store\_data[346], as in A0 p8 r1
    * - slice A1
      - electrical
-     - a1 r1: 404 pins over the slew limit at SS (worst spare\_7\_14\_NAND3x1/B 1.116 ns), 5 over the capacitance limit (outstanding[1] of context 4, 65.45 fF)
+     - a1 r5: 133 pins over the slew limit at SS (worst spare\_14\_14\_NAND3x1/C 1.284 ns), 87 at TT, 90 at FF; 2 outputs over the capacitance limit (outstanding[5] of context 2, 60.23 fF against 46.08), which drive the added wires as well
+   * - slice A1
+     - clocks
+     - a1 r5: as A0 p8 r1, port skew 54.8 ps at SS against 50 (6 of 895 port registers, latest u\_free\_pool.g\_bank[1].u\_recycle.entries[2][3]) and clock pin slew 127.4 ps at TT at u\_verdict.a\_client[8] (28 pins); the ECO leaves the clock tree as it is
    * - slice A1
      - record
-     - no passing A1 run to record; the A1 ECO of slice p7 r2 (a1 r3) lost the wires of its untouched nets when routing stopped on DRT-1231, and the mended stage (a1 r4) is not finished (runs/a1\_slice.rst)
+     - no passing A1 run to record; a1 r5 on slice p8 r1 (runs/a1\_slice.rst) is open on frozen, routing, slack, electrical and clocks
 
 .. known-misses-end

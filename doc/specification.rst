@@ -1082,16 +1082,6 @@ argument given, which is not a proof.
        continuation compare and by the QUERY open-frame bit. The reset still
        clears ``open_valid``, and the only branch that sets it also loads
        ``open_client``, so a value left over from reset is never read.
-   * - slice
-     - ``drain_here`` of context 7 stuck at 0
-     - The term is part of the context's clock enable and blocks its return.
-       While the drain walks a context, that context is out of the drain order
-       and sendable (its head is not its tail, or its tail has ended), so
-       ``sendable && !in_order`` opens the gate in every such cycle. Its count
-       is also one or more throughout the walk, because the cell at the walk
-       pointer has been admitted and not yet taken, and the walk ends in the
-       cycle that takes the queue's last cell or parks. The return therefore
-       cannot be written during a walk.
 
 Protocol models
 ---------------

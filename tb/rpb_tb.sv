@@ -1574,6 +1574,111 @@ module rpb_tb;
     wait_pass(client);
   endtask
 
+  // ONE-CELL CHAINS BEHIND A STREAMING DRAIN
+  // A chain that keeps growing at the ingress rate holds the drain while the
+  // one-cell chains are released with rel_ready high. They wait in the drain
+  // order and then leave back to back, with no output backlog to cover the
+  // switch from one context to the next.
+  task automatic ready_high_chains(input int slice, input int lead_frames);
+    logic [11:0] lead = client_id(slice, 250);
+    logic [11:0] chain [8];
+    logic [15:0] done_before;
+    longint from = -1;
+    longint to = -1;
+    int count = 0;
+    int first;
+    read_counter(slice, 4, done_before);
+    set_ready(READY_HIGH);
+    issue(OP_HOLD, lead, 16'd2047, ST_OK);
+    for (int i = 0; i < 8; i++) begin
+      chain[i] = client_id(slice, 16 * i + 5);
+      issue(OP_HOLD, chain[i], 16'd2047, ST_OK);
+      frame(chain[i], 1);
+    end
+    for (int i = 0; i < 4; i++)
+      frame(lead, 16);
+    wait_plan();
+    first = rels.size();
+    issue(OP_RELEASE, lead, 16'h5700, ST_OK);
+    for (int i = 0; i < lead_frames; i++)
+      frame(lead, 16);
+    for (int i = 0; i < 8; i++)
+      issue(OP_RELEASE, chain[i], 16'(16'h5800 + i), ST_OK);
+    if (plan.size() == 0)
+      bench_fail("the streaming chain ended before the last one-cell chain was released, so the chains did not wait for the drain");
+    wait_plan();
+    wait_quiet();
+    for (int i = first; i < rels.size(); i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (rels[i].client == chain[j]) begin
+          if (from < 0)
+            from = rels[i].cycle;
+          to = rels[i].cycle;
+          count++;
+        end
+      end
+    end
+    $display("FIGURE dr2_ready_high_release_cells_per_kcycle %0d", count < 2 ? 0 : int'(count * 1000 / (to - from + 1)));
+    expect_counter(slice, 4, int'(done_before) + 9);
+    expect_counter(slice, 6, contexts);
+  endtask
+
+  // DRAIN HEAD STORED AGAIN BY ITS OWN CLIENT
+  // The slice is filled close to the admission limit, so the cells that the
+  // drain frees are soon stored again. A cell of the drained client's next
+  // frame can then land in the first cell of the walk, and the queue's head
+  // and tail are one cell while the drain still reads the chain ahead of it.
+  // The chain is made of two-cell frames, so every cell read changes the start
+  // flag of the next. Seven fillers hold the lower contexts, and the drained
+  // client owns context 7.
+  task automatic head_reuse_case(input int slice, input int chain_cells, input int spare, input int gap,
+                                 input int late_cells, input int percent);
+    logic [11:0] filler [7];
+    logic [11:0] owner = client_id(slice, 270);
+    logic [15:0] data;
+    logic [15:0] free;
+    int fill;
+    set_ready(READY_HIGH);
+    for (int i = 0; i < 7; i++) begin
+      filler[i] = client_id(slice, 271 + i);
+      issue(OP_HOLD, filler[i], 16'd2047, ST_OK);
+    end
+    issue(OP_HOLD, owner, 16'd2047, ST_OK);
+    query(owner, data);
+    if (data[6:2] != 5'd7)
+      $display("NOTE client %03h holds context %0d, not 7", owner, data[6:2]);
+    for (int i = 0; i < chain_cells / 2; i++)
+      frame(owner, 2);
+    wait_plan();
+    wait_cycles(20);
+
+    // fill to the spare count
+    read_counter(slice, 5, free);
+    fill = int'(free) - spare;
+    for (int i = 0; fill > 0; i++) begin
+      frame(filler[i % 7], fill < FRAME_LIMIT ? fill : FRAME_LIMIT);
+      fill -= FRAME_LIMIT;
+    end
+    wait_plan();
+    wait_cycles(20);
+
+    // drain under a sparse frame of the same client
+    set_ready(READY_RANDOM, percent);
+    issue(OP_RELEASE, owner, 16'h4e00, ST_OK);
+    sparse_frame(owner, late_cells, gap, 1);
+    wait_plan();
+    set_ready(READY_HIGH);
+    wait_quiet(32);
+
+    // flush the fillers
+    for (int i = 0; i < 7; i++)
+      issue(OP_DROP, filler[i], 16'h0, ST_OK);
+    for (int i = 0; i < 7; i++)
+      wait_pass(filler[i]);
+    wait_cycles(MODEL_LAG + 4);
+    expect_counter(slice, 6, contexts);
+  endtask
+
   // CHAINS, TAILS AND CONTEXT REUSE
   task automatic test_chains();
     logic [15:0] data;
@@ -1608,6 +1713,10 @@ module rpb_tb;
       issue(OP_RELEASE, client_id(5, 16 * i + 3), 16'(16'h5600 + i), ST_OK);
     wait_quiet();
     expect_counter(5, 4, 16);
+    ready_high_chains(5, 150);
+
+    // drain head stored again
+    head_reuse_case(4, 300, 90, 8, 40, 50);
 
     // lone drain
     issue(OP_HOLD, client_id(7, 70), 16'd2047, ST_OK);
@@ -1702,7 +1811,7 @@ module rpb_tb;
     if ($test$plusargs("pool_starve"))
       bank_yield_case(6, 60);
 
-    finish_run(8'b0110_1111);
+    finish_run(8'b0111_1111);
   endtask
 
   // STORE INTO THE BANK THE DRAIN READS

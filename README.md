@@ -64,12 +64,15 @@ a row of `signoff/pending`):
   point (DRT-1231) and the retry kept routing, so the stage now checks
   that every untouched net keeps its wire (FLW-1143) and runs the ECO
   again from its start with the failing net routed among the changed ones.
-  Run a1 r4, the mended stage on p7 r2, did not finish, and its build
-  folder was lost. Run a1 r5 (`make FLOW_CORES=6 flow-slice-a1` on p8 r1)
-  found a change point for all 16 contexts and was in its detailed routing
-  when this was written, so no A1 database of the current A0 exists at
-  either level, and the A1 rows of `signoff/pending` still give a1 r1's
-  figures.
+  Run a1 r4 on p7 r2 did not finish and its build folder was lost. Run
+  a1 r5 (`make FLOW_CORES=6 flow-slice-a1` on slice p8 r1, commit 69e31a9)
+  found a change point for every context, routed 151 nets with 1 marker
+  left, and its whole sign-off says `SIGNOFF FAIL rpb_slice-a1` with 21
+  checks passing, equivalence, the RTL register check and LVS among them
+  (their stale rows are removed), and open on clocks (A0's), slack (-495.7
+  ps at SS on the new return term), electrical, frozen (V1 vias on M1
+  pins) and routing. No A1 top exists: the top has not been laid out on
+  p8 r1's views (`runs/a1_slice.rst`).
 - The top's timing ECO stage (`make flow-top-eco`) repairs slew, setup and
   hold on the routed database and routed p9 r4 with no violation, but
   sign-off, the hand-off and the A1 top read the `base` variant, and it was
@@ -180,13 +183,18 @@ Open:
   with `rel_ready` high would release about one cell in three cycles;
   design review DR-2's `chains` figure is taken with `rel_ready` low and
   does not see it. Whether the design meets the rate is open.
-- Revision A1 on the new A0: the slice's stage (run a1 r4) had not finished when this was written; the A1 top needs it and top p10 r1, and both A1 sign-offs follow. The frozen check's M1 finding (new V1 enclosures on cell pins) stands.
-- Surviving mutants of the sign-off runs, which need better tests: slice
-  p7 r2, `u_queue.g_context[7].take_here` stuck at 0 in the drain select
-  (`rtl/slice/rpb_queue.sv:135`); top p10 r1, a recycle FIFO's
-  `pop_front` stuck at 1 at a bank's write enable (`rtl/lib/rpb_sram_256x128.sv:11`)
-  and the queue clock enable term `sendable[c] && !in_order[c]` stuck at 1
-  (`rtl/slice/rpb_queue.sv:142`, control).
+- Revision A1 on the new A0: the slice (a1 r5) is open on the rows of `signoff/pending`; the A1 top needs a top laid out on p8 r1's views, and its sign-off follows. The frozen check's M1 finding (new V1 enclosures on cell pins) stands.
+- Mutants: the slice's survivor of p7 r2 (`take_here` of context 7 stuck
+  at 0) is caught by the bench's `chains` run since its drain head reuse
+  step (the drain's first freed cell stored again by the same client while
+  the walk goes on), in the sign-off tool's own mutant run. The top's two
+  survivors (a bank's write enable stuck at 1 and the queue clock enable
+  term `sendable && !in_order` stuck at 1) change no port and are argued
+  equivalent in the specification's Testbench table, which is not a proof.
+- DR-2 with `rel_ready` high: the `chains` run now releases eight one-cell
+  chains of one slice behind a streaming chain and reads 363 cells per 1000
+  cycles (8 cells in 22 cycles, A0 and A1), the 2-cycle context switch
+  above; the run reports the figure and does not judge it.
 - Register port, listed weaknesses: after a register-port reset that rises
   within the reset synchronizer's recovery window, a slice command can
   take a 10th `reg_clk` edge to its acknowledge, which no check simulates;
