@@ -64,6 +64,73 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 60 ps at the typical corner. In run p8 r1 a BUFx24
+# leaf driver fed 36 registers, 25 of them up to 126 ps. A buffer in series would clock the slow
+# sinks about 30 ps later, which costs hold on the port registers, so the leaf driver is copied:
+# the copy hangs on the same input net, stands at the centre of the slow sinks, and takes every
+# sink nearer to it than to the driver, besides the slow sinks themselves.
+set clock_slew_limit 60
+set slow_leaves [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+  if {[get_property [sta::find_pin [$inst getName]/CLK] slew_max] > $clock_slew_limit} {
+    dict lappend slow_leaves [[$iterm getNet] getName] $iterm
+  }
+}
+
+set copies 0
+dict for {net_name slow_sinks} $slow_leaves {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+      || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
+    utl::warn FLW 1050 "Clock net $net_name: its driver is no buffer, so it is left as it is."
+    continue
+  }
+  set input [[$driver getInst] findITerm A]
+  lassign [$driver getAvgXY] found dx dy
+  set sx 0
+  set sy 0
+  foreach iterm $slow_sinks {
+    lassign [$iterm getAvgXY] found px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+  }
+  set cx [expr {$sx / [llength $slow_sinks]}]
+  set cy [expr {$sy / [llength $slow_sinks]}]
+
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_copy_$copies]
+  $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block clknet_copy_$copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  incr copies
+
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found px py
+    if {[lsearch -exact $slow_sinks $iterm] >= 0
+        || abs($px - $cx) + abs($py - $cy) < abs($px - $dx) + abs($py - $dy)} {
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr moved
+    }
+  }
+  utl::info FLW 1051 [format "Clock net %s: %d sinks over %d ps; a copy of its driver at (%.1f, %.1f) takes %d sinks." \
+    $net_name [llength $slow_sinks] $clock_slew_limit [expr {$cx / $dbu}] [expr {$cy / $dbu}] $moved]
+}
+
+# The resizer does not follow cells and nets made in the database, so the parasitics are
+# estimated and read again; the split nets keep their extracted wires until they are routed.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
 # WEAK CLOCK DRIVERS
 # A clock buffer sized for a few sinks can come to drive many (in run p7 r1 a BUFx4 copy drove 25
 # registers at 84 ps). A clock net driven by a buffer under BUFx12 whose
