@@ -88,7 +88,7 @@ a row of `signoff/pending`):
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
 | Line and branch coverage | at least 90% | top 99.8% and 99.2%, slice 100% and 99.2% | sign-off runs of top p10 r1 and slice p7 r2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; slice 29 of 30, 20 of 20 (survivors listed under Open) | sign-off runs of top p10 r1 and slice p7 r2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (survivors argued equivalent); slice 30 of 30, 20 of 20 | sign-off runs of top p10 r1 and slice p8 r1 (its bench read the working copy that landed with the drain head reuse step) |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
 | Slice setup and hold, routed, every mode and corner | no negative slack | setup -6.6 ps at SS on 12 internal endpoints; hold -27.1 ps at FF (miss) | sign-off of slice p8 r1 |
 | Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 54.7 ps at SS; clock pin slew 127.2 ps at TT on 28 pins (miss) | sign-off of slice p8 r1 |
@@ -167,7 +167,9 @@ Open:
 - Sign-off of both levels of A0 and A1 from the current RTL. Slice p8 r1
   and top p10 r1 fail only on the rows of `signoff/pending` (state above).
   The slice's ECO round needs the clock pin slew repair of p7's first
-  round, and the write data port registers behind a clock repeater need
+  round (committed after p8 r1 as a copy of each slow leaf's driver,
+  FLW-1051, tried only on p8 r1's database where it split 6 leaves and left
+  no clock pin over 60 ps by estimate; no layout has been made with it), and the write data port registers behind a clock repeater need
   their hold repaired with the repeater's routed wire in view. The top
   needs the repair that its flow skips on overflow, which the ECO stage
   gives, made the database that sign-off reads, and it must be laid out
