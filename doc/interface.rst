@@ -103,7 +103,8 @@ it has seen ``cfg_ack`` low. ``cfg_ack`` is a register output and
 ``cfg_rdata`` is stable while it is high.
 
 ``cfg_ack`` rises by the 9th rising edge of ``reg_clk`` after ``cfg_req``
-rises, or within 30 ``reg_clk`` cycles after ``rst_n`` rises for a request
+rises (the 10th for the first request after a register-port reset that ends
+inside the synchronizer's recovery window, see Resets), or within 30 ``reg_clk`` cycles after ``rst_n`` rises for a request
 that waited through a core reset, and falls at the first rising edge of
 ``reg_clk`` that samples ``cfg_req`` low.
 
@@ -333,8 +334,9 @@ that each domain also sees the other's reset.
   with its whole answer. From the next edge ``cfg_ack`` is low until the
   reset ends, and no other acknowledge of a command in progress is given. A
   command in progress in the core is either carried out or not, and the order
-  is free there. The first request after the reset ends is carried out
-  normally, even in the first ``reg_clk`` cycle. Traffic on ``ing_``,
+  is free there. The initiator keeps ``cfg_req`` low while ``reg_rst_n`` is
+  low. The first request after the reset ends is carried out normally, even
+  in the first ``reg_clk`` cycle. Traffic on ``ing_``,
   ``pass_`` and ``rel_`` is not affected.
 
 Where requests meet

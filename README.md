@@ -197,11 +197,10 @@ Open:
   chains of one slice behind a streaming chain and reads 363 cells per 1000
   cycles (8 cells in 22 cycles, A0 and A1), the 2-cycle context switch
   above; the run reports the figure and does not judge it.
-- Register port, listed weaknesses: after a register-port reset that rises
-  within the reset synchronizer's recovery window, a slice command can
-  take a 10th `reg_clk` edge to its acknowledge, which no check simulates;
-  a `cfg_req` held high through a register-port reset is taken as a new
-  request; the arrival-spread check covers only the request phase at the
+- Register port, listed weaknesses: no check simulates the 10th `reg_clk`
+  edge that the Interface allows for the first request after a
+  register-port reset ending inside the synchronizer's recovery window;
+  the arrival-spread check covers only the request phase at the
   acknowledge edge for the register sweep, and its slice stub answers
   slower than the slice.
 - Flat timing of both levels has not been run since p4 r3; its port paths
