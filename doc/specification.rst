@@ -564,6 +564,14 @@ into the next link read address. This loop is the slice's critical path.
   without a bank read or an output.
 - A ``DRAIN`` context that receives cells after its chain was read goes back
   into the drain order.
+- A walk ends with the take of its chain's last cell or with a park at a tail
+  whose frame is still open. In that cycle the engine pops the next context
+  from the drain order and issues its first link read, so that the next
+  context's first cell is taken in the cycle after the last cell of the walk
+  before (bench run ``drain_switch``). An idle engine pops and, with an
+  output FIFO entry free, reads in the same cycle. The pop at the end of a walk waits for a cycle with an output
+  FIFO entry free, counting the reads in flight, and no drain hold. The
+  cycle in which a walk finds its tail still open carries no cell.
 
 A walk that stalls keeps its pointer but not its link entry. A full output
 FIFO holds it before its next link read, and any other stall (a store taking
@@ -571,6 +579,11 @@ its bank, its bank's recycle FIFO above 6 of 8 entries, or the drain hold)
 drops the entry and reads it again later, so a link written during the stall
 comes from the macro or from the bypass above (``pipeline_no_bypass_stalled``,
 bench run ``chains``).
+
+The head of the next context, a pending read's pointer and the new cell
+behind the tail are chosen from registers and the store path before the one
+select through which the link read data reaches the read address, so the
+change of context adds no logic to the loop.
 
 The loop has 1,000 - 30 - 218 - 50 = 702 ps for the selects, the bypass and
 the wire between the link macros, taking the clock-to-output time (218 ps)
@@ -580,9 +593,9 @@ typical-only, and these figures are estimates. The two link macros sit side by
 side next to the chase logic, and the loop may use LVT cells.
 
 The slice output FIFO of 8 entries sustains one cell per cycle from a single
-slice. An entry is held from the bank read to the pop, which takes 6 cycles
-when the arbiter grants the slice at once, and 8 entries cover that round trip
-with 2 to spare.
+slice, across changes of context as within one chain. An entry is held from
+the bank read to the pop, which takes 6 cycles when the arbiter grants the
+slice at once, and 8 entries cover that round trip with 2 to spare.
 
 Command unit
 ~~~~~~~~~~~~
@@ -1050,7 +1063,7 @@ Testbench
 
 The self-checking testbench drives the top level as the Interface document
 describes it, and the reference model checks every port. Sign-off runs its
-twelve runs at both levels and draws mutants at each level. The mutants below
+thirteen runs at both levels and draws mutants at each level. The mutants below
 survived the draw of the current RTL. We judge each one equivalent by the
 argument given, which is not a proof.
 

@@ -2652,6 +2652,83 @@ module rpb_tb;
     end
   endtask
 
+  // CHANGE OF CONTEXT IN THE DRAIN
+  // Sixteen clients of one slice are held, so that every context is in use.
+  // Fifteen get one closed frame each, of chain_min to chain_max cells, and the
+  // sixteenth a closed frame of 40 cells and then one-cell frames at one per
+  // cycle. The sixteenth is released first and the fifteen after it while the
+  // stream still runs, so that its chain leaves at the input rate and the
+  // fifteen wait in the drain order. With rel_ready high a cell must then leave
+  // rel_ in every cycle, whichever context it comes from: 1,000 cells in the
+  // 1,000 cycles up to the last released cell, and no empty cycle between the
+  // last cell of one context and the first of the next.
+  task automatic drain_switch_case(input int slice, input int base, input int chain_min, input int chain_max);
+    logic [11:0] stream = client_id(slice, base + 15);
+    logic [11:0] chain [15];
+    longint last = -1;
+    longint previous = -1;
+    int first;
+    int window = 0;
+    int switches = 0;
+    int empty = 0;
+    int released = 0;
+    set_ready(READY_HIGH);
+    for (int i = 0; i < 15; i++) begin
+      chain[i] = client_id(slice, base + i);
+      issue(OP_HOLD, chain[i], 16'd2047, ST_OK);
+    end
+    issue(OP_HOLD, stream, 16'd2047, ST_OK);
+    expect_counter(slice, 6, contexts - 16);
+    for (int i = 0; i < 15; i++)
+      frame(chain[i], chain_min + below(chain_max - chain_min + 1));
+    frame(stream, 40);
+    wait_plan();
+    wait_cycles(20);
+    first = rels.size();
+    for (int i = 0; i < 2600; i++)
+      frame(stream, 1);
+    issue(OP_RELEASE, stream, 16'h3300, ST_OK);
+    for (int i = 0; i < 15; i++)
+      issue(OP_RELEASE, chain[i], 16'(16'h3310 + i), ST_OK);
+    if (plan.size() == 0)
+      bench_fail("the stream ended before the last chain was released, so the chains did not wait for the drain");
+    wait_plan();
+    wait_quiet();
+    for (int i = first; i < rels.size(); i++) begin
+      if (rels[i].client[11:9] == 3'(slice))
+        last = rels[i].cycle;
+    end
+    for (int i = first; i < rels.size(); i++) begin
+      if (rels[i].client[11:9] != 3'(slice))
+        continue;
+      released++;
+      if (rels[i].cycle > last - 1000)
+        window++;
+      if (previous >= 0 && rels[i].client != rels[i - 1].client) begin
+        switches++;
+        empty += int'(rels[i].cycle - previous - 1);
+      end
+      previous = rels[i].cycle;
+    end
+    $display("FIGURE drain_switch_%0d_%0d_release_cells_per_kcycle %0d", chain_min, chain_max, window);
+    $display("NOTE drain switch, chains of %0d to %0d cells: %0d cells released, %0d changes of context, %0d empty cycles at them",
+             chain_min, chain_max, released, switches, empty);
+    if (window < 1000)
+      bench_fail($sformatf("rel_ carried %0d cells in the 1000 cycles up to the last released cell of slice %0d, expected 1000",
+                           window, slice));
+    if (empty != 0)
+      bench_fail($sformatf("%0d empty cycles on rel_ at %0d changes of context in slice %0d, expected none",
+                           empty, switches, slice));
+    expect_counter(slice, 6, contexts);
+  endtask
+
+  task automatic test_drain_switch();
+    startup();
+    drain_switch_case(2, 40, 1, 1);
+    drain_switch_case(5, 80, 30, 50);
+    finish_run(8'b0010_0100);
+  endtask
+
   task automatic test_drop_in_frame();
     startup();
     for (int at = 17; at <= 21; at++) begin
@@ -2691,6 +2768,7 @@ module rpb_tb;
       "limits": test_limits();
       "ready": test_ready();
       "chains": test_chains();
+      "drain_switch": test_drain_switch();
       "resets": test_resets();
       "sweep": test_sweep();
       "random": test_random(random_length);

@@ -13,6 +13,7 @@ module rpb_drain #(
   output logic                order_push,
   output logic [4:0]          order_push_ctx,
   output logic                order_pop,
+  output logic                order_pop_early,
   output logic [4:0]          order_pop_ctx,
   input  logic [9:0]          start_head,
 
@@ -103,6 +104,11 @@ module rpb_drain #(
   logic                room_ok;
   logic                issue_pending;
   logic                issue_next;
+  logic                walk_ending;
+  logic                start_room;
+  logic                start_read;
+  logic [9:0]          chase_ptr;
+  logic [9:0]          start_ptr;
 
   // ORDER FIFO
   // A context joins the order whenever it has a cell to send and is
@@ -136,8 +142,21 @@ module rpb_drain #(
     .not_empty (order_not_empty)
   );
 
-  assign order_pop     = !drain_active && order_not_empty;
+  // The head of the order is popped when the engine is idle, or in the cycle
+  // in which its walk ends (the take of its chain's last cell, or a park) if
+  // the next walk can read at once. The first link read of the popped context
+  // is then issued in the cycle of the pop, so that its first cell is taken in
+  // the next cycle, right after the last cell of the walk before.
+  assign walk_ending   = walk_valid && (take ? !has_successor : !cell_ready);
+  assign start_room    = (output_count + 4'(walk_valid && reading)) < OUTPUT_DEPTH && !drain_hold;
+  assign order_pop     = order_not_empty && (!drain_active || (walk_ending && start_room));
   assign order_pop_ctx = order_head_ctx;
+  assign start_read    = order_pop && start_ok && start_room;
+
+  // A pop at the end of a walk is decided late in the cycle, too late for a
+  // context's clock gate enable, so this early term from registers covers
+  // every cycle in which a pop can come.
+  assign order_pop_early = order_not_empty && (!drain_active || walk_valid);
 
   always_comb begin
     start_ok = 1'b0;
@@ -165,7 +184,10 @@ module rpb_drain #(
   // This path from the link read data to the next link read address is the
   // critical loop of the slice. A link entry written in the cycle of its read
   // comes from the last write register; one written in this cycle comes
-  // from the store path, as the tail's own registers and the new cell.
+  // from the store path, as the tail's own registers and the new cell. The
+  // link read data passes one select into the read address; every other
+  // address (a pending read, the new cell behind the tail, the head of the
+  // next context) is chosen from registers and the store path beforehand.
   assign link_word  = walk_ptr[9] ? link_read_data[1] : link_read_data[0];
   assign link_lane  = link_word[{walk_ptr[1:0], 4'd0} +: 16];
   assign bypass_hit = last_link_valid && last_link_ptr == walk_ptr;
@@ -178,8 +200,11 @@ module rpb_drain #(
   assign issue_pending = walk_pending && room_ok && !drain_hold;
   assign issue_next    = take && has_successor && room_ok;
 
-  assign link_read_valid = issue_pending || issue_next;
-  assign link_read_ptr   = walk_pending ? walk_ptr[9:2] : successor[9:2];
+  assign chase_ptr = link_entry[15:6];
+  assign start_ptr = walk_pending ? walk_ptr : (walk_valid && append) ? store_cell : start_head;
+
+  assign link_read_valid = issue_pending || issue_next || start_read;
+  assign link_read_ptr   = walk_valid && !is_tail ? chase_ptr[9:2] : start_ptr[9:2];
 
   // WALK STATE
   always_ff @(posedge clk) begin
@@ -192,7 +217,10 @@ module rpb_drain #(
         walk_ptr     <= successor;
         walk_valid   <= room_ok;
         walk_pending <= !room_ok;
-      end else if (take || !cell_ready) begin
+      end else if (start_read) begin
+        drain_ctx    <= order_head_ctx;
+        walk_ptr     <= start_head;
+      end else if (walk_ending) begin
         walk_valid   <= 1'b0;
         drain_active <= 1'b0;
       end else begin
@@ -208,7 +236,8 @@ module rpb_drain #(
       drain_active <= 1'b1;
       drain_ctx    <= order_head_ctx;
       walk_ptr     <= start_head;
-      walk_pending <= 1'b1;
+      walk_valid   <= start_room;
+      walk_pending <= !start_room;
     end
   end
 

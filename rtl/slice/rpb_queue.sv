@@ -55,6 +55,7 @@ module rpb_queue #(
   input  logic                      order_push,
   input  logic [4:0]                order_push_ctx,
   input  logic                      order_pop,
+  input  logic                      order_pop_early,
   input  logic [4:0]                order_pop_ctx,
   output logic [1:0]                drain_mode,
   output logic [9:0]                drain_tail,
@@ -120,6 +121,7 @@ module rpb_queue #(
     logic free_here;
     logic push_here;
     logic pop_here;
+    logic pop_may_here;
     logic clock_enable;
 
     assign command_here = command_ctx == 5'(c);
@@ -132,15 +134,18 @@ module rpb_queue #(
     assign free_here    = free_valid && free_ctx == 5'(c);
     assign push_here    = order_push && order_push_ctx == 5'(c);
     assign pop_here     = order_pop && order_pop_ctx == 5'(c);
+    assign pop_may_here = order_pop_early && order_pop_ctx == 5'(c);
     assign drain_here[c] = drain_active && take_here;
 
     // The admit decision comes from the state table read too late for a clock
     // gate's enable, so the cell count, the only register it changes, runs on
     // the free clock. The order push, the return to PASS and the free each come
     // out of a priority pick over all contexts, so the gate opens for every
-    // context that the pick could choose.
+    // context that the pick could choose. The pop at the end of a walk is
+    // decided late, so the gate opens for the head of the drain order in
+    // every cycle in which a pop can come.
     assign clock_enable = command_cycle | close_here | store_here | drain_here[c] | accept_here
-                        | pop_here | (sendable[c] && !in_order[c]) | (drainable[c] && count_zero[c])
+                        | pop_may_here | (sendable[c] && !in_order[c]) | (drainable[c] && count_zero[c])
                         | (ctx_used[c] && ctx_returned[c] && outstanding_zero[c]);
 
     rpb_context u_context (

@@ -162,6 +162,7 @@ module rpb_slice #(
   logic                      order_push;
   logic [4:0]                order_push_ctx;
   logic                      order_pop;
+  logic                      order_pop_early;
   logic [4:0]                order_pop_ctx;
   logic                      take_valid;
   logic                      take_read;
@@ -350,6 +351,7 @@ module rpb_slice #(
     .order_push           (order_push),
     .order_push_ctx       (order_push_ctx),
     .order_pop            (order_pop),
+    .order_pop_early      (order_pop_early),
     .order_pop_ctx        (order_pop_ctx),
     .drain_mode           (drain_mode),
     .drain_tail           (drain_tail),
@@ -466,6 +468,7 @@ module rpb_slice #(
     .order_push           (order_push),
     .order_push_ctx       (order_push_ctx),
     .order_pop            (order_pop),
+    .order_pop_early      (order_pop_early),
     .order_pop_ctx        (order_pop_ctx),
     .start_head           (start_head),
     .drain_active         (drain_active),
