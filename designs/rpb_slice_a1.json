@@ -39,8 +39,7 @@
       "+test=contexts +seed=11",
       "+test=contexts +seed=12 +reg_phase_ns=7.3",
       "+test=register_reset +seed=13",
-      "+test=drop_in_frame +seed=14",
-      "+test=drain_switch +seed=15"
+      "+test=drop_in_frame +seed=14 +next=drain_switch +next_seed=15"
     ]
   },
   "spec": "doc/specification.rst",

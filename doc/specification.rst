@@ -1063,7 +1063,7 @@ Testbench
 
 The self-checking testbench drives the top level as the Interface document
 describes it, and the reference model checks every port. Sign-off runs its
-thirteen runs at both levels and draws mutants at each level. The mutants below
+twelve runs at both levels and draws mutants at each level. The mutants below
 survived the draw of the current RTL. We judge each one equivalent by the
 argument given, which is not a proof.
 

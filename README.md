@@ -118,7 +118,7 @@ Closed:
 - Full-size RTL of both levels with all 88 macros behind wrappers, frozen at
   ce332c4 (`runs/rtl_freeze.rst`). An RTL change now needs a reason from a
   report, a review or a failing test, named in its commit.
-- Self-checking bench with thirteen runs, written from the interface, with the
+- Self-checking bench with twelve runs, written from the interface, with the
   reference model in `model/`, and the Murphi models of the ordering
   protocol (`make model`).
 - Constraints for both levels in the `func` and `shift` modes, one reason
