@@ -47,7 +47,10 @@ an entry marked open has no such run yet.
        ``dr_accept_ctx``). Each context counts its cells read but not yet
        accepted.
      - ``chains`` (seed 5) releases back-to-back one-cell chains at 1,000
-       cells per 1,000 cycles, pass
+       cells per 1,000 cycles, pass. ``drain_switch`` (seed 15) releases
+       fifteen chains behind a streaming chain with ``rel_ready`` high and
+       reads 1,000 cells per 1,000 cycles with no empty cycle at a change of
+       context, pass
    * - DR-3
      - A release FIFO that pops on the previous cycle's ``rel_ready`` offers
        a taken cell again and skips one that was not taken. Dropping

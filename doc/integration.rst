@@ -408,7 +408,7 @@ variant, those of the A1 rows.
      - p10 r1: the slice of the current RTL (p8 r1, runs/pass8\_slice.rst) is not signed off (open on slack, clocks, electrical, record)
    * - top
      - goals
-     - p10 r1 and the whole runs of slices p7 r2 and p8 r1: the bench's workload run reads 998 released cells in its 1000-cycle window against at least 1000 (1000 at 1fde6da); from 2eb75db the register port takes its first request 20 cycles later, which moves the window and the bench's random traffic so that the window holds slice 3's switch from one released context to the next, 2 cycles without a cell (the drain's cycle with drain\_active low and its first link read), which the output FIFO does not cover since the drain never runs ahead of rel\_; over 4000 cycles from the same start the count is 3998; whether a context switch in a lone draining slice meets the release rate is open
+     - p10 r1 and the whole runs of slices p7 r2 and p8 r1: the bench's workload run reads 998 released cells in its 1000-cycle window against at least 1000, because each change of context in a slice's drain left 2 cycles without a cell; the drain mend (f3098f6) takes the next context's first cell in the cycle after the last cell of the one before, and the sign-off bench of the slice at 5da19c4 (make bench-slice) reads 1000; no whole sign-off of the mended RTL has run yet
    * - top
      - record
      - no signed-off top figures recorded in runs/signoff.csv

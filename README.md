@@ -83,7 +83,7 @@ a row of `signoff/pending`):
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, ce332c4 |
-| Release rate | at least 1000 cells per 1000 cycles | 998 (miss; 1000 at ce332c4) | bench `workload` in the sign-off runs of slices p7 r2 and p8 r1 and top p10 r1 |
+| Release rate | at least 1000 cells per 1000 cycles | 1000 in the workload window; 1000 with no empty cycle at 15 changes of context in `drain_switch`, A0 and A1 | sign-off bench of the slice at 5da19c4 (`make bench-slice`); the whole sign-off runs of slices p7 r2 and p8 r1 and top p10 r1, before the drain mend, read 998 |
 | Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
@@ -174,17 +174,18 @@ Open:
   needs the repair that its flow skips on overflow, which the ECO stage
   gives, made the database that sign-off reads, and it must be laid out
   again on p8 r1's views.
-- The release rate: the bench's release window reads 998 cells per 1000
-  cycles against at least 1000. From 2eb75db the register port takes its
-  first request 20 cycles later, which moves the window and the bench's
-  random traffic so that the window now holds slice 3's switch from one
-  released context to the next: 2 cycles without a cell, which the output
-  FIFO does not cover because the drain never runs ahead of `rel_` (3998
-  over 4000 cycles from the same start). Every context switch of a lone
-  draining slice costs those 2 cycles, so one-cell chains in one slice
-  with `rel_ready` high would release about one cell in three cycles;
-  design review DR-2's `chains` figure is taken with `rel_ready` low and
-  does not see it. Whether the design meets the rate is open.
+- The release rate before the drain mend (f3098f6): every change of
+  context in a slice's drain left 2 cycles without a cell, which the output
+  FIFO did not cover, and the whole sign-off runs of slices p7 r2 and p8 r1
+  and top p10 r1 read 998 cells in the workload window. The mended drain
+  pops the next context and issues its first link read in the cycle in
+  which a walk ends; the bench reads 1000 in that window, and the
+  `drain_switch` run reads 1000 cells per 1000 cycles with no empty cycle
+  at 15 changes of context, in A0 and A1. A layout of the mended RTL and
+  its whole sign-off are still to come. A park still costs the cycle in
+  which the walk finds its tail open, and a FLUSH walk frees cells without
+  sending any, so a slice's `rel_` output pauses for its length once the
+  output FIFO is empty.
 - Revision A1 on the new A0: the slice (a1 r5) is open on the rows of `signoff/pending`; the A1 top needs a top laid out on p8 r1's views, and its sign-off follows. The frozen check's M1 finding (new V1 enclosures on cell pins) stands.
 - Mutants: the slice's survivor of p7 r2 (`take_here` of context 7 stuck
   at 0) is caught by the bench's `chains` run since its drain head reuse
@@ -193,10 +194,10 @@ Open:
   survivors (a bank's write enable stuck at 1 and the queue clock enable
   term `sendable && !in_order` stuck at 1) change no port and are argued
   equivalent in the specification's Testbench table, which is not a proof.
-- DR-2 with `rel_ready` high: the `chains` run now releases eight one-cell
-  chains of one slice behind a streaming chain and reads 363 cells per 1000
-  cycles (8 cells in 22 cycles, A0 and A1), the 2-cycle context switch
-  above; the run reports the figure and does not judge it.
+- DR-2 with `rel_ready` high: the `chains` run releases eight one-cell
+  chains of one slice behind a streaming chain and reads 1000 cells per 1000
+  cycles since the drain mend (363 before); the run reports the figure and
+  does not judge it, and `drain_switch` judges the same case.
 - Register port, listed weaknesses: no check simulates the 10th `reg_clk`
   edge that the Interface allows for the first request after a
   register-port reset ending inside the synchronizer's recovery window;
