@@ -12,13 +12,13 @@ SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/rpb_slice/eco
 $(SLICE_WORK)/eco.hash: $(SLICE_WORK)/final.hash flow-force
 	$(call stage_hash,$(FLOW_DIR)/scripts/eco_closure.tcl $(FLOW_DIR)/scripts/port_latency.tcl)
 
-# Detailed routing in this stage peaks at about 19 GB. Malloc is held to two arenas so that the
-# router's threads do not add arenas of their own on top.
+# Malloc is not held to fewer arenas here: with two arenas the router's threads waited on the
+# allocator, and its first iteration took twice the processor time of the base's.
 $(SLICE_WORK)/eco.done: $(SLICE_WORK)/eco.hash $(SLICE_WORK)/final.done
-	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_closure.tcl \
+	$(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_closure.tcl \
 	  RUN_LOG_NAME_STEM=eco_closure ECO_ODB=$(SLICE_RESULTS)/6_final.odb \
 	  ECO_SPEF=$(SLICE_RESULTS)/6_final.spef
-	MALLOC_ARENA_MAX=2 $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	touch $@
 

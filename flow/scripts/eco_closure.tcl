@@ -64,6 +64,24 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# The base extraction keeps a split clock net's whole wire and has no node for the new buffer's
+# input (STA-1651), so that input is timed as if it sat on the driver. In run p8 r1 the repeater
+# above u_verdict.store_data[346] read 15.7 ps at the fast corner against sign-off's 61.8, and the
+# hold step saw +65.5 ps where sign-off found -27.1. Every net on a clock buffer made here, and the
+# net that a copied driver keeps, is therefore estimated again after the extraction is read.
+set split_pins {}
+proc estimate_split_nets {} {
+  set pins $::split_pins
+  foreach inst [get_cells -quiet {clkbuf_copy_* clkbuf_repeat* clkbuf_port*}] {
+    lappend pins [get_pins [get_full_name $inst]/A] [get_pins [get_full_name $inst]/Y]
+  }
+  foreach pin $pins {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+  sta::delays_invalid
+  utl::info FLW 1052 "Estimated the nets at [llength $pins] pins of split clock nets again."
+}
+
 # CLOCK PIN SLEW
 # Sign-off holds every register clock pin to 60 ps at the typical corner. In run p8 r1 a BUFx24
 # leaf driver fed 36 registers, 25 of them up to 126 ps. A buffer in series would clock the slow
@@ -108,6 +126,7 @@ dict for {net_name slow_sinks} $slow_leaves {
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [$input getNet]
   [$copy findITerm Y] connect $copy_net
+  lappend split_pins [sta_pin $driver]
   incr copies
 
   set moved 0
@@ -126,10 +145,11 @@ dict for {net_name slow_sinks} $slow_leaves {
 }
 
 # The resizer does not follow cells and nets made in the database, so the parasitics are
-# estimated and read again; the split nets keep their extracted wires until they are routed.
+# estimated and read again.
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+estimate_split_nets
 
 # WEAK CLOCK DRIVERS
 # A clock buffer sized for a few sinks can come to drive many (in run p7 r1 a BUFx4 copy drove 25
@@ -160,6 +180,7 @@ utl::info FLW 1031 "Sized up $sized clock drivers."
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+estimate_split_nets
 
 # LONG CLOCK WIRES ABOVE LATE PORT REGISTERS
 # Sign-off holds every port register within 50 ps of the mean clock arrival at the slow corner.
@@ -187,16 +208,35 @@ proc leg_blocked {x0 y0 x1 y1} {
 }
 
 proc port_arrivals {} {
+  # Sign-off also holds the ends of the scan chains to the skew limit (895 registers against the
+  # 884 of port_register_clocks in run p8 r1), such as u_free_pool.g_bank[1].u_recycle.entries[2][3]
+  # at scan_out[2], 54.7 ps after the mean.
+  set clock_pins [port_register_clocks slow]
+  foreach path [find_timing_paths -from [get_ports {scan_in[*]}] -path_delay max -corner slow \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "output"} continue
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"]
+    if {$clock_pin ne ""} { lappend clock_pins [get_full_name $clock_pin] }
+  }
+  foreach port [get_ports {scan_out[*]}] {
+    set path [lindex [find_timing_paths -to $port -path_delay max -corner slow] 0]
+    if {$path eq ""} continue
+    set start [get_property $path startpoint]
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock==1"]
+    if {$clock_pin ne ""} { lappend clock_pins [get_full_name $clock_pin] }
+  }
   set arrivals {}
-  foreach pin [port_register_clocks slow] {
+  foreach pin [lsort -unique $clock_pins] {
     set corners [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] core_clk]
     lappend arrivals [list $pin [expr {[dict get $corners slow] * 1e12}]]
   }
   return $arrivals
 }
 
-proc mean_of {arrivals} {
-  return [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+proc register_mean {} {
+  # Sign-off's mean is over every register of the tree, not over the port registers alone.
+  return [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
 }
 
 proc clock_path_inputs {iterm} {
@@ -277,8 +317,9 @@ proc repeater_point {x0 y0 x1 y1} {
 }
 
 set arrivals [port_arrivals]
-set mean [mean_of $arrivals]
-utl::info FLW 1032 [format "Port registers: %d, mean clock arrival %.1f ps." [llength $arrivals] $mean]
+set mean [register_mean]
+utl::info FLW 1032 [format "Port registers: %d, mean clock arrival at the registers %.1f ps." \
+  [llength $arrivals] $mean]
 set long_inputs [dict create]
 foreach entry $arrivals {
   lassign $entry pin arrival
@@ -331,16 +372,17 @@ foreach net [$block getNets] {
 }
 
 # The resizer does not follow nets made in the database, so the parasitics are estimated and read
-# again; the changed nets keep the estimate.
+# again, and the split nets estimated once more.
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+estimate_split_nets
 
 # EARLY PORT REGISTERS
 # A port register more than 40 ps before the mean gets a clock buffer of its
 # own in series. A late one is reported.
 set arrivals [port_arrivals]
-set mean [mean_of $arrivals]
+set mean [register_mean]
 utl::info FLW 1036 [format "Port registers after the repeaters: mean clock arrival %.1f ps." $mean]
 foreach entry $arrivals {
   lassign $entry pin arrival
@@ -361,21 +403,42 @@ foreach net [$block getNets] {
     $net setSigType CLOCK
   }
 }
+estimate_split_nets
 
 # SLEW
 # The kit's limit is 320 ps. repair_design sizes by estimate, so loads still over the limit by
-# their extracted wire get a buffer halfway between their driver and their centre.
-repair_design -slew_margin 5 -verbose
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-set long_loads [dict create]
-foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
-  set pin_object [sta::find_pin $pin]
-  if {$pin_object eq "" || [get_property $pin_object direction] ne "input"} continue
-  set iterm [sta::sta_to_db_pin $pin_object]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-  dict lappend long_loads [[$iterm getNet] getName] $iterm
+# their extracted wire get a buffer halfway between their driver and their centre. A net whose
+# driver it resizes is timed by estimate from then on, so the loads over the limit are listed
+# before the repair as well, and those whose net it leaves with the same pins get the buffer too.
+# In run p8 r1 it sized up the driver of u_queue.g_context[6].u_context.tunnel[11] SI, whose wire
+# is routed round the bottom edge at three times its length, and the pin signed off at 489.8 ps.
+# The reroute added 38 to 51 ps to three buffer trees that read 275 to 289 ps here, so the
+# margin is 15%.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::teeStringEnd]
+  set loads [dict create]
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+    set pin_object [sta::find_pin $pin]
+    if {$pin_object eq "" || [get_property $pin_object direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin_object]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    dict lappend loads [[$iterm getNet] getName] $iterm
+  }
+  return $loads
+}
+
+set extracted_loads [slew_violators]
+set extracted_pins [dict map {net_name iterms} $extracted_loads { net_pins [$block findNet $net_name] }]
+repair_design -slew_margin 15 -verbose
+set long_loads [slew_violators]
+dict for {net_name iterms} $extracted_loads {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [dict exists $long_loads $net_name]
+      || [net_pins $net] ne [dict get $extracted_pins $net_name]} continue
+  utl::info FLW 1053 "Net $net_name: [llength $iterms] loads over the slew limit by extraction, left as they were by repair_design."
+  dict set long_loads $net_name $iterms
 }
 dict for {net_name iterms} $long_loads {
   set driver [[$block findNet $net_name] getFirstOutput]
@@ -489,7 +552,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 set arrivals [port_arrivals]
-set mean [mean_of $arrivals]
+set mean [register_mean]
 set sorted [lsort -real -index 1 $arrivals]
 utl::info FLW 1043 [format "Port registers before routing: mean %.1f ps, earliest %.1f ps, latest %.1f ps." \
   $mean [lindex $sorted 0 1] [lindex $sorted end 1]]
