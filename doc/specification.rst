@@ -1064,7 +1064,8 @@ Testbench
 The self-checking testbench drives the top level as the Interface document
 describes it, and the reference model checks every port. Sign-off runs its
 twelve runs at both levels and draws mutants at each level. The mutants below
-survived the draw of the current RTL. We judge each one equivalent by the
+survived a draw of the RTL. The top's draw at 5da19c4 leaves the first two,
+and the third survived an earlier draw. We judge each one equivalent by the
 argument given, which is not a proof.
 
 .. list-table::
