@@ -12,9 +12,15 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Slice run p8 r1 after its ECO round](runs/pass8/rpb_slice_p8r1_eco.png)
 
-The design is **not signed off**. The RTL of both levels carries three
+The design is **not signed off**. The RTL of both levels carries four
 mends, each with a test that fails before it and passes after it in both
 revisions:
+
+- Slice drain (f3098f6): when a walk ends, the next context of the drain
+  order is popped and its first link read issued in the same cycle, so a
+  slice keeps one cell per cycle on `rel_` across changes of context
+  (bench run `drain_switch`, second test of the `drop_in_frame` run, 970
+  cells per 1000 cycles before and 1000 after).
 
 - Slice verdict (1fde6da): a DROP of a client whose frame is being stored
   ends the frame at its last stored cell, and the rest of the frame is
@@ -30,7 +36,13 @@ revisions:
 - The A1 top configuration lists the functional-mode `scan_in` crossing as
   the A0 one does.
 
-State of the layout (records `runs/pass7_slice.rst`, `runs/pass10_top.rst`,
+Every layout below except slice p9 r1 is of the RTL before the drain mend.
+Slice p9 r1 (the mended RTL at d7ee574, `make FLOW_CORES=12
+flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`) is the layout
+round in progress; its base reads setup -93.4 ps and hold -25.7 ps by the
+flow's extraction with 1 router marker (`runs/pass9/`).
+
+State of the layout before the drain mend (records `runs/pass7_slice.rst`, `runs/pass10_top.rst`,
 `runs/a1_slice.rst` and `runs/index.rst`; every check a whole run fails is
 a row of `signoff/pending`):
 
