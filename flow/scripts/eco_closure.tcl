@@ -461,6 +461,31 @@ dict for {net_name iterms} $long_loads {
     $net_name [llength $iterms] $mx $my]
 }
 
+# DELAY CELLS ON SETUP PATHS
+# The tree stage's hold repair puts delay cells on port nets ahead of the input buffer, where
+# they drive the wire to the registers: on the base of run p9 r1, HB4xp67 hold10682 on wr_data[33]
+# took 180 ps at SS into 7.8 fF, and u_verdict.store_data[33] read -93.4 ps. The later repairs
+# cannot resize them, since the platform bars the xp cells, so a delay cell on a path under the
+# setup margin becomes a BUFx2 here, and the hold step below gives its endpoints the hold they
+# need at their own pins, where a delay cell drives only that pin.
+set delay_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set slow_delays [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 30 -group_path_count 5000 \
+                -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [get_cells -of_objects $pin]
+    if {[lsearch -exact $delay_masters [get_property $inst ref_name]] >= 0} {
+      dict set slow_delays [get_full_name $inst] [get_property $inst ref_name]
+    }
+  }
+}
+dict for {name master} $slow_delays {
+  replace_cell $name BUFx2_ASAP7_75t_R
+}
+utl::info FLW 1054 "[dict size $slow_delays] delay cells on paths under the setup margin become BUFx2."
+
 # SETUP
 # The changed nets are timed by estimate, which read 25 to 30 ps better than the routed result in
 # the first round of p7 r1 (-4.4 against -34.0 ps), so the margin is 30 ps.
@@ -556,6 +581,12 @@ set mean [register_mean]
 set sorted [lsort -real -index 1 $arrivals]
 utl::info FLW 1043 [format "Port registers before routing: mean %.1f ps, earliest %.1f ps, latest %.1f ps." \
   $mean [lindex $sorted 0 1] [lindex $sorted end 1]]
+
+# A probe (ECO_PROBE=1) ends here, before the database is changed for routing.
+if {[info exists ::env(ECO_PROBE)] && $::env(ECO_PROBE) eq "1"} {
+  utl::info FLW 1055 "Probe: the round stops before legalization and routing."
+  exit
+}
 
 # LEGALIZE
 set held 0
