@@ -509,16 +509,34 @@ proc pin_slack {pin side} {
 }
 
 proc delay_at_pin {pin margin} {
+  # The new cell's two nets are estimated at once: the extraction has no node for the cell's input
+  # (STA-1651), so that input would be timed as if it sat on the driver. On the p9 base, without
+  # this, u_verdict.store_data[54] left the step at setup -9.7 ps and read -83.4 ps once its
+  # driver's net was estimated. A cell that takes setup under the margin is taken out again, and
+  # an empty string returned.
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  set load_net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [sta::find_pin $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name hold_close -net_name hold_close_net
-  foreach net_iterm [[$iterm getNet] getITerms] {
+  set new_net [$iterm getNet]
+  foreach net_iterm [$new_net getITerms] {
     if {[$net_iterm isOutputSignal]} {
-      set delay [[$net_iterm getInst] getName]
+      set delay_inst [$net_iterm getInst]
     }
+  }
+  set delay [$delay_inst getName]
+  est::estimate_parasitic_net [sta::find_net [$load_net getName]]
+  est::estimate_parasitic_net [sta::find_net [$new_net getName]]
+  if {[pin_slack $pin max] < $::setup_margin} {
+    $iterm disconnect
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $new_net
+    $iterm connect $load_net
+    est::estimate_parasitic_net [sta::find_net [$load_net getName]]
+    return ""
   }
   set kept [lindex $::delay_cells 0]
   foreach cell [lrange $::delay_cells 1 end] {
@@ -560,7 +578,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set cells {}
     while {[llength $cells] < 3 && [pin_slack $pin min] < $margin
            && [pin_slack $pin max] >= $setup_margin} {
-      lappend cells [delay_at_pin $pin $margin]
+      set cell [delay_at_pin $pin $margin]
+      if {$cell eq ""} break
+      lappend cells $cell
     }
     set hold [pin_slack $pin min]
     set setup [pin_slack $pin max]
