@@ -9,7 +9,7 @@ them from the flow's own report at the end of the clock tree step, with the
 tree propagated and estimated wires. Overflow is global routing's total.
 Records: ``trial1_slice.rst``, ``trial1_top.rst``, ``pass1_slice.rst``, ``pass1_top.rst``,
 ``pass2_slice.rst``, ``pass2_top.rst``, ``pass3_slice.rst``, ``pass3_top.rst``, ``pass4_slice.rst`` and
-``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst``, ``pass9_top.rst``, ``pass7_slice.rst`` and ``pass8_slice.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
+``pass4_top.rst``, ``pass5_slice.rst``, ``pass5_top_trials.rst``, ``pass6_slice.rst``, ``pass6_top_trials.rst``, ``pass7_top.rst``, ``pass8_top.rst``, ``pass9_top.rst``, ``pass7_slice.rst``, ``pass8_slice.rst`` and ``pass9_slice.rst``, and the first A1 build of the slice ``a1_slice.rst``; the RTL freeze is recorded in ``rtl_freeze.rst``. Pass 2 runs of
 the slice from r6 on are read from the flow's stage report in a session of its own, with the
 extracted SPEF at the final stage. Pass 3 and 4 runs of the top are read from the flow's stage
 reports with estimated wires, except p4 r3, which is read at the final stage with the flow's
@@ -581,3 +581,19 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 0
      - 0 after 20 iterations of the ECO's route
      - the current RTL from a clean build folder (b962982), base at 8 threads (1 marker, -103.6 / -27.9 ps, flow extraction), then ``eco_closure.tcl`` alone on the base at 14 threads, its clock repeaters on paths clear of the macros; port skew 54.7 ps, clock pin slew 127.2 ps at TT (no clock pin slew step), 41 slew pins at SS; SIGNOFF FAIL only on the routing row of the pending list (removed), open on slack, clocks, electrical, record; routing, drc, lvs pass; record ``pass8_slice.rst``
+   * - slice p9 r1
+     - GDS (base)
+     - -93.4 (flow extraction)
+     - -2,505.2
+     - -25.7 (FF)
+     - 0
+     - 1 after 20 iterations
+     - the RTL with all four mends (d7ee574) from an empty build folder, 12 threads, 1 h 44 min; worst ``wr_data[33]`` through a tree-stage delay cell (HB4xp67, 180 ps at SS); its ECO round estimated -83.4 / +15.0 ps before routing, and its routed result was lost with the build folder; record ``pass9_slice.rst``
+   * - slice p9 r2
+     - ECO round, estimate
+     - -83.4 (estimate)
+     - -292.6
+     - +15.0
+     - n/a
+     - n/a
+     - base rebuilt at a7f9fbb from an empty build folder, 12 threads, the same figures to the digit as p9 r1; ECO at 13 threads with the delay cells on setup paths swapped for BUFx2; worst ``wr_data[54]`` behind the hold step's own three delay cells; stopped in detailed routing; record ``pass9_slice.rst``

@@ -8,87 +8,58 @@ straight through in 7 cycles. The block is built in ASAP7 for 1.0 GHz at the
 slow corner as one top level (`adularia_rpb`) and eight copies of one
 hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
-![Top run p10 r1, the first top layout of the current RTL](runs/pass10/adularia_rpb_p10r1_final.png)
+![Top run p10 r1 (layout at 97eb9f8), the last finished top layout, of the RTL before the drain mend and on slice p7 r2's views](runs/pass10/adularia_rpb_p10r1_final.png)
 
-![Slice run p8 r1 after its ECO round](runs/pass8/rpb_slice_p8r1_eco.png)
+![Slice run p9 r1 base layout (d7ee574), the RTL with all four mends, before its ECO round](runs/pass9/rpb_slice_p9r1_base.png)
 
 The design is **not signed off**. The RTL of both levels carries four
-mends, each with a test that fails before it and passes after it in both
-revisions:
+mends, each with a test in the bench that fails before it and passes after
+it in both revisions:
 
 - Slice drain (f3098f6): when a walk ends, the next context of the drain
   order is popped and its first link read issued in the same cycle, so a
   slice keeps one cell per cycle on `rel_` across changes of context
-  (bench run `drain_switch`, second test of the `drop_in_frame` run, 970
-  cells per 1000 cycles before and 1000 after).
-
+  (bench run `drain_switch`, the second test of the `drop_in_frame` run).
 - Slice verdict (1fde6da): a DROP of a client whose frame is being stored
   ends the frame at its last stored cell, and the rest of the frame is
-  discarded and counted in no counter (bench run `drop_in_frame`, 4de9fc2).
+  discarded and counted in no counter (bench run `drop_in_frame`).
 - Register port (2eb75db, 5a668b2): each half sees the other domain's reset
   through one clock-synchronized view for every register of the handshake
   state; a register-port reset alone returns the core half to idle and
   leaves RESULT at 0; read data and the acknowledge phase synchronizer take
-  no reset, so an acknowledge at the edge where `reg_rst_n` falls carries
-  its whole answer (bench run `register_reset`; `make reset-skew`, which
-  simulates the register port as a gate netlist whose flops see their
-  inputs with delays of their own and sweeps both resets).
+  no reset (bench run `register_reset`; `make reset-skew`, the register
+  port as a gate netlist whose flops see their inputs with delays of their
+  own, both resets swept).
 - The A1 top configuration lists the functional-mode `scan_in` crossing as
   the A0 one does.
 
-Every layout below except slice p9 r1 is of the RTL before the drain mend.
-Slice p9 r1 (the mended RTL at d7ee574, `make FLOW_CORES=12
-flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`) is the layout
-round in progress; its base reads setup -93.4 ps and hold -25.7 ps by the
-flow's extraction with 1 router marker (`runs/pass9/`).
+## State of the layouts
 
-State of the layout before the drain mend (records `runs/pass7_slice.rst`, `runs/pass10_top.rst`,
-`runs/a1_slice.rst` and `runs/index.rst`; every check a whole run fails is
-a row of `signoff/pending`):
+Each level's last finished layout and what its whole sign-off says. Every
+check that a whole run fails is a row of `signoff/pending`.
 
-- Slice p8 r1 (layout at b962982 from a clean build folder, `make
-  FLOW_CORES=8 flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`
-  with the ECO as one round on the base layout): `SIGNOFF FAIL rpb_slice`,
-  24 checks pass, and the one failure is the routing row of
-  `signoff/pending`, now removed since routing, DRC and LVS pass. Open:
-  hold -27.1 ps at FF on write data port registers whose leaf buffer sits
-  behind a clock repeater, setup -6.6 ps at SS on 12 internal endpoints,
-  port skew 54.7 ps, clock pin slew 127.2 ps at TT on 28 pins (the round
-  has no clock pin slew step, which p7's first round had), and 41 pins over
-  the slew limit at SS. p7 r2 (three rounds, `runs/pass7_slice.rst`) had 3
-  router markers, port skew 88.2 ps and clock slew within its limit. The
-  bench checks of this run read an uncommitted working copy of the bench
-  (`runs/pass8_slice.rst`).
-- Top p10 r1 (layout at 97eb9f8, `make flow-top-final`, on p7 r2's views,
-  so not yet on p8 r1's; a top layout on p8 r1's views was running when
-  this was written):
-  `SIGNOFF FAIL adularia_rpb`, 23 checks pass, among them routing, DRC,
-  LVS, the slice LEF check, equivalence and gate simulation. Open: setup
-  -294.3 ps and 1,214 slew pins, since the flow skips the repair after a
-  global route that leaves overflow (48, on M6 over the slices), hold
-  -14.8 ps, port skew 54.1 ps at one register, IR 4.40% / 4.08% at the
-  slices' nodes, and the bench's release window at 998 cells against 1000
-  (found by this run's goals check: a 2-cycle context switch of slice 3's drain now falls inside the window).
-- Revision A1: the slice ECO now finds a change point for every context on
-  p7 r2 (the change of context 13 reaches the pick through a second copy
-  of its return term, FLW-1129). Its first run on p7 r2 lost the wires of
-  the untouched nets when detailed routing stopped on a pin without access
-  point (DRT-1231) and the retry kept routing, so the stage now checks
-  that every untouched net keeps its wire (FLW-1143) and runs the ECO
-  again from its start with the failing net routed among the changed ones.
-  Run a1 r4 on p7 r2 did not finish and its build folder was lost. Run
-  a1 r5 (`make FLOW_CORES=6 flow-slice-a1` on slice p8 r1, commit 69e31a9)
-  found a change point for every context, routed 151 nets with 1 marker
-  left, and its whole sign-off says `SIGNOFF FAIL rpb_slice-a1` with 21
-  checks passing, equivalence, the RTL register check and LVS among them
-  (their stale rows are removed), and open on clocks (A0's), slack (-495.7
-  ps at SS on the new return term), electrical, frozen (V1 vias on M1
-  pins) and routing. No A1 top exists: the top has not been laid out on
-  p8 r1's views (`runs/a1_slice.rst`).
-- The top's timing ECO stage (`make flow-top-eco`) repairs slew, setup and
-  hold on the routed database and routed p9 r4 with no violation, but
-  sign-off, the hand-off and the A1 top read the `base` variant, and it was
-  not run on p10 r1.
+| Level | Last finished layout | RTL | Sign-off |
+|---|---|---|---|
+| Slice, A0 | p8 r1 (b962982; base `make FLOW_CORES=8 flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`), `runs/pass8_slice.rst` | before the drain mend | `SIGNOFF FAIL rpb_slice`, 24 checks pass (routing, DRC and LVS among them); open: slack (hold -27.1 ps at FF, setup -6.6 ps at SS), clocks (port skew 54.7 ps, clock pin slew 127.2 ps at TT), electrical (41 slew pins at SS), record |
+| Slice, A0, current RTL | p9 r1 base only (d7ee574, `make FLOW_CORES=12 flow-slice-final`; repeated to the digit at a7f9fbb), `runs/pass9_slice.rst` | all four mends | none: setup -93.4 ps at SS and hold -25.7 ps at FF by the flow's extraction, 1 router marker; its ECO round has no routed result (below) |
+| Top, A0 | p10 r1 (97eb9f8, `make FLOW_CORES=12 flow-top-final` on slice p7 r2's views), `runs/pass10_top.rst` | before the drain mend | `SIGNOFF FAIL adularia_rpb`, 23 checks pass (routing, DRC, LVS, equivalence, gate simulation among them); open: slack (setup -294.3 ps, hold -14.8 ps), electrical (1,214 slew pins), clocks (port skew 54.1 ps), ir (4.40% / 4.08%), levels, goals (release 998 in the workload window), record |
+| Slice, A1 | a1 r5 (69e31a9, `make FLOW_CORES=6 flow-slice-a1` on slice p8 r1), `runs/a1_slice.rst` | before the drain mend | `SIGNOFF FAIL rpb_slice-a1`, 21 checks pass (equivalence, RTL register check, LVS among them); open: slack (-495.7 ps), electrical, frozen, routing (1 marker), clocks |
+| Top, A1 | not built | | |
+
+The slice's ECO round on p9's base (`make flow-slice-eco`) does not yet
+meet setup by its own estimate before routing: -83.4 ps at SS as run at
+d7ee574 and at a7f9fbb, and -54.3 ps with hold +12.7 ps in a probe of the
+round as it now stands (`ECO_PROBE=1`, which stops before legalization).
+The worst endpoints are write data, command and lookup port registers at
+which the hold delay cells cost about 2.5 times at SS what they give at
+FF (`runs/pass9_slice.rst`). No layout of the current RTL has a routed ECO
+round or a sign-off, so no top or A1 layout of it exists.
+
+The ECO rounds of the slice up to p7 (`flow/scripts/eco_timing.tcl` and
+`eco_touchup.tcl`) stay in the tree outside the build and last ran at
+97eb9f8. The top's timing ECO stage (`make flow-top-eco`) last routed p9 r4
+with no violation; sign-off, the hand-off and the A1 top read the top's
+`base` variant, and the stage did not run on p10 r1.
 
 ## Targets and results
 
@@ -102,8 +73,8 @@ a row of `signoff/pending`):
 | Line and branch coverage | at least 90% | top 99.8% and 99.2%, slice 100% and 99.2% | sign-off runs of top p10 r1 and slice p7 r2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (survivors argued equivalent); slice 30 of 30, 20 of 20 | sign-off runs of top p10 r1 and slice p8 r1 (its bench read the working copy that landed with the drain head reuse step) |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup -6.6 ps at SS on 12 internal endpoints; hold -27.1 ps at FF (miss) | sign-off of slice p8 r1 |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 54.7 ps at SS; clock pin slew 127.2 ps at TT on 28 pins (miss) | sign-off of slice p8 r1 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup -6.6 ps at SS on 12 internal endpoints; hold -27.1 ps at FF (miss); the current RTL's base layout reads -93.4 ps and -25.7 ps by the flow's extraction, with no ECO round routed | sign-off of slice p8 r1 (b962982, RTL before the drain mend); flow report of slice p9 r1's base (d7ee574) |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 54.7 ps at SS; clock pin slew 127.2 ps at TT on 28 pins (miss) | sign-off of slice p8 r1 (b962982) |
 | Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | sign-off of slice p8 r1 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
@@ -176,40 +147,30 @@ Closed:
 
 Open:
 
-- Sign-off of both levels of A0 and A1 from the current RTL. Slice p8 r1
-  and top p10 r1 fail only on the rows of `signoff/pending` (state above).
-  The slice's ECO round needs the clock pin slew repair of p7's first
-  round (committed after p8 r1 as a copy of each slow leaf's driver,
-  FLW-1051, tried only on p8 r1's database where it split 6 leaves and left
-  no clock pin over 60 ps by estimate; no layout has been made with it), and the write data port registers behind a clock repeater need
-  their hold repaired with the repeater's routed wire in view. The top
-  needs the repair that its flow skips on overflow, which the ECO stage
-  gives, made the database that sign-off reads, and it must be laid out
-  again on p8 r1's views.
-- The release rate before the drain mend (f3098f6): every change of
-  context in a slice's drain left 2 cycles without a cell, which the output
-  FIFO did not cover, and the whole sign-off runs of slices p7 r2 and p8 r1
-  and top p10 r1 read 998 cells in the workload window. The mended drain
-  pops the next context and issues its first link read in the cycle in
-  which a walk ends; the bench reads 1000 in that window, and the
-  `drain_switch` run reads 1000 cells per 1000 cycles with no empty cycle
-  at 15 changes of context, in A0 and A1. A layout of the mended RTL and
-  its whole sign-off are still to come. A park still costs the cycle in
-  which the walk finds its tail open, and a FLUSH walk frees cells without
-  sending any, so a slice's `rel_` output pauses for its length once the
-  output FIFO is empty.
-- Revision A1 on the new A0: the slice (a1 r5) is open on the rows of `signoff/pending`; the A1 top needs a top laid out on p8 r1's views, and its sign-off follows. The frozen check's M1 finding (new V1 enclosures on cell pins) stands.
-- Mutants: the slice's survivor of p7 r2 (`take_here` of context 7 stuck
-  at 0) is caught by the bench's `chains` run since its drain head reuse
-  step (the drain's first freed cell stored again by the same client while
-  the walk goes on), in the sign-off tool's own mutant run. The top's two
-  survivors (a bank's write enable stuck at 1 and the queue clock enable
-  term `sendable && !in_order` stuck at 1) change no port and are argued
-  equivalent in the specification's Testbench table, which is not a proof.
+- Sign-off of both levels of A0 and A1 from the current RTL (state
+  above). The slice's ECO round must meet setup at the write data and
+  command port registers while it gives them hold; the top must be laid
+  out on the views of a signed-off slice of the current RTL, with the
+  repair that its flow skips on overflow made part of the database that
+  sign-off reads; A1 of both levels follows from those layouts.
+- The release rate in a whole sign-off run: the bench reads 1000 cells per
+  1000 cycles in the workload window at 5da19c4 (`make bench-slice`), and
+  `drain_switch` 1000 with no empty cycle at 15 changes of context in A0
+  and A1; every whole sign-off run so far is of the RTL before the drain
+  mend and reads 998. A park costs the cycle in which the walk finds its
+  tail open, and a FLUSH walk frees cells without sending any, so a
+  slice's `rel_` output pauses for its length once the output FIFO is
+  empty.
+- A1: the frozen check's M1 finding (new V1 enclosures on cell pins) and
+  the new return term's setup stand on a1 r5.
+- Mutants: the top's two survivors (a bank's write enable stuck at 1 and
+  the queue clock enable term `sendable && !in_order` stuck at 1) change
+  no port and are argued equivalent in the specification's Testbench
+  table, which is not a proof. The slice's draw leaves none.
 - DR-2 with `rel_ready` high: the `chains` run releases eight one-cell
-  chains of one slice behind a streaming chain and reads 1000 cells per 1000
-  cycles since the drain mend (363 before); the run reports the figure and
-  does not judge it, and `drain_switch` judges the same case.
+  chains of one slice behind a streaming chain and reads 1000 cells per
+  1000 cycles; it reports the figure and does not judge it, and
+  `drain_switch` judges the same case.
 - Register port, listed weaknesses: no check simulates the 10th `reg_clk`
   edge that the Interface allows for the first request after a
   register-port reset ending inside the synchronizer's recovery window;
@@ -219,10 +180,10 @@ Open:
 - Flat timing of both levels has not been run since p4 r3; its port paths
   count their budgets from a mean that includes the slices' registers, so
   they are not compared.
-- The stage stamps: during one earlier pass the slice's placement hash
-  changed content between two make runs with none of its inputs changed;
-  the cause was not found, and a rebuild from a clean build folder is not
-  affected.
+- The stage stamps: during one pass the slice's placement hash changed
+  content between two make runs with none of its inputs changed; the cause
+  was not found, and a rebuild from an empty build folder is not affected
+  (p9's base repeated to the digit from one).
 - Release 1.0 is not made.
 
 Every check that a full sign-off run would fail today is listed in
@@ -262,7 +223,7 @@ also needs the Debian package `rumur` and a C compiler.
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
 | `make reset-skew` | the register port as a gate netlist with a delay of its own on each flop's input, `rst_n` swept across the handshake's `reg_clk` edges and `reg_rst_n` across the edges of a command in flight, after its two bad inputs |
 | `make reset-random` | the bench's `resets` run in Verilator from random register contents, 40 start seeds |
-| `make flow-slice-eco` | the slice's three timing ECO rounds on its routed database, the last as the `eco` variant, which is the delivered slice |
+| `make flow-slice-eco` | the slice's timing ECO round on its routed database, as the `eco` variant, which is the delivered slice |
 | `make a1-rtl`, `make a1-synth`, `make bench-a1` | the A1 sources (A0 plus `eco/a1/` patches) in `build/a1/src`, their netlists, and the A1 bench at both levels and on the A0 RTL |
 | `make flow-slice-a1`, `make flow-top-a1` | the metal-only A1 ECO on each level's final A0 database, as the `a1` variant, run again from its start (at most three times) when its routing stops on a pin without access point |
 | `make handoff-a0`, `make handoff-a1` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level into `build/handoff/LEVEL/REV` |
@@ -272,14 +233,16 @@ also needs the Debian package `rumur` and a C compiler.
 
 The test command of this project is `make test`, and `.ci/run` calls it
 with `make -j4`, so that the two levels' bench runs go side by side. From a
-clean clone of 6c886a7 with an empty build folder and an empty home folder,
-`.ci/run` passed (20 min, beside layout runs). Flow runs are pinned at
-`FLOW_CORES` threads. Slice p8 r1 was built at 8 threads from synthesis to its base GDS
-(`make FLOW_CORES=8 flow-slice-final`) and its ECO at 14 (`make FLOW_CORES=14
-flow-slice-eco`), and top p10 r1 at 12 threads from
-the floorplan to GDS (`make FLOW_CORES=12 flow-top-final`). The last signed-off slice (p6 r2, RTL
-before the verdict mend) was built at 9 threads from the tree stage through detailed routing, on
-the placement of p5 r6, and its ECO at 8 threads.
+clean clone of a7f9fbb with an empty build folder and an empty home folder,
+`.ci/run` passed (19 min, beside probe runs). Flow runs are pinned at
+`FLOW_CORES` threads. Slice p9's base was built at 12 threads from
+synthesis to its base GDS (`make FLOW_CORES=12 flow-slice-final`) and
+repeated to the digit; slice p8 r1 at 8 threads with its ECO at 14 (`make
+FLOW_CORES=14 flow-slice-eco`); top p10 r1 at 12 threads from the
+floorplan to GDS (`make FLOW_CORES=12 flow-top-final`). The last
+signed-off slice (p6 r2, RTL before the verdict mend) was built at 9
+threads from the tree stage through detailed routing, on the placement of
+p5 r6, and its ECO at 8 threads.
 
 ## Layout of the repository
 
