@@ -11,11 +11,40 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 remove_fillers
-source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
+
+# PARASITICS BEFORE THE CONSTRAINTS
+# The port budgets count from the register that the SDC finds nearest the mean clock arrival at
+# both corners, with the delays that it sees when it is read. Read before any parasitics, on the
+# base of p9 it took a register 6.4 ps before the mean at SS and 5.9 ps before it at FF, so port
+# paths read that much less hold and more setup than sign-off's (setup -93.4 against -100.5 ps).
+# With the extraction read first, the register lies within 0.7 ps of the mean at both corners.
+# The SDC's output loads are read after the extraction, which is therefore read again.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+proc reference_offsets {} {
+  # How far the SDC's reference register lies from the mean clock arrival at each corner, in ps.
+  set names [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $names] != 1} {
+    utl::error FLW 1056 "Expected one reference register of core_clk, found [llength $names]."
+  }
+  set pin $::clock_arrival::chosen([lindex $names 0])
+  set means [lindex [::clock_arrival::measure core_clk] 2]
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    dict set offsets $corner [expr {([dict get $arrivals $corner] - [dict get $means $corner]) * 1e12}]
+  }
+  utl::info FLW 1057 [format "Reference register %s: %+.1f ps from the mean at SS, %+.1f ps at FF." \
+    [string range [lindex $names 0] 9 end] [dict get $offsets slow] [dict get $offsets fast]]
+  return $offsets
+}
+reference_offsets
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -494,13 +523,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 
 # HOLD AT THE ENDPOINTS
 # Delay cells go beside the endpoint's own pin, each sized up until hold
-# is met or setup would drop under its margin. With both corners loaded, the input delays count
-# from one mean clock arrival, which at the fast corner lies later than sign-off's own (232.2
-# against 199.7 ps on the touch-up of p7 r1). Paths from an input port therefore read that much
-# more hold slack here, and their endpoints get a 50 ps margin.
+# is met or setup would drop under its margin. The margin is 15 ps, and 25 ps on paths from an
+# input port, whose nets are the longest that the reroute changes. The clock steps above move the
+# mean and may move the reference register with it: where the register now lies after the mean at
+# FF, port paths read that much more hold here than at sign-off, and their margin grows by as much.
+# Until p9 the SDC was read before the extraction and the port margin was 50 ps; at the write data
+# port registers the delay that it took at FF cost 2.5 times as much at SS, and setup failed there.
 set setup_margin 10
 set hold_margin 15
-set port_hold_margin 50
+set reference_fast [dict get [reference_offsets] fast]
+set port_hold_margin [expr {25 + max(0.0, $reference_fast)}]
+utl::info FLW 1058 [format "Hold margin %d ps, on paths from input ports %.1f ps." $hold_margin $port_hold_margin]
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
 
