@@ -101,7 +101,7 @@ proc clock_sinks {net} {
 set split_pins {}
 proc estimate_split_nets {} {
   set pins $::split_pins
-  foreach inst [get_cells -quiet {clkbuf_copy_* clkbuf_repeat* clkbuf_port*}] {
+  foreach inst [get_cells -quiet {clkbuf_branch_* clkbuf_copy_* clkbuf_repeat* clkbuf_port*}] {
     lappend pins [get_pins [get_full_name $inst]/A] [get_pins [get_full_name $inst]/Y]
   }
   foreach pin $pins {
@@ -110,6 +110,70 @@ proc estimate_split_nets {} {
   sta::delays_invalid
   utl::info FLW 1052 "Estimated the nets at [llength $pins] pins of split clock nets again."
 }
+
+# SLOW CLOCK BRANCHES
+# The tree stage can leave one buffer driving leaf buffers over a wide area. On p9's base,
+# clknet_1_1__leaf of the write data gate g_write_data[1] drove 16 leaf buffers over 268 um of
+# routed wire (M4 and M5) from (81.7, 104.6), and its far leaf inputs read up to 292 ps of slew
+# and 100 ps of wire delay at SS. In run p9 r3 the latest port register at sign-off
+# (u_verdict.store_data[366], 80 ps after the mean against the 50 ps limit) and all 53 of its hold
+# misses at FF hang on that net. Copies of leaf drivers made later hang on such a net, after which it is timed
+# by estimate, which read those registers within 32 ps of the mean. So, first and by the
+# extraction: a clock net whose buffer inputs read over 200 ps of slew gets a copy of its driver,
+# on the driver's own input net, at the centre of those inputs; the copy takes them and every
+# sink nearer to it than to the driver. On p9's base only that one net is over 200 ps; the next
+# slowest buffer input on a clock net reads 161 ps.
+set branch_slew_limit 200
+set branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set slow_sinks {}
+  foreach iterm [clock_sinks $net] {
+    if {[[[$iterm getInst] getMaster] isSequential]} continue
+    if {[get_property [sta_pin $iterm] slew_max] > $branch_slew_limit} { lappend slow_sinks $iterm }
+  }
+  if {$slow_sinks eq ""} continue
+  lassign [$driver getAvgXY] found dx dy
+  set sx 0
+  set sy 0
+  foreach iterm $slow_sinks {
+    lassign [$iterm getAvgXY] found px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+  }
+  set cx [expr {$sx / [llength $slow_sinks]}]
+  set cy [expr {$sy / [llength $slow_sinks]}]
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_branch_$branches]
+  $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block clknet_branch_$branches]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  lappend split_pins [sta_pin $driver]
+  incr branches
+  set moved 0
+  foreach iterm [clock_sinks $net] {
+    lassign [$iterm getAvgXY] found px py
+    if {[lsearch -exact $slow_sinks $iterm] >= 0
+        || abs($px - $cx) + abs($py - $cy) < abs($px - $dx) + abs($py - $dy)} {
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr moved
+    }
+  }
+  utl::info FLW 1059 [format "Clock net %s: %d buffer inputs over %d ps; a copy of its driver at (%.1f, %.1f) takes %d sinks." \
+    [$net getName] [llength $slow_sinks] $branch_slew_limit [expr {$cx / $dbu}] [expr {$cy / $dbu}] $moved]
+}
+utl::info FLW 1060 "Split $branches slow clock branches."
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+estimate_split_nets
 
 # CLOCK PIN SLEW
 # Sign-off holds every register clock pin to 60 ps at the typical corner. In run p8 r1 a BUFx24
