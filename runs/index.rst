@@ -597,3 +597,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - n/a
      - n/a
      - base rebuilt at a7f9fbb from an empty build folder, 12 threads, the same figures to the digit as p9 r1; ECO at 13 threads with the delay cells on setup paths swapped for BUFx2; worst ``wr_data[54]`` behind the hold step's own three delay cells; stopped in detailed routing; record ``pass9_slice.rst``
+   * - slice p9 r3
+     - GDS, one ECO round
+     - -9.0 (sign-off)
+     - -334.3
+     - -39.5 (FF)
+     - 0
+     - 0 (the ECO's route, 19 minutes)
+     - base rebuilt at 1ede76a from an empty build folder (same figures to the digit); ECO at 82a61c2, 14 threads, with the extraction read before the SDC and a 25.9 ps port hold margin, estimate +13.5 / +12.7 ps; every hold miss and the latest port register on one slow branch net of the ``g_write_data[1]`` gate (291 ps of slew at its far leaf inputs); port skew 79.7 ps; SIGNOFF FAIL only on the electrical row of the pending list (removed), open on slack, clocks, record; routing, drc, lvs, bench (release 1000) pass; record ``pass9_slice.rst``

@@ -2,9 +2,8 @@ Slice ninth pass
 ================
 
 Pass 9 lays the slice out from the RTL with all four mends (the drain mend
-f3098f6 among them). No run of this pass has reached a routed ECO layout or
-a sign-off run; the slice's last whole sign-off stays that of p8 r1
-(``pass8_slice.rst``), which is of the RTL before the drain mend.
+f3098f6 among them). Run p9 r3 is its first routed ECO round with a whole
+sign-off (below).
 
 Base layout
 -----------
@@ -12,7 +11,9 @@ Base layout
 ``make FLOW_CORES=12 flow-slice-final`` from an empty build folder, at
 d7ee574 (run p9 r1, 1 h 44 min: the global route stage with its repair took
 35 minutes and detailed routing 40) and again at a7f9fbb (run p9 r2, the
-same inputs to the base, 1 h 45 min). Both base layouts read the same
+same inputs to the base, 1 h 45 min), and a third time from an empty build
+folder at 1ede76a (1 h 23 min; the base of p9 r3 and p9 r4). All three
+base layouts read the same
 figures to the digit in the flow's final report (``final_timing.rpt``,
 ``pass9/rpb_slice_p9r1_base_timing.txt``), so the base repeats exactly at
 12 threads.
@@ -71,6 +72,14 @@ before legalization and routing.
      - -54.3
      - +12.7
      - the hold step estimates each new delay cell's two nets at once and takes out a cell that leaves setup under its margin; hold rounds of 529, 78 and 44 endpoints, 134 endpoints left under their margin; every ``hold_close`` net estimated again at the end read -55.3 ps, so the step's own timing holds; not legalized or routed
+   * - p9 r3 (82a61c2, 14 threads)
+     - +13.5
+     - +12.7
+     - TNS 0; the extraction is read before the SDC and port paths take a 25.9 ps hold margin (below); 137 delay cells became BUFx2; hold rounds of 445, 26 and 4 endpoints; routed (below)
+   * - p9 r4 (f4f07cf, 10 threads)
+     - +11.4
+     - +12.7
+     - probe of the same round (``ECO_PROBE=1``, 6 threads) before it was run; a slow clock branch split first (below); port registers 308.2 to 378.1 ps against a mean of 345.6 ps
 
 Both rounds split the same seven clock leaves over 60 ps (FLW-1051), sized no
 clock driver, found four late port registers with no clock input over 100 ps
@@ -104,16 +113,86 @@ The probe's worst setup endpoints are all port registers:
 each new cell (``sta::delays_invalid``) took about five minutes for 28
 endpoints and was stopped.
 
-What the next round needs
--------------------------
+The reference register of the port budgets
+------------------------------------------
 
-At these port registers the hold that the fast corner needs and the setup
-that the slow corner needs leave less than the delay cells' ratio between
-the corners allows, so more delay cells, or cells further from the pin, do
-not close both. The round must shift the balance at the registers
-themselves (their clock arrival against the mean, or the port nets' input
-buffers and wire, so that a delay cell drives only its pin), and it has to
-be judged by this probe's estimate before it is routed.
+The SDC's port budgets count from the register that ``at_mean_arrival``
+finds nearest the mean clock arrival at both corners, with the delays that
+the session has when the SDC is read. The ECO round read the SDC before the
+extraction. A probe on p9's base (the round's first lines, in two sessions)
+found that it then took ``u_output_fifo.g_entry[5].entry[237]``, 6.4 ps before
+the mean at SS and 5.9 ps before it at FF; with the extraction read first it
+takes ``u_output_fifo.g_entry[2].entry[121]``, +0.7 ps at SS and -0.5 ps at
+FF. Read first, the base's setup reads -100.5 ps (against -93.4 ps). The
+round at 82a61c2 reads the extraction first, reports the reference
+register's offsets (FLW-1057) and gives paths from input ports a hold
+margin of 25 ps plus the register's lateness at FF (25.9 ps in p9 r3) in
+place of 50 ps. The 50 ps had been set on an offset of 32.5 ps measured on
+p7 r1's touch-up, which this probe does not repeat on p9's base. A probe
+with a port margin of 15 ps plus the lateness read the same worst setup
+and hold (+13.5 and +12.7 ps).
+
+Run p9 r3
+---------
+
+``make FLOW_CORES=14 flow-slice-eco`` at 82a61c2 on p9's base, then
+``make FLOW_CORES=8 flow-slice-views`` and
+``signoff run signoff/rpb_slice.toml -j 5``. The round added 516 cells,
+changed 1,654 nets and routed the slice again from the guides in 19 minutes
+to 0 markers; the stage took 29 minutes in all.
+
+Sign-off (``pass9/rpb_slice_p9r3_signoff.txt``): ``SIGNOFF FAIL
+rpb_slice``, 25 checks pass, routing, DRC, LVS, equivalence, gate
+simulation, IR drop and the bench among them. The bench's workload window
+reads 1000 released cells per 1000 cycles, and ``drain_switch`` 1000 at
+both of its figures, so the goals check passes.
+
+- electrical: every slew, capacitance and fanout item passes; the check
+  fails only because the pending row for it has nothing left to hold.
+- slack: setup -9.0 ps at SS, 121 of 12,996 endpoints and -334.3 ps in
+  all, from ``u_command.hold_client[2]`` through 17 levels to
+  ``u_queue.g_context[10].u_context.quota[7]`` (the round's estimate read
+  +13.5 ps); hold -39.5 ps at FF (53 endpoints, -664.1 ps in all) and
+  -19.8 ps at TT (3), worst ``spare_11_0_SDFHx1`` QN to
+  ``u_verdict.store_data[366]`` SI, in both modes.
+- clocks: port skew 79.7 ps at SS, 77.3 ps at TT and 77.0 ps at FF against
+  50, 65 of 894 port registers over, latest
+  ``u_verdict.store_data[366]``. Clock pin slew passes.
+- record: the hold figure and three new bench figures differ from the
+  recorded pass.
+
+Every hold miss at FF is a ``u_verdict.store_data`` register clocked from
+one net of the write data gate ``g_write_data[1]``: ``clknet_1_1__leaf``,
+driven by one BUFx24 at (81.7, 104.6) um, reaches 16 leaf buffers over
+268 um of routed wire (175.6 um on M5, 89.0 um on M4); the flow's
+extraction of p9's base gives its far leaf inputs up to 292 ps of slew and
+arrivals up to 97.6 ps after its driver at SS, and that of p9 r3 the same
+(291 ps). ``clkbuf_leaf_22`` at (105.0, 42.1) um, which clocks
+``store_data[366]``, takes 138.5 ps at FF from its driver's output, wire
+included. The round's leaf copies (FLW-1051) put three more buffers on that
+net, and the step after them estimates the net from the placement, which
+read its registers within 32 ps of the mean; so the step for long clock
+wires above late port registers found none there, and the hold step gave
+too little delay. The flow's own report of the base had shown the
+registers (``final_port_latency.rpt``: ``store_data`` up to 86.2 ps after
+the mean).
+
+Run p9 r4
+---------
+
+The round at f4f07cf splits, before any other clock change and by the
+extraction, each clock net whose buffer inputs read over 200 ps of slew: a
+copy of its driver, on the driver's own input net, stands at the centre of
+those inputs and takes them and every sink nearer to it. On p9's base only
+``clknet_1_1__leaf`` qualifies (the next slowest buffer input on a clock
+net reads 161 ps); the copy stands at (110.0, 101.0) um and takes 8 of its
+16 sinks. Its probe reads setup +11.4 ps and hold +12.7 ps before
+legalization. A first run of this round at 10 threads (added 639 cells,
+changed 2,015 nets) stopped in detailed routing with its build folder, so
+the round runs again on a base rebuilt from an empty build folder.
 
 Pictures: ``pass9/rpb_slice_p9r1_base.png`` (base layout, the same for
-p9 r1 and p9 r2). Timing excerpt: ``pass9/rpb_slice_p9r1_base_timing.txt``.
+p9 r1 to p9 r4) and ``pass9/rpb_slice_p9r3_eco.png`` (p9 r3 after its ECO
+round). Excerpts: ``pass9/rpb_slice_p9r1_base_timing.txt`` (base, flow
+report) and ``pass9/rpb_slice_p9r3_signoff.txt`` (p9 r3's sign-off summary
+and worst paths).

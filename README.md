@@ -10,7 +10,7 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Top run p10 r1 (layout at 97eb9f8), the last finished top layout, of the RTL before the drain mend and on slice p7 r2's views](runs/pass10/adularia_rpb_p10r1_final.png)
 
-![Slice run p9 r1 base layout (d7ee574), the RTL with all four mends, before its ECO round](runs/pass9/rpb_slice_p9r1_base.png)
+![Slice run p9 r3 after its ECO round (base at 1ede76a, ECO at 82a61c2), the RTL with all four mends, SIGNOFF FAIL on slack, clocks and record](runs/pass9/rpb_slice_p9r3_eco.png)
 
 The design is **not signed off**. The RTL of both levels carries four
 mends, each with a test in the bench that fails before it and passes after
@@ -41,19 +41,19 @@ check that a whole run fails is a row of `signoff/pending`.
 | Level | Last finished layout | RTL | Sign-off |
 |---|---|---|---|
 | Slice, A0 | p8 r1 (b962982; base `make FLOW_CORES=8 flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`), `runs/pass8_slice.rst` | before the drain mend | `SIGNOFF FAIL rpb_slice`, 24 checks pass (routing, DRC and LVS among them); open: slack (hold -27.1 ps at FF, setup -6.6 ps at SS), clocks (port skew 54.7 ps, clock pin slew 127.2 ps at TT), electrical (41 slew pins at SS), record |
-| Slice, A0, current RTL | p9 r1 base only (d7ee574, `make FLOW_CORES=12 flow-slice-final`; repeated to the digit at a7f9fbb), `runs/pass9_slice.rst` | all four mends | none: setup -93.4 ps at SS and hold -25.7 ps at FF by the flow's extraction, 1 router marker; its ECO round has no routed result (below) |
+| Slice, A0, current RTL | p9 r3 (base `make FLOW_CORES=12 flow-slice-final` at 1ede76a, the same figures to the digit as p9 r1 at d7ee574; ECO `make FLOW_CORES=14 flow-slice-eco` at 82a61c2), `runs/pass9_slice.rst` | all four mends | `SIGNOFF FAIL rpb_slice`, 25 checks pass (routing, DRC, LVS, equivalence, gate simulation, bench and goals among them); failed: electrical (every item passes; its pending row was left over and is removed); open: slack (setup -9.0 ps at SS, hold -39.5 ps at FF), clocks (port skew 79.7 ps), record |
 | Top, A0 | p10 r1 (97eb9f8, `make FLOW_CORES=12 flow-top-final` on slice p7 r2's views), `runs/pass10_top.rst` | before the drain mend | `SIGNOFF FAIL adularia_rpb`, 23 checks pass (routing, DRC, LVS, equivalence, gate simulation among them); open: slack (setup -294.3 ps, hold -14.8 ps), electrical (1,214 slew pins), clocks (port skew 54.1 ps), ir (4.40% / 4.08%), levels, goals (release 998 in the workload window), record |
 | Slice, A1 | a1 r5 (69e31a9, `make FLOW_CORES=6 flow-slice-a1` on slice p8 r1), `runs/a1_slice.rst` | before the drain mend | `SIGNOFF FAIL rpb_slice-a1`, 21 checks pass (equivalence, RTL register check, LVS among them); open: slack (-495.7 ps), electrical, frozen, routing (1 marker), clocks |
 | Top, A1 | not built | | |
 
-The slice's ECO round on p9's base (`make flow-slice-eco`) does not yet
-meet setup by its own estimate before routing: -83.4 ps at SS as run at
-d7ee574 and at a7f9fbb, and -54.3 ps with hold +12.7 ps in a probe of the
-round as it now stands (`ECO_PROBE=1`, which stops before legalization).
-The worst endpoints are write data, command and lookup port registers at
-which the hold delay cells cost about 2.5 times at SS what they give at
-FF (`runs/pass9_slice.rst`). No layout of the current RTL has a routed ECO
-round or a sign-off, so no top or A1 layout of it exists.
+The slice's ECO round on p9's base (`make flow-slice-eco`) was routed
+once, as p9 r3 at 82a61c2: every hold miss and the latest port register
+sit on one slow clock branch net of the write data gate `g_write_data[1]`,
+whose far buffer inputs read 291 ps of slew, and setup misses by 9.0 ps on
+121 internal endpoints whose launch register is clocked 93 ps after the
+capture register (`runs/pass9_slice.rst`). The round at f4f07cf gives such
+a net a copy of its driver at the centre of its slow inputs; it has no
+routed result yet. No top or A1 layout of the current RTL exists.
 
 The ECO rounds of the slice up to p7 (`flow/scripts/eco_timing.tcl` and
 `eco_touchup.tcl`) stay in the tree outside the build and last ran at
@@ -66,16 +66,16 @@ with no violation; sign-off, the hand-off and the A1 top read the top's
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, ce332c4 |
-| Release rate | at least 1000 cells per 1000 cycles | 1000 in the workload window; 1000 with no empty cycle at 15 changes of context in `drain_switch`, A0 and A1 | sign-off bench of the slice at 5da19c4 (`make bench-slice`); the whole sign-off runs of slices p7 r2 and p8 r1 and top p10 r1, before the drain mend, read 998 |
+| Release rate | at least 1000 cells per 1000 cycles | 1000 in the workload window; 1000 with no empty cycle at 15 changes of context in `drain_switch`, A0 and A1 | whole sign-off of slice p9 r3 (ECO at 82a61c2, current RTL); top p10 r1, before the drain mend, read 998 |
 | Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
 | Line and branch coverage | at least 90% | top 99.8% and 99.2%, slice 100% and 99.2% | sign-off runs of top p10 r1 and slice p7 r2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (survivors argued equivalent); slice 30 of 30, 20 of 20 | sign-off runs of top p10 r1 and slice p8 r1 (its bench read the working copy that landed with the drain head reuse step) |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | setup -6.6 ps at SS on 12 internal endpoints; hold -27.1 ps at FF (miss); the current RTL's base layout reads -93.4 ps and -25.7 ps by the flow's extraction, with no ECO round routed | sign-off of slice p8 r1 (b962982, RTL before the drain mend); flow report of slice p9 r1's base (d7ee574) |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 54.7 ps at SS; clock pin slew 127.2 ps at TT on 28 pins (miss) | sign-off of slice p8 r1 (b962982) |
-| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | sign-off of slice p8 r1 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | current RTL: setup -9.0 ps at SS on 121 internal endpoints; hold -39.5 ps at FF on 53 write data registers of one slow clock branch (miss) | sign-off of slice p9 r3 (ECO at 82a61c2) |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 79.7 ps at SS, 65 of 894 port registers (miss); clock pin slew passes | sign-off of slice p9 r3 (ECO at 82a61c2) |
+| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | sign-off of slice p9 r3 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
@@ -148,19 +148,20 @@ Closed:
 Open:
 
 - Sign-off of both levels of A0 and A1 from the current RTL (state
-  above). The slice's ECO round must meet setup at the write data and
-  command port registers while it gives them hold; the top must be laid
-  out on the views of a signed-off slice of the current RTL, with the
-  repair that its flow skips on overflow made part of the database that
-  sign-off reads; A1 of both levels follows from those layouts.
-- The release rate in a whole sign-off run: the bench reads 1000 cells per
-  1000 cycles in the workload window at 5da19c4 (`make bench-slice`), and
-  `drain_switch` 1000 with no empty cycle at 15 changes of context in A0
-  and A1; every whole sign-off run so far is of the RTL before the drain
-  mend and reads 998. A park costs the cycle in which the walk finds its
-  tail open, and a FLUSH walk frees cells without sending any, so a
-  slice's `rel_` output pauses for its length once the output FIFO is
-  empty.
+  above). The slice's ECO round must hold the write data gate's leaf
+  branches within the port skew limit and meet setup on the internal paths
+  from `u_command.hold_client` to the context registers, whose launch
+  clock arrives after the capture clock; the top must be laid out on the
+  views of a signed-off slice of the current RTL, with the repair that its
+  flow skips on overflow made part of the database that sign-off reads; A1
+  of both levels follows from those layouts.
+- The release rate in a top-level whole sign-off run: the slice's whole
+  sign-off of p9 r3 reads 1000 cells per 1000 cycles in the workload
+  window and `drain_switch` 1000; the last top run, p10 r1, is of the RTL
+  before the drain mend and reads 998. A park costs the cycle in which the
+  walk finds its tail open, and a FLUSH walk frees cells without sending
+  any, so a slice's `rel_` output pauses for its length once the output
+  FIFO is empty.
 - A1: the frozen check's M1 finding (new V1 enclosures on cell pins) and
   the new return term's setup stand on a1 r5.
 - Mutants: the top's two survivors (a bank's write enable stuck at 1 and
