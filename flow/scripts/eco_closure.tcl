@@ -804,5 +804,6 @@ for {set attempt 1} {1} {incr attempt} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The threshold swaps (eco_vt_swap.tcl) read this database and write the round's 6_1_fill.odb.
+write_db $::env(RESULTS_DIR)/6_1_eco_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_eco_route.sdc
