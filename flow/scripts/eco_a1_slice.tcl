@@ -88,6 +88,7 @@ proc all_zero {names} {
 }
 
 set mask $eco::mask
+set changes {}
 
 # MULTICAST PASS BIT
 # Op 4 loads arg[0] into a spare flop, which the core reset clears, and is answered OK with data 0
@@ -230,29 +231,43 @@ foreach j {0 1} {
       lappend mode_roots($j) $entry
     }
   }
-  if {[llength $mode_roots($j)] != 1 || [lindex $mode_roots($j) 0 1] ne "-"} {
-    utl::error FLW 1122 "Mode bit $j at I4 is not one inverted net: $mode_roots($j)."
+  if {[llength $mode_roots($j)] != 1} {
+    utl::error FLW 1122 "Mode bit $j at I4 is not one net: $mode_roots($j)."
   }
-  set mode_n($j) [eco::net [lindex $mode_roots($j) 0 0]]
+  lassign [lindex $mode_roots($j) 0] name mode_sign($j)
+  set mode_root($j) [eco::net $name]
+  set mode_loads($j) [eco::loads $mode_root($j)]
 }
-set mode_loads(0) [eco::loads $mode_n(0)]
-set mode_loads(1) [eco::loads $mode_n(1)]
 
-set near [eco::location $mode_n(0)]
+# The new gates read both mode bits inverted. A bit whose root has true polarity takes its spare
+# inverter ahead of the gates, and the root's loads move to the gate's output.
+set near [eco::location $mode_root(0)]
 set spares [eco::take_spares {NOR2x1 AOI22x1 OAI22x1 INVx2 INVx2} $near]
-lassign [dict get $spares INVx2] inverter_0 inverter_1
+lassign [dict get $spares INVx2] inverter(0) inverter(1)
+foreach j {0 1} {
+  if {$mode_sign($j) eq "+"} {
+    set mode_n($j) [eco::gate $inverter($j) a1_mode_${j}_root_n [list $mode_root($j)]]
+    eco::expect $mode_n($j) [expr {~$mode($j)}] "mode bit $j inverted"
+  } else {
+    set mode_n($j) $mode_root($j)
+  }
+}
 set mcast [eco::gate [dict get $spares NOR2x1] a1_mcast_pass [list $bit_qn [eco::qn u_verdict.b_mcast]]]
-set mode_0 [eco::gate [dict get $spares AOI22x1] a1_mode_0 [list $mcast $mode_n(1) $mode_n(0) $mode_n(0)]]
-set mode_1 [eco::gate [dict get $spares OAI22x1] a1_mode_1 [list $mode_n(1) $mcast $mode_n(1) $mode_n(0)]]
-set mode_0_n [eco::gate $inverter_0 a1_mode_0_n [list $mode_0]]
-set mode_1_n [eco::gate $inverter_1 a1_mode_1_n [list $mode_1]]
-eco::move $mode_loads(0) $mode_0_n
-eco::move $mode_loads(1) $mode_1_n
+set mode_next(0) [eco::gate [dict get $spares AOI22x1] a1_mode_0 [list $mcast $mode_n(1) $mode_n(0) $mode_n(0)]]
+set mode_next(1) [eco::gate [dict get $spares OAI22x1] a1_mode_1 [list $mode_n(1) $mcast $mode_n(1) $mode_n(0)]]
 set pass [expr {~[eco::value $bit_qn] & [eco::register_value u_verdict.b_mcast] & $mask}]
-eco::expect $mode_0_n [expr {~($mode(0) & ~($pass & ~$mode(1)))}] "mode bit 0 with the multicast pass"
-eco::expect $mode_1_n [expr {~($mode(1) & ~($pass & ~$mode(0)))}] "mode bit 1 with the multicast pass"
-lappend changes [list mode_0 [$mode_n(0) getName] [$mode_0_n getName]]
-lappend changes [list mode_1 [$mode_n(1) getName] [$mode_1_n getName]]
+foreach j {0 1} {
+  set want [expr {$mode($j) & ~($pass & ~$mode([expr {1 - $j}])) & $mask}]
+  if {$mode_sign($j) eq "+"} {
+    set new $mode_next($j)
+  } else {
+    set new [eco::gate $inverter($j) a1_mode_${j}_n [list $mode_next($j)]]
+    set want [expr {~$want}]
+  }
+  eco::move $mode_loads($j) $new
+  eco::expect $new $want "mode bit $j with the multicast pass"
+  lappend changes [list mode_$j [$mode_root($j) getName] [$new getName]]
+}
 
 # RETURN TO PASS ON ACCEPT
 # A0 writes PASS for context c once return_ready[c] holds (draining, queue empty, no frame open
@@ -749,7 +764,6 @@ for {set c 0} {$c < $contexts} {incr c} {
   }
 }
 
-set changes {}
 for {set c 0} {$c < $contexts} {incr c} {
   set used [eco::register_value [context_register $c used]]
   set returned [eco::register_value [context_register $c returned]]
