@@ -5,7 +5,8 @@
 # early port registers, repairs slew, setup and hold at pins, and routes the whole slice again
 # from the guides, as the variant eco. Threshold swaps on that routed database
 # (flow/scripts/eco_vt_swap.tcl), which change no wire and move no cell, then take the paths that
-# the round's estimate left under their margins, timed with the extraction of the routed round;
+# the round's estimate left under their margins, timed with the extraction of the routed round
+# (flow/scripts/eco_extract.tcl, in a session of its own);
 # ORFS finishes their database into 6_final.odb, .spef and .gds beside the base. Each of the two
 # steps has its own stamp and database, so a change to the swaps reruns only them. The two rounds
 # that came before it up to run p7 r2 (eco_timing.tcl and eco_touchup.tcl) rerouted every signal
@@ -25,9 +26,11 @@ $(SLICE_WORK)/eco_route.done: $(SLICE_WORK)/eco_route.hash $(SLICE_WORK)/final.d
 	touch $@
 
 $(SLICE_WORK)/eco.hash: $(SLICE_WORK)/eco_route.hash flow-force
-	$(call stage_hash,$(FLOW_DIR)/scripts/eco_vt_swap.tcl)
+	$(call stage_hash,$(FLOW_DIR)/scripts/eco_extract.tcl $(FLOW_DIR)/scripts/eco_vt_swap.tcl)
 
 $(SLICE_WORK)/eco.done: $(SLICE_WORK)/eco.hash $(SLICE_WORK)/eco_route.done
+	$(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_extract
 	$(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt_swap.tcl \
 	  RUN_LOG_NAME_STEM=eco_vt_swap
 	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -9,19 +9,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # a cell on a path under the setup margin at the slow corner the same cell of a faster threshold
 # (R to L to SL, which share their footprint and pins), and a cell on a path under the hold
 # margin at the fast corner the same cell of a slower one, each only where the other check keeps
-# its margin. It is timed with the extraction of the routed layout that the final report makes
-# as well, so its figures are the routed layout's.
+# its margin. It is timed with the same extraction of the routed layout that the final report
+# makes, so its figures are the routed layout's.
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_eco_route.odb
 
-# Extraction before the constraints, as in the round before: the port budgets count from the
-# register nearest the mean clock arrival with the delays that the session has when the SDC is read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction of the routed round (eco_extract.tcl), read before the constraints as in the
+# round before: the port budgets count from the register nearest the mean clock arrival with the
+# delays that the session has when the SDC is read.
 set spef $::env(RESULTS_DIR)/6_1_eco_route.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 source $::env(FLOW_SCRIPTS_DIR)/sdc_after_tree.tcl
