@@ -605,3 +605,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 0
      - 0 (the ECO's route, 19 minutes)
      - base rebuilt at 1ede76a from an empty build folder (same figures to the digit); ECO at 82a61c2, 14 threads, with the extraction read before the SDC and a 25.9 ps port hold margin, estimate +13.5 / +12.7 ps; every hold miss and the latest port register on one slow branch net of the ``g_write_data[1]`` gate (291 ps of slew at its far leaf inputs); port skew 79.7 ps; SIGNOFF FAIL only on the electrical row of the pending list (removed), open on slack, clocks, record; routing, drc, lvs, bench (release 1000) pass; record ``pass9_slice.rst``
+   * - slice p9 r4
+     - GDS, one ECO round and threshold swaps
+     - +3.2 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (the ECO's route, 44 minutes)
+     - base rebuilt at f4f07cf from an empty build folder (same figures to the digit); ECO at d88c833 with the slow clock branch split (f4f07cf), routed setup -41.9 ps on the ``hold_client`` decode against +11.4 by estimate, then 22 cells to a faster and 6 to a slower threshold on the routed database; extraction in its own session at 2c87555 so the patches stay; ``SIGNOFF PASS rpb_slice``, port skew 35.8 ps, release 1000; figures recorded; record ``pass9_slice.rst``

@@ -3,7 +3,7 @@ Slice ninth pass
 
 Pass 9 lays the slice out from the RTL with all four mends (the drain mend
 f3098f6 among them). Run p9 r3 is its first routed ECO round with a whole
-sign-off (below).
+sign-off, and run p9 r4 the first that is signed off (below).
 
 Base layout
 -----------
@@ -186,13 +186,92 @@ copy of its driver, on the driver's own input net, stands at the centre of
 those inputs and takes them and every sink nearer to it. On p9's base only
 ``clknet_1_1__leaf`` qualifies (the next slowest buffer input on a clock
 net reads 161 ps); the copy stands at (110.0, 101.0) um and takes 8 of its
-16 sinks. Its probe reads setup +11.4 ps and hold +12.7 ps before
-legalization. A first run of this round at 10 threads (added 639 cells,
-changed 2,015 nets) stopped in detailed routing with its build folder, so
-the round runs again on a base rebuilt from an empty build folder.
+16 sinks. Its probe read setup +11.4 ps and hold +12.7 ps before
+legalization. A first run of this round at 10 threads stopped in detailed
+routing with its build folder.
+
+The base was rebuilt from an empty build folder at f4f07cf (1 h 37 min, the
+same figures to the digit as p9 r1), and the round ran with
+``make FLOW_CORES=14 flow-slice-eco`` at d88c833, whose ``eco_closure.tcl``
+is that of f4f07cf with its database written under a new name. It added 639 cells, changed 2,015
+nets and routed to 0 markers (detailed routing 43 min 46 s). Timed with
+the extraction of the routed round, the slow branch is gone: hold reads
+-0.8 ps at FF. Setup reads -41.9 ps at SS on 453 endpoints (-5,815.7 ps in
+all), every one behind ``u_command.hold_client``, against +11.4 ps by the
+round's estimate (``pass9/rpb_slice_p9r4_eco_timing.txt``)::
+
+   launch u_command.hold_client[2] CLK     400.3 ps (clk_regs branch)
+   place7622 (BUFx10, 32 loads)  -> _29683_ XOR2x2   130.7 ps with its wire
+   place5748 (BUFx10, 29 loads)  -> _43385_ NAND2x2  121.5 ps with its wire
+   capture u_queue.g_context[2].u_context.tunnel[14] CLK  320.3 ps (context 2 gate)
+   slack -41.9 ps
+
+The decode of ``hold_client`` reaches all 16 contexts through two buffers
+whose wires the estimate reads short, and the launch clock arrives 80 ps
+after the capture clock. This is the step that the estimate cannot see, so
+the ECO now ends with threshold swaps on the routed database
+(``eco_vt_swap.tcl``, at d88c833): a cell on a path under 3 ps of setup at
+SS takes the same cell of a faster threshold, and a cell on a path under
+3 ps of hold at FF that of a slower one, each kept only where the other
+check through the cell stays at its margin. No wire or cell moves, and the
+swaps are timed with the same extraction as the final report. They swapped
+22 cells for setup (16 of them in the ``hold_client`` decode) and 6 input
+buffers for hold, and the slice read setup +3.2 ps and hold +3.4 ps.
+
+The first database of the swaps came from a session that ran the
+extraction itself, which drops the router's patches from the wires in
+memory, and was written after it: its sign-off failed routing (15,348 minimum area markers on M2
+and corner spacing on M2 to M4) and LVS (7 wire ends of the database
+missing from the GDS, at register D and SI pins). At 2c87555 the extraction
+runs in a session of its own that writes no database, and the swaps'
+database keeps every patch. The swaps read the same figures, and the
+views' Liberty is the same to the byte; the abstract's LEF differs by the
+patches on M5.
+
+Then ``make FLOW_CORES=4 flow-slice-views`` and
+``signoff run signoff/rpb_slice.toml -j 5 --record`` (61 minutes beside
+the top's layout): ``SIGNOFF PASS rpb_slice``, 28 checks pass, and the
+rows of the slice leave ``signoff/pending``
+(``pass9/rpb_slice_p9r4_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p9 r3
+     - p9 r4
+   * - setup, SS
+     - -9.0 ps (121 endpoints)
+     - +3.2 ps (``u_drain.drain_ctx[1]`` to context 7's ``count[4]``)
+   * - hold, FF
+     - -39.5 ps (53 endpoints)
+     - +3.9 ps (``wr_data[70]`` to ``u_verdict.store_data[70]``)
+   * - hold, TT
+     - -19.8 ps
+     - +14.8 ps
+   * - port skew, SS
+     - 79.7 ps (65 of 894 over 50)
+     - 35.8 ps (latest ``u_command.hold_client[0]``)
+   * - clock pin slew, TT
+     - passes
+     - 55.0 ps against 60
+   * - release in the workload window
+     - 1000
+     - 1000, and ``drain_switch`` 1000 at both of its figures
+   * - wire length
+     - 412,650 um
+     - 412,547 um
+   * - power
+     - 82.09 mW
+     - 82.09 mW
+
+The run wrote its figures to ``runs/signoff.csv``, which held those of p6 r2
+until now.
 
 Pictures: ``pass9/rpb_slice_p9r1_base.png`` (base layout, the same for
-p9 r1 to p9 r4) and ``pass9/rpb_slice_p9r3_eco.png`` (p9 r3 after its ECO
-round). Excerpts: ``pass9/rpb_slice_p9r1_base_timing.txt`` (base, flow
-report) and ``pass9/rpb_slice_p9r3_signoff.txt`` (p9 r3's sign-off summary
-and worst paths).
+p9 r1 to p9 r4), ``pass9/rpb_slice_p9r3_eco.png`` (p9 r3 after its ECO
+round) and ``pass9/rpb_slice_p9r4_eco.png`` (p9 r4, delivered). Excerpts:
+``pass9/rpb_slice_p9r1_base_timing.txt`` (base, flow report),
+``pass9/rpb_slice_p9r3_signoff.txt`` (p9 r3's sign-off summary and worst
+paths), ``pass9/rpb_slice_p9r4_eco_timing.txt`` (p9 r4's routed round
+before and after the swaps) and ``pass9/rpb_slice_p9r4_signoff.txt``.

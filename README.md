@@ -10,10 +10,11 @@ hardened slice (`rpb_slice`), with 88 SRAM macros in all.
 
 ![Top run p10 r1 (layout at 97eb9f8), the last finished top layout, of the RTL before the drain mend and on slice p7 r2's views](runs/pass10/adularia_rpb_p10r1_final.png)
 
-![Slice run p9 r3 after its ECO round (base at 1ede76a, ECO at 82a61c2), the RTL with all four mends, SIGNOFF FAIL on slack, clocks and record](runs/pass9/rpb_slice_p9r3_eco.png)
+![Slice run p9 r4 (base at f4f07cf, ECO at d88c833 and 2c87555), the RTL with all four mends, SIGNOFF PASS](runs/pass9/rpb_slice_p9r4_eco.png)
 
-The design is **not signed off**. The RTL of both levels carries four
-mends, each with a test in the bench that fails before it and passes after
+The slice of the current RTL is signed off (run p9 r4, `SIGNOFF PASS
+rpb_slice`); the top and revision A1 are **not signed off**. The RTL of
+both levels carries four mends, each with a test in the bench that fails before it and passes after
 it in both revisions:
 
 - Slice drain (f3098f6): when a walk ends, the next context of the drain
@@ -40,20 +41,19 @@ check that a whole run fails is a row of `signoff/pending`.
 
 | Level | Last finished layout | RTL | Sign-off |
 |---|---|---|---|
-| Slice, A0 | p8 r1 (b962982; base `make FLOW_CORES=8 flow-slice-final`, then `make FLOW_CORES=14 flow-slice-eco`), `runs/pass8_slice.rst` | before the drain mend | `SIGNOFF FAIL rpb_slice`, 24 checks pass (routing, DRC and LVS among them); open: slack (hold -27.1 ps at FF, setup -6.6 ps at SS), clocks (port skew 54.7 ps, clock pin slew 127.2 ps at TT), electrical (41 slew pins at SS), record |
-| Slice, A0, current RTL | p9 r3 (base `make FLOW_CORES=12 flow-slice-final` at 1ede76a, the same figures to the digit as p9 r1 at d7ee574; ECO `make FLOW_CORES=14 flow-slice-eco` at 82a61c2), `runs/pass9_slice.rst` | all four mends | `SIGNOFF FAIL rpb_slice`, 25 checks pass (routing, DRC, LVS, equivalence, gate simulation, bench and goals among them); failed: electrical (every item passes; its pending row was left over and is removed); open: slack (setup -9.0 ps at SS, hold -39.5 ps at FF), clocks (port skew 79.7 ps), record |
+| Slice, A0 | p9 r4 (base `make FLOW_CORES=12 flow-slice-final` at f4f07cf; ECO `make FLOW_CORES=14 flow-slice-eco` at d88c833, its last step again at 2c87555), `runs/pass9_slice.rst` | all four mends | `SIGNOFF PASS rpb_slice`, 28 checks pass; setup +3.2 ps at SS, hold +3.9 ps at FF, port skew 35.8 ps, release 1000 in the workload window; figures in `runs/signoff.csv` |
 | Top, A0 | p10 r1 (97eb9f8, `make FLOW_CORES=12 flow-top-final` on slice p7 r2's views), `runs/pass10_top.rst` | before the drain mend | `SIGNOFF FAIL adularia_rpb`, 23 checks pass (routing, DRC, LVS, equivalence, gate simulation among them); open: slack (setup -294.3 ps, hold -14.8 ps), electrical (1,214 slew pins), clocks (port skew 54.1 ps), ir (4.40% / 4.08%), levels, goals (release 998 in the workload window), record |
 | Slice, A1 | a1 r5 (69e31a9, `make FLOW_CORES=6 flow-slice-a1` on slice p8 r1), `runs/a1_slice.rst` | before the drain mend | `SIGNOFF FAIL rpb_slice-a1`, 21 checks pass (equivalence, RTL register check, LVS among them); open: slack (-495.7 ps), electrical, frozen, routing (1 marker), clocks |
 | Top, A1 | not built | | |
 
-The slice's ECO round on p9's base (`make flow-slice-eco`) was routed
-once, as p9 r3 at 82a61c2: every hold miss and the latest port register
-sit on one slow clock branch net of the write data gate `g_write_data[1]`,
-whose far buffer inputs read 291 ps of slew, and setup misses by 9.0 ps on
-121 internal endpoints whose launch register is clocked 93 ps after the
-capture register (`runs/pass9_slice.rst`). The round at f4f07cf gives such
-a net a copy of its driver at the centre of its slow inputs; it has no
-routed result yet. No top or A1 layout of the current RTL exists.
+The slice's ECO (`make flow-slice-eco`) is one repair round that routes
+the slice again from the guides, then threshold swaps on the routed
+database, timed with its own extraction, which move no cell or wire. On
+p9's base the round's estimate read setup +11.4 ps and the routed round
+-41.9 ps on the `u_command.hold_client` decode, and 22 swaps to faster
+cells and 6 to slower ones closed both setup and hold
+(`runs/pass9_slice.rst`). The top and A1 layouts of the current RTL are
+in progress (below).
 
 The ECO rounds of the slice up to p7 (`flow/scripts/eco_timing.tcl` and
 `eco_touchup.tcl`) stay in the tree outside the build and last ran at
@@ -66,16 +66,16 @@ with no violation; sign-off, the hand-off and the A1 top read the top's
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Ingress rate | at least 1000 cells per 1000 cycles | 1000 | bench `workload`, ce332c4 |
-| Release rate | at least 1000 cells per 1000 cycles | 1000 in the workload window; 1000 with no empty cycle at 15 changes of context in `drain_switch`, A0 and A1 | whole sign-off of slice p9 r3 (ECO at 82a61c2, current RTL); top p10 r1, before the drain mend, read 998 |
+| Release rate | at least 1000 cells per 1000 cycles | 1000 in the workload window; 1000 with no empty cycle at 15 changes of context in `drain_switch`, A0 and A1 | whole sign-off of slice p9 r4 (2c87555, current RTL); top p10 r1, before the drain mend, read 998 |
 | Pass latency | at most 9 cycles | 7 | bench `workload`, ce332c4 |
 | Pass latency spread | 0 cycles | 0 | bench `workload`, ce332c4 |
 | A0 overtaking window, `rel_ready` high | at most 96 cycles (Interface) | 56 | bench `ready`, ce332c4 |
-| Line and branch coverage | at least 90% | top 99.8% and 99.2%, slice 100% and 99.2% | sign-off runs of top p10 r1 and slice p7 r2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (survivors argued equivalent); slice 30 of 30, 20 of 20 | sign-off runs of top p10 r1 and slice p8 r1 (its bench read the working copy that landed with the drain head reuse step) |
+| Line and branch coverage | at least 90% | top 99.8% and 99.2%; slice 100% and 99.2% | sign-off runs of top p10 r1 and slice p9 r4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (survivors argued equivalent); slice 30 of 30, 20 of 20 | sign-off runs of top p10 r1 and slice p9 r4 |
 | Control outputs known after each reset | no X or Z | none in 2,162 core and 215 register cycles, 5 resets, with unknown clock gate enables open and then shut | `make reset-x`, 9e7966f |
-| Slice setup and hold, routed, every mode and corner | no negative slack | current RTL: setup -9.0 ps at SS on 121 internal endpoints; hold -39.5 ps at FF on 53 write data registers of one slow clock branch (miss) | sign-off of slice p9 r3 (ECO at 82a61c2) |
-| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 79.7 ps at SS, 65 of 894 port registers (miss); clock pin slew passes | sign-off of slice p9 r3 (ECO at 82a61c2) |
-| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass | sign-off of slice p9 r3 |
+| Slice setup and hold, routed, every mode and corner | no negative slack | setup +3.2 ps at SS (`u_drain.drain_ctx[1]` to context 7), hold +3.9 ps at FF (`wr_data[70]`), +14.8 ps at TT | sign-off of slice p9 r4 (2c87555) |
+| Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 35.8 ps at SS, 39.1 ps at TT, 40.3 ps at FF; clock pin slew 55.0 ps at TT | sign-off of slice p9 r4 (2c87555) |
+| Slice routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | sign-off of slice p9 r4 |
 | Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
 | Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
@@ -84,7 +84,7 @@ with no violation; sign-off, the hand-off and the A1 top read the top's
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
 | Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the touch-up, top p4 r3 |
 | Scan chains | every chain shifts in order | slice netlist after the touch-up of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 after the touch-up; `make scan-top`, p4 r3 |
-| Static IR drop | 0.7% slice, 2.3% top | slice passes (p7 r2); top VDD 4.40%, VSS 4.08% at the slices' nodes (miss; the top's own cells 2.79% VDD in p9 r4) | sign-off of slice p7 r2 and top p10 r1 |
+| Static IR drop | 0.7% slice, 2.3% top | slice 0.59% VDD, 0.62% VSS (p9 r4); top VDD 4.40%, VSS 4.08% at the slices' nodes (miss; the top's own cells 2.79% VDD in p9 r4) | sign-off of slice p9 r4 and top p10 r1 |
 | Top setup and hold | no negative slack | setup -294.3 ps (SS), -64.6 ps (TT); hold -14.8 ps (FF), with the repair after global routing skipped on overflow (miss) | sign-off of top p10 r1 |
 | Flat timing of both levels | no negative slack | func slow setup -819.4 ps (views -731.1), hold -238.4 ps (views -226.4); shift slow setup -1,002.3 ps | `scripts/flat_timing.py` on the sign-off outputs of p2 r6 and p4 r3 |
 | Top routing, DRC, LVS | clean | global routing 48 of overflow (M6 over the slices); detailed routing 0 markers after 8 iterations; routing, DRC and LVS pass | top p10 r1 and its sign-off |
@@ -128,12 +128,14 @@ Closed:
   stage chain.
 - The slice's timing ECO as its last stage (`make flow-slice-eco`, the
   `eco` variant, one round on the base layout that repairs and routes the
-  slice again from the guides; the two earlier rounds of p7,
+  slice again from the guides, then threshold swaps on the routed
+  database with its own extraction; the two earlier rounds of p7,
   `eco_timing.tcl` and `eco_touchup.tcl`, stay in `flow/scripts` outside
   the build and last ran at 97eb9f8): the
   slice's views, sign-off, the top's merged GDS, the A1 start and the
   hand-off views all read the `eco` variant.
-- The slice of the RTL before the verdict mend (p6 r2): `SIGNOFF PASS rpb_slice`, recorded in `runs/signoff.csv`.
+- The slice of the current RTL (p9 r4): `SIGNOFF PASS rpb_slice`, its
+  figures recorded in `runs/signoff.csv`.
 - The top's clock tree as a script and its grid placed against the slice
   array (trials in `runs/pass5_top_trials.rst`).
 - The four-state reset check (`make reset-x`), the random-start reset check
@@ -147,16 +149,13 @@ Closed:
 
 Open:
 
-- Sign-off of both levels of A0 and A1 from the current RTL (state
-  above). The slice's ECO round must hold the write data gate's leaf
-  branches within the port skew limit and meet setup on the internal paths
-  from `u_command.hold_client` to the context registers, whose launch
-  clock arrives after the capture clock; the top must be laid out on the
-  views of a signed-off slice of the current RTL, with the repair that its
-  flow skips on overflow made part of the database that sign-off reads; A1
-  of both levels follows from those layouts.
+- Sign-off of the top of A0 and of both levels of A1 from the current
+  RTL (state above). The top must be laid out on the views of slice p9
+  r4, with the repair that its flow skips on overflow made part of the
+  database that sign-off reads; A1 of both levels follows from those
+  layouts.
 - The release rate in a top-level whole sign-off run: the slice's whole
-  sign-off of p9 r3 reads 1000 cells per 1000 cycles in the workload
+  sign-off of p9 r4 reads 1000 cells per 1000 cycles in the workload
   window and `drain_switch` 1000; the last top run, p10 r1, is of the RTL
   before the drain mend and reads 998. A park costs the cycle in which the
   walk finds its tail open, and a FLUSH walk frees cells without sending
@@ -224,7 +223,7 @@ also needs the Debian package `rumur` and a C compiler.
 | `make reset-x`, `make scan` | the four-state reset check, the scan shift of every chain |
 | `make reset-skew` | the register port as a gate netlist with a delay of its own on each flop's input, `rst_n` swept across the handshake's `reg_clk` edges and `reg_rst_n` across the edges of a command in flight, after its two bad inputs |
 | `make reset-random` | the bench's `resets` run in Verilator from random register contents, 40 start seeds |
-| `make flow-slice-eco` | the slice's timing ECO round on its routed database, as the `eco` variant, which is the delivered slice |
+| `make flow-slice-eco` | the slice's timing ECO round on its routed database and the threshold swaps after it, as the `eco` variant, which is the delivered slice |
 | `make a1-rtl`, `make a1-synth`, `make bench-a1` | the A1 sources (A0 plus `eco/a1/` patches) in `build/a1/src`, their netlists, and the A1 bench at both levels and on the A0 RTL |
 | `make flow-slice-a1`, `make flow-top-a1` | the metal-only A1 ECO on each level's final A0 database, as the `a1` variant, run again from its start (at most three times) when its routing stops on a pin without access point |
 | `make handoff-a0`, `make handoff-a1` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level into `build/handoff/LEVEL/REV` |
@@ -238,12 +237,9 @@ clean clone of a7f9fbb with an empty build folder and an empty home folder,
 `.ci/run` passed (19 min, beside probe runs). Flow runs are pinned at
 `FLOW_CORES` threads. Slice p9's base was built at 12 threads from
 synthesis to its base GDS (`make FLOW_CORES=12 flow-slice-final`) and
-repeated to the digit; slice p8 r1 at 8 threads with its ECO at 14 (`make
-FLOW_CORES=14 flow-slice-eco`); top p10 r1 at 12 threads from the
-floorplan to GDS (`make FLOW_CORES=12 flow-top-final`). The last
-signed-off slice (p6 r2, RTL before the verdict mend) was built at 9
-threads from the tree stage through detailed routing, on the placement of
-p5 r6, and its ECO at 8 threads.
+repeated to the digit four times, and the signed-off p9 r4's ECO round at
+14 threads (`make FLOW_CORES=14 flow-slice-eco`); top p10 r1 at 12 threads
+from the floorplan to GDS (`make FLOW_CORES=12 flow-top-final`).
 
 ## Layout of the repository
 
