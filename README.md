@@ -76,13 +76,13 @@ with no violation; sign-off, the hand-off and the A1 top read the top's
 | Slice setup and hold, routed, every mode and corner | no negative slack | setup +3.2 ps at SS (`u_drain.drain_ctx[1]` to context 7), hold +3.9 ps at FF (`wr_data[70]`), +14.8 ps at TT | sign-off of slice p9 r4 (2c87555) |
 | Slice port skew and clock slew | at most 50 ps, at most 60 ps at TT | port skew 35.8 ps at SS, 39.1 ps at TT, 40.3 ps at FF; clock pin slew 55.0 ps at TT | sign-off of slice p9 r4 (2c87555) |
 | Slice routing, DRC, LVS | clean | routing, DRC and LVS pass, 0 router markers | sign-off of slice p9 r4 |
-| Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um | p2 r6 |
+| Slice outline | rectangular, written west, drained east | 147.2 x 225.2 um, every pin on its planned edge | `check_outline`, p9 r4 |
 | Top outline | about 2:1, register port north | 956.1 x 490.3 um, 1.95:1, every pin on its planned edge | `check_outline` on the final database, p4 r3 |
-| Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.4% placed in p5 (`check_utilization`) | p2 r6; p5 r6 |
-| Spare cells | 2 to 3% of cell area per level | slice 2.39% (944 cells, 126.5 um2) after the ECO; top 2.39% final | `check_spares` slice p6 r2 after the touch-up; top p4 r3 |
-| SLVT share | at most 35% of cells per level | slice 11.8% of 36,339 cells after the ECO; top 6.3% of 54,588 cells final | `vt_share`, slice p6 r2 after the touch-up; top p4 r3 |
+| Slice utilization | 53% at RTL freeze | 53.9% at freeze (sign-off, macros counted); 50.5% placed in p9 (`check_utilization`) | p2 r6; p9 r4 |
+| Spare cells | 2 to 3% of cell area per level | slice 2.37% (944 cells, 126.5 um2) after the ECO; top 2.39% final | `check_spares` slice p9 r4; top p4 r3 |
+| SLVT share | at most 35% of cells per level | slice 10.8% of 36,916 cells after the ECO; top 6.3% of 54,588 cells final | `vt_share`, slice p9 r4; top p4 r3 |
 | Channels between slices | at most 12 um | widest of 10 channels 11.77 um | `check_channels`, top p4 r3 |
-| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p6 r2 after the touch-up, top p4 r3 |
+| Routing layers | slice M1 to M5, top up to M7, M8 and M9 for power | both within | `check_layers`, slice p9 r4, top p4 r3 |
 | Scan chains | every chain shifts in order | slice netlist after the touch-up of p6 r2: 12 chains, 5,784 flops, 546 shifts; top final netlist of p4 r3 with the slices' linked in: 120 chains, 54,864 flops, 546 shifts | `scan_shift.py rpb_slice`, p6 r2 after the touch-up; `make scan-top`, p4 r3 |
 | Static IR drop | 0.7% slice, 2.3% top | slice 0.59% VDD, 0.62% VSS (p9 r4); top VDD 4.40%, VSS 4.08% at the slices' nodes (miss; the top's own cells 2.79% VDD in p9 r4) | sign-off of slice p9 r4 and top p10 r1 |
 | Top setup and hold | no negative slack | setup -294.3 ps (SS), -64.6 ps (TT); hold -14.8 ps (FF), with the repair after global routing skipped on overflow (miss) | sign-off of top p10 r1 |
