@@ -193,10 +193,10 @@ routing with its build folder.
 The base was rebuilt from an empty build folder at f4f07cf (1 h 37 min, the
 same figures to the digit as p9 r1), and the round ran with
 ``make FLOW_CORES=14 flow-slice-eco`` at d88c833, whose ``eco_closure.tcl``
-is that of f4f07cf with its database written under a new name. It added 639 cells, changed 2,015
-nets and routed to 0 markers (detailed routing 43 min 46 s). Timed with
-the extraction of the routed round, the slow branch is gone: hold reads
--0.8 ps at FF. Setup reads -41.9 ps at SS on 453 endpoints (-5,815.7 ps in
+is that of f4f07cf with its database written under a new name. It added
+639 cells, changed 2,015 nets and routed to 0 markers (detailed routing
+43 min 46 s). Timed with the extraction of the routed round, the write data
+gate's slow branch no longer shows, and hold reads -0.8 ps at FF. Setup reads -41.9 ps at SS on 453 endpoints (-5,815.7 ps in
 all), every one behind ``u_command.hold_client``, against +11.4 ps by the
 round's estimate (``pass9/rpb_slice_p9r4_eco_timing.txt``)::
 
@@ -215,13 +215,14 @@ SS takes the same cell of a faster threshold, and a cell on a path under
 3 ps of hold at FF that of a slower one, each kept only where the other
 check through the cell stays at its margin. No wire or cell moves, and the
 swaps are timed with the same extraction as the final report. They swapped
-22 cells for setup (16 of them in the ``hold_client`` decode) and 6 input
-buffers for hold, and the slice read setup +3.2 ps and hold +3.4 ps.
+22 cells for setup, the worst path's two fanout buffers ``place7622`` and
+``place5748`` among them, and 6 input buffers for hold, and the slice read
+setup +3.2 ps and hold +3.4 ps.
 
 The first database of the swaps came from a session that ran the
 extraction itself, which drops the router's patches from the wires in
-memory, and was written after it: its sign-off failed routing (15,348 minimum area markers on M2
-and corner spacing on M2 to M4) and LVS (7 wire ends of the database
+memory, and was written after it: its sign-off failed routing (15,348
+minimum area markers on M2 and corner spacing on M2 to M4) and LVS (7 wire ends of the database
 missing from the GDS, at register D and SI pins). At 2c87555 the extraction
 runs in a session of its own that writes no database, and the swaps'
 database keeps every patch. The swaps read the same figures, and the
@@ -265,8 +266,8 @@ rows of the slice leave ``signoff/pending``
      - 82.09 mW
      - 82.09 mW
 
-The run wrote its figures to ``runs/signoff.csv``, which held those of p6 r2
-until now.
+The run wrote its figures to ``runs/signoff.csv`` in place of those of
+p6 r2.
 
 Pictures: ``pass9/rpb_slice_p9r1_base.png`` (base layout, the same for
 p9 r1 to p9 r4), ``pass9/rpb_slice_p9r3_eco.png`` (p9 r3 after its ECO
