@@ -405,25 +405,13 @@ variant, those of the A1 rows.
      - p10 r1: 4.40% VDD and 4.08% VSS against 2.3%, as in p9 r4, worst at the slices' own nodes (u\_slice\_7, u\_slice\_0), which the check feeds with each slice's whole current at one node tied to the middle of its M5 pin straps; in p9 r4 the top's own cells read 2.79% VDD (at the clock buffers of the channel at 319.8, 165.0 um) and 1.96% VSS, so the miss is the design's as well as the model's
    * - top
      - levels
-     - p10 r1: laid out on slice p7 r2's views, of the RTL before the drain mend; no slice of the current RTL is signed off (p8 r1, runs/pass8\_slice.rst, is of the RTL before the drain mend and open on slack, clocks, electrical, record; p9 r1 of the current RTL, runs/pass9\_slice.rst, has no routed ECO round)
+     - p10 r1: laid out on slice p7 r2's views, of the RTL before the drain mend; the slice of the current RTL, p9 r4 (runs/pass9\_slice.rst), is signed off, and no top on its views has a whole sign-off yet
    * - top
      - goals
-     - p10 r1 and the whole runs of slices p7 r2 and p8 r1: the bench's workload run reads 998 released cells in its 1000-cycle window against at least 1000, because each change of context in a slice's drain left 2 cycles without a cell; the drain mend (f3098f6) takes the next context's first cell in the cycle after the last cell of the one before, and the sign-off bench of the slice at 5da19c4 (make bench-slice) reads 1000; no whole sign-off of the mended RTL has run yet
+     - p10 r1, of the RTL before the drain mend: the bench's workload run read 998 released cells in its 1000-cycle window against at least 1000, because each change of context in a slice's drain left 2 cycles without a cell; the drain mend (f3098f6) takes the next context's first cell in the cycle after the last cell of the one before, and the whole sign-off of slice p9 r4 (current RTL) reads 1000; no whole sign-off of a top of the current RTL has run yet
    * - top
      - record
      - no signed-off top figures recorded in runs/signoff.csv
-   * - slice
-     - slack
-     - p8 r1 (runs/pass8\_slice.rst, RTL before the drain mend): hold -27.1 ps at FF, -21.4 ps at TT, -18.4 ps at SS from wr\_data[90] to u\_verdict.store\_data[346] (7 endpoints at FF), whose leaf buffer sits behind a clock repeater that adds 61.8 ps; setup -6.6 ps at SS on 12 endpoints (u\_verdict.store\_ctx[1] to u\_link\_0 read address, client registers of context 12)
-   * - slice
-     - clocks
-     - p8 r1: port skew 54.7 ps at SS against 50 (6 of 895 port registers, latest u\_free\_pool.g\_bank[1].u\_recycle.entries[2][3]), 53.7 ps at TT, 53.4 ps at FF; clock pin slew 127.2 ps at TT against 60 at u\_verdict.a\_client[8] (28 of 5,784 pins), since the one-round ECO has no clock pin slew repair
-   * - slice
-     - electrical
-     - p8 r1: 41 pins over the 320 ps slew limit at SS, 36 at TT, 67 at FF in both modes, worst u\_queue.g\_context[6].u\_context.tunnel[11] SI at 489.8 ps (SS)
-   * - slice
-     - record
-     - p8 r1 differs from the figures recorded for p6 r2, the last signed-off slice, on hold slack (-27.1 ps against +11.8) and wire length (415,452 um against 406,170); no passing run of the current RTL to record
    * - both levels
      - flat timing
      - p4 r3: flat setup -819.4 ps at the slow corner in func (views -731.1, worst lk\_client into slice 7's verdict register) and -1,002.3 ps in shift; flat hold -238.4 ps (views -226.4)
