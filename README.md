@@ -233,8 +233,8 @@ also needs the Debian package `rumur` and a C compiler.
 
 The test command of this project is `make test`, and `.ci/run` calls it
 with `make -j4`, so that the two levels' bench runs go side by side. From a
-clean clone of a7f9fbb with an empty build folder and an empty home folder,
-`.ci/run` passed (19 min, beside probe runs). Flow runs are pinned at
+clean clone of ec77665 with an empty build folder and an empty home folder,
+`.ci/run` passed (33 min, beside two layout runs). Flow runs are pinned at
 `FLOW_CORES` threads. Slice p9's base was built at 12 threads from
 synthesis to its base GDS (`make FLOW_CORES=12 flow-slice-final`) and
 repeated to the digit four times, and the signed-off p9 r4's ECO round at
