@@ -254,3 +254,24 @@ coverage and mutants pass. What stays open:
 The bench checks of this run read ``build/a1/src`` as made from a working
 copy of the bench that carried the stimulus for the surviving slice
 mutant, which landed after the run with the same content.
+
+The A1 ECO on slice p9 r4
+-------------------------
+
+Slice p9 r4 (``pass9_slice.rst``) is the first A0 slice of the current RTL.
+On it the stage stopped in its logic search: the root of mode bit 1 at I4
+is a net of true polarity in this netlist (``_19191_``, driven by an
+AOI211x1), and the script took only inverted roots (FLW-1122). At 1b3b77e a
+true root takes its spare inverter ahead of the new gates, and its loads
+move to the gate's true output; bit 0 keeps an inverted root
+(``_19175_``). The change list now starts before the multicast bit, so the
+A1 timing report lists the multicast, status and mode nets as well.
+
+Run a1 r6 is ``make FLOW_CORES=4 flow-slice-a1`` at 1b3b77e on p9 r4. The
+search found all 16 contexts (context 10 again through FLW-1127) and every
+self-check passed; 166 nets were to be routed, 96 of them with their old
+wires taken off (FLW-1140). Detailed routing went from 118 markers after
+its first optimization iteration to 22 after the third and fourth, and the
+run was stopped in the fifth, after about two hours at four threads beside
+the slice's sign-off and the top's layout. It has no result, so the A1
+rows of ``signoff/pending`` still give a1 r5's figures.

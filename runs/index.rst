@@ -613,3 +613,11 @@ extracted SPEF. ECO rounds of the slice are read from their whole sign-off runs.
      - 0
      - 0 (the ECO's route, 44 minutes)
      - base rebuilt at f4f07cf from an empty build folder (same figures to the digit); ECO at d88c833 with the slow clock branch split (f4f07cf), routed setup -41.9 ps on the ``hold_client`` decode against +11.4 by estimate, then 22 cells to a faster and 6 to a slower threshold on the routed database; extraction in its own session at 2c87555 so the patches stay; ``SIGNOFF PASS rpb_slice``, port skew 35.8 ps, release 1000; figures recorded; record ``pass9_slice.rst``
+   * - top p11 r1
+     - stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 44
+     - n/a
+     - the current RTL on slice p9 r4's views, 10 threads, at 2c87555; tree balanced to a 35.1 ps largest miss; repair after global routing skipped on overflow; stopped in the first routing iteration; record ``pass11_top.rst``

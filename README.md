@@ -153,7 +153,10 @@ Open:
   RTL (state above). The top must be laid out on the views of slice p9
   r4, with the repair that its flow skips on overflow made part of the
   database that sign-off reads; A1 of both levels follows from those
-  layouts.
+  layouts. The top on p9 r4's views (p11 r1, `runs/pass11_top.rst`) and
+  the A1 slice on p9 r4 (a1 r6, `runs/a1_slice.rst`) were stopped in
+  detailed routing, with no result; the A1 slice ECO's logic search
+  passes every self-check on p9 r4.
 - The release rate in a top-level whole sign-off run: the slice's whole
   sign-off of p9 r4 reads 1000 cells per 1000 cycles in the workload
   window and `drain_switch` 1000; the last top run, p10 r1, is of the RTL
